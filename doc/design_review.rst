@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed before design work against the NIC hand-off requirements, by working concrete cases through it step by step and recomputing its budgets. Each finding below was shown with a failing case, and the specification was fixed accordingly. Testbench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 10 28 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1 due tested per slot
+     - A descriptor 20 ns in the past, inside the current 64 ns slot, was inserted and left only when the slot ended, about 27 cycles later and up to 59, against the 6-cycle bound. It also cost two bank operations.
+     - serious
+     - Due means a departure time at or before W on all 48 bits, and a due descriptor never touches a bank.
+     - ``test=due``
+   * - R2 walk took new links
+     - An insert for level-1 slot J linked behind the tail that the cascade had already read, so the cascade stopped at its own copy of the tail and the descriptor and its record were lost. The same happened at level 0 with an insert 255 slots ahead of the slot being walked.
+     - serious
+     - Every walk detaches its list in the table access that starts it, and later links start a new list that is walked in turn.
+     - ``test=cascade``
+   * - R3 reach counted from W
+     - With lane 0 still walking slot 100 of period P, a descriptor for slot 100 of P+1 was released directly, 16.3 us early. After a forward step, a level-1 descriptor shared a list with the period being cascaded and left 4.19 ms early.
+     - serious
+     - Each level's reach counts from its oldest slot not yet walked or cascaded, and the cascade links into a level-0 slot only once it is free for the new period.
+     - ``test=reach``, ``test=steps``
+   * - R4 insert behind the search
+     - An insert into an empty slot, granted two cycles after the slot ended, set the bitmap after the lane's search had passed it, and the descriptor waited a full turn of level 0.
+     - serious
+     - The link compares its target slot with W, and a link into an ended slot is released directly.
+     - ``test=reach``
+   * - R5 one queue reordered
+     - Two descriptors of one queue in one slot went to different banks and left in reverse order. A due descriptor also overtook an older one still being walked, and one sent to level 1 at 257 slots was linked behind a later one sent to level 0.
+     - serious
+     - Bank and lane are a fixed hash of the queue, a lane takes a due descriptor only with no ended slot left, and level 0 is used only while the period's level-1 slot is empty and not being cascaded. The one order still not kept is stated in the Interface chapter, section Order.
+     - ``test=order``
+   * - R6 order-check compare wrapped
+     - A queue idle for 3 s compared as earlier modulo 2^32, was flagged and kept its old time. After reset, unwritten entries flagged first traffic and gave an unknown status in four-state simulation.
+     - serious
+     - Each entry has a valid bit, a sweep invalidates every entry after a core reset before ``enq_ready`` rises, an ageing sweep invalidates old entries, and rejects do not touch the check.
+     - ``test=order``, and the four-state simulation after reset
+   * - R7 crossing restarted by the other reset
+     - A short core reset released the core's edge detector while the ``ts_clk`` side still held its toggle at 1, so an old time load was applied again. A long AHB or time reset alone could make up a step, a load of zero or a register access.
+     - serious
+     - Each crossing has one reset made from both domains' resets, asserted in both at once and released at the sending end first, covering toggles, detectors and held data.
+     - ``test=domain_reset``
+   * - R8 core reset left misclassifying
+     - After ``rst_n`` alone the time, increment, horizon and cascade start ``K`` were cleared while the agent kept stepping, so every later descriptor met W near 0 and was rejected past the horizon, with no sign to software.
+     - serious
+     - After a core reset the block stays disabled until it is reprogrammed, the time is loaded and ENABLE is set, and a sticky status bit on the ``ahb_hclk`` side records the reset.
+     - ``test=core_reset``
+   * - R9 parity error followed
+     - A flipped next pointer walked into another list or the free list, released and freed records that were still linked, and could loop forever on stale tail halves.
+     - serious
+     - Parity is checked one cycle after the read, a record is released only after the pointer to it has checked, a record count ends every walk, and an error ends the walk and counts the loss.
+     - ``test=parity``
+   * - R10 cascade started too late
+     - With the cascade starting 32 level-0 slots before period J (``K`` = 32), it had 1,702 cycles before slot 0 of period J ended, too few to move a full bank, and about 5% of a full slot left up to 3 us late.
+     - serious
+     - ``K`` defaults to 128, as sized in the specification, section Cascade.
+     - ``test=cascade``
+   * - R11 drop judged over every strap
+     - Feeding each supply over the whole length of every M7 strap read under 1% and hid the block's real drop, which adds to the chip's.
+     - lesser
+     - The drop is judged with feeds only at the north and south ends of the M7 straps, and the integration notes carry the measured figure.
+     - the sign-off ``ir`` check with feeds at the M7 strap ends
+   * - R12 loop budget and band widths
+     - The walk loop budget summed to more than the period once the OCV derate was applied to the wire, and the bands overran the core by 4 um with the halos outside the bank channels.
+     - lesser
+     - The budget was restated with the derate, and the bands are marked as first estimates with the inner halos inside the channels.
+     - placed timing of the walk loop, and the floorplan check in CI
+   * - R13 staging depth from the cell estimate
+     - The finding held that ``STAGE_DEPTH`` should follow the back-pressure to be absorbed rather than the planned size.
+     - not taken
+     - Every depth from 8 to 24 meets the requirements and serves the function, so the depth is chosen in that range to come nearest the planned size, and the specification states the back-pressure it absorbs.
+     - ``test=backpressure``

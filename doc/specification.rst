@@ -1,0 +1,404 @@
+Specification
+=============
+
+The block ``edt_wheel`` is the earliest-departure-time pacing wheel of one port of a 2x400G host NIC. It takes transmit descriptors with a departure time, holds them in a two-level timing wheel over two element-store banks, and hands each one to the transmit queue schedulers once the local copy of the port's IEEE 1588 time has passed its departure time. It is hardened as one flat level on the ASAP7 kit cut to seven metals, and it runs at 805.7 MHz (1,241 ps), the clock of the port's 512-bit MAC path (412.5 Gb/s of 64b/66b code over 512 bits). The NIC places two copies. The requirements are those of the NIC hand-off requirements, and the ports, registers and their behaviour are given in the Interface chapter.
+
+Data flow and units
+-------------------
+
+A descriptor enters at ``edt_enqueue`` and is classified once against the wheel time W. A due descriptor goes straight to the order check of its lane and never touches a bank. A paced descriptor is linked by its bank's list manager into a level-0 or level-1 slot, and a descriptor beyond level 1 is written to the overflow table. The wheel state keeps the occupancy of every slot, and the slot search gives each lane its next ended level-0 slot and the cascade its next level-1 slot. A lane walks the slot's list one record per cycle, and each record passes the order check into the staging buffer and the output register. The cascade moves level-1 lists into level 0 ahead of their period and rescans the overflow table.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Unit
+     - Count
+     - Function
+   * - ``edt_enqueue``
+     - 1
+     - port skid buffer, classification against W (due, level 0, level 1, overflow, reject)
+   * - ``edt_list_manager``
+     - 2
+     - one per bank: bank arbitration, free records, head and tail table access, insert, link and walk addressing
+   * - ``edt_wheel_state``
+     - 1
+     - occupancy bitmaps in flops (256 bits per level and bank), cursors, wheel time W
+   * - ``edt_slot_search``
+     - 1
+     - next occupied slot at or after a cursor in a 256-bit map, in two stages of 16 groups of 16
+   * - ``edt_cascade``
+     - 1
+     - level-1 to level-0 moves, remainder lists, overflow rescan, the overflow macro and its 256 valid bits
+   * - ``edt_release_lane``
+     - 2
+     - walk control, staging buffer of ``STAGE_DEPTH`` entries, output port register
+   * - ``edt_order_check``
+     - 2
+     - last departure time of the lane's 512 queues, reset and ageing sweeps
+   * - ``edt_time_base``
+     - 1
+     - 64-bit ns and 32-bit fraction timer, increment, steps and loads
+   * - ``edt_time_sync``
+     - 1
+     - ``ts_clk`` capture of step codes and time loads, crossing into ``clk``
+   * - ``edt_ahb_slave``
+     - 1
+     - AHB-Lite slave on ``ahb_hclk``, request side of the register crossing
+   * - ``edt_registers``
+     - 1
+     - registers and counters on ``clk``, acknowledge side of the register crossing
+   * - ``edt_sram_2048x39``, ``edt_sram_256x64``, ``edt_sram_256x128``, ``edt_rf_128x64``
+     - 4, 4, 1, 4
+     - wrappers of the memory macros
+   * - ``edt_clock_gate``
+     - many
+     - wrapper of the integrated clock gate, with ``scan_en`` as test enable
+   * - ``edt_sync``, ``edt_reset_sync``
+     - many
+     - wrappers of the two-flop synchronizer and the reset synchronizer
+
+Memories
+--------
+
+.. list-table:: Memory macros
+   :header-rows: 1
+   :widths: 18 22 7 53
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+   * - element store
+     - ``fakeram7_2048x39``
+     - 4
+     - two banks of 2,048 records, each bank a pair of macros (A and B) with separate address, enable and write controls
+   * - head and tail tables
+     - ``fakeram_256x64``
+     - 4
+     - one per level and bank, one entry per slot
+   * - overflow
+     - ``fakeram_256x128``
+     - 1
+     - 256 entries with the full departure time
+   * - last departure
+     - ``fakeregfile_128x64``
+     - 4
+     - 1R1W, two per lane, two entries per row written with the bit mask
+
+.. list-table:: Record and entry layouts
+   :header-rows: 1
+   :widths: 25 60 15
+
+   * - Word
+     - Fields (bits)
+     - Used
+   * - record half A
+     - next pointer (11) in read-data bits 38:28, handle (20), parity (1)
+     - 32 of 39
+   * - record half B
+     - queue (10), length (14), fine time (14, departure bits 13:0), parity (1)
+     - 39 of 39
+   * - table entry
+     - head (11), tail (11), tail handle (20), record count (12), parity (1)
+     - 55 of 64
+   * - overflow entry
+     - queue (10), handle (20), length (14), departure time (48), parity (1)
+     - 93 of 128
+   * - last-departure row
+     - two entries, each departure bits 30:0 (31) and valid (1)
+     - 64 of 64
+
+The next pointer sits in read-data bits 38:28 because those pins are nearest the address pins (List walk loop). The upper departure bits of a record are known from the slot that holds it, so the fine time is enough.
+
+A tail record's half A is not written when it is inserted. The table entry keeps its handle instead, and half A is written only when a later record is linked behind it, so a link is one write and never a read-modify-write. An insert is therefore one bank operation: half A at the old tail and half B at the new record, at two addresses in one cycle. A walk step reads both halves at one address.
+
+The bank of a queue is the XOR of its ten bits, and bank N feeds lane N. Queue numbers that differ in one bit fall in different banks. Within a lane the order-check entry is addressed by queue bits 9:1, because bit 0 follows from those nine bits and the bank, so the 512 queues of a lane map one to one onto its 512 entries.
+
+Free records come from a recycle FIFO of 16 addresses per bank, then from a counter of records never used, then from a free list linked through half A. A freed record enters the FIFO, or is pushed onto the free list with one half-A write when the FIFO is full. The free list refills the FIFO with half-A reads in idle bank cycles.
+
+Wheel operation
+---------------
+
+The wheel time W is the local time held so that it never decreases.
+
+.. list-table:: Wheel levels
+   :header-rows: 1
+
+   * - Level
+     - Slot
+     - Slot index
+     - Slots
+     - Reach
+   * - 0
+     - 64 ns
+     - W bits 13:6
+     - 256
+     - 256 x 64 ns = 16,384 ns (16.4 us)
+   * - 1
+     - 16,384 ns (one period)
+     - W bits 21:14
+     - 256
+     - 256 x 16,384 ns = 4,194,304 ns (4.2 ms)
+
+A level-0 slot is walked only after it has ended, so that no descriptor leaves before its departure time. Every walk, by a lane or by the cascade, detaches its list in the table access that starts it. That access reads head, tail, tail handle and count and marks the slot empty in the same operation, so a link that arrives later starts a new list and cannot be lost behind a tail that the walk has already read. When a link is granted, the list manager compares the target level-0 slot with W, and a link into a slot that has ended is released directly. This covers an insert granted after the lane's search has passed the slot.
+
+The reach of each level is measured from the bank's oldest slot of that level not yet walked or cascaded, not from W. A lane that lags by some slots, or a cascade that is still working after a forward step, then never shares one list between two turns of the wheel.
+
+Each bank grants one operation per cycle among walk, cascade, insert and free-list work, round robin, so no requester with work waits more than three cycles. Table entries are read and written back through a pipeline with a bypass for back-to-back operations on one slot.
+
+Cascade
+~~~~~~~
+
+Level-1 slot J of a bank is cascaded from ``K`` level-0 slots before period J begins (``K`` is CASCADE_LEAD, default 128). The cascade walks the detached list. A record whose level-0 slot is already free for period J (walked for period J-1, or empty) is linked into level 0. The others are relinked onto the bank's remainder list, whose head, tail and tail handle are held in flops. Descriptors for period J that arrive meanwhile join a new list on level-1 slot J, which the cascade walks in turn. When period J begins, the cascade drains the remainder list and whatever slot J still holds, and links each record once its level-0 slot is free. A record that is already due when the cascade reads it is released directly.
+
+The default K is sized for a full bank. With ``K`` = 128 the cascade starts 128 x 64 ns = 8,192 ns, or 6,600 cycles at 1,241 ps, before period J begins. Moving a record costs two bank operations (the walk read and the link write), so a level-1 slot holding all 2,048 records of a bank needs 4,096 operations, which is 62% of the window. A full slot also leaves the other requesters of that bank no record to walk and none to insert, so the cascade has the bank nearly to itself. A record sent to the remainder list costs two more operations, but its level-0 slot ends correspondingly later.
+
+The overflow table is rescanned once per level-1 turn. Each valid entry is classified again as if it had just been enqueued, and leaves the table at the first rescan at which it is within reach.
+
+List walk loop
+--------------
+
+A walk step must follow one record per bank per cycle, so the next pointer goes from macro A's read data to the address pins of both macros of the bank within one cycle. It is the only macro-to-macro path of the block and it cannot be pipelined. Half-A parity is not in this path. It is checked one cycle after the read, and a record is released and freed only after the half A that pointed to it has checked. The record count in the table entry ends every walk, so a corrupted pointer cannot make a walk loop.
+
+.. list-table:: Walk loop budget (estimate, typical-only SRAM view)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - period less setup uncertainty, 1,241 - 37
+     - 1,204
+   * - macro clock to output, 218 ps with the 10% derate for a typical-only view
+     - 240
+   * - macro address setup, 50 ps with the same derate
+     - 55
+   * - left for wire and address mux, 1,204 - 240 - 55 = 909, less the 5% OCV derate
+     - about 860
+
+The wire runs on M4 to M7 around the grid straps. In the macro LEF the next-pointer pins lie 50 to 68 um from the south edge of the macro and the address pins 141 to 158 um, so a pointer bit travels 73 to 108 um along the channel and about 20 um across it to macro B, up to about 135 um in all. The wire and the two-level address mux are expected to need about 600 ps, which leaves a margin of about 260 ps. This is a first estimate until placed timing of the loop is available.
+
+Throughput
+----------
+
+The enqueue port takes one descriptor per cycle. Minimum-size frames at 400G arrive at 595 Mpps, which is 595 / 805.7 = 0.74 of the enqueue cycles. Due descriptors use no bank operation, and 0.74 a cycle is within one lane's rate of one a cycle even when one queue carries them all.
+
+Paced traffic of 300 Mpps is 300 / 805.7 = 0.372 descriptors a cycle. At level 0 each costs two bank operations (insert and walk step), 0.745 operations a cycle. Spread over both banks that is 0.37 of each, and if one queue carries all of it, 0.75 of one bank, which leaves a quarter of that bank for free-list and cascade work. A descriptor that passes through level 1 costs four operations (insert, cascade read, cascade link, walk), so paced traffic at 300 Mpps beyond the level-0 reach needs both banks, at 0.745 of each.
+
+Release port budget
+-------------------
+
+The schedulers sit across the die and decide eligibility in the same cycle, so a release port leaves 65% of the period outside the block, 0.65 x 1,241 = 807 ps. Inside remain 1,241 - 807 - 37 = 397 ps, about 400 ps. The lane's output register therefore drives the port pins directly, with nothing after it. ``relN_ready`` goes only to the enable of that register and to the staging read pointer, a fanout of about 50 flops that is buffered within the 400 ps. The order-check read and write-back and the staging write are kept in their own pipeline stages ahead of the output register.
+
+Clocks, resets and modes
+------------------------
+
+There are two modes. ``func`` runs the three clocks at the periods of the Interface chapter. ``shift`` runs every clock at the scan shift rate with ``scan_en`` and ``scan_mode`` at 1, and capture is timed by ``func``.
+
+.. list-table:: Clock uncertainty
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Setup
+     - Hold
+   * - ``func``
+     - ``clk``
+     - 37 ps
+     - 8 ps
+   * - ``func``
+     - ``ahb_hclk``
+     - 75 ps (3% of 2.5 ns)
+     - 8 ps
+   * - ``func``
+     - ``ts_clk``
+     - 300 ps (3% of 10 ns)
+     - 8 ps
+   * - ``shift``
+     - every clock
+     - 300 ps (3% of the shift period)
+     - 8 ps
+
+Each clock has its own active-low reset (``rst_n``, ``ahb_hresetn``, ``ts_rst_n``), asserted asynchronously and released through an ``edt_reset_sync`` of its own domain. Every other flop uses a synchronous reset on the synchronized reset, because no ASAP7 scan flop has an asynchronous reset.
+
+A reset of one domain alone is handled at each crossing. Each crossing has one reset of its own, made from both domains' synchronized resets. It is asserted at once in both domains, released first at the sending end once both domain resets have ended, and released at the receiving end two of its own edges later. Toggles, edge detectors and held data are all under it, so that no step, load or register access is lost halfway and then made up.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Crossing
+     - Sending end
+     - Receiving end
+     - Scheme
+   * - time requests
+     - ``ts_clk``
+     - ``clk``
+     - toggle through ``edt_sync`` with held step code or load value, applied in the ``clk`` cycle after it arrives
+   * - register access
+     - ``ahb_hclk``
+     - ``clk``
+     - request toggle with held address, write data and direction, acknowledge toggle back with held read data, under one crossing reset
+   * - reset inputs
+     - outside
+     - each domain
+     - ``edt_reset_sync``, bypassed when ``scan_mode`` is 1
+
+The design has full scan and clock gating throughout. Chains 0 to 7 are on ``clk``, chain 8 on ``ahb_hclk`` and chain 9 on ``ts_clk``, and the ``clk`` flops are shared evenly among the eight ``clk`` chains. The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched after placement. ``scan_mode`` bypasses the reset synchronizers, so the tester controls every reset during shift and capture.
+
+Floorplan
+---------
+
+The outline is set at RTL freeze from the measured area. The first estimate, used until then, comes from the cell count and the macro areas in the LEFs.
+
+.. list-table:: Macro sizes
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - 4
+     - 13,548
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 4
+     - 2,809
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1
+     - 1,404
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4
+     - 1,124
+   * - total
+     -
+     - 13
+     - 18,885
+
+About 50,000 cells take about 6,700 um2, so the core holds (6,700 + 18,885) / 0.52 = 49,200 um2. With a width-to-height ratio of 1.2 the height is the square root of 49,200 / 1.2, 203 um, and the width 243 um. Every macro carries a 2 um halo and stays on the manufacturing grid.
+
+.. list-table:: Bands, west to east (first estimates)
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Band
+     - Width (um)
+     - Contents
+   * - west
+     - 45
+     - enqueue port and classifier, cascade, overflow macro at the north
+   * - bank 0
+     - 60.7
+     - A0 mirrored with pins east (20.33), channel with list manager 0 and the walk logic (20, halos included), B0 with pins west (20.33)
+   * - centre
+     - 35
+     - the four table macros in a column, wheel state and slot search beside them
+   * - bank 1
+     - 60.7
+     - as bank 0
+   * - east
+     - 30
+     - lane 0 with its two register files in the north half, lane 1 with its two in the south half, order checks, staging buffers, release ports
+   * - south
+     - about 36 deep
+     - under the macros: AHB-Lite slave, registers and counters, time base and time sync, scan ports, clock and reset entry
+
+The bands sum to 45 + 60.7 + 35 + 60.7 + 30 = 231.3 um. The halos on the outer sides of the four element-store macros add 8 um, which leaves about 4 um of the 243 um core width. The element-store macros stand upright, flush with the north core edge, so the south band is 203 - 166.6 = 36.4 um deep under them. The table column is about 180 um tall with its halos, and the south band is only about 21 um deep under it. Every other macro turns its M4 pins toward the logic it serves and away from neighbouring macros.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+   * - enqueue
+     - west
+     - 94
+   * - release lane 0
+     - east, north half
+     - 48
+   * - release lane 1
+     - east, south half
+     - 48
+   * - AHB-Lite
+     - south, west part
+     - 88
+   * - time distribution
+     - south, middle
+     - 102
+   * - ``clk`` and ``rst_n``
+     - south, centre
+     - 2
+   * - scan
+     - south, east part
+     - 22
+
+The south edge carries 214 pins over 243 um and the west edge 94 over 203 um, both far below the track capacity of one layer.
+
+Technology change
+-----------------
+
+The block is built and signed off on seven metals. M8, M9, V7 and V8 are removed from the flow's copy of the kit at build time, as described in the Integration chapter. Signals route on M2 to M7, the macros keep their pins on M4, and the layout has no shape above M7.
+
+Power grid
+----------
+
+The grid consists of the M1 and M2 followpin rails, vertical straps on M5 and M7 and horizontal straps on M6. Each strap layer takes at most 20% of its routing tracks, to leave room for the walk loop and the clock. Macro supply pins on M4 join M5 straps over the macros.
+
+The ``VDD`` and ``VSS`` block pins are the M7 straps, on which the chip grid lands. No chip wire crosses the block on seven metals, so the chip reaches the straps only at the north and south die edges, and the static drop is analysed with the supply fed only at the north and south ends of the M7 straps. The limit is 3% per rail, 21 mV at the 0.7 V typical supply. Macro power for the analysis is 3.0 mW per ``fakeram7_2048x39`` and 1.0 mW for every other macro, 21 mW for the 13 macros, and the cells take their power from the sustained-workload run of the testbench.
+
+Clock tree
+----------
+
+The ``clk`` tree is rooted at the ``clk`` pin at the south centre and balanced to the flops. The clock pins of the macros are taken off the net before tree synthesis and hung on the register tree afterwards, so that the tree is balanced over the flops alone and the macro clock pins do not pull its insertion delay. Clock wires use M5 and M6 with double spacing. The ``ahb_hclk`` and ``ts_clk`` trees stay within the south band.
+
+Sizes and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Item
+     - Planned
+     - Note
+   * - placed cells
+     - about 50,000
+     - first estimate, counted at first synthesis
+   * - ``STAGE_DEPTH``
+     - 16, within 8 to 24
+     - set at first synthesis to come nearest the planned cell count. An entry is 46 bits, so each step of the depth is 92 flops over both lanes, and the range moves the count by about 740 flops either side of 16. The depth absorbs one cycle of ``relN_ready`` low per entry during a walk, 16 cycles (19.9 ns) at the planned depth
+   * - SLVT cells
+     - at most 35%
+     -
+   * - utilization
+     - 52%
+     - standard cells, taps and macros over the core
+   * - aspect ratio
+     - 1.2 (width to height)
+     -
+   * - static IR drop
+     - 3% per rail
+     - feeds at the M7 strap ends
+   * - setup
+     - SS, 0.63 V, 100 C
+     - 5% OCV on cells and nets, 10% on the macros, which have only a typical view
+   * - hold
+     - SS and FF (0.77 V, 0 C)
+     - same derates
+   * - time inside the block, enqueue
+     - 646 ps
+     - 1,241 x 0.55 - 37
+   * - time inside the block, release
+     - about 400 ps
+     - see Release port budget
+   * - time inside the block, AHB-Lite
+     - 1,175 ps
+     - 2,500 x 0.5 - 75
+   * - time inside the block, time inputs
+     - 5,700 ps
+     - 10,000 x 0.6 - 300
