@@ -16,7 +16,7 @@ The plan was reviewed before design work against the NIC hand-off requirements, 
      - A descriptor 20 ns in the past, inside the current 64 ns slot, was inserted and left only when the slot ended, about 27 cycles later and up to 59, against the 6-cycle bound. It also cost two bank operations.
      - serious
      - Due means a departure time at or before W on all 48 bits, and a due descriptor never touches a bank.
-     - ``test=due``
+     - ``test=due_latency``
    * - R2 walk took new links
      - An insert for level-1 slot J linked behind the tail that the cascade had already read, so the cascade stopped at its own copy of the tail and the descriptor and its record were lost. The same happened at level 0 with an insert 255 slots ahead of the slot being walked.
      - serious
@@ -46,7 +46,7 @@ The plan was reviewed before design work against the NIC hand-off requirements, 
      - A short core reset released the core's edge detector while the ``ts_clk`` side still held its toggle at 1, so an old time load was applied again. A long AHB or time reset alone could make up a step, a load of zero or a register access.
      - serious
      - Each crossing has one reset made from both domains' resets, asserted in both at once and released at the sending end first, covering toggles, detectors and held data.
-     - ``test=domain_reset``
+     - ``test=resets``
    * - R8 core reset left misclassifying
      - After ``rst_n`` alone the time, increment, horizon and cascade start ``K`` were cleared while the agent kept stepping, so every later descriptor met W near 0 and was rejected past the horizon, with no sign to software.
      - serious

@@ -126,7 +126,7 @@ Rejected descriptors leave on the lane of their queue like any other, so that th
 AHB-Lite (``ahb_hclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready`` are inputs, and ``ahb_hreadyout``, ``ahb_hrdata[31:0]`` and ``ahb_hresp`` are outputs, with the usual AHB-Lite meaning. The slave takes only aligned 32-bit transfers. Every NONSEQ or SEQ transfer to the slave is carried to the register file on ``clk`` and back, so it has wait states (``ahb_hreadyout`` low) until the register file has answered. IDLE and BUSY transfers, and cycles without ``ahb_hsel``, get an OKAY response with no wait state.
+``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready`` are inputs, and ``ahb_hreadyout``, ``ahb_hrdata[31:0]`` and ``ahb_hresp`` are outputs, with the usual AHB-Lite meaning. The slave takes only aligned 32-bit transfers. Every NONSEQ or SEQ transfer to the slave is carried to the register file on ``clk`` and back, so it has wait states (``ahb_hreadyout`` low) until the register file has answered: 5 to 7 ``ahb_hclk`` cycles, reads and writes alike. IDLE and BUSY transfers, and cycles without ``ahb_hsel``, get an OKAY response with no wait state.
 
 A transfer gets the two-cycle ERROR response when ``ahb_hsize`` is not word (``3'b010``), when ``ahb_haddr[1:0]`` is not zero, or when the core is in reset (see Resets of one domain). A transfer with an ERROR response has no effect.
 
@@ -227,7 +227,7 @@ After a core reset every entry is invalid, and INIT_DONE rises once all entries 
 Throughput
 ~~~~~~~~~~
 
-The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains paced traffic at 300 Mpps (0.372 descriptors per cycle, every one to level 0) and due traffic at 595 Mpps (0.74 per cycle) without limit of time. Each lane's staging buffer holds 16 descriptors (``STAGE_DEPTH``, accepted from 8 to 24), so a lane absorbs 16 cycles of ``relN_ready`` low during a walk without a bubble when ``relN_ready`` returns.
+The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains paced traffic at 300 Mpps (0.372 descriptors per cycle, every one to level 0) and due traffic at 595 Mpps (0.74 per cycle) without limit of time. Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns.
 
 Requests that meet
 ------------------
@@ -405,7 +405,7 @@ All registers are 32 bits at word addresses. Unmapped addresses read 0 and ignor
      - 0
      - time loads applied, from the time-distribution port and from software
 
-STATUS bit 0 is held on the ``ahb_hclk`` side. It is set in every ``ahb_hclk`` cycle in which the register crossing's reset is asserted there, so it reads 1 after power-on and after every core reset, until software clears it. READY is ENABLE and TIME_LOADED and INIT_DONE. TIME_LOADED rises at the first time load or software time write after a core reset.
+STATUS bit 0 is held on the ``ahb_hclk`` side. It is set in every ``ahb_hclk`` cycle in which the register crossing's reset is asserted there, so it reads 1 after power-on, after every core reset and after every AHB reset, until software clears it. The AHB side cannot tell whether the core was reset while it was itself in reset, so an AHB reset alone sets the bit too. READY is ENABLE and TIME_LOADED and INIT_DONE. TIME_LOADED rises at the first time load or software time write after a core reset.
 
 Start-up
 ~~~~~~~~
@@ -428,8 +428,8 @@ Resets of one domain
    * - ``rst_n``
      - Every descriptor held is dropped, the time, registers and counters return to their reset values, and the block is disabled. ``enq_ready`` and ``relN_valid`` are low from the first ``clk`` edge of the reset until READY is 1 again. Every AHB transfer gets an ERROR response while the reset, or the register crossing's reset that follows it, is asserted. STATUS.CORE_RESET reads 1 afterwards. The time-distribution port's requests are dropped while the crossing is in reset.
    * - ``ahb_hresetn``
-     - The AHB slave returns to idle and a transfer in its wait states is dropped. The core keeps running and releasing, its registers keep their values, and no register access is made up.
+     - The AHB slave returns to idle and a transfer in its wait states is dropped. A write dropped so may still have taken effect in the register file. The core keeps running and releasing, its registers keep their values, and no register access is made up. STATUS.CORE_RESET reads 1 afterwards.
    * - ``ts_rst_n``
      - No step or load is applied while it is asserted, none is made up when it ends, and the timer keeps running on its increment.
 
-An access in the first cycle after a reset ends: ``enq_ready`` is still low after ``rst_n`` (the block is disabled), an AHB transfer in the first ``ahb_hclk`` cycle after ``ahb_hresetn`` ends is answered normally once the register crossing is out of reset, and a step or load in the first ``ts_clk`` cycle after ``ts_rst_n`` ends is applied if the crossing is out of reset, else dropped.
+An access in the first cycle after a reset ends is refused, never half done. ``enq_ready`` is still low after ``rst_n``, because the block is disabled. An AHB transfer in the first ``ahb_hclk`` cycles after ``ahb_hresetn`` or ``rst_n`` ends gets an ERROR response until the register crossing is out of reset, a few cycles later, and is answered normally from then on. A step or load in the first four ``ts_clk`` cycles after ``ts_rst_n`` ends is dropped, because the crossing's own reset is released only then.
