@@ -215,7 +215,11 @@ Order
 
 Descriptors of one queue keep the order of their departure times, and descriptors of one queue with departure times in one level-0 slot leave in the order in which they were enqueued. A lane takes a due descriptor only when it has no ended slot left to walk.
 
-One case is not kept: a due descriptor can leave ahead of an earlier-enqueued descriptor of its queue that waits in a level-0 slot which has not ended yet, when the due descriptor's departure time is later than that descriptor's. The order check then flags the one that leaves second only if its departure time is earlier than the first's.
+Three cases are not kept, and the order check flags the descriptor that leaves second whenever its departure time is earlier than the first's:
+
+* A due descriptor can leave ahead of an earlier-enqueued descriptor of its queue that waits in a level-0 slot which has not ended yet.
+* A due descriptor that waits behind back-pressure can be passed by a record of its queue whose slot ends meanwhile, because a lane walks ended slots first.
+* Records of one level-1 slot, or of the overflow table, that are already due when the cascade or the rescan reads them leave in list order, which is their enqueue order, not in time order.
 
 Departure-order check
 ~~~~~~~~~~~~~~~~~~~~~
@@ -259,7 +263,7 @@ Requests that meet
 Registers
 ---------
 
-All registers are 32 bits at word addresses. Unmapped addresses read 0 and ignore writes, with an OKAY response. Counters are 32 bits, wrap, and are cleared only by a core reset.
+All registers are 32 bits at word addresses. Unused bits read 0. Writes to read-only registers and unmapped addresses are ignored with an OKAY response, and unmapped addresses read 0. Counters are 32 bits, wrap, and are cleared only by a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +414,7 @@ STATUS bit 0 is held on the ``ahb_hclk`` side. It is set in every ``ahb_hclk`` c
 Start-up
 ~~~~~~~~
 
-After a core reset the block holds nothing, its registers and counters are at their reset values, the local time is 0 and it is disabled. ``enq_ready`` and both ``relN_valid`` stay low until READY is 1. Software waits for INIT_DONE, programs INCR_NS, INCR_FRAC, COARSE_STEP, HORIZON and CASCADE_LEAD, has the time loaded (from the time-distribution port or by a software write), and sets ENABLE. Clearing ENABLE stops new enqueues (``enq_ready`` low) and releases.
+After a core reset the block holds nothing, its registers and counters are at their reset values, the local time is 0 and it is disabled. ``enq_ready`` and both ``relN_valid`` stay low until READY is 1. Software waits for INIT_DONE, programs INCR_NS, INCR_FRAC, COARSE_STEP, HORIZON and CASCADE_LEAD, has the time loaded (from the time-distribution port or by a software write), and sets ENABLE. Clearing ENABLE stops new enqueues (``enq_ready`` low) and new offers on the release ports. An offer already on a release port stays until it is taken.
 
 Parity errors
 ~~~~~~~~~~~~~

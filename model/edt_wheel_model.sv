@@ -5,7 +5,7 @@ package edt_wheel_model_pkg;
   localparam int  PERIOD_NS        = 16384;
   localparam int  RECORDS          = 2048;
   localparam int  OVERFLOW_ENTRIES = 256;
-  localparam int  STAGE_DEPTH      = 16;
+  localparam int  STAGE_DEPTH      = 8;
   localparam int  QUEUES           = 1024;
 
   // register map

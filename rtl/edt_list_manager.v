@@ -249,7 +249,7 @@ module edt_list_manager (
 
   localparam RECYCLE_BITS = 4;
   localparam [RECYCLE_BITS:0] RECYCLE_FULL = 1 << RECYCLE_BITS;
-  localparam [RECYCLE_BITS:0] PUSH_LEVEL = RECYCLE_FULL - 2;
+  localparam [RECYCLE_BITS:0] PUSH_LEVEL = RECYCLE_FULL;
   localparam [RECYCLE_BITS:0] REFILL_LEVEL = 3;
 
   reg  [10:0] recycle [0:RECYCLE_FULL-1];
@@ -763,9 +763,10 @@ module edt_list_manager (
 
   // E: deliver, free or abort
 
-  // the tail half A of a list is never written, so its parity is not checked
+  // the tail half A of a list is never written, so its parity is not checked,
+  // and a free-list pop reads half A alone
   wire e_is_free = (e_engine == ENGINE_FREE);
-  wire e_data_good = (e_is_free || e_last || e_ok_a) && (e_is_free || e_ok_b);
+  wire e_data_good = e_is_free ? e_ok_a : (e_last || e_ok_a) && e_ok_b;
   wire e_live = e_valid && !e_suppressed && !engine_abort[e_engine];
   wire e_good = e_live && e_data_good;
 
@@ -791,7 +792,7 @@ module edt_list_manager (
   assign cascade_busy = engine_active[1];
   assign remainder_empty = !rem_valid;
 
-  wire [11:0] e_lost = engine_fail[0] ? engine_lost[0] : engine_fail[1] ? engine_lost[1] : 12'd0;
+  wire [11:0] e_lost = engine_fail[0] ? engine_lost[0] : engine_fail[1] ? engine_lost[1] : engine_fail[2] ? free_length : 12'd0;
 
   // engine state
 

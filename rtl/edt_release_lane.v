@@ -126,9 +126,25 @@ module edt_release_lane #(
   // a slot that ends while the lane is clean is checked on its own; an
   // insert granted in the same cycle is seen through the map update
   wire ended_busy = l0_map[ended_index] || (map_valid && !map_level && map_set && (map_index == ended_index));
-  wire tick_clear = clean && slot_tick && slot_tick_one && !ended_busy;
-  wire tick_dirty = clean && slot_tick && !(slot_tick_one && !ended_busy);
+  wire tick_bad = slot_tick && !(slot_tick_one && !ended_busy);
+  wire tick_clear = clean && slot_tick && !tick_bad;
+  wire tick_dirty = clean && tick_bad;
   wire act_miss = acting && !act_hit;
+
+  // slots that end during a search are checked the same way, so that a
+  // miss leaves the lane clean even when W moves a slot every few cycles
+  reg  swept;
+  wire swept_now = swept && !tick_bad;
+  wire miss_clean = act_miss && swept_now;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      swept <= 1'b0;
+    else if (launch)
+      swept <= !tick_bad;
+    else if (tick_bad)
+      swept <= 1'b0;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -149,7 +165,7 @@ module edt_release_lane #(
         pending <= 1'b0;
       if (!running || tick_dirty)
         clean <= 1'b0;
-      else if (act_miss && (launch_slot == wheel_slot))
+      else if (miss_clean)
         clean <= 1'b1;
       cursor_changed <= cursor_step || cursor_load;
     end
@@ -157,7 +173,7 @@ module edt_release_lane #(
 
   assign cursor_step = tick_clear;
   assign cursor_load = act_miss || walk_started;
-  assign cursor_value = walk_started ? pending_next : launch_slot;
+  assign cursor_value = walk_started ? pending_next : miss_clean ? wheel_slot : launch_slot;
   assign walk_request = pending;
   assign walk_slot = pending_slot[7:0];
 

@@ -1,5 +1,5 @@
 module edt_wheel #(
-  parameter STAGE_DEPTH = 16
+  parameter STAGE_DEPTH = 8
 ) (
   // core clock and reset
   input  wire        clk,

@@ -6,7 +6,7 @@ module edt_wheel_state (
 
   output wire         running,
   output reg  [47:0]  wheel_time,
-  output wire [41:0]  wheel_slot,
+  output reg  [41:0]  wheel_slot,
   output wire         slot_tick,
   output wire         slot_tick_one,
   output wire [7:0]   ended_index,
@@ -60,15 +60,19 @@ module edt_wheel_state (
   // wheel time, held while local time steps back
   wire [47:0] ahead = now_ns[47:0] - wheel_time;
 
+  // a slot has ended once W is at its last ns, so the slot index is taken
+  // from W + 1
+  wire [41:0] now_slot = now_ns[47:6] + {41'd0, &now_ns[5:0]};
+
   always @(posedge clk) begin
     if (!rst_n) begin
       wheel_time <= 48'd0;
+      wheel_slot <= 42'd0;
     end else if (!settle[0] || !ahead[47]) begin
       wheel_time <= now_ns[47:0];
+      wheel_slot <= now_slot;
     end
   end
-
-  assign wheel_slot = wheel_time[47:6];
 
   // slot boundary seen this cycle
   reg [41:0] last_slot;
