@@ -120,7 +120,7 @@ Free records come from a recycle FIFO of 16 addresses per bank, then from a coun
 Wheel operation
 ---------------
 
-The wheel time W is the local time held so that it never decreases.
+The wheel time W is the local time held so that it never decreases. Until two cycles after the first time load, W follows the local time in both directions, so the load itself is not held. Departure times are compared with W modulo 2^48: a descriptor is due when W minus its departure time, modulo 2^48, is below 2^47.
 
 .. list-table:: Wheel levels
    :header-rows: 1
@@ -155,6 +155,36 @@ Level-1 slot J of a bank is cascaded from ``K`` level-0 slots before period J be
 The default K is sized for a full bank. With ``K`` = 128 the cascade starts 128 x 64 ns = 8,192 ns, or 6,600 cycles at 1,241 ps, before period J begins. Moving a record costs two bank operations (the walk read and the link write), so a level-1 slot holding all 2,048 records of a bank needs 4,096 operations, which is 62% of the window. A full slot also leaves the other requesters of that bank no record to walk and none to insert, so the cascade has the bank nearly to itself. A record sent to the remainder list costs two more operations, but its level-0 slot ends correspondingly later.
 
 The overflow table is rescanned once per level-1 turn. Each valid entry is classified again as if it had just been enqueued, and leaves the table at the first rescan at which it is within reach.
+
+Pipelines and queues
+--------------------
+
+The classifier works in one stage on the port register. It compares the departure time with W and with the reach of each level, and writes the descriptor straight into its destination queue: the lane's due queue (8 entries), the bank's insert queue (4), or the overflow store queue (4). The port register holds while any destination queue is full, so ``enq_ready`` falls for all classes at once. A record is reserved at classification from a per-bank count of free records, so a descriptor that would find no record is rejected there with status 3.
+
+.. list-table:: Due path, from the enqueue handshake (cycle 0)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 1
+     - port register loaded, classification, due queue written at the end of the cycle
+   * - 2
+     - the lane takes the head of its due queue and presents the order-check read address
+   * - 3
+     - order-check compare, write-back and staging write
+   * - 4
+     - output register loaded
+   * - 5
+     - ``relN_valid`` high
+
+The list manager of each bank runs one operation per cycle through six stages: grant and record allocation (A), table read and occupancy update (R), table data with bypass (M), element-store access and table write (X), read data and parity (D), and delivery, free or abort (E). The grant goes round robin among the lane's walk, the cascade, inserts and free-list work. Each table keeps one write held back when it meets a read, and the bypass in M takes the write in X first, then the held write, then the macro's data. The recycle FIFO holds 16 addresses with two write ports, and a freed record is pushed onto the free list only when the FIFO is full. The link queue holds 8 entries and the direct-release queue 4.
+
+A lane keeps one slot search in flight: it is launched, its result arrives two cycles later, and the lane acts on it in the next cycle. The lane's oldest unwalked slot moves past a slot only when that slot's walk start is granted, which is the detach. A lane is clean when no ended slot is occupied. It checks each slot that ends, and takes due descriptors and direct releases only while clean. A walk step needs two free staging credits, or three while another of its steps is in flight, so nothing is lost under back-pressure.
+
+The order check indexes its two register files by the lane's queue index: bit 8 selects the file, bits 7:1 the row, and bit 0 the entry in the row. A flagged release writes nothing back, because the stored time is already the later one. The ageing sweep reads a row only in cycles in which no check is in its first two stages, at most every other cycle.
+
+Three clock gates of the ``edt_clock_gate`` wrapper serve each lane's staging buffer and the overflow valid bits. Synthesis infers the others from register enables.
 
 List walk loop
 --------------
