@@ -147,6 +147,13 @@ package edt_wheel_model_pkg;
     bit [63:0] sw_value;
     bit        sw_pending;
 
+    // a step that may land before or after a software time write
+    longint    last_step_cycle;
+    bit [95:0] last_step_delta;
+    bit        meet_open;
+    bit [95:0] meet_delta;
+    bit        meet_pending;
+
     // wheel time bounds and their history
     longint unsigned wlo;
     longint unsigned whi;
@@ -249,6 +256,11 @@ package edt_wheel_model_pkg;
       alt_is_event = 0;
       frac_known = 1;
       sw_pending = 0;
+      last_step_cycle = -1000000;
+      last_step_delta = 0;
+      meet_open = 0;
+      meet_delta = 0;
+      meet_pending = 0;
       wlo = 0;
       whi = 0;
       wlo_hist.delete();
@@ -500,6 +512,24 @@ package edt_wheel_model_pkg;
       last_event_cycle = cyc;
     endfunction
 
+    // the load sets the base and the step is added to it
+    function void ts_load_step(bit [63:0] value, bit [31:0] frac, bit [1:0] code, bit certain);
+      if (!certain) begin
+        ts_load(value, frac, 0);
+        alt_base += step_value(code);
+        cnt_hi[C_STEPS]++;
+        return;
+      end
+      ts_load(value, frac, 1);
+      main_base += step_value(code);
+      if (code == 2'd2 && coarse > SLOT_NS)
+        last_jump_cycle = cyc;
+      last_step_cycle = cyc;
+      last_step_delta = step_value(code);
+      cnt_lo[C_STEPS]++;
+      cnt_hi[C_STEPS]++;
+    endfunction
+
     function bit [95:0] step_value(bit [1:0] code);
       case (code)
         2'd0: return {32'd0, 64'd1} << 32;
@@ -518,6 +548,18 @@ package edt_wheel_model_pkg;
         alt_expire = -1;
         alt_is_event = 0;
         cnt_hi[C_STEPS]++;
+        return;
+      end
+      last_step_cycle = cyc;
+      last_step_delta = step_value(code);
+      // the alternative holds the written time here, so it is kept
+      if (sw_pending) begin
+        meet_open = 1;
+        meet_delta += step_value(code);
+        main_base += step_value(code);
+        cnt_lo[C_STEPS]++;
+        cnt_hi[C_STEPS]++;
+        last_event_cycle = cyc;
         return;
       end
       keep_old_path(cyc + SETTLE_CYCLES);
@@ -560,6 +602,8 @@ package edt_wheel_model_pkg;
       sw_pending = 1;
       sw_value = value;
       sw_begin_cycle = cyc;
+      meet_open = cyc - last_step_cycle <= SETTLE_CYCLES;
+      meet_delta = meet_open ? last_step_delta : 96'd0;
       alt_valid = 1;
       alt_base = {value, 32'd0};
       alt_extra_lo = 0;
@@ -591,6 +635,38 @@ package edt_wheel_model_pkg;
       end else if (!loaded)
         loaded_known = 1;
       alt_valid = 0;
+      // a step that crossed during the write is added to it, or came first and was overwritten
+      if (applied && meet_open) begin
+        alt_valid = 1;
+        alt_base = main_base;
+        alt_extra_lo = main_extra_lo;
+        alt_extra_hi = main_extra_hi;
+        alt_expire = -1;
+        alt_is_event = 0;
+        main_base += meet_delta;
+        meet_pending = 1;
+      end
+      meet_open = 0;
+    endfunction
+
+    // settle a software write that met a step, from a TIME_NS_LO read with the timer stopped
+    function int meet_resolve(bit [31:0] value);
+      bit [63:0] with_step, without;
+      if (!meet_pending)
+        return -1;
+      meet_pending = 0;
+      with_step = main_base[95:32];
+      without = alt_base[95:32];
+      alt_valid = 0;
+      if (value == with_step[31:0])
+        return 1;
+      if (value == without[31:0]) begin
+        main_base = alt_base;
+        return 0;
+      end
+      error($sformatf("time 0x%08x after a step met a software write, expected 0x%08x or 0x%08x",
+                      value, with_step[31:0], without[31:0]));
+      return -1;
     endfunction
 
     // registers

@@ -178,6 +178,14 @@ module edt_wheel_tb;
     return 10'(rnd() % 1024);
   endfunction
 
+  // handles are unique in a run but spread over all 20 bits: an odd multiplier
+  // and a mask of the run's own make the count a bijection
+  bit [19:0] handle_mask = 0;
+
+  function automatic bit [19:0] handle_of(int n);
+    return 20'(n * 20'h9E3B5) ^ handle_mask;
+  endfunction
+
   // enqueue driver: offers change on the falling edge only
 
   stim_t  stim[$];
@@ -203,7 +211,7 @@ module edt_wheel_tb;
         if (offer.relative)
           offer.tdep = longint'(m.now_ns()) + offer.offset;
         enq_queue = offer.queue;
-        enq_handle = 20'(next_handle);
+        enq_handle = handle_of(next_handle);
         next_handle = (next_handle + 1) % (1 << 20);
         enq_length = offer.length;
         enq_time = offer.tdep[47:0];
@@ -263,6 +271,8 @@ module edt_wheel_tb;
   longint count_window_to = -1;
   longint window_releases = 0;
   bit     enable_pending = 0;
+  int     enq_stall_run = 0;
+  int     enq_stall_max = 0;
 
   function automatic bit ready_possible();
     if (!rst_n || m.in_core_reset)
@@ -324,6 +334,12 @@ module edt_wheel_tb;
       if (!ready_possible() && (enq_ready || rel0_valid || rel1_valid))
         m.error($sformatf("block not ready yet but enq_ready %0b rel0_valid %0b rel1_valid %0b",
                           enq_ready, rel0_valid, rel1_valid));
+      if (enq_valid && !enq_ready) begin
+        enq_stall_run++;
+        if (enq_stall_run > enq_stall_max)
+          enq_stall_max = enq_stall_run;
+      end else
+        enq_stall_run = 0;
       if (enq_valid && enq_ready) begin
         enq_taken = 1;
         enq_count++;
@@ -626,13 +642,15 @@ module edt_wheel_tb;
     if (ts_time_load || ts_step_strobe) begin
       ts_last_fate = ts_fate();
       if (ts_last_fate != 0) begin
-        if (ts_time_load)
+        if (ts_time_load && ts_step_strobe)
+          m.ts_load_step(ts_time_ns, ts_time_frac, ts_step_code, ts_last_fate == 1);
+        else if (ts_time_load)
           m.ts_load(ts_time_ns, ts_time_frac, ts_last_fate == 1);
         else
           m.ts_step(ts_step_code, ts_last_fate == 1);
         if (ts_last_fate == 1) begin
           if (ts_time_load) load_toggles++;
-          else step_toggles++;
+          if (ts_step_strobe) step_toggles++;
         end
       end
     end
@@ -643,6 +661,7 @@ module edt_wheel_tb;
     bit [1:0]  code;
     bit [63:0] value;
     bit [31:0] frac;
+    bit        with_step;
   } ts_req_t;
 
   ts_req_t ts_q[$];
@@ -660,7 +679,8 @@ module edt_wheel_tb;
           ts_time_load = 1;
           ts_time_ns = r.value;
           ts_time_frac = r.frac;
-        end else begin
+        end
+        if (!r.load || r.with_step) begin
           ts_step_strobe = 1;
           ts_step_code = r.code;
         end
@@ -678,7 +698,7 @@ module edt_wheel_tb;
   function automatic stim_t mk(bit [9:0] queue, longint unsigned tdep);
     stim_t s;
     s.queue = queue;
-    s.length = 14'(64 + rnd() % 9000);
+    s.length = 14'(rnd());
     s.offset = 0;
     s.relative = 0;
     s.tdep = tdep;
@@ -756,11 +776,12 @@ module edt_wheel_tb;
         @(posedge ahb_hclk);
     endtask
 
-    task ts_request(input bit load, input bit [1:0] code, input bit [63:0] value, input bit [31:0] frac);
+    task ts_request(input bit load, input bit [1:0] code, input bit [63:0] value, input bit [31:0] frac,
+                    input bit with_step = 0);
       int id;
       id = ts_issued;
       ts_issued++;
-      ts_q.push_back('{load, code, value, frac});
+      ts_q.push_back('{load, code, value, frac, with_step});
       while (ts_done <= id)
         @(posedge ts_clk or negedge ts_clk);
     endtask
@@ -771,6 +792,11 @@ module edt_wheel_tb;
 
     task ts_step(input bit [1:0] code);
       ts_request(0, code, 0, 0);
+    endtask
+
+    // a load and a step sampled on one ts_clk edge
+    task ts_load_step(input bit [63:0] value, input bit [31:0] frac, input bit [1:0] code);
+      ts_request(1, code, value, frac, 1);
     endtask
 
     task core_reset_on();
@@ -929,6 +955,7 @@ module edt_wheel_tb;
     verbose = $test$plusargs("verbose");
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     for (int i = 0; i < 8; i++) v = rnd();
+    handle_mask = rng_state[63:44];
 
     // power-on reset of all three domains
     seq.core_reset_on();

@@ -338,6 +338,7 @@
     longint unsigned t0, st;
     int holds[7];
     int pct0[4], pct1[4];
+    longint walked;
     stim_t s;
     watchdog_ns = 60_000;
     t0 = 64'd7_777 * PERIOD_NS + 30 * SLOT_NS;
@@ -401,6 +402,39 @@
     ready_pct[0] = 100;
     ready_pct[1] = 100;
     wait_drain();
+
+    // inserts to a bank while its lane walks a long slot: the bank's round robin
+    // serves them within a few cycles, so at one every five cycles the insert
+    // queue never fills and the port does not wait for the walk to end
+    for (int bank = 1; bank >= 0; bank--) begin
+      st = slot_start(m.now_ns()) + 40 * SLOT_NS;
+      for (int i = 0; i < 700; i++) begin
+        s = mk(queue_on(bank), st + urand(0, 63));
+        s.status_ok = 4'b0011;
+        push(s);
+      end
+      wait_sent();
+      walked = m.rel_count[bank];
+      wait_until_w(slot_last(st));
+      cycles(40);
+      enq_stall_max = 0;
+      for (int i = 0; i < 100; i++) begin
+        s = mk_rel(queue_on(bank), urand(3000, 9000));
+        s.status_ok = 4'b0011;
+        s.gap = 4;
+        push(s);
+      end
+      wait_sent();
+      if (verbose)
+        $display("bank %0d: enq_ready low for at most %0d cycles, %0d walked meanwhile",
+                 bank, enq_stall_max, m.rel_count[bank] - walked);
+      if (enq_stall_max > 4)
+        m.error($sformatf("bank %0d: enq_ready low for %0d cycles while its lane walked, inserts at one in five cycles",
+                          bank, enq_stall_max));
+      else if (m.rel_count[bank] - walked >= 700)
+        m.error("bench: the walk ended before the last insert");
+      wait_drain();
+    end
   endtask
 
   // R5 and R6: departure order
@@ -622,6 +656,21 @@
     wait_sent();
     cycles(300);
     resync_time();
+    wait_drain();
+
+    // a load with a coarse step on one ts_clk edge, back behind W, then past it
+    push_paced(300, 30, 50, 2500);
+    cycles(200);
+    ts_load_step(m.now_ns() + 5000, 0, 2'd3);
+    cycles(40);
+    rd_check(A_TIME_NS_LO);
+    cycles(300);
+    ts_load_step(m.whi + 3000 - 40_000, 0, 2'd2);
+    cycles(40);
+    rd_check(A_TIME_NS_LO);
+    rd_check(A_COUNTERS + 4 * C_STEPS);
+    rd_check(A_COUNTERS + 4 * C_LOADS);
+    wait_sent();
     wait_drain();
 
     // R3: a 40 us forward step, with enqueues 250 to 255 periods ahead during catch-up
@@ -1141,6 +1190,54 @@
       m.error($sformatf("time 0x%08x is neither 0x%08x nor 0x%08x", v, a[31:0], b[31:0]));
   endtask
 
+  // requests that meet, with the timer stopped so that every outcome shows exactly
+  task time_meets();
+    bit [63:0] w;
+    bit [31:0] v;
+    int outcome;
+    int with_step, without;
+
+    // a load and a step on one ts_clk edge: the load sets the time, the step adds to it
+    for (int code = 0; code < 4; code++) begin
+      ts_load_step(m.now_ns() + 100_000 + 64'(code * 7), 32'h3C00_0000 * code, 2'(code));
+      cycles(30);
+      rd_check(A_TIME_NS_LO);
+      rd_check(A_TIME_NS_HI);
+      rd_check(A_TIME_FRAC);
+      rd_check(A_COUNTERS + 4 * C_STEPS);
+      rd_check(A_COUNTERS + 4 * C_LOADS);
+    end
+
+    // a coarse step and a TIME_NS_LO write, the write moved across the step's crossing;
+    // the step is added to the written time unless it landed before the write
+    with_step = 0;
+    without = 0;
+    for (int k = 0; k < 32; k++) begin
+      w = m.now_ns() + 50_000 + 64'(k);
+      wr(A_TIME_NS_HI, w[63:32]);
+      @(posedge ts_clk);
+      fork
+        ts_step(2'd2);
+        begin
+          #(0.7 * k);
+          wr(A_TIME_NS_LO, w[31:0]);
+        end
+      join
+      cycles(30);
+      rd(A_TIME_NS_LO, v);
+      outcome = m.meet_resolve(v);
+      if (outcome == 1) with_step++;
+      if (outcome == 0) without++;
+      rd_check(A_TIME_NS_HI);
+    end
+    rd_check(A_COUNTERS + 4 * C_STEPS);
+    rd_check(A_COUNTERS + 4 * C_LOADS);
+    if (verbose)
+      $display("step and time write together: %0d with the step, %0d without", with_step, without);
+    if (with_step == 0 || without == 0)
+      m.error($sformatf("bench: the write did not cross the step (%0d with it, %0d without)", with_step, without));
+  endtask
+
   task test_resets();
     longint unsigned t0;
     int durations[3];
@@ -1226,6 +1323,7 @@
           cycles(30);
           rd_check(A_TIME_NS_LO);
         end
+    time_meets();
     wr(A_STATUS, 1);
     rd_check(A_STATUS);
 
