@@ -2,9 +2,12 @@ include = "signoff/edt_wheel.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+odb = "build/flow/6_final.odb"
+
 [files]
 synth = "build/flow/orfs/results/asap7/edt_wheel/base/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
+odb = "$odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
@@ -31,3 +34,33 @@ model = ["tb/macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_sync.u_event_sync.d_reg", "u_ahb_slave.u_request_sync.d_reg", "u_ahb_slave.u_ack_sync.d_reg"]
+gated_by = ["u_time_sync.u_cross_reset_clk.sync_reg", "u_ahb_slave.u_cross_reset_clk.sync_reg", "u_ahb_slave.u_cross_reset_ahb.sync_reg"]
+reason = "toggles of the time-step and load events, of AHB requests and of their acknowledges, each into a two-flop synchronizer held in the crossing's own reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_time_sync.held_step_reg", "u_time_sync.held_code[*]_reg", "u_time_sync.held_load_reg", "u_time_sync.held_time[*]_reg", "u_ahb_slave.request_write_reg", "u_ahb_slave.request_wdata[*]_reg", "u_ahb_slave.request_addr[*]_reg", "u_ahb_slave.response_data[*]_reg"]
+reason = "held with their toggle and sampled only in the cycle after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ahb_hresetn", "ts_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.sync_reg", "u_ahb_reset.sync_reg", "u_ts_reset.sync_reg", "u_ahb_slave.u_cross_reset_ahb.sync_reg", "u_time_sync.u_cross_reset_ts.sync_reg"]
+modes = ["func"]
+reason = "synchronized domain resets combined into each crossing's own reset, asserted at once and released through a reset synchronizer in each of its two domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ahb_hresetn", "ts_rst_n"]
+modes = ["shift"]
+reason = "scan shift: scan_mode bypasses the reset synchronizers, so the reset pins are held inactive by the tester and drive the flops directly"
