@@ -26,7 +26,7 @@ Clocks and resets
      - ``ts_rst_n``
      - ``ts_*``
 
-The three clocks are asynchronous to each other. Each reset may be asserted at any time without a clock and is released inside the block through a synchronizer of its own domain, so a port of that domain sees the reset end two of its clock edges after the reset input rises.
+The three clocks are asynchronous to each other. Each reset may be asserted at any time without a clock, and is released inside the block through a synchronizer of its own domain two of its clock edges after the reset input rises.
 
 Ports
 -----
@@ -231,7 +231,7 @@ After a core reset every entry is invalid, and INIT_DONE rises once all entries 
 Throughput
 ~~~~~~~~~~
 
-The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains paced traffic at 300 Mpps (0.372 descriptors per cycle, every one to level 0) and due traffic at 595 Mpps (0.74 per cycle) without limit of time. Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns.
+The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains paced traffic at 300 Mpps (0.372 descriptors per cycle, every one to level 0) and due traffic at 595 Mpps (0.74 per cycle) without limit of time. Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns. A bank serves its insert queue at least once in every four cycles whatever else it does, so enqueues to one bank at one every five cycles or slower never hold ``enq_ready`` low for more than four cycles while that bank walks.
 
 Requests that meet
 ------------------

@@ -401,7 +401,7 @@ Sizes and budgets
      - first estimate, counted at first synthesis
    * - ``STAGE_DEPTH``
      - 16, within 8 to 24
-     - set at first synthesis to come nearest the planned cell count. An entry is 46 bits, so each step of the depth is 92 flops over both lanes, and the range moves the count by about 740 flops either side of 16. The depth absorbs one cycle of ``relN_ready`` low per entry during a walk, 16 cycles (19.9 ns) at the planned depth
+     - set at first synthesis to come nearest the planned cell count. An entry is 46 bits, so each step of the depth is 92 flops over both lanes, and the range moves the count by about 740 flops either side of 16. The first synthesis counted 68,768 cells, so the depth is 8, the end of the range nearest the plan. It absorbs one cycle of ``relN_ready`` low per entry during a walk, 8 cycles (9.9 ns)
    * - SLVT cells
      - at most 35%
      -
