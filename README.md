@@ -39,6 +39,7 @@ Open:
 - the static drop, which a rough estimate of the project's own puts near 6.5% with the supply fed at the strap ends only, against 3%;
 - the cell count, 33% over the plan's estimate with `STAGE_DEPTH` at its lowest;
 - the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them slow cascade catch-up after a forward load of many periods;
+- the locked planned size (100,000 cells) is twice the requirements' estimate of about 50,000, and stands as the pending row `locked_cells` in `signoff/pending`;
 - RTL freeze has not been declared.
 
 ## Layout of the repository
