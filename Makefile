@@ -52,7 +52,7 @@ $(SYNTH_RESULTS)/1_synth.odb: $(SUMS)/synth
 
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(SUMS)/floorplan: $(SYNTH_RESULTS)/1_synth.odb flow/floorplan.tcl constraints/edt_wheel.func.sdc
+$(SUMS)/floorplan: $(SYNTH_RESULTS)/1_synth.odb flow/floorplan.tcl flow/scan_swap.tcl constraints/edt_wheel.func.sdc
 $(BUILD)/2_floorplan.odb: $(SUMS)/floorplan
 	$(STAGE)=2_floorplan RUN_SCRIPT=$(CURDIR)/flow/floorplan.tcl
 

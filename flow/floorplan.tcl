@@ -1,4 +1,5 @@
 read_db $::env(RESULTS_DIR)/1_synth.odb
+source [file dirname [file normalize [info script]]]/scan_swap.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -24,7 +24,7 @@ module edt_ahb_slave (
   localparam [9:0] ADDR_STATUS = 10'h002;
 
   // crossing reset
-  // Asserted on both sides when either domain reset is asserted, released
+  // asserted on both sides when either domain reset is asserted, released
   // on ahb_hclk first and two clk edges later on the register side.
   wire both_rst_n;
   wire cross_ahb_rst_n;
@@ -48,7 +48,7 @@ module edt_ahb_slave (
     .rst_n_out (cross_clk_rst_n)
   );
 
-  // The crossing reset asserts asynchronously to ahb_hclk, so the state
+  // the crossing reset asserts asynchronously to ahb_hclk, so the state
   // machine and the status bit see it through a synchronizer.
   wire link_up;
 
@@ -174,7 +174,7 @@ module edt_ahb_slave (
     end
   end
 
-  // An edge, not a compare with the request toggle, ends the wait, because
+  // an edge, not a compare with the request toggle, ends the wait, because
   // the crossing reset clears both toggles before link_up falls.
   assign acknowledged = (state == STATE_WAIT) & (ack_toggle_synced ^ ack_seen);
 

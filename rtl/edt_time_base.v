@@ -18,11 +18,11 @@ module edt_time_base #(
   output wire        loaded
 );
 
-  // Keep LOAD_LATENCY a power of two, so that the load offset is a shift.
+  // keep LOAD_LATENCY a power of two, so that the load offset is a shift.
   localparam [43:0] LATENCY = LOAD_LATENCY;
 
-  // The timer is kept as three 32-bit segments (fraction, ns 31:0, ns 63:32).
-  // The carry out of a segment is registered and added into the next segment
+  // the timer is kept as three 32-bit segments (fraction, ns 31:0, ns 63:32).
+  // the carry out of a segment is registered and added into the next segment
   // one cycle later, so no carry chain is longer than 32 bits. The true time
   // is the segments plus the pending carries, resolved in the output register.
   reg [95:0] timer;
@@ -90,7 +90,7 @@ module edt_time_base #(
   end
 
   // carry resolution and output register
-  // The carry through ns 31:0 is taken from a wide AND, not from the sum, so
+  // the carry through ns 31:0 is taken from a wide AND, not from the sum, so
   // that the high segment sees one short add.
   wire        low_ripple;
   wire [1:0]  high_carries;

@@ -17,7 +17,7 @@ module edt_time_sync (
 );
 
   // crossing reset
-  // Asserted in both domains when either domain reset is asserted, released
+  // asserted in both domains when either domain reset is asserted, released
   // on ts_clk first and two clk edges later on the receiving side.
   wire both_rst_n;
   wire cross_ts_rst_n;
@@ -96,7 +96,7 @@ module edt_time_sync (
   assign event_arrived = event_synced ^ event_seen;
 
   // clk side registers
-  // The held ts_clk data is stable for a whole ts_clk period after the toggle,
+  // the held ts_clk data is stable for a whole ts_clk period after the toggle,
   // and is taken here three or four clk edges after it changed.
   reg        step_valid_q;
   reg        load_valid_q;

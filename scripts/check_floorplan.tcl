@@ -278,15 +278,41 @@ if {[llength $stray] > 0} {
 }
 
 # scan chains
+# until the chains are stitched after placement, each scan flop's SI takes its own QN,
+# possibly through buffers that the repair put in
+proc source_pin {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
 set scan_flops 0
+set unstitched 0
 foreach inst $cells {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     incr scan_flops
+    set driver [source_pin [[$inst findITerm SI] getNet]]
+    if {$driver ne "NULL" && [$driver getInst] eq $inst} {
+      incr unstitched
+    }
   }
 }
 if {$scan_flops == 0} {
   set scan_note "scan chains not checked: not stitched yet"
   puts "OPEN  scan_chains        not stitched yet: no scan flop in the design, chains not checked"
+} elseif {$unstitched == $scan_flops} {
+  set scan_note "scan chains not checked: not stitched yet"
+  puts "OPEN  scan_chains        not stitched yet: $scan_flops scan flops, each with SI on its own QN"
 } else {
   set scan_note "scan chains not traced"
   verdict scan_chains 0 "$scan_flops scan flops, but this check does not trace the chains yet"

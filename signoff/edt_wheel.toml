@@ -35,6 +35,14 @@ model = ["tb/macros/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# scan flops replace the plain ones after synthesis, with their SE and the clock gates'
+# test enables on scan_en; the chains are stitched to the scan ports after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is added to the layout after synthesis and is tested by the scan shift simulation"
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"
