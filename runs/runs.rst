@@ -66,3 +66,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      -
      - 8,789
      - `place-4 <place-4.rst>`_
+   * - place-5
+     - as place-4, scan flops and clock-gate test enables
+     - placement
+     - -5.0
+     - -5.7
+     - -10.6
+     -
+     -
+     - 9,813
+     - `place-5 <place-5.rst>`_

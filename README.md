@@ -6,18 +6,18 @@
 
 ## Targets and results
 
-Figures come from the runs named in the last column, made on the RTL and scripts of commit `c45bfb1`. The flow runs are recorded in [runs/](runs/runs.rst), and the bench figures (`test=...`, function) come from `signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants` as given in [doc/verification.rst](doc/verification.rst).
+Figures come from the runs named in the last column, made on the RTL and scripts of commit `d94d3c2`. The flow runs are recorded in [runs/](runs/runs.rst), and the bench figures (`test=...`, function) come from `signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants` as given in [doc/verification.rst](doc/verification.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | placed, ideal clock: WNS -5.1 ps, TNS -16.3 ps | place-4 |
-| hold at SS and FF | no miss | fast corner -14.2 ps, not yet repaired | place-4 |
-| cells | about 50,000 | 66,365 placed, 67,489 synthesized | place-4, synth-1 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | placed with scan flops, ideal clock: WNS -5.0 ps, TNS -5.7 ps | place-5 |
+| hold at SS and FF | no miss | fast corner -10.6 ps, not yet repaired | place-5 |
+| cells | about 50,000 | 67,069 placed, 67,489 synthesized | place-5, synth-1 |
 | `STAGE_DEPTH` | 8 to 24, planned 16 | 8, nearest the planned size | synth-1 |
-| utilization (cells, taps, macros over core) | 52% | 52.0% | place-4 |
-| aspect ratio | 1.2 | 1.200 (core 254.02 x 211.68 um) | place-4 |
-| SLVT share | at most 35% | 5.9% | place-4 |
-| macro area | 18,880 um2 or more | 18,885 um2, 13 macros | place-4 |
+| utilization (cells, taps, macros over core) | 52% | 52.0% | place-5 |
+| aspect ratio | 1.2 | 1.200 (core 258.55 x 215.46 um) | place-5 |
+| SLVT share | at most 35% | 5.7% | place-5 |
+| macro area | 18,880 um2 or more | 18,885 um2, 13 macros | place-5 |
 | paced throughput | 300 Mpps | 326.5 Mpps | `test=workload` |
 | due throughput | 595 Mpps | 612.4 Mpps | `test=workload` |
 | due latency | 6 cycles | 5 cycles, all within 6 | `test=due_latency` |
@@ -31,13 +31,13 @@ Figures come from the runs named in the last column, made on the RTL and scripts
 
 The block is not signed off. It has reached a placed trial netlist.
 
-Closed: the specification, interface, integration notes and design review; the complete RTL with all 13 macros; the reference model and the twelve-run testbench, passing with coverage and mutants above their bars; the SDC of both modes; the seven-metal platform script; synthesis, floorplan, power grid and placement on the designed floorplan, with setup within 5.1 ps at the slow corner; `signoff run --early` on the placed database and the project's floorplan and four-state checks.
+Closed: the specification, interface, integration notes and design review; the complete RTL with all 13 macros; the reference model and the twelve-run testbench, passing with coverage and mutants above their bars; the SDC of both modes; the seven-metal platform script; synthesis, scan-flop replacement, floorplan, power grid and placement on the designed floorplan, with setup within 5.0 ps at the slow corner; `signoff run --early` on the placed database and the project's floorplan and four-state checks.
 
 Open:
 
-- scan stitching, clock tree, hold repair, routing, GDS, the ECO stage and the hand-off views, and a whole `signoff run`;
+- scan chain stitching, clock tree, hold repair, routing, GDS, the ECO stage and the hand-off views, and a whole `signoff run`;
 - the static drop, which a rough estimate of the project's own puts near 6.5% with the supply fed at the strap ends only, against 3%;
-- the cell count, 33% over the plan's estimate with `STAGE_DEPTH` at its lowest;
+- the cell count, 34% over the plan's estimate with `STAGE_DEPTH` at its lowest;
 - the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them slow cascade catch-up after a forward load of many periods;
 - the locked planned size (100,000 cells) is twice the requirements' estimate of about 50,000, and stands as the pending row `locked_cells` in `signoff/pending`;
 - RTL freeze has not been declared.
