@@ -110,7 +110,7 @@ Both copies are the same block and the same views. Each takes the clock and rese
 What is not yet closed
 ----------------------
 
-The measured figures of the block come from the runs recorded in ``runs/``, and are added here as the runs complete. None of the following has been measured yet.
+The measured figures of the block come from the runs recorded in ``runs/``. The trial netlist has been placed but not routed, so only the figures below are measured so far, and none is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -119,18 +119,18 @@ The measured figures of the block come from the runs recorded in ``runs/``, and 
    * - Figure
      - State
    * - setup and hold slack in both modes, at every corner
-     - not yet measured
+     - placed with ideal clocks only (run place-5): setup WNS -5.0 ps at the slow corner, hold -10.6 ps at the fast corner before repair
    * - clock insertion delay and port register skew
-     - not yet measured
+     - not yet measured, no clock tree
    * - static drop per rail, with feeds at the M7 strap ends
-     - not yet measured
+     - not yet measured at sign-off
    * - placed cells, SLVT share, core area and utilization
-     - not yet measured
+     - 67,069 cells, 5.7% SLVT, core 258.55 x 215.46 um, 52.0% (run place-5)
    * - strap share of the tracks on M5, M6 and M7
-     - not yet measured
+     - 19.2%, 12.8% and 19.2% by the grid's widths and pitches, not yet measured on the layout
    * - shapes on the removed layers, DRC and LVS
      - not yet run
    * - paced and due throughput of the sustained testbench run
-     - not yet measured
+     - 326.5 and 612.4 Mpps (``test=workload``)
    * - scan chain lengths and the shift simulation
-     - not yet run
+     - not yet run, chains not stitched
