@@ -20,11 +20,11 @@ Figures come from the runs named in the last column, made on the RTL and scripts
 | macro area | 18,880 um2 or more | 18,885 um2, 13 macros | place-5 |
 | paced throughput | 300 Mpps | 326.5 Mpps | `test=workload` |
 | due throughput | 595 Mpps | 612.4 Mpps | `test=workload` |
-| due latency | 6 cycles | 5 cycles, all within 6 | `test=due_latency` |
+| due latency | 6 cycles | every case within 6 cycles | `test=due_latency` |
 | line and branch coverage | 90% | 99.8%, 99.0% | function |
 | mutants, all and control | 85%, 70% | 90% (27 of 30), 90% (18 of 20) | function |
 | grid straps on M5, M6, M7 | at most 20% of tracks | 19.2%, 12.8%, 19.2% by the grid's pitch and width | pdn stage |
-| static IR drop | 3% per rail | not measured at sign-off; own estimate about 6.5% | place-4 |
+| static IR drop | 3% per rail | not measured at sign-off; a rough estimate outside the flow read about 6.5% | place-4 |
 | signal layers | M2 to M7 | not routed yet | |
 
 ## Status
