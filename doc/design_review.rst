@@ -3,6 +3,8 @@ Design review
 
 The plan was reviewed before design work against the NIC hand-off requirements, by working concrete cases through it step by step and recomputing its budgets. Each finding below was shown with a failing case, and the specification was fixed accordingly. Testbench runs are named by their plusargs.
 
+Findings R14 to R19 come from a second review of the plan, made once the RTL stood. Each case was worked through the RTL cycle by cycle. Where the RTL already handled it, the fix column says so, and the specification now states the rule.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 34 10 28 16
@@ -77,3 +79,33 @@ The plan was reviewed before design work against the NIC hand-off requirements, 
      - not taken
      - Every depth from 8 to 24 meets the requirements and serves the function, so the depth is chosen in that range to come nearest the planned size, and the specification states the back-pressure it absorbs.
      - ``test=backpressure``
+   * - R14 cascade into an empty slot
+     - With ``K`` = 128 and W in slot 128 of period J-1, level-0 slot 200 was empty, and a record of slot 200 of period J was linked there. The bitmap has no period, so the lane walked the record when slot 200 of period J-1 ended, 16,384 ns early.
+     - serious
+     - A level-0 slot is free for period J only once the bank's oldest unwalked level-0 slot has passed the same slot of period J-1, empty or not. The RTL already took the free slots from that cursor, and the rule "or empty" was dropped from the specification.
+     - ``test=empty_slot_cascade``
+   * - R15 insert into a level-1 slot already cascaded
+     - Level-1 slot J was empty when period J began, so its cascade counted as done while a lane still walked slot 250 of period J-1. A descriptor for slot 255 of period J was out of level-0 reach and joined slot J, which the cascade would read again 256 periods later, 4.19 ms late.
+     - serious
+     - The cascade of period J ends only when the bank's oldest unwalked level-0 slot is in period J and the remainder list, slot J and the bank's level-1 inserts are empty. The RTL already ended it so, and the specification states the rule.
+     - ``test=stale_level1_slot``
+   * - R16 48-bit time wrapped
+     - With W at 2^48 - 1,000 ns, a departure at 1,000 ns was at or before W on all 48 bits and left 2 us early, and a W that never decreases stopped at the wrap. The RTL already held W and made its tests modulo 2^48, but tested the level-0 reach at its upper end only. With a lane a full turn behind, a departure nearly 2^47 ns ahead passed for level 0 and left at once.
+     - serious
+     - W is held modulo 2^48, and every test is a signed difference modulo 2^48, or 2^42 and 2^34 for slot and period numbers. Level 0 takes nothing while every slot within its reach has ended. HORIZON has 32 bits and stays below 2^47 ns.
+     - ``test=time_wrap``
+   * - R17 crossing reset against the receiving clock
+     - The crossing reset asserts at any time against the receiving clock and is taken synchronously, so at its first edge a synchronizer and its edge detector could take it one edge apart. The valid flops of the time and register crossings, under the same reset, stopped the false edge, but a true load or write at that edge could carry a half-cleared time, address or write data. On the acknowledge path the AHB state machine, outside the crossing reset, took the false edge and ended a waiting transfer with OKAY and stale data when the core was reset.
+     - serious
+     - Each crossing hands its requests on only through a flop under its own reset, with a new acknowledge flop ahead of the AHB state machine, and the held data have no reset. The register file now answers in the cycle of the access, and a transfer takes 6 or 7 wait states.
+     - ``test=crossing_reset_race``
+   * - R18 remainder list reordered one queue
+     - A and B of one queue were in slot 130 of period J, A first. A went to the remainder list because slot 130 of period J-1 had not been walked. B was read after that walk, was linked into level 0 at once and left first, and A was flagged.
+     - serious
+     - A record whose slot is at or after the lowest slot on the remainder list goes there too. The RTL already kept that lowest slot, and the specification states the rule.
+     - ``test=remainder_order``
+   * - R19 overflow rescan reordered one queue
+     - A went to overflow for 4,300,000 ns after a rescan at W = 0, and B of the same queue and slot went to level 1 at 1 ms. The next rescan linked A behind B, and A was flagged. Entries of one slot also left the table in index order, which after a rescan had freed low indices was not their enqueue order.
+     - serious
+     - The overflow table is a ring in enqueue order. The rescan links entries at the front of their list, newest first, and moves the entries that stay towards the tail. Entries already due leave in a second pass, oldest first, and no cascade starts during a rescan.
+     - ``test=overflow_order``

@@ -126,7 +126,7 @@ Rejected descriptors leave on the lane of their queue like any other, so that th
 AHB-Lite (``ahb_hclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready`` are inputs, and ``ahb_hreadyout``, ``ahb_hrdata[31:0]`` and ``ahb_hresp`` are outputs, with the usual AHB-Lite meaning. The slave takes only aligned 32-bit transfers. Every NONSEQ or SEQ transfer to the slave is carried to the register file on ``clk`` and back, so it has wait states (``ahb_hreadyout`` low) until the register file has answered: 5 to 7 ``ahb_hclk`` cycles, reads and writes alike. IDLE and BUSY transfers, and cycles without ``ahb_hsel``, get an OKAY response with no wait state.
+``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready`` are inputs, and ``ahb_hreadyout``, ``ahb_hrdata[31:0]`` and ``ahb_hresp`` are outputs, with the usual AHB-Lite meaning. The slave takes only aligned 32-bit transfers. Every NONSEQ or SEQ transfer to the slave is carried to the register file on ``clk`` and back, so it has wait states (``ahb_hreadyout`` low) until the register file has answered: 6 or 7 ``ahb_hclk`` cycles, reads and writes alike. IDLE and BUSY transfers, and cycles without ``ahb_hsel``, get an OKAY response with no wait state.
 
 A transfer gets the two-cycle ERROR response when ``ahb_hsize`` is not word (``3'b010``), when ``ahb_haddr[1:0]`` is not zero, or when the core is in reset (see Resets of one domain). A transfer with an ERROR response has no effect.
 
@@ -171,6 +171,8 @@ When requests meet in one ``clk`` cycle, a load or a software write sets the bas
 
 The wheel time W is the local time held so that it never decreases. After a backward step or load, W stays where it was until the local time passes it again. Every decision below is taken against W, so nothing is released twice and nothing leaves before its departure time because of a step.
 
+Departure times have 48 bits, and the local time passes 2^48 ns every 78.2 hours. W is therefore held on the low 48 bits of the local time, and every comparison with a departure time is a signed difference modulo 2^48: a departure time counts as ahead of W when it minus W, modulo 2^48, is between 1 and 2^47, and as past otherwise. W follows the local time whenever the local time is ahead of it in this sense, so a backward step or load of less than 2^47 ns holds W, and the wheel runs on across the wrap.
+
 Descriptor handling
 -------------------
 
@@ -186,17 +188,17 @@ The queue decides the bank and the lane: the bank is the XOR of the ten queue bi
      - Condition (in this order)
      - Released
    * - due
-     - ``enq_time`` <= W, on all 48 bits
+     - ``enq_time`` is not ahead of W, modulo 2^48 (see Local time and wheel time)
      - at once, on its lane
    * - level 0
-     - its 64 ns slot (``enq_time[13:6]``) is fewer than 256 slots after the bank's oldest level-0 slot not yet walked, and the level-1 slot of its period in that bank is empty and not being cascaded
+     - its 64 ns slot (``enq_time[47:6]``) is fewer than 256 slots after the bank's oldest level-0 slot not yet walked, modulo 2^42, not all of those 256 slots have ended, and the level-1 slot of its period in that bank is empty and not being cascaded
      - after its slot has ended
    * - level 1
-     - its 16,384 ns period (``enq_time[21:14]``) is fewer than 256 periods after the bank's oldest level-1 slot not yet cascaded
+     - its 16,384 ns period (``enq_time[47:14]``) is fewer than 256 periods after the bank's oldest level-1 slot not yet cascaded, modulo 2^34
      - cascaded into level 0, then as level 0
    * - overflow
-     - ``enq_time`` - W <= HORIZON
-     - rescanned once per level-1 turn and classified again
+     - ``enq_time`` is not ahead of W + HORIZON, modulo 2^48
+     - rescanned once per level-1 turn and classified again, and then placed ahead of every descriptor of its slot that was classified level 0 or level 1 at enqueue
    * - rejected
      - otherwise
      - at once, status 2
@@ -307,7 +309,7 @@ All registers are 32 bits at word addresses. Unused bits read 0. Writes to read-
      - HORIZON
      - RW
      - 0
-     - ns after W beyond which a descriptor is rejected
+     - ns after W beyond which a descriptor is rejected, 0 to 2^32 - 1, which keeps it below 2^47 ns
    * - 0x01C
      - CASCADE_LEAD
      - RW

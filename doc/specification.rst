@@ -29,7 +29,7 @@ A descriptor enters at ``edt_enqueue`` and is classified once against the wheel 
      - next occupied slot at or after a cursor in a 256-bit map, in two stages of 16 groups of 16
    * - ``edt_cascade``
      - 1
-     - level-1 to level-0 moves, remainder lists, overflow rescan, the overflow macro and its 256 valid bits
+     - level-1 to level-0 moves, remainder lists, overflow rescan, the overflow macro and its ring pointers
    * - ``edt_release_lane``
      - 2
      - walk control, staging buffer of ``STAGE_DEPTH`` entries, output port register
@@ -113,6 +113,8 @@ The next pointer sits in read-data bits 38:28 because those pins are nearest the
 
 A tail record's half A is not written when it is inserted. The table entry keeps its handle instead, and half A is written only when a later record is linked behind it, so a link is one write and never a read-modify-write. An insert is therefore one bank operation: half A at the old tail and half B at the new record, at two addresses in one cycle. A walk step reads both halves at one address.
 
+An insert from the overflow rescan goes to the front of its slot's list. It writes both halves at the new record, half A with the old head as its next pointer and its own handle, and the table entry takes the new record as its head and keeps its tail and tail handle. Into an empty slot it is an ordinary insert.
+
 The bank of a queue is the XOR of its ten bits, and bank N feeds lane N. Queue numbers that differ in one bit fall in different banks. Within a lane the order-check entry is addressed by queue bits 9:1, because bit 0 follows from those nine bits and the bank, so the 512 queues of a lane map one to one onto its 512 entries.
 
 Free records come from a recycle FIFO of 16 addresses per bank, then from a counter of records never used, then from a free list linked through half A. A freed record enters the FIFO, or is pushed onto the free list with one half-A write when the FIFO is full. The free list refills the FIFO with half-A reads in idle bank cycles.
@@ -120,7 +122,26 @@ Free records come from a recycle FIFO of 16 addresses per bank, then from a coun
 Wheel operation
 ---------------
 
-The wheel time W is the local time held so that it never decreases. Until two cycles after the first time load, W follows the local time in both directions, so the load itself is not held. Departure times are compared with W modulo 2^48: a descriptor is due when W minus its departure time, modulo 2^48, is below 2^47.
+The wheel time W is the low 48 bits of the local time, held so that it never decreases modulo 2^48. W takes the local time in every cycle in which the local time minus W, modulo 2^48, is below 2^47, and keeps its value otherwise. Until two cycles after the first time load, W follows the local time in both directions, so the load itself is not held. A backward step or load of less than 2^47 ns therefore holds W, and W goes from 2^48 - 1 to 0 like any other ns, once every 78.2 hours.
+
+Every test of a departure time is a signed difference modulo 2^48, and slot and period numbers are compared modulo 2^42 and 2^34 in the same way, so no test depends on where the wrap falls.
+
+.. list-table:: Classification tests
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Test
+     - Holds when
+   * - due
+     - W minus the departure time, modulo 2^48, is below 2^47
+   * - level-0 reach
+     - the departure slot minus the bank's oldest level-0 slot not yet walked, modulo 2^42, is below 256, and not every one of those 256 slots has ended
+   * - level-1 reach
+     - the departure period minus the bank's oldest level-1 slot not yet cascaded, modulo 2^34, is below 256
+   * - horizon
+     - W plus HORIZON minus the departure time, modulo 2^48, is below 2^47
+
+A departure time 2^47 ns or more ahead of W counts as past and is due. HORIZON is a 32-bit register, so the horizon stays below 2^32 ns, far inside 2^47 ns. Level 0 takes nothing while all the slots within its reach have ended, which happens when a lane lags by a full turn. Any descriptor for those slots is due then, and the test keeps a departure time close to 2^47 ns ahead, whose slot counts as behind the lane modulo 2^42, out of level 0.
 
 .. list-table:: Wheel levels
    :header-rows: 1
@@ -150,11 +171,37 @@ Each bank grants one operation per cycle among walk, cascade, insert and free-li
 Cascade
 ~~~~~~~
 
-Level-1 slot J of a bank is cascaded from ``K`` level-0 slots before period J begins (``K`` is CASCADE_LEAD, default 128). The cascade walks the detached list. A record whose level-0 slot is already free for period J (walked for period J-1, or empty) is linked into level 0. The others are relinked onto the bank's remainder list, whose head, tail and tail handle are held in flops. Descriptors for period J that arrive meanwhile join a new list on level-1 slot J, which the cascade walks in turn. When period J begins, the cascade drains the remainder list and whatever slot J still holds, and links each record once its level-0 slot is free. A record that is already due when the cascade reads it is released directly.
+Level-1 slot J of a bank is cascaded from ``K`` level-0 slots before period J begins (``K`` is CASCADE_LEAD, default 128). The cascade walks the detached list. A level-0 slot is free for period J once the bank's oldest level-0 slot not yet walked has passed the same slot of period J-1, whether or not that slot held anything. An empty slot is not free before then, because the occupancy bitmap does not tell the periods apart, and a record linked there would be walked when the slot of period J-1 ends. A record whose slot is free is linked into level 0. The others are relinked onto the bank's remainder list, whose head, tail and tail handle are held in flops. A record whose slot is at or after the lowest slot already on the remainder list goes there too, even when its slot has become free meanwhile, so that the records of one slot take one path and keep their list order. Descriptors for period J that arrive meanwhile join a new list on level-1 slot J, which the cascade walks in turn. When period J begins, the cascade drains the remainder list and whatever slot J still holds, and links each record once its level-0 slot is free. A record that is already due when the cascade reads it is released directly.
+
+The cascade of period J ends, and the bank's oldest level-1 slot not yet cascaded moves on to J+1, only when period J has begun, the bank's oldest level-0 slot not yet walked is in period J or later, the remainder list and level-1 slot J are empty, and no level-1 insert of the bank is queued. Until then a descriptor for period J that level 0 cannot take, because a lane lags, still joins level-1 slot J and is cascaded in turn. When the level-1 map of the bank is empty and W is two or more periods ahead, the cursor moves straight to the period of W.
 
 The default K is sized for a full bank. With ``K`` = 128 the cascade starts 128 x 64 ns = 8,192 ns, or 6,600 cycles at 1,241 ps, before period J begins. Moving a record costs two bank operations (the walk read and the link write), so a level-1 slot holding all 2,048 records of a bank needs 4,096 operations, which is 62% of the window. A full slot also leaves the other requesters of that bank no record to walk and none to insert, so the cascade has the bank nearly to itself. A record sent to the remainder list costs two more operations, but its level-0 slot ends correspondingly later.
 
-The overflow table is rescanned once per level-1 turn. Each valid entry is classified again as if it had just been enqueued, and leaves the table at the first rescan at which it is within reach.
+Overflow
+~~~~~~~~
+
+The overflow table is a ring of 256 entries in enqueue order, oldest at the head, with its head and tail pointers in flops. A descriptor classified as overflow waits in the store queue and is written at the tail.
+
+The table is rescanned at each level-1 turn of either bank, and no cascade starts while a rescan is waiting or running. The first pass walks the ring from the newest entry to the oldest and classifies each entry again against W and the reach of its bank. An entry within level-0 or level-1 reach is linked at the front of its slot's list. All overflow entries of one period were enqueued before any descriptor of that period could enter the wheel directly, because the level-1 reach only moves forward. Linking newest first at the front therefore leaves every slot in enqueue order, with the overflow entries ahead of the descriptors that entered it directly. Entries that stay are moved towards the tail behind the newest one, so that the ring stays in one piece while stores go on at the tail.
+
+An entry that is already due when the first pass reads it, or is now past the horizon, stays in the ring. When the first pass has found such an entry, a second pass walks the ring from the oldest entry to the newest and releases each of them to its lane, so that they leave in enqueue order. Stores wait in the store queue during the second pass. An entry with a parity error is dropped in either pass and counted in PARITY_ERROR and RECORDS_LOST.
+
+.. list-table:: Rescan passes
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - Pass
+     - Order
+     - Entries that leave
+     - Stores at the tail
+   * - first
+     - newest to oldest
+     - within level-0 or level-1 reach, linked at the front of their list
+     - go on
+   * - second, only after a due entry
+     - oldest to newest
+     - due or past the horizon, released to the lane
+     - wait in the store queue
 
 Pipelines and queues
 --------------------
@@ -184,7 +231,7 @@ A lane keeps one slot search in flight: it is launched, its result arrives two c
 
 The order check indexes its two register files by the lane's queue index: bit 8 selects the file, bits 7:1 the row, and bit 0 the entry in the row. A flagged release writes nothing back, because the stored time is already the later one. The ageing sweep reads a row only in cycles in which no check is in its first two stages, at most every other cycle.
 
-Three clock gates of the ``edt_clock_gate`` wrapper serve each lane's staging buffer and the overflow valid bits. Synthesis infers the others from register enables.
+Two clock gates of the ``edt_clock_gate`` wrapper serve the staging buffers of the lanes. Synthesis infers the others from register enables.
 
 List walk loop
 --------------
@@ -251,7 +298,9 @@ There are two modes. ``func`` runs the three clocks at the periods of the Interf
 
 Each clock has its own active-low reset (``rst_n``, ``ahb_hresetn``, ``ts_rst_n``), asserted asynchronously and released through an ``edt_reset_sync`` of its own domain. Every other flop uses a synchronous reset on the synchronized reset, because no ASAP7 scan flop has an asynchronous reset.
 
-A reset of one domain alone is handled at each crossing. Each crossing has one reset of its own, made from both domains' synchronized resets. It is asserted at once in both domains, released first at the sending end once both domain resets have ended, and released at the receiving end two of its own edges later. Toggles, edge detectors and held data are all under it, so that no step, load or register access is lost halfway and then made up.
+A reset of one domain alone is handled at each crossing. Each crossing has one reset of its own, made from both domains' synchronized resets. It is asserted at once in both domains, released first at the sending end once both domain resets have ended, and released at the receiving end two of its own edges later. Toggles and edge detectors are under it, so that no step, load or register access is lost halfway and then made up.
+
+The crossing reset asserts at any time relative to the receiving clock, and its flops use a synchronous reset, so at the first edge after it some flops can take it and others not. A synchronizer and its edge detector can then differ for one cycle and show a false edge. Each crossing therefore hands its requests on only through flops under the same reset, which clears them for certain at the next edge. These are the step and load valid flops and the bus valid flop on ``clk``, and the acknowledge flop on ``ahb_hclk`` that the AHB state machine reads, so a false edge never leaves the crossing. The held data (step code, time, address, direction, write data and read data, at both ends) have no reset and change only with their own request, so that a request that does leave at that first edge carries its own value and not a half-cleared one.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -268,7 +317,7 @@ A reset of one domain alone is handled at each crossing. Each crossing has one r
    * - register access
      - ``ahb_hclk``
      - ``clk``
-     - request toggle with held address, write data and direction, acknowledge toggle back with held read data, under one crossing reset
+     - request toggle with held address, write data and direction, acknowledge toggle back with held read data, under one crossing reset, the acknowledge registered before the state machine takes it
    * - reset inputs
      - outside
      - each domain

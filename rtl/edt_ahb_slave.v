@@ -134,29 +134,32 @@ module edt_ahb_slave (
   reg [9:0]  request_addr;
   reg [31:0] request_wdata;
 
+  // held data have no reset, because the crossing reset asserts at any time
+  // and must not change them while the other side is still taking them
   always @(posedge ahb_hclk) begin
-    if (!cross_ahb_rst_n) begin
-      request_write <= 1'b0;
-      request_addr <= 10'd0;
-    end else if (start & ~state[1]) begin
+    if (start & ~state[1]) begin
       request_write <= ahb_hwrite;
       request_addr <= ahb_haddr[11:2];
     end
   end
 
   always @(posedge ahb_hclk) begin
+    if (send)
+      request_wdata <= ahb_hwdata;
+  end
+
+  always @(posedge ahb_hclk) begin
     if (!cross_ahb_rst_n) begin
       request_toggle <= 1'b0;
-      request_wdata <= 32'd0;
     end else if (send) begin
       request_toggle <= ~request_toggle;
-      request_wdata <= ahb_hwdata;
     end
   end
 
   // acknowledge toggle synchronizer and edge detect
   wire ack_toggle_synced;
   reg  ack_seen;
+  reg  ack_arrived;
   reg  ack_toggle;
 
   edt_sync u_ack_sync (
@@ -166,17 +169,23 @@ module edt_ahb_slave (
     .q     (ack_toggle_synced)
   );
 
+  // The crossing reset asserts asynchronously, so at its first edge the
+  // synchronizer and ack_seen can take it one edge apart and show a false
+  // edge. The edge is therefore registered under the same reset, which is
+  // certain at the next edge, before the state machine takes it.
   always @(posedge ahb_hclk) begin
     if (!cross_ahb_rst_n) begin
       ack_seen <= 1'b0;
+      ack_arrived <= 1'b0;
     end else begin
       ack_seen <= ack_toggle_synced;
+      ack_arrived <= ack_toggle_synced ^ ack_seen;
     end
   end
 
   // an edge, not a compare with the request toggle, ends the wait, because
   // the crossing reset clears both toggles before link_up falls.
-  assign acknowledged = (state == STATE_WAIT) & (ack_toggle_synced ^ ack_seen);
+  assign acknowledged = (state == STATE_WAIT) & ack_arrived;
 
   // core reset status bit, write 1 to clear
   reg  core_reset_seen;
@@ -218,7 +227,6 @@ module edt_ahb_slave (
   reg  bus_write_q;
   reg  [9:0] bus_addr_q;
   reg  [31:0] bus_wdata_q;
-  reg  response_due;
 
   edt_sync u_request_sync (
     .clk   (clk),
@@ -233,35 +241,34 @@ module edt_ahb_slave (
     if (!cross_clk_rst_n) begin
       request_seen <= 1'b0;
       bus_valid_q <= 1'b0;
-      response_due <= 1'b0;
     end else begin
       request_seen <= request_synced;
       bus_valid_q <= request_arrived;
-      response_due <= bus_valid_q;
     end
   end
 
   // the bus outputs hold their values until the next request
   always @(posedge clk) begin
-    if (!cross_clk_rst_n) begin
-      bus_write_q <= 1'b0;
-      bus_addr_q <= 10'd0;
-      bus_wdata_q <= 32'd0;
-    end else if (request_arrived) begin
+    if (request_arrived) begin
       bus_write_q <= request_write;
       bus_addr_q <= request_addr;
       bus_wdata_q <= request_wdata;
     end
   end
 
+  // the register file answers in the cycle of the access, so the read data
+  // and the acknowledge leave together
   always @(posedge clk) begin
     if (!cross_clk_rst_n) begin
       ack_toggle <= 1'b0;
-      response_data <= 32'd0;
-    end else if (response_due) begin
+    end else if (bus_valid_q) begin
       ack_toggle <= ~ack_toggle;
-      response_data <= bus_rdata;
     end
+  end
+
+  always @(posedge clk) begin
+    if (bus_valid_q)
+      response_data <= bus_rdata;
   end
 
   assign bus_valid = bus_valid_q;

@@ -1,7 +1,6 @@
 module edt_cascade (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         scan_en,
   input  wire         running,
   input  wire [41:0]  wheel_slot,
   input  wire [7:0]   lead,
@@ -57,14 +56,14 @@ module edt_cascade (
   output wire         overflow_fifo_room,
 
   output reg          scan_valid,
-  output reg  [7:0]   scan_index,
+  output reg          scan_due_pass,
   output reg  [9:0]   scan_queue,
   output reg  [19:0]  scan_handle,
   output reg  [13:0]  scan_length,
   output reg  [47:0]  scan_time,
   input  wire         scan_take,
   input  wire         scan_clear,
-  input  wire [7:0]   scan_clear_index,
+  input  wire         scan_due_seen,
 
   output reg          ev_parity_error,
   output reg          ev_lost
@@ -99,6 +98,7 @@ module edt_cascade (
   wire [1:0]  link_remainder;
   wire [1:0]  cascading;
   wire [1:0]  turn;
+  wire        rescan_busy;
 
   genvar b;
   generate
@@ -137,6 +137,8 @@ module edt_cascade (
       wire skip = map_empty && !behind[33] && (behind != 34'd0);
       wire [33:0] next_period = skip ? wheel_slot[41:8] : period[b] + 34'd1;
 
+      // a period is not cascaded while the overflow table is rescanned, so
+      // that entries of that period are linked ahead of its list first
       always @(posedge clk) begin
         if (!rst_n || !running) begin
           active <= 1'b0;
@@ -147,7 +149,7 @@ module edt_cascade (
           if (!active) begin
             if (settle != 2'd0)
               settle <= settle - 2'd1;
-            else if (open)
+            else if (open && !rescan_busy)
               active <= 1'b1;
           end
           if (ask && started[b])
@@ -206,20 +208,31 @@ module edt_cascade (
   assign cascading1 = cascading[1];
   assign cascade_index1 = period1[7:0];
 
-  // overflow table
+  // overflow table, a ring in enqueue order from head to tail
 
   reg  [91:0] pending_fifo [0:3];
   reg  [1:0]  pending_read;
   reg  [1:0]  pending_write;
   reg  [2:0]  pending_count;
   reg  [8:0]  used;
-  reg         have_free;
-  reg  [7:0]  free_index;
-  reg         finding;
-  reg  [255:0] valid;
+  reg  [8:0]  stored;
+  reg  [7:0]  head;
+  reg  [7:0]  tail;
+
+  reg         rescan_request;
+  reg         scanning;
+  reg         starting;
+  reg         due_seen;
+  reg  [7:0]  scan_pointer;
+  reg  [7:0]  keep_pointer;
+  reg  [8:0]  remaining;
+  reg  [8:0]  removed;
+  reg         reading;
+  reg         write_back;
+  wire [127:0] entry_read;
 
   wire [91:0] pending_head = pending_fifo[pending_read];
-  wire        store = (pending_count != 3'd0) && have_free;
+  wire        store = (pending_count != 3'd0) && !(scanning && scan_due_pass);
 
   always @(posedge clk) begin
     if (overflow_valid)
@@ -246,90 +259,99 @@ module edt_cascade (
   assign overflow_fifo_room = (pending_count != 3'd4);
   assign overflow_room = !used[8];
 
-  // free entry search
-  wire       free_valid;
-  wire       free_found;
-  wire [7:0] free_result;
-  wire       free_launch = !have_free && !finding;
-
-  edt_slot_search u_free_search (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .launch       (free_launch),
-    .map          (~valid),
-    .start        (8'd0),
-    .result_valid (free_valid),
-    .found        (free_found),
-    .index        (free_result)
-  );
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      have_free <= 1'b0;
-      finding <= 1'b0;
-    end else begin
-      if (free_launch)
-        finding <= 1'b1;
-      else if (free_valid)
-        finding <= 1'b0;
-      if (store)
-        have_free <= 1'b0;
-      else if (free_valid && free_found)
-        have_free <= 1'b1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (free_valid)
-      free_index <= free_result;
-  end
-
   // rescan once per level-1 turn of either bank
-  reg        rescan_request;
-  reg        scanning;
-  reg  [8:0] scan_pointer;
-  reg        reading;
-  reg  [7:0] read_index;
-  wire [127:0] entry_read;
+  // The first pass runs from the newest entry to the oldest and links each
+  // entry that enters the wheel at the front of its list, so every slot stays
+  // in enqueue order. Entries that stay move up behind the newest, which keeps
+  // the ring whole while stores go on. Due entries stay too, and a second pass
+  // from the oldest entry releases them in enqueue order.
+  wire [7:0] step = scan_due_pass ? 8'd1 : 8'd255;
+  wire       scan_read = scanning && !starting && (remaining != 9'd0) && !reading && !scan_valid && !write_back && !store;
+  wire       read_error = reading && (^entry_read[92:0]);
+  wire       kept_now = scan_take && !scan_clear && (keep_pointer == scan_pointer);
+  wire       write_now = write_back && !store;
+  wire       left_now = read_error || (scan_take && scan_clear);
+  wire       entry_done = left_now || kept_now || write_now;
+  wire       entry_kept = kept_now || write_now;
+  wire       pass_end = scanning && !starting && (remaining == 9'd0) && !reading && !scan_valid && !write_back;
 
-  wire scan_next_valid = valid[scan_pointer[7:0]];
-  wire scan_read = scanning && !scan_pointer[8] && !reading && !scan_valid && scan_next_valid && !store;
-  wire scan_skip = scanning && !scan_pointer[8] && !reading && !scan_valid && !scan_next_valid;
-  wire read_error = reading && (^entry_read[92:0]);
+  assign rescan_busy = rescan_request || scanning;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       rescan_request <= 1'b0;
       scanning <= 1'b0;
-      scan_pointer <= 9'd0;
+      starting <= 1'b0;
+      scan_due_pass <= 1'b0;
+      due_seen <= 1'b0;
       reading <= 1'b0;
+      write_back <= 1'b0;
       scan_valid <= 1'b0;
+      head <= 8'd0;
+      tail <= 8'd0;
+      stored <= 9'd0;
+      used <= 9'd0;
     end else begin
       if (|turn)
         rescan_request <= 1'b1;
       else if (!scanning)
         rescan_request <= 1'b0;
+
       if (!scanning && rescan_request) begin
         scanning <= 1'b1;
-        scan_pointer <= 9'd0;
-      end else if (scanning && scan_pointer[8] && !reading && !scan_valid) begin
-        scanning <= 1'b0;
-      end else if (scan_read || scan_skip) begin
-        scan_pointer <= scan_pointer + 9'd1;
+        starting <= 1'b1;
+        scan_due_pass <= 1'b0;
+        due_seen <= 1'b0;
+      end else if (pass_end) begin
+        scanning <= !scan_due_pass && due_seen;
+        starting <= 1'b1;
+        scan_due_pass <= !scan_due_pass && due_seen;
+        due_seen <= 1'b0;
+      end else begin
+        starting <= 1'b0;
+        if (scan_due_seen)
+          due_seen <= 1'b1;
       end
+
       reading <= scan_read;
       if (reading && !read_error)
         scan_valid <= 1'b1;
       else if (scan_take)
         scan_valid <= 1'b0;
+      if (scan_take && !scan_clear && (keep_pointer != scan_pointer))
+        write_back <= 1'b1;
+      else if (write_now)
+        write_back <= 1'b0;
+
+      if (pass_end && !scan_due_pass)
+        head <= keep_pointer + 8'd1;
+      if (pass_end && scan_due_pass)
+        tail <= keep_pointer;
+      else if (store)
+        tail <= tail + 8'd1;
+      stored <= stored + {8'd0, store} - (pass_end ? removed : 9'd0);
+      used <= used + {8'd0, overflow_valid} - (pass_end ? removed : 9'd0);
     end
   end
 
   always @(posedge clk) begin
-    if (scan_read)
-      read_index <= scan_pointer[7:0];
+    if (starting) begin
+      scan_pointer <= scan_due_pass ? head : tail - 8'd1;
+      keep_pointer <= scan_due_pass ? head : tail - 8'd1;
+      remaining <= stored;
+      removed <= 9'd0;
+    end else if (entry_done) begin
+      scan_pointer <= scan_pointer + step;
+      remaining <= remaining - 9'd1;
+      if (entry_kept)
+        keep_pointer <= keep_pointer + step;
+      if (left_now)
+        removed <= removed + 9'd1;
+    end
+  end
+
+  always @(posedge clk) begin
     if (reading) begin
-      scan_index <= read_index;
       scan_queue <= entry_read[92:83];
       scan_handle <= entry_read[82:63];
       scan_length <= entry_read[62:49];
@@ -337,49 +359,17 @@ module edt_cascade (
     end
   end
 
-  wire [91:0]  store_data = pending_head;
-  wire [127:0] entry_write = {35'd0, store_data, ^store_data};
+  wire [91:0]  write_fields = store ? pending_head : {scan_queue, scan_handle, scan_length, scan_time};
+  wire [127:0] entry_write = {35'd0, write_fields, ^write_fields};
 
   edt_sram_256x128 u_overflow (
     .clk        (clk),
-    .enable     (store || scan_read),
-    .write      (store),
-    .address    (store ? free_index : scan_pointer[7:0]),
+    .enable     (store || scan_read || write_now),
+    .write      (store || write_now),
+    .address    (store ? tail : write_now ? keep_pointer : scan_pointer),
     .write_data (entry_write),
     .read_data  (entry_read)
   );
-
-  // valid bits on a gated clock
-  wire drop = scan_clear || read_error;
-  wire [7:0] drop_index = read_error ? read_index : scan_clear_index;
-  wire valid_clk;
-
-  edt_clock_gate u_valid_gate (
-    .clk         (clk),
-    .enable      (!rst_n || store || drop),
-    .test_enable (scan_en),
-    .gated_clk   (valid_clk)
-  );
-
-  always @(posedge valid_clk) begin
-    if (!rst_n) begin
-      valid <= 256'd0;
-    end else begin
-      if (store)
-        valid[free_index] <= 1'b1;
-      if (drop)
-        valid[drop_index] <= 1'b0;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      used <= 9'd0;
-    else if (overflow_valid && !drop)
-      used <= used + 9'd1;
-    else if (!overflow_valid && drop)
-      used <= used - 9'd1;
-  end
 
   always @(posedge clk) begin
     if (!rst_n) begin

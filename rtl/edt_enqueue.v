@@ -11,6 +11,7 @@ module edt_enqueue (
   input  wire [47:0]  enq_time,
 
   input  wire [47:0]  wheel_time,
+  input  wire [41:0]  wheel_slot,
   input  wire [31:0]  horizon,
 
   input  wire [41:0]  cursor0,
@@ -49,14 +50,14 @@ module edt_enqueue (
   output wire [1:0]   item_status,
 
   input  wire         scan_valid,
-  input  wire [7:0]   scan_index,
+  input  wire         scan_due_pass,
   input  wire [9:0]   scan_queue,
   input  wire [19:0]  scan_handle,
   input  wire [13:0]  scan_length,
   input  wire [47:0]  scan_time,
   output wire         scan_take,
   output wire         scan_clear,
-  output wire [7:0]   scan_clear_index,
+  output wire         scan_due_seen,
 
   output reg          ev_enq_accepted,
   output reg          ev_enq_due,
@@ -128,8 +129,14 @@ module edt_enqueue (
   wire [47:0] late = wheel_time - item_time;
   wire        due = !late[47];
 
+  // A slot 2^41 or more ahead of the limit counts as behind it modulo 2^42.
+  // Level 0 is closed while every slot within its reach has ended, since
+  // those slots hold only due descriptors, and the test uses registers alone
+  // to stay off the classification path.
   wire [41:0] gap0_bank0 = item_time[47:6] - level0_limit0;
   wire [41:0] gap0_bank1 = item_time[47:6] - level0_limit1;
+  wire [41:0] past0_bank0 = wheel_slot - level0_limit0;
+  wire [41:0] past0_bank1 = wheel_slot - level0_limit1;
   wire [33:0] gap1_bank0 = item_time[47:14] - period0;
   wire [33:0] gap1_bank1 = item_time[47:14] - period1;
   wire [7:0]  period_index = item_time[21:14];
@@ -137,10 +144,13 @@ module edt_enqueue (
   wire busy1_bank0 = l1_map0[period_index] || (cascading0 && (cascade_index0 == period_index)) || level1_pending0;
   wire busy1_bank1 = l1_map1[period_index] || (cascading1 && (cascade_index1 == period_index)) || level1_pending1;
 
-  wire reach0 = bank ? gap0_bank1[41] : gap0_bank0[41];
+  wire reach0 = bank ? (gap0_bank1[41] && past0_bank1[41]) : (gap0_bank0[41] && past0_bank0[41]);
   wire window1 = bank ? (gap1_bank1[33:8] == 26'd0) : (gap1_bank0[33:8] == 26'd0);
   wire busy1 = bank ? busy1_bank1 : busy1_bank0;
-  wire records = bank ? record_ok1 : record_ok0;
+  // the due pass of a rescan links nothing, and the first pass releases nothing
+  wire scan_link = !(from_scan && scan_due_pass);
+  wire scan_lane = !(from_scan && !scan_due_pass);
+  wire records = (bank ? record_ok1 : record_ok0) && scan_link;
 
   // level 0 only while the period's level-1 slot holds nothing of this bank
   wire level0 = !due && reach0 && !(window1 && busy1);
@@ -155,19 +165,21 @@ module edt_enqueue (
   wire reject_full = !from_scan && (((level0 || level1) && !records) || (beyond && in_horizon && !overflow_room));
   wire to_lane = due || reject_horizon || reject_full;
 
-  wire rooms = due_room0 && due_room1 && insert_room0 && insert_room1 && overflow_fifo_room;
+  // a rescanned entry never goes to the store queue, which stops draining
+  // during the due pass of a rescan
+  wire rooms = due_room0 && due_room1 && insert_room0 && insert_room1 && (overflow_fifo_room || from_scan);
   wire advance = item_valid && rooms;
 
   assign main_take = advance && !from_scan;
   assign scan_take = advance && from_scan;
-  assign scan_clear = scan_take && (to_insert || to_lane);
-  assign scan_clear_index = scan_index;
+  assign scan_clear = scan_take && (scan_due_pass ? to_lane : to_insert);
+  assign scan_due_seen = scan_take && !scan_due_pass && to_lane;
 
   assign insert_valid0 = advance && to_insert && !bank;
   assign insert_valid1 = advance && to_insert && bank;
   assign overflow_valid = advance && to_overflow;
-  assign due_valid0 = advance && to_lane && !bank;
-  assign due_valid1 = advance && to_lane && bank;
+  assign due_valid0 = advance && to_lane && scan_lane && !bank;
+  assign due_valid1 = advance && to_lane && scan_lane && bank;
   assign item_level = level1;
   assign item_status = due ? 2'd0 : reject_horizon ? 2'd2 : 2'd3;
 
@@ -190,7 +202,7 @@ module edt_enqueue (
       ev_enq_level0 <= port_advance && level0;
       ev_enq_level1 <= port_advance && level1;
       ev_enq_overflow <= port_advance && to_overflow;
-      ev_reject_horizon <= advance && reject_horizon;
+      ev_reject_horizon <= advance && reject_horizon && scan_lane;
       ev_reject_full <= advance && reject_full;
     end
   end

@@ -14,6 +14,7 @@ module edt_list_manager (
 
   input  wire         insert_valid,
   input  wire         insert_level,
+  input  wire         insert_front,
   input  wire [47:0]  insert_time,
   input  wire [9:0]   insert_queue,
   input  wire [19:0]  insert_handle,
@@ -89,13 +90,14 @@ module edt_list_manager (
   // request queues
 
   // inserts from the classifier
-  reg  [92:0] insert_fifo [0:3];
+  reg  [93:0] insert_fifo [0:3];
   reg  [1:0]  insert_read;
   reg  [1:0]  insert_write;
   reg  [2:0]  insert_count;
   wire        insert_pop;
 
-  wire [92:0] insert_head = insert_fifo[insert_read];
+  wire [93:0] insert_head = insert_fifo[insert_read];
+  wire        head_front = insert_head[93];
   wire        head_level = insert_head[92];
   wire [47:0] head_time = insert_head[91:44];
   wire [9:0]  head_queue = insert_head[43:34];
@@ -104,7 +106,7 @@ module edt_list_manager (
 
   always @(posedge clk) begin
     if (insert_valid)
-      insert_fifo[insert_write] <= {insert_level, insert_time, insert_queue, insert_handle, insert_length};
+      insert_fifo[insert_write] <= {insert_front, insert_level, insert_time, insert_queue, insert_handle, insert_length};
   end
 
   always @(posedge clk) begin
@@ -169,6 +171,7 @@ module edt_list_manager (
 
   reg         r_valid;
   reg  [2:0]  r_op;
+  reg         r_front;
   reg  [1:0]  r_engine;
   reg         r_level;
   reg  [7:0]  r_slot;
@@ -187,6 +190,7 @@ module edt_list_manager (
 
   reg         m_valid;
   reg  [2:0]  m_op;
+  reg         m_front;
   reg  [1:0]  m_engine;
   reg         m_level;
   reg  [7:0]  m_slot;
@@ -204,6 +208,7 @@ module edt_list_manager (
 
   reg         x_valid;
   reg  [2:0]  x_op;
+  reg         x_front;
   reg  [1:0]  x_engine;
   reg         x_level;
   reg  [7:0]  x_slot;
@@ -220,6 +225,7 @@ module edt_list_manager (
   reg         x_occupied;
   reg         x_ok;
   reg  [10:0] x_entry_head;
+  reg  [10:0] x_entry_tail;
   reg  [19:0] x_entry_handle;
   reg  [11:0] x_entry_count;
   reg  [10:0] x_address_a;
@@ -410,8 +416,10 @@ module edt_list_manager (
     r_direct <= 1'b0;
     r_status <= 2'd0;
     r_link_has <= 1'b0;
+    r_front <= 1'b0;
     if (do_insert) begin
       r_op <= OP_INSERT;
+      r_front <= head_front;
       r_level <= head_level;
       r_slot <= insert_slot;
       r_record <= new_record;
@@ -516,6 +524,7 @@ module edt_list_manager (
 
   always @(posedge clk) begin
     m_op <= r_op;
+    m_front <= r_front;
     m_engine <= r_engine;
     m_level <= r_level;
     m_slot <= r_slot;
@@ -541,11 +550,15 @@ module edt_list_manager (
   wire [10:0] read_next = a_read[38:28];
 
   wire        x_table_write = x_valid && ((x_op == OP_INSERT) || (x_op == OP_LINK));
+  // an insert at the front of a list keeps the old tail and its handle
   wire        x_fresh = !x_occupied || !x_ok;
-  wire [10:0] new_head = x_fresh ? x_record : x_entry_head;
+  wire        x_ahead = x_front && !x_fresh;
+  wire [10:0] new_head = (x_fresh || x_front) ? x_record : x_entry_head;
+  wire [10:0] new_tail = x_ahead ? x_entry_tail : x_record;
+  wire [19:0] new_handle = x_ahead ? x_entry_handle : x_handle;
   wire [11:0] new_count = x_fresh ? 12'd1 : x_entry_count + 12'd1;
-  wire        new_parity = ^{new_head, x_record, x_handle, new_count};
-  wire [63:0] new_entry = {new_head, x_record, x_handle, new_count, 9'd0, new_parity};
+  wire        new_parity = ^{new_head, new_tail, new_handle, new_count};
+  wire [63:0] new_entry = {new_head, new_tail, new_handle, new_count, 9'd0, new_parity};
 
   wire [63:0] m_table = m_level ? t1_read : t0_read;
   reg         held0_valid;
@@ -576,6 +589,7 @@ module edt_list_manager (
 
   always @(posedge clk) begin
     x_op <= m_op;
+    x_front <= m_front;
     x_engine <= m_engine;
     x_level <= m_level;
     x_slot <= m_slot;
@@ -592,6 +606,7 @@ module edt_list_manager (
     x_occupied <= m_occupied;
     x_ok <= !m_reads || m_table_good;
     x_entry_head <= m_entry[63:53];
+    x_entry_tail <= m_entry[52:42];
     x_entry_handle <= m_entry[41:22];
     x_entry_count <= m_entry[21:10];
     x_loop <= m_valid && (m_op == OP_STEP) && x_valid && (x_op == OP_STEP) && (x_engine == m_engine);
@@ -599,7 +614,7 @@ module edt_list_manager (
       x_address_a <= m_step_address;
     else if (m_op == OP_REMAINDER)
       x_address_a <= m_link_tail;
-    else if (m_op == OP_PUSH)
+    else if ((m_op == OP_PUSH) || m_front)
       x_address_a <= m_record;
     else
       x_address_a <= m_entry[52:42];
@@ -637,8 +652,8 @@ module edt_list_manager (
   end
 
   // parity is taken before the injected flip, so the next read of this half catches it
-  wire [10:0] a_next = x_push_write ? x_link_tail : x_record;
-  wire [19:0] a_handle = x_push_write ? 20'd0 : x_rem_write ? x_link_handle : x_entry_handle;
+  wire [10:0] a_next = x_push_write ? x_link_tail : x_front ? x_entry_head : x_record;
+  wire [19:0] a_handle = x_push_write ? 20'd0 : x_rem_write ? x_link_handle : x_front ? x_handle : x_entry_handle;
   wire        a_parity = ^{a_next, a_handle};
   wire        a_flip = x_push_write ? free_armed : link_armed;
   wire [38:0] a_write = {a_next[10:1], a_next[0] ^ a_flip, a_handle, 7'd0, a_parity};

@@ -175,7 +175,6 @@ module edt_registers (
   wire        ready;
   wire        counter_access;
   reg  [31:0] read_value;
-  reg  [31:0] rdata_q;
 
   assign ready = enable & time_loaded & init_done;
   assign counter_access = (bus_addr[9:4] == 6'h01) & (bus_addr[3:0] != 4'hF);
@@ -197,15 +196,7 @@ module edt_registers (
     endcase
   end
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      rdata_q <= 32'd0;
-    end else if (read_access) begin
-      rdata_q <= read_value;
-    end
-  end
-
-  assign bus_rdata = rdata_q;
+  assign bus_rdata = read_value;
   assign cfg_enable = enable;
   assign cfg_incr_ns = incr_ns;
   assign cfg_incr_frac = incr_frac;

@@ -65,20 +65,16 @@ module edt_time_sync (
     end
   end
 
+  // the held code and time have no reset, because the crossing reset asserts
+  // at any time and must not change them while clk is still taking them
   always @(posedge ts_clk) begin
-    if (!cross_ts_rst_n) begin
-      held_code <= 2'd0;
-    end else if (ts_step_strobe) begin
+    if (ts_step_strobe)
       held_code <= ts_step_code;
-    end
   end
 
   always @(posedge ts_clk) begin
-    if (!cross_ts_rst_n) begin
-      held_time <= 96'd0;
-    end else if (ts_time_load) begin
+    if (ts_time_load)
       held_time <= {ts_time_ns, ts_time_frac};
-    end
   end
 
   // toggle synchronizer and edge detect
@@ -115,11 +111,12 @@ module edt_time_sync (
     end
   end
 
+  // A crossing reset that asserts close to a clk edge can reach these flops
+  // at different edges. The valid flops above are cleared at the next edge,
+  // so a false edge in between is never applied, and the code and time keep
+  // no reset, so that a request applied at that edge carries its own value.
   always @(posedge clk) begin
-    if (!cross_clk_rst_n) begin
-      step_code_q <= 2'd0;
-      load_time_q <= 96'd0;
-    end else if (event_arrived) begin
+    if (event_arrived) begin
       step_code_q <= held_code;
       load_time_q <= held_time;
     end

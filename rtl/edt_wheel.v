@@ -345,14 +345,14 @@ module edt_wheel #(
   wire         overflow_lost;
 
   wire         scan_valid;
-  wire [7:0]   scan_index;
+  wire         scan_due_pass;
   wire [9:0]   scan_queue;
   wire [19:0]  scan_handle;
   wire [13:0]  scan_length;
   wire [47:0]  scan_time;
   wire         scan_take;
   wire         scan_clear;
-  wire [7:0]   scan_clear_index;
+  wire         scan_due_seen;
 
   edt_enqueue u_enqueue (
     .clk                (clk),
@@ -365,6 +365,7 @@ module edt_wheel #(
     .enq_length         (enq_length),
     .enq_time           (enq_time),
     .wheel_time         (wheel_time),
+    .wheel_slot         (wheel_slot),
     .horizon            (cfg_horizon_ns),
     .cursor0            (cursor0),
     .period0            (period0),
@@ -398,14 +399,14 @@ module edt_wheel #(
     .item_length        (item_length),
     .item_status        (item_status),
     .scan_valid         (scan_valid),
-    .scan_index         (scan_index),
+    .scan_due_pass      (scan_due_pass),
     .scan_queue         (scan_queue),
     .scan_handle        (scan_handle),
     .scan_length        (scan_length),
     .scan_time          (scan_time),
     .scan_take          (scan_take),
     .scan_clear         (scan_clear),
-    .scan_clear_index   (scan_clear_index),
+    .scan_due_seen      (scan_due_seen),
     .ev_enq_accepted    (ev_enq_accepted),
     .ev_enq_due         (ev_enq_due),
     .ev_enq_level0      (ev_enq_level0),
@@ -472,6 +473,7 @@ module edt_wheel #(
     .map_index         (map0_index),
     .insert_valid      (insert_valid0),
     .insert_level      (item_level),
+    .insert_front      (scan_valid),
     .insert_time       (item_time),
     .insert_queue      (item_queue),
     .insert_handle     (item_handle),
@@ -658,6 +660,7 @@ module edt_wheel #(
     .map_index         (map1_index),
     .insert_valid      (insert_valid1),
     .insert_level      (item_level),
+    .insert_front      (scan_valid),
     .insert_time       (item_time),
     .insert_queue      (item_queue),
     .insert_handle     (item_handle),
@@ -794,7 +797,6 @@ module edt_wheel #(
   edt_cascade u_cascade (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .scan_en            (scan_en),
     .running            (running),
     .wheel_slot         (wheel_slot),
     .lead               (cfg_cascade_lead),
@@ -846,14 +848,14 @@ module edt_wheel #(
     .overflow_room      (overflow_room),
     .overflow_fifo_room (overflow_fifo_room),
     .scan_valid         (scan_valid),
-    .scan_index         (scan_index),
+    .scan_due_pass      (scan_due_pass),
     .scan_queue         (scan_queue),
     .scan_handle        (scan_handle),
     .scan_length        (scan_length),
     .scan_time          (scan_time),
     .scan_take          (scan_take),
     .scan_clear         (scan_clear),
-    .scan_clear_index   (scan_clear_index),
+    .scan_due_seen      (scan_due_seen),
     .ev_parity_error    (overflow_error),
     .ev_lost            (overflow_lost)
   );
