@@ -70,17 +70,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=due_latency",
-      "+test=cascade",
-      "+test=overflow",
-      "+test=backpressure",
-      "+test=order",
-      "+test=steps",
-      "+test=registers",
-      "+test=parity",
-      "+test=core_reset",
-      "+test=resets",
-      "+test=reach"
+      "+test=due_latency,reach",
+      "+test=cascade,backpressure",
+      "+test=overflow,parity",
+      "+test=order,steps",
+      "+test=registers,core_reset,resets",
+      "+test=empty_slot_cascade",
+      "+test=stale_level1_slot",
+      "+test=time_wrap",
+      "+test=crossing_reset_race",
+      "+test=remainder_order",
+      "+test=overflow_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -10,6 +10,8 @@ The model bounds the local time and W from the loads, steps and increment that t
 
 Handles are a one-to-one scramble of a counter over all 20 bits, and lengths and queues use all their bits, so that every descriptor bit passes the element store and the overflow table with both values.
 
+Departure times have 48 bits and wrap every 2^48 ns (78.2 hours), while the local time and W have 64. The model places each departure time at the 64-bit time nearest W, that is W plus the signed difference of the two modulo 2^48. Due, reach and horizon are therefore all judged on that signed difference. A departure time 2^47 ns or more behind W counts as ahead of W, and since HORIZON has 32 bits the horizon is always below 2^47 ns, so such a descriptor is rejected with status 2.
+
 .. list-table:: Tolerances of the model
    :header-rows: 1
    :widths: 30 70
@@ -30,13 +32,13 @@ Handles are a one-to-one scramble of a counter over all 20 bits, and lengths and
 Runs
 ----
 
-Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that hangs.
+Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a test that hangs. The sign-off takes at most twelve runs, so ``+test`` may name several tests separated by commas. They run in that order, with all three domains reset between them as at power-on, and each prints a line with its own error count. The runs in ``design.json`` are ``test=workload``, ``test=due_latency,reach``, ``test=cascade,backpressure``, ``test=overflow,parity``, ``test=order,steps``, ``test=registers,core_reset,resets`` and one run for each of the last six tests below.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 62 20
 
-   * - Run
+   * - Test
      - Content
      - Review findings
    * - ``test=workload``
@@ -75,6 +77,24 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
    * - ``test=reach``
      - inserts around the end of empty slots while the cascade is busy, leads of 254 to 257 slots, a queue whose lead hovers at 256 slots, records in slot 255 of two periods
      - R3, R4, R5
+   * - ``test=empty_slot_cascade``
+     - level-1 records for every slot of the upper half of period J while those slots of period J-1 are empty, with ``K`` = 128, none released before its departure time
+     -
+   * - ``test=stale_level1_slot``
+     - both lanes held in a long walk of slot 249 of period J-1 until W is in slot 10 of period J, then descriptors for slots 253 to 255 of period J and slot 0 of J+1, each released in its own period
+     -
+   * - ``test=time_wrap``
+     - a 64-bit time that crosses a wrap of bits 47:0, with due, level-0, level-1 and overflow traffic on both sides, departures 2,000 ns after a W 1,000 ns before the wrap, due descriptors one at a time within 6 cycles across it, and rejects beyond the horizon and 2^47 ns behind W
+     -
+   * - ``test=crossing_reset_race``
+     - ``ts_rst_n`` alone and ``ahb_hresetn`` alone asserted 50 ps before a ``clk`` edge with the last time load, coarse step or TIME_NS_LO write toggled to 1, and ``rst_n`` 50 ps before an ``ahb_hclk`` edge in the first wait state of a read. No load, step or write is repeated and the read gets ERROR.
+     -
+   * - ``test=remainder_order``
+     - pairs of one queue in one slot of period J, the earlier first in the level-1 list and sent to the remainder list, the later further down that list or enqueued once the lane has walked the slot of period J-1, each pair released in enqueue order without a flag
+     -
+   * - ``test=overflow_order``
+     - at 64 ns a cycle, a descriptor 262 periods ahead sent to overflow, and one of its queue for the same slot sent to level 1 at 1 ms, released in enqueue order without a flag after the rescan
+     -
 
 Results
 -------
@@ -100,6 +120,8 @@ The figures below come from ``signoff run signoff/edt_wheel.toml --only lock,des
      - 27 of 30 caught, 3 proved to change no output
    * - mutants in control logic
      - 18 of 20 caught, 1 proved to change no output
+
+With the twelve runs listed above, ``signoff run signoff/edt_wheel.toml --only lock,design,bench`` on the current RTL passed the lock and design checks and 11 of the 12 runs, in 6.8 s of simulation. ``test=overflow_order`` fails. After the rescan the descriptor that waited in the overflow table is linked behind the later one of its queue, leaves second and is flagged with status 1.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -136,4 +158,6 @@ Weaknesses
 * The split between level 0 and level 1 in the counters is checked exactly only where no cascade is near.
 * ``scan_out`` and the scan chains are not exercised by this bench.
 * An arrival for the current period while the cascade drains a full bank can leave late and flagged. The cascade run aims such arrivals at later slots.
+* The model accepts a level-1 or overflow record that leaves ahead of an older one of its queue whenever both are due at its release, not only when they were due as the cascade or the rescan read them. ``test=overflow_order`` therefore catches a reorder through the status it expects, not through the order rule.
+* A reset of one domain alone that reaches the two flops of a synchronizer on different edges cannot occur in zero-delay simulation. ``test=crossing_reset_race`` checks the outcome at the ports only, and the race itself needs a structural check of the crossings.
 * The cascade steps through empty level-1 slots one period about every 5 cycles unless the whole level-1 map of its bank is empty, so catch-up after a forward load of many periods takes some hundreds of cycles.

@@ -829,7 +829,21 @@ package edt_wheel_model_pkg;
       if ((mask & 5'b01110) != 0 && include_hi) cnt_hi[C_WHEEL] += sign;
     endfunction
 
-    function void enqueue(stim_t s, int handle, longint unsigned tdep);
+    // departure times have 48 bits and wrap; each is taken as the 64-bit time nearest W,
+    // so that due, reach and horizon follow the signed difference modulo 2^48
+    function longint unsigned unwrap48(longint unsigned t48);
+      bit [47:0] diff;
+      longint    ahead;
+      diff = t48[47:0] - wlo[47:0];
+      ahead = diff[47] ? longint'(diff) - (longint'(1) << 48) : longint'(diff);
+      if (ahead < 0 && longint'(wlo) + ahead < 0) begin
+        error($sformatf("departure time %0d lies before local time 0, which the model does not cover", t48));
+        return t48;
+      end
+      return wlo + ahead;
+    endfunction
+
+    function void enqueue(stim_t s, int handle, longint unsigned tdep_port);
       edt_desc d;
       longint unsigned wl, wh, wlag;
       longint unsigned slot, period;
@@ -837,7 +851,9 @@ package edt_wheel_model_pkg;
       longint key;
       bit due_c, due_p, l0_c, l0_p, l1_c, l1_p, ovf_p, rej_p, beyond_p;
       bit l1_free;
+      longint unsigned tdep;
 
+      tdep = unwrap48(tdep_port);
       if (book.exists(handle)) begin
         error($sformatf("bench reused handle %0d", handle));
         return;

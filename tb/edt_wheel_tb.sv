@@ -116,6 +116,7 @@ module edt_wheel_tb;
   bit      verbose = 0;
   longint  seed = 1;
   realtime watchdog_ns = 100_000.0;
+  realtime test_start_ns = 0;
 
   // clock generation; the core clock follows +period_ns
   initial begin
@@ -145,7 +146,7 @@ module edt_wheel_tb;
   initial begin
     forever begin
       #1000;
-      if ($realtime > watchdog_ns) begin
+      if ($realtime - test_start_ns > watchdog_ns) begin
         $display("BENCH FAIL: watchdog at %0t ns in test %s", $realtime, test_name);
         $finish;
       end
@@ -926,19 +927,47 @@ module edt_wheel_tb;
         m.error("enq_ready did not rise after ENABLE");
     endtask
 
-    task finish_run();
+    task end_test(input int errors_before, input longint enq_before, input longint released_before,
+                  input int ahb_before, input longint cycle_before);
       wait_drain(60000);
       m.forget_lost();
       m.report_missing(8);
       check_counters();
-      $display("FIGURE cycles %0d", m.cyc);
-      $display("run %s: %0d enqueued, %0d released, %0d AHB transfers, %0d clk cycles, %0.1f ns",
-               test_name, enq_count, released_total, ahb_transfers, m.cyc, $realtime);
-      if (m.errors == 0)
-        $display("BENCH PASS");
-      else
-        $display("BENCH FAIL: %0d errors", m.errors);
-      $finish;
+      $display("test %s: %0d errors, %0d enqueued, %0d released, %0d AHB transfers, %0d clk cycles, %0.1f ns",
+               test_name, m.errors - errors_before, enq_count - enq_before, released_total - released_before,
+               ahb_transfers - ahb_before, m.cyc - cycle_before, $realtime - test_start_ns);
+    endtask
+
+    // all three domains reset again between the tests of one run, as at power-on
+    task restart();
+      ahb_wait_idle();
+      while (ts_q.size() > 0) @(posedge ts_clk);
+      stim.delete();
+      hold_until = '{0, 0};
+      hold_request = '{0, 0};
+      ready_pct = '{100, 100};
+      bubble_need = '{0, 0};
+      recent_take[0].delete();
+      recent_take[1].delete();
+      count_window_from = -1;
+      count_window_to = -1;
+      m.late_base = 150;
+      m.late_per_record = 12;
+      m.catch_up = 3000;
+      m.reach_lag = 300;
+      m.last_jump_cycle = -1000000;
+      @(negedge clk);
+      core_reset_on();
+      ahb_hresetn = 0;
+      ts_rst_n = 0;
+      #20;
+      ahb_hresetn = 1;
+      ahb_reset_rise = $realtime;
+      ts_rst_n = 1;
+      ts_reset_rise = $realtime;
+      #3.3;
+      core_reset_off();
+      cycles(8);
     endtask
 
     `include "edt_wheel_tests.svh"
@@ -947,9 +976,26 @@ module edt_wheel_tb;
 
   bench_sequences seq = new();
 
+  // +test takes one name or several separated by commas
+  function automatic void split_names(string list, ref string names[$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from)
+          names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
   initial begin
     bit [31:0] v;
+    string names[$];
+    int errors_before;
+    longint enq_before, released_before, cycle_before;
+    int ahb_before;
     if ($value$plusargs("test=%s", test_name)) ;
+    split_names(test_name, names);
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("trace_queue=%d", m.trace_queue)) ;
     verbose = $test$plusargs("verbose");
@@ -970,23 +1016,48 @@ module edt_wheel_tb;
     seq.core_reset_off();
     seq.cycles(8);
 
-    case (test_name)
-      "workload":    seq.test_workload();
-      "due_latency": seq.test_due_latency();
-      "cascade":     seq.test_cascade();
-      "overflow":    seq.test_overflow();
-      "backpressure": seq.test_backpressure();
-      "order":       seq.test_order();
-      "steps":       seq.test_steps();
-      "registers":   seq.test_registers();
-      "parity":      seq.test_parity();
-      "core_reset":  seq.test_core_reset();
-      "resets":      seq.test_resets();
-      "reach":       seq.test_reach();
-      default: m.error($sformatf("unknown test %s", test_name));
-    endcase
+    if (names.size() == 0)
+      m.error("no test named in +test");
+    foreach (names[i]) begin
+      if (i > 0)
+        seq.restart();
+      test_name = names[i];
+      test_start_ns = $realtime;
+      errors_before = m.errors;
+      enq_before = enq_count;
+      released_before = released_total;
+      ahb_before = ahb_transfers;
+      cycle_before = m.cyc;
+      case (test_name)
+        "workload":            seq.test_workload();
+        "due_latency":         seq.test_due_latency();
+        "cascade":             seq.test_cascade();
+        "overflow":            seq.test_overflow();
+        "backpressure":        seq.test_backpressure();
+        "order":               seq.test_order();
+        "steps":               seq.test_steps();
+        "registers":           seq.test_registers();
+        "parity":              seq.test_parity();
+        "core_reset":          seq.test_core_reset();
+        "resets":              seq.test_resets();
+        "reach":               seq.test_reach();
+        "empty_slot_cascade":  seq.test_empty_slot_cascade();
+        "stale_level1_slot":   seq.test_stale_level1_slot();
+        "time_wrap":           seq.test_time_wrap();
+        "crossing_reset_race": seq.test_crossing_reset_race();
+        "remainder_order":     seq.test_remainder_order();
+        "overflow_order":      seq.test_overflow_order();
+        default: m.error($sformatf("unknown test %s", test_name));
+      endcase
+      seq.end_test(errors_before, enq_before, released_before, ahb_before, cycle_before);
+    end
 
-    seq.finish_run();
+    $display("FIGURE cycles %0d", m.cyc);
+    if (m.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", m.errors);
+    $finish;
   end
 
 endmodule

@@ -1430,3 +1430,394 @@
     wait_until_w(p + 2 * PERIOD_NS + 2 * SLOT_NS);
     wait_drain();
   endtask
+
+  // a cascaded record waits until its level-0 slot of the period before has been
+  // walked, whether that slot held anything or not
+
+  task test_empty_slot_cascade();
+    longint unsigned t0, p, j;
+    stim_t s;
+    watchdog_ns = 60_000;
+    t0 = 64'd52_001 * PERIOD_NS + 20 * SLOT_NS + 3;
+    setup(1, INCR_FRAC_805, 1000, 32'd50_000_000, 128, t0);
+    p = period_start(t0);
+    j = p + PERIOD_NS;
+    if (m.whi >= p + 64 * SLOT_NS)
+      m.error($sformatf("bench: W at %0d is too far into the period for level-1 records", m.whi));
+
+    // a few occupied level-0 slots in the upper half of period J-1
+    for (int i = 0; i < 16; i++) begin
+      s = mk(queue_from(0, 999), p + urand(140, 250) * SLOT_NS + urand(0, 63));
+      s.status_ok = 4'b0011;
+      push(s);
+    end
+
+    // sparse records for period J, one a lane in every slot of the upper half
+    for (int k = 129; k < 256; k++)
+      for (int l = 0; l < 2; l++) begin
+        s = mk(queue_on(l), j + k * SLOT_NS + urand(0, 63));
+        s.status_ok = 4'b0011;
+        push(s);
+      end
+    for (int i = 0; i < 32; i++) begin
+      s = mk(any_queue(), j + urand(0, 128) * SLOT_NS + urand(0, 63));
+      s.status_ok = 4'b0011;
+      push(s);
+    end
+    wait_sent();
+    if (m.whi >= p + 120 * SLOT_NS)
+      m.error($sformatf("bench: records for period J were still being sent at W %0d, after the cascade opened", m.whi));
+
+    wait_until_w(j + PERIOD_NS + 2 * SLOT_NS);
+    wait_drain();
+  endtask
+
+  // stale level-1 slot: with its lane behind, a descriptor 261 slots past the lane's
+  // oldest unwalked slot goes to a level-1 slot that must still be cascaded
+
+  task test_stale_level1_slot();
+    longint unsigned t0, p, j;
+    bit [9:0] probe[2][4];
+    stim_t s;
+    watchdog_ns = 80_000;
+    t0 = 64'd70_003 * PERIOD_NS + 196 * SLOT_NS + 9;
+    setup(1, INCR_FRAC_805, 1000, 32'd50_000_000, 128, t0);
+    p = period_start(t0);
+    j = p + PERIOD_NS;
+    for (int l = 0; l < 2; l++) begin
+      bit [9:0] q;
+      q = 10'd1000;
+      for (int k = 0; k < 4; k++) begin
+        while (lane_of(q) != l) q++;
+        probe[l][k] = q;
+        q++;
+      end
+    end
+
+    // long lists in slot 249 of period J-1 on both lanes, and more in slot 250
+    for (int i = 0; i < 240; i++) begin
+      s = mk(queue_from(0, 999), p + 249 * SLOT_NS + urand(0, 63));
+      s.status_ok = 4'b0011;
+      push(s);
+    end
+    for (int i = 0; i < 40; i++) begin
+      s = mk(queue_on(i % 2), p + 250 * SLOT_NS + urand(0, 63));
+      s.status_ok = 4'b0011;
+      push(s);
+    end
+    wait_sent();
+
+    // both lanes held in the walk of slot 249 until W is in slot 10 of period J, so
+    // slot 250 stays their oldest unwalked slot
+    wait_until_w(p + 250 * SLOT_NS + 30);
+    hold_until[0] = m.cyc + 1400;
+    hold_until[1] = m.cyc + 1400;
+    wait_until_w(j + 10 * SLOT_NS);
+    foreach (m.book[h])
+      if (m.book[h].appeared && (m.book[h].tdep >> 6) == ((p >> 6) + 250))
+        m.error($sformatf("bench: handle %0d of slot 250 left before the probes, so the lanes were not behind", h));
+
+    // slots 253 to 255 of period J, and slot 0 of period J+1
+    for (int l = 0; l < 2; l++) begin
+      s = mk(probe[l][0], j + 255 * SLOT_NS + 5);
+      s.status_ok = 4'b0001;
+      push(s);
+      s = mk(probe[l][1], j + 254 * SLOT_NS + 40);
+      s.status_ok = 4'b0001;
+      push(s);
+      s = mk(probe[l][2], j + 253 * SLOT_NS + 63);
+      s.status_ok = 4'b0001;
+      push(s);
+      s = mk(probe[l][3], j + PERIOD_NS + 7);
+      s.status_ok = 4'b0001;
+      push(s);
+    end
+    wait_sent();
+    if (m.cyc >= hold_until[0])
+      m.error("bench: the lanes were released before the probes were sent");
+
+    wait_until_w(j + PERIOD_NS + 4 * SLOT_NS);
+    wait_drain(20000);
+  endtask
+
+  // 48-bit departure times across the wrap of bits 47:0, on a 64-bit local time
+
+  task test_time_wrap();
+    longint unsigned wrap, t0;
+    stim_t s;
+    watchdog_ns = 250_000;
+    wrap = 64'h0003_0000_0000_0000;
+    t0 = wrap - 48_000;
+    setup(1, INCR_FRAC_805, 1000, 32'd10_000_000, 128, t0);
+
+    // paced traffic that departs on both sides of the wrap, level 1 included
+    push_paced(600, 20, 100, 40_000);
+    push_due(100, 20, 3000);
+    // beyond the horizon, and 2^47 ns and more in the past, which is the far future
+    for (int i = 0; i < 4; i++) begin
+      s = mk_rel(any_queue(), 20_000_000 + urand(0, 1000));
+      s.status_ok = 4'b0100;
+      push(s);
+      s = mk_rel(any_queue(), -(longint'(1) << 47) - 5000 - urand(0, 1000));
+      s.status_ok = 4'b0100;
+      push(s);
+    end
+    // overflow entries that come back after the wrap
+    for (int i = 0; i < 16; i++) begin
+      s = mk_rel(any_queue(), 4_400_000 + urand(0, 600_000));
+      s.status_ok = 4'b0011;
+      push(s);
+    end
+    wait_sent();
+
+    // W 1,000 ns before the wrap and departures 2,000 ns later, at 48-bit time 1,000
+    wait_until_w(wrap - 1_000);
+    for (int i = 0; i < 8; i++) begin
+      s = mk(10'(1000 + i), wrap + 1_000 + i);
+      s.status_ok = 4'b0001;
+      push(s);
+    end
+    wait_sent();
+
+    // due descriptors one at a time while W crosses the wrap
+    for (int i = 0; i < 64; i++) begin
+      s = mk_rel(queue_from(0, 999), -longint'(m.tol_ns() + 1 + urand(0, 2000)));
+      s.max_latency = 6;
+      s.status_ok = 4'b0011;
+      push(s);
+      wait_sent();
+      cycles(urand(8, 30));
+    end
+    rd_check(A_TIME_NS_LO);
+    rd_check(A_TIME_NS_HI);
+
+    // traffic after the wrap
+    push_paced(300, 20, 50, 20_000);
+    push_due(60, 20, 3000);
+    wait_sent();
+    wait_until_w(wrap + 30_000);
+
+    // 64 ns a cycle until the overflow entries have come back and left
+    wr(A_INCR_NS, 64);
+    wr(A_INCR_FRAC, 0);
+    m.late_base = 3000;
+    m.reach_lag = 2000;
+    for (int i = 0; i < 40; i++) begin
+      s = mk_rel(any_queue(), urand(100, 3_000_000));
+      s.status_ok = 4'b0011;
+      s.gap = 20;
+      push(s);
+    end
+    wait_sent();
+    wait_until_w(t0 + 5_200_000, 120_000);
+    wait_drain(20000);
+  endtask
+
+  // One domain's reset alone is asserted 50 ps before an edge of the receiving clock,
+  // with the crossing's toggle at 1. In zero-delay simulation every receiving flop sees
+  // that reset on the same edge, so the race between the synchronizer flops does not
+  // occur here and only its outcome at the ports is checked.
+
+  task reset_before_clk_edge(input int domain);
+    @(negedge clk);
+    #(clk_low - 0.05);
+    if (domain == 0)
+      ts_rst_n = 0;
+    else
+      ahb_hresetn = 0;
+  endtask
+
+  task test_crossing_reset_race();
+    longint unsigned t0;
+    bit [63:0] w;
+    bit [31:0] v;
+    bit read_error;
+    stim_t s;
+    watchdog_ns = 60_000;
+    t0 = 64'd5_000_000_000 + 64'd11 * PERIOD_NS;
+    setup(1, INCR_FRAC_805, 40_000, 32'd50_000_000, 128, t0);
+
+    // time requests: the toggle stands at 1 after the load of setup
+    if ((load_toggles + step_toggles) % 2 != 1)
+      m.error("bench: the time-request toggle is not at 1 after setup");
+    cycles(2000);
+    reset_before_clk_edge(0);
+    step_toggles = 0;
+    load_toggles = 0;
+    repeat (20) @(posedge ts_clk);
+    #(1.7);
+    ts_rst_n = 1;
+    ts_reset_rise = $realtime;
+    cycles(300);
+    rd_check(A_TIME_NS_LO);
+    rd_check(A_TIME_NS_HI);
+    rd_check(A_COUNTERS + 4 * C_LOADS);
+    rd_check(A_COUNTERS + 4 * C_STEPS);
+
+    // again with a coarse step as the last request
+    ts_step(2'd2);
+    cycles(2000);
+    rd_check(A_TIME_NS_LO);
+    reset_before_clk_edge(0);
+    step_toggles = 0;
+    load_toggles = 0;
+    repeat (20) @(posedge ts_clk);
+    #(1.7);
+    ts_rst_n = 1;
+    ts_reset_rise = $realtime;
+    cycles(300);
+    rd_check(A_TIME_NS_LO);
+    rd_check(A_COUNTERS + 4 * C_LOADS);
+    rd_check(A_COUNTERS + 4 * C_STEPS);
+
+    // register requests: the last one a TIME_NS_LO write, its toggle at 1
+    w = m.now_ns() + 5000;
+    wr(A_TIME_NS_HI, w[63:32]);
+    if (crossings % 2 == 1)
+      rd_check(A_ID);
+    wr(A_TIME_NS_LO, w[31:0]);
+    if (crossings % 2 != 1)
+      m.error("bench: the register request toggle is not at 1");
+    cycles(2000);
+    ahb_wait_idle();
+    reset_before_clk_edge(1);
+    crossings = 0;
+    m.core_reset_known = 0;
+    repeat (10) @(posedge ahb_hclk);
+    #(0.9);
+    ahb_hresetn = 1;
+    ahb_reset_rise = $realtime;
+    cycles(300);
+    rd_check(A_TIME_NS_LO);
+    rd_check(A_TIME_NS_HI);
+    rd_check(A_COUNTERS + 4 * C_LOADS);
+
+    // acknowledges: a read in its first wait state when the core reset falls, 50 ps
+    // before an ahb_hclk edge and before its request can have crossed
+    if (crossings % 2 == 0)
+      rd_check(A_ID);
+    read_error = 0;
+    fork
+      begin
+        rd(A_STATUS, v);
+        read_error = last_resp;
+      end
+      begin
+        do @(negedge ahb_hclk); while (ahb_hreadyout);
+        #(1.2);
+        core_reset_on();
+      end
+    join
+    if (!read_error)
+      m.error($sformatf("a read in its wait states when the core reset began got OKAY (0x%08x), expected ERROR", v));
+    repeat (30) @(posedge clk);
+    #(0.41);
+    core_reset_off();
+
+    // the block comes up again and serves traffic
+    setup(1, INCR_FRAC_805, 1000, 32'd50_000_000, 128, t0 + 1_000_000);
+    for (int i = 0; i < 40; i++) begin
+      s = mk_rel(any_queue(), (i % 2 == 0) ? -longint'(m.tol_ns() + 2 + urand(0, 500)) : longint'(urand(100, 3000)));
+      s.status_ok = 4'b0011;
+      push(s);
+    end
+    wait_drain();
+  endtask
+
+  // records of one queue and one slot keep their enqueue order through the remainder
+  // list, whether the second is further down the list or arrives later
+
+  task test_remainder_order();
+    longint unsigned t0, p, j;
+    bit [9:0] pair[8];
+    stim_t s;
+    watchdog_ns = 60_000;
+    t0 = 64'd81_234 * PERIOD_NS + 36 * SLOT_NS + 17;
+    setup(1, INCR_FRAC_805, 1000, 32'd50_000_000, 128, t0);
+    p = period_start(t0);
+    j = p + PERIOD_NS;
+    for (int i = 0; i < 8; i++)
+      pair[i] = 10'(1000 + 2 * i + (i % 2));
+
+    // slots 129 to 140 of period J-1 occupied, so the lanes walk them
+    for (int k = 129; k <= 140; k++)
+      for (int l = 0; l < 2; l++) begin
+        s = mk(queue_on(l), p + k * SLOT_NS + urand(0, 63));
+        s.status_ok = 4'b0011;
+        push(s);
+      end
+
+    // the earlier of each pair heads the level-1 list of period J
+    for (int i = 0; i < 8; i++) begin
+      s = mk(pair[i], j + (129 + i) * SLOT_NS + 10);
+      s.status_ok = 4'b0001;
+      push(s);
+    end
+    for (int i = 0; i < 800; i++) begin
+      s = mk(queue_from(0, 999), j + urand(0, 255) * SLOT_NS + urand(0, 63));
+      s.status_ok = 4'b0011;
+      push(s);
+    end
+    // the later of the first four pairs further down the same list
+    for (int i = 0; i < 4; i++) begin
+      s = mk(pair[i], j + (129 + i) * SLOT_NS + 20);
+      s.status_ok = 4'b0001;
+      push(s);
+    end
+    wait_sent();
+    if (m.whi >= p + 120 * SLOT_NS)
+      m.error($sformatf("bench: period J was still being enqueued at W %0d, after its cascade opened", m.whi));
+
+    // the later of the other four once the lanes have walked slots 133 to 136 of period J-1
+    wait_until_w(p + 141 * SLOT_NS);
+    cycles(100);
+    for (int i = 4; i < 8; i++) begin
+      s = mk(pair[i], j + (129 + i) * SLOT_NS + 20);
+      s.status_ok = 4'b0001;
+      push(s);
+    end
+    wait_sent();
+
+    wait_until_w(j + 140 * SLOT_NS);
+    wait_drain();
+  endtask
+
+  // a descriptor that waited in the overflow table stays ahead of a later one of its
+  // queue that went to level 1 directly for the same slot
+
+  task test_overflow_order();
+    longint unsigned turn, t0;
+    bit [9:0] pair[4];
+    stim_t s;
+    watchdog_ns = 150_000;
+    // 64 ns a cycle; time starts just after a level-1 turn
+    turn = 64'd300 * 256 * PERIOD_NS;
+    t0 = turn + 100;
+    setup(64, 0, 500_000, 32'd10_000_000, 128, t0);
+    m.late_base = 3000;
+    m.reach_lag = 2000;
+    for (int i = 0; i < 4; i++)
+      pair[i] = 10'(1000 + 2 * i + (i % 2));
+
+    // 262 periods ahead, beyond level 1: to overflow
+    for (int i = 0; i < 4; i++) begin
+      s = mk(pair[i], turn + 4_300_000 + i * 3 * SLOT_NS);
+      s.status_ok = 4'b0001;
+      push(s);
+    end
+    wait_sent();
+    if (m.whi >= turn + 4 * PERIOD_NS)
+      m.error($sformatf("bench: W at %0d, too late to send the first of each pair to overflow", m.whi));
+
+    // at 1 ms the same slots are 201 periods ahead, within level 1
+    wait_until_w(turn + 1_000_000);
+    for (int i = 0; i < 4; i++) begin
+      s = mk(pair[i], turn + 4_300_010 + i * 3 * SLOT_NS);
+      s.status_ok = 4'b0001;
+      push(s);
+    end
+    wait_sent();
+
+    wait_until_w(turn + 4_300_000 + 2 * PERIOD_NS, 120_000);
+    wait_drain(20000);
+  endtask
