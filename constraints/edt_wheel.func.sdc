@@ -15,10 +15,13 @@ set ahb_period [get_property [get_clocks ahb_hclk] period]
 set ts_period [get_property [get_clocks ts_clk] period]
 
 # test controls
-# sign-off holds scan_en and scan_mode low in this mode, while the flow leaves them free
-# so that shift paths get hold repair along with the functional ones
+# scan_mode is low in every functional use, and the flow holds it too, since with it free
+# the raw reset ports would be timed through the synchronizer bypass as one-cycle paths
+set_case_analysis 0 [get_ports scan_mode]
+# sign-off holds scan_en low in this mode, while the flow leaves it free so that shift
+# paths get hold repair along with the functional ones
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads
