@@ -4,13 +4,7 @@ set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
 # libraries and constraints
-source $::env(PLATFORM_TCL)
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
-}
+source [file dirname [file normalize [info script]]]/libraries.tcl
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
 source $::env(FASTROUTE_TCL)
@@ -25,6 +19,9 @@ repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap"
 
 # global placement, timing driven
 global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# scan chains, stitched by location
+source [file dirname [file normalize [info script]]]/scan_stitch.tcl
 write_db $::env(FLOW_BUILD)/4_1_global_place.odb
 
 # electrical repair

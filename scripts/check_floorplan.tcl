@@ -278,45 +278,127 @@ if {[llength $stray] > 0} {
 }
 
 # scan chains
-# until the chains are stitched after placement, each scan flop's SI takes its own QN,
-# possibly through buffers that the repair put in
-proc source_pin {net} {
+# Each chain runs from scan_in[i] to scan_out[i], QN into the next SI, with only
+# buffers between. Chains 0 to 7 are on clk, 8 on ahb_hclk and 9 on ts_clk.
+set chain_clocks {clk clk clk clk clk clk clk clk ahb_hclk ts_clk}
+
+# loads of a net, through buffers
+proc loads {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+# clock port of a register, through the tree's buffers and clock gates
+proc clock_port {net} {
   while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver $iterm
+        set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return $driver
+    if {$driver eq "NULL"} {
+      return ""
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    switch -glob [[$driver getMaster] getName] {
+      ICG* {set net [[$driver findITerm CLK] getNet]}
+      BUF* - CKBUF* - INV* {set net [[$driver findITerm A] getNet]}
+      default {return ""}
+    }
   }
-  return NULL
+  return ""
 }
 
-set scan_flops 0
-set unstitched 0
+set scan_flops {}
 foreach inst $cells {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
-    set driver [source_pin [[$inst findITerm SI] getNet]]
-    if {$driver ne "NULL" && [$driver getInst] eq $inst} {
-      incr unstitched
-    }
+    lappend scan_flops [$inst getName]
   }
 }
-if {$scan_flops == 0} {
-  set scan_note "scan chains not checked: not stitched yet"
-  puts "OPEN  scan_chains        not stitched yet: no scan flop in the design, chains not checked"
-} elseif {$unstitched == $scan_flops} {
-  set scan_note "scan chains not checked: not stitched yet"
-  puts "OPEN  scan_chains        not stitched yet: $scan_flops scan flops, each with SI on its own QN"
-} else {
-  set scan_note "scan chains not traced"
-  verdict scan_chains 0 "$scan_flops scan flops, but this check does not trace the chains yet"
+set on_chain [dict create]
+set faults {}
+set lengths {}
+for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend faults "scan_in\[$index\] has no net"
+    lappend lengths 0
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set ended 0
+  while {!$ended} {
+    set next [loads $net]
+    set scan_inputs {}
+    set out_port ""
+    foreach load $next {
+      if {[string match *dbBTerm* $load]} {
+        if {[$load getName] eq "scan_out\[$index\]"} {
+          set out_port $load
+        }
+      } elseif {[[$load getMTerm] getName] eq "SI" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+        lappend scan_inputs $load
+      }
+    }
+    if {$out_port ne ""} {
+      set ended 1
+    } elseif {[llength $scan_inputs] != 1} {
+      lappend faults "chain $index breaks after $length flops: [llength $scan_inputs] scan inputs follow"
+      set ended 1
+    } else {
+      set flop [[lindex $scan_inputs 0] getInst]
+      set name [$flop getName]
+      if {[dict exists $on_chain $name]} {
+        lappend faults "chain $index meets $name a second time"
+        set ended 1
+        continue
+      }
+      dict set on_chain $name $index
+      set clock [clock_port [[$flop findITerm CLK] getNet]]
+      if {$clock ne [lindex $chain_clocks $index]} {
+        lappend faults "chain $index holds $name on '$clock'"
+      }
+      incr length
+      set net [[$flop findITerm QN] getNet]
+    }
+  }
+  lappend lengths $length
 }
+set left_out 0
+foreach name $scan_flops {
+  if {![dict exists $on_chain $name]} {
+    incr left_out
+  }
+}
+if {$left_out > 0} {
+  lappend faults "$left_out scan flops on no chain"
+}
+set scan_note "chains of [join $lengths {, }] flops"
+verdict scan_chains [expr {[llength $faults] == 0}] \
+  "[llength $scan_flops] scan flops, $scan_note[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {; }]" : ""}]"
 
 if {$failures > 0} {
   puts "check_floorplan: FAIL, $failures of [expr {$passes + $failures}] checks failed, $scan_note"
