@@ -80,7 +80,7 @@
       "+test=time_wrap",
       "+test=crossing_reset_race",
       "+test=remainder_order",
-      "+test=overflow_order"
+      "+test=overflow_order,overflow_append,overflow_due"
     ]
   },
   "spec": "doc/interface.rst",

@@ -6,7 +6,7 @@ The block is verified at its ports by one self-checking testbench, ``edt_wheel_t
 Model and checks
 ----------------
 
-The model bounds the local time and W from the loads, steps and increment that the bench has applied, and keeps every outstanding descriptor with the set of classes that it could still take. It checks every release: exactly once, on the lane of its bank, with its own queue, handle and length, with an allowed status, never before its departure time, and within a lateness bound for its class. It predicts the order-check flag from the observed release order and the last departure time of each queue, and it checks the per-queue order rules and their stated exceptions. In every cycle the bench checks that ``enq_ready`` and the release valids stay low until the block can be ready, that an offer is held until taken, and that the AHB slave answers OKAY with no wait state outside a transfer. Every AHB response is checked, and the counters are compared with the model at the end of every run.
+The model bounds the local time and W from the loads, steps and increment that the bench has applied, and keeps every outstanding descriptor with the set of classes that it could still take. It checks every release: exactly once, on the lane of its bank, with its own queue, handle and length, with an allowed status, never before its departure time, and within a lateness bound for its class. It predicts the order-check flag from the observed release order and the last departure time of each queue, and it checks the per-queue order rules and their stated exceptions. In every cycle the bench checks that ``enq_ready`` and the release valids stay low until the block can be ready, that an offer is held until taken, and that the AHB slave answers OKAY with no wait state outside a transfer. Every AHB response is checked, and the counters are compared with the model at the end of every run. Where a test asks for it, the bench also keeps the order in which descriptors are taken and compares it with their enqueue order within each queue.
 
 Handles are a one-to-one scramble of a counter over all 20 bits, and lengths and queues use all their bits, so that every descriptor bit passes the element store and the overflow table with both values.
 
@@ -32,7 +32,7 @@ Departure times have 48 bits and wrap every 2^48 ns (78.2 hours), while the loca
 Runs
 ----
 
-Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a test that hangs. The sign-off takes at most twelve runs, so ``+test`` may name several tests separated by commas. They run in that order, with all three domains reset between them as at power-on, and each prints a line with its own error count. The runs in ``design.json`` are ``test=workload``, ``test=due_latency,reach``, ``test=cascade,backpressure``, ``test=overflow,parity``, ``test=order,steps``, ``test=registers,core_reset,resets`` and one run for each of the last six tests below.
+Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a test that hangs. The sign-off takes at most twelve runs, so ``+test`` may name several tests separated by commas. They run in that order, with all three domains reset between them as at power-on, and each prints a line with its own error count. The runs in ``design.json`` are ``test=workload``, ``test=due_latency,reach``, ``test=cascade,backpressure``, ``test=overflow,parity``, ``test=order,steps``, ``test=registers,core_reset,resets``, one run for each of ``test=empty_slot_cascade`` to ``test=remainder_order``, and ``test=overflow_order,overflow_append,overflow_due``.
 
 .. list-table::
    :header-rows: 1
@@ -95,11 +95,17 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
    * - ``test=overflow_order``
      - at 64 ns a cycle, a descriptor 262 periods ahead sent to overflow, and one of its queue for the same slot sent to level 1 at 1 ms, released in enqueue order without a flag after the rescan
      -
+   * - ``test=overflow_append``
+     - at 64 ns a cycle, six level-1 lists of bank 0 that hold direct records get one or two overflow entries at their front from the rescan, and then two more records of the same queue appended behind. Every descriptor leaves once, in enqueue order, without a flag.
+     -
+   * - ``test=overflow_due``
+     - at 64 ns a cycle, 24 overflow entries of eight queues, each later entry of a queue earlier in time, and then a time load 8 ms forward. The entries now due leave by the second pass of the rescan, in enqueue order for each queue, and the rest are linked by the first pass and leave at their time.
+     -
 
 Results
 -------
 
-The figures below come from ``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants`` on the RTL of the trial netlist.
+The figures below come from ``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants`` on the RTL of this revision, with the twelve runs listed above.
 
 .. list-table::
    :header-rows: 1
@@ -107,21 +113,19 @@ The figures below come from ``signoff run signoff/edt_wheel.toml --only lock,des
    * - Item
      - Result
    * - runs
-     - 12 of 12 pass, 5.2 s together
+     - 12 of 12 pass, 8.6 s of simulation together
    * - paced throughput (``test=workload``)
      - 326.5 Mpps against 300
    * - due throughput (``test=workload``)
      - 612.4 Mpps against 595
    * - line coverage
-     - 99.8%
+     - 99.8%, 1,101 of 1,103 lines
    * - branch coverage
-     - 99.0%
+     - 99.2%, 608 of 613 branches
    * - mutants over all modules
-     - 27 of 30 caught, 3 proved to change no output
+     - 26 of 30 caught (86.7% against 85%), 2 more proved to change no output
    * - mutants in control logic
-     - 18 of 20 caught, 1 proved to change no output
-
-With the twelve runs listed above, ``signoff run signoff/edt_wheel.toml --only lock,design,bench`` on the current RTL passed the lock and design checks and 11 of the 12 runs, in 6.8 s of simulation. ``test=overflow_order`` fails. After the rescan the descriptor that waited in the overflow table is linked behind the later one of its queue, leaves second and is flagged with status 1.
+     - 17 of 20 caught (85% against 70%), 1 more proved to change no output
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -130,20 +134,32 @@ Each survivor below was examined for a difference at the ports that the Interfac
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 8 30 62
 
-   * - Mutant
+   * - Number
+     - Mutant
      - Reason
-   * - ``edt_list_manager``, bank 1 round-robin pointer bit 1 stuck at 1 where it is held
-     - The pointer is held only in cycles with no request, and a requester with work asks in every cycle until served, so the bound of three cycles still holds. Only the order of requests that start together after an idle cycle changes, and that order is free.
-   * - ``edt_wheel_state``, a bit of the reset value of the level-1 cursor
-     - The cursor is reloaded from the wheel time in every cycle until the first time load, and nothing reads it before then.
-   * - ``edt_reset_sync`` of the core, first stage stuck at 1
-     - The core reset is released one ``clk`` edge early. Every ``clk`` output stays low until READY, which needs software and a time load, so no port shows the edge.
-   * - ``edt_sync`` of the AHB acknowledge, first-stage reset value inverted
-     - The false acknowledge edge appears only in the first cycles after the crossing's reset ends, when no transfer can be waiting for it.
-   * - ``edt_order_check`` of lane 0, bit 0 of the ageing pointer inverted
+   * - 7
+     - ``edt_order_check`` of lane 0, bit 0 of the ageing pointer inverted
      - The sweep visits the same rows in another order, and every entry is still passed within the 512 cycles that the Interface chapter allows.
+   * - 11
+     - ``edt_sync`` of the AHB acknowledge, first-stage reset value inverted
+     - The false acknowledge edge appears only in the first cycles after the crossing's reset ends, when no transfer can be waiting for it.
+   * - 12
+     - ``edt_reset_sync`` of the core, first stage stuck at 1
+     - The core reset is released one ``clk`` edge early. Every ``clk`` output stays low until READY, which needs software and a time load, so no port shows the edge.
+   * - 31
+     - ``edt_cascade``, bank 1, bit 5 of the reset value of ``min_remainder`` inverted, 288 instead of 256
+     - ``min_remainder`` is read only where it is compared with ``{1'b0, record_fine[13:6]}`` (lines 161 and 179 of ``rtl/edt_cascade.v``), which is never above 255. Any value from 256 up gives the same result in both comparisons. Apart from the reset value at line 147, under the condition at line 143, the register is loaded only with 256 (line 160) or with a fine slot below its old value (line 162), so both versions take the same fine slots in the same cycles. All twelve runs also passed on a copy of the RTL with 288 as the reset value in both banks.
+   * - 90
+     - ``edt_cascade``, the read of ``scan_due_pass`` in its own next value at the end of a pass stuck at 0
+     - Line 308 of ``rtl/edt_cascade.v`` then loads ``due_seen`` alone, which differs only at the end of a due pass with ``due_seen`` set. ``due_seen`` is cleared as each pass starts (lines 304 and 309) and set only by ``scan_due_seen`` (line 313), which line 176 of ``rtl/edt_enqueue.v`` holds low while ``scan_due_pass`` is 1. It is therefore 0 at the end of every due pass. ``test=overflow_due`` runs the due pass, and all twelve runs passed on a copy of the RTL with this change.
+   * - 93
+     - ``edt_wheel_state``, bit 12 of the reset value of ``period1``, the level-1 cursor of bank 1
+     - The cursor is reloaded from the wheel time in every cycle until the first time load, and nothing reads it before then.
+   * - 94
+     - ``edt_list_manager``, bank 1 round-robin pointer bit 1 stuck at 1 where it is held
+     - The pointer is held only in cycles with no request, and a requester with work asks in every cycle until served, so the bound of three cycles still holds. Only the order of requests that start together after an idle cycle changes, and that order is free.
 
 Four-state check
 ----------------
@@ -157,7 +173,8 @@ Weaknesses
 * Catch-up after a large forward jump is checked for order and for no early release, but only against an allowance of 3,000 cycles.
 * The split between level 0 and level 1 in the counters is checked exactly only where no cascade is near.
 * ``scan_out`` and the scan chains are not exercised by this bench.
+* No test lets an overflow entry fall beyond the horizon before its rescan, by a lower HORIZON or a backward step, because the model keeps the class given at enqueue. The due pass of the rescan is run only with entries that are due.
 * An arrival for the current period while the cascade drains a full bank can leave late and flagged. The cascade run aims such arrivals at later slots.
-* The model accepts a level-1 or overflow record that leaves ahead of an older one of its queue whenever both are due at its release, not only when they were due as the cascade or the rescan read them. ``test=overflow_order`` therefore catches a reorder through the status it expects, not through the order rule.
+* The model accepts a level-1 or overflow record that leaves ahead of an older one of its queue whenever both are due at its release, not only when they were due as the cascade or the rescan read them. ``test=overflow_order`` therefore catches a reorder through the status it expects, not through the order rule. ``test=overflow_append`` and ``test=overflow_due`` compare the order in which descriptors are taken with the enqueue order of each queue directly.
 * A reset of one domain alone that reaches the two flops of a synchronizer on different edges cannot occur in zero-delay simulation. ``test=crossing_reset_race`` checks the outcome at the ports only, and the race itself needs a structural check of the crossings.
 * The cascade steps through empty level-1 slots one period about every 5 cycles unless the whole level-1 map of its bank is empty, so catch-up after a forward load of many periods takes some hundreds of cycles.

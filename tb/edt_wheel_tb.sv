@@ -274,6 +274,8 @@ module edt_wheel_tb;
   bit     enable_pending = 0;
   int     enq_stall_run = 0;
   int     enq_stall_max = 0;
+  bit     log_taken = 0;
+  edt_desc taken_log[$];
 
   function automatic bit ready_possible();
     if (!rst_n || m.in_core_reset)
@@ -298,6 +300,8 @@ module edt_wheel_tb;
       recent_take[l].push_back(m.cyc);
       if (recent_take[l].size() > 25)
         void'(recent_take[l].pop_front());
+      if (log_taken && m.book.exists(int'(h)))
+        taken_log.push_back(m.book[int'(h)]);
       m.handshake(l, h);
       released_total++;
       if (m.cyc >= count_window_from && m.cyc < count_window_to && st <= 1)
@@ -956,6 +960,8 @@ module edt_wheel_tb;
       m.catch_up = 3000;
       m.reach_lag = 300;
       m.last_jump_cycle = -1000000;
+      log_taken = 0;
+      taken_log.delete();
       @(negedge clk);
       core_reset_on();
       ahb_hresetn = 0;
@@ -1047,6 +1053,8 @@ module edt_wheel_tb;
         "crossing_reset_race": seq.test_crossing_reset_race();
         "remainder_order":     seq.test_remainder_order();
         "overflow_order":      seq.test_overflow_order();
+        "overflow_append":     seq.test_overflow_append();
+        "overflow_due":        seq.test_overflow_due();
         default: m.error($sformatf("unknown test %s", test_name));
       endcase
       seq.end_test(errors_before, enq_before, released_before, ahb_before, cycle_before);

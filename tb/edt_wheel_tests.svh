@@ -1821,3 +1821,133 @@
     wait_until_w(turn + 4_300_000 + 2 * PERIOD_NS, 120_000);
     wait_drain(20000);
   endtask
+
+  // descriptors of one queue up to a departure time leave in enqueue order
+  task check_enqueue_order(input longint unsigned upto, input int expected);
+    longint last_seq[int];
+    int checked;
+    checked = 0;
+    foreach (taken_log[i]) begin
+      edt_desc d = taken_log[i];
+      if (d.tdep > upto)
+        continue;
+      checked++;
+      if (last_seq.exists(d.queue) && d.seq < last_seq[d.queue])
+        m.error($sformatf("queue %0d: handle %0d (time %0d) left after a descriptor of its queue enqueued later",
+                          d.queue, d.handle, d.tdep));
+      last_seq[d.queue] = d.seq;
+    end
+    if (checked != expected)
+      m.error($sformatf("%0d descriptors up to time %0d were taken, %0d expected", checked, upto, expected));
+  endtask
+
+  function bit [9:0] bank_queue(int bank, int from);
+    bit [9:0] q;
+    q = 10'(from);
+    while (lane_of(q) != bank)
+      q++;
+    return q;
+  endfunction
+
+  // The rescan links overflow entries at the front of level-1 lists of bank 0
+  // that already hold direct records, and more records of the same queues are
+  // then appended behind them, so that the kept tail of each list is used.
+  task test_overflow_append();
+    longint unsigned turn, t0, slot_time;
+    bit [9:0] queue[6];
+    int total;
+    stim_t s;
+    watchdog_ns = 150_000;
+    turn = 64'd300 * 256 * PERIOD_NS;
+    t0 = turn + 100;
+    setup(64, 0, 500_000, 32'd10_000_000, 128, t0);
+    m.late_base = 3000;
+    m.reach_lag = 2000;
+    log_taken = 1;
+    total = 0;
+    for (int k = 0; k < 6; k++)
+      queue[k] = bank_queue(0, 600 + 8 * k);
+
+    // 262 to 267 periods ahead, beyond level 1: to overflow
+    for (int k = 0; k < 6; k++)
+      for (int i = 0; i <= k % 2; i++) begin
+        slot_time = turn + (262 + k) * PERIOD_NS + (40 + k) * SLOT_NS;
+        s = mk(queue[k], slot_time + 1 + i);
+        s.status_ok = 4'b0001;
+        push(s);
+        total++;
+      end
+    wait_sent();
+    if (m.whi >= turn + 4 * PERIOD_NS)
+      m.error($sformatf("bench: W at %0d, too late to send the first records to overflow", m.whi));
+
+    // at 1 ms the same slots are within level 1
+    wait_until_w(turn + 1_000_000);
+    for (int k = 0; k < 6; k++)
+      for (int i = 0; i <= k % 3; i++) begin
+        slot_time = turn + (262 + k) * PERIOD_NS + (40 + k) * SLOT_NS;
+        s = mk(queue[k], slot_time + 10 + i);
+        s.status_ok = 4'b0001;
+        push(s);
+        total++;
+      end
+    wait_sent();
+
+    // the rescan runs at the level-1 turn near period 255, so these go behind
+    // its front inserts and well before period 262 is cascaded
+    wait_until_w(turn + 257 * PERIOD_NS, 120_000);
+    for (int k = 0; k < 6; k++)
+      for (int i = 0; i < 2; i++) begin
+        slot_time = turn + (262 + k) * PERIOD_NS + (40 + k) * SLOT_NS;
+        s = mk(queue[k], slot_time + 20 + i);
+        s.status_ok = 4'b0001;
+        push(s);
+        total++;
+      end
+    wait_sent();
+    if (m.whi >= turn + 261 * PERIOD_NS)
+      m.error($sformatf("bench: W at %0d, too late to append before the cascade of period 262", m.whi));
+
+    wait_until_w(turn + 269 * PERIOD_NS, 120_000);
+    wait_drain(20000);
+    check_enqueue_order(turn + 270 * PERIOD_NS, total);
+  endtask
+
+  // A time load jumps past some overflow entries, so the rescan finds them due
+  // and its second pass releases them oldest first. Later entries of a queue
+  // are earlier in time, so a release in time order would show.
+  task test_overflow_due();
+    longint unsigned turn, t0, w, jump;
+    bit [9:0] queue[8];
+    int due_count;
+    stim_t s;
+    watchdog_ns = 150_000;
+    turn = 64'd300 * 256 * PERIOD_NS;
+    t0 = turn + 100;
+    setup(64, 0, 500_000, 32'd12_000_000, 128, t0);
+    m.late_base = 3000;
+    m.reach_lag = 2000;
+    log_taken = 1;
+    for (int k = 0; k < 8; k++)
+      queue[k] = 10'(700 + 5 * k);
+
+    w = m.now_ns();
+    jump = w + 8_000_000;
+    due_count = 0;
+    for (int i = 0; i < 24; i++) begin
+      s = mk(queue[i % 8], w + 11_000_000 - i * 250_000 + urand(0, 1000));
+      s.status_ok = 4'b0011;
+      push(s);
+      if (s.tdep <= jump)
+        due_count++;
+    end
+    wait_sent();
+    cycles(40);
+    rd_check(A_COUNTERS + 4 * C_ENQ_OVERFLOW);
+
+    // past the earlier half of the entries
+    ts_load(jump);
+    wait_until_w(w + 11_100_000, 120_000);
+    wait_drain(20000);
+    check_enqueue_order(jump, due_count);
+  endtask
