@@ -24,8 +24,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE = FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(CURDIR)/constraints/edt_wheel.func.sdc \
 	$(ORFS) run LOG_DIR=$(abspath $(BUILD))/logs RUN_LOG_NAME_STEM
 
-.PHONY: all platform synth floorplan pdn place check-floorplan cases cases-platform cases-floorplan cases-xcheck clean FORCE
-.PHONY: ci ci-layout function bench early xcheck
+.PHONY: all platform synth floorplan pdn place cts grt route eco final gds check-floorplan cases cases-platform cases-floorplan cases-chains cases-xcheck clean FORCE
+.PHONY: ci ci-layout function bench early xcheck views check-views
+.PHONY: scan-shift check-grid check-gds cases-scan cases-grid cases-gds signoff signoff-run own-checks
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -64,17 +65,141 @@ $(BUILD)/3_pdn.odb: $(SUMS)/pdn
 
 place: $(BUILD)/4_place.odb
 
-$(SUMS)/place: $(BUILD)/3_pdn.odb flow/place.tcl constraints/edt_wheel.func.sdc
+$(SUMS)/place: $(BUILD)/3_pdn.odb flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl constraints/edt_wheel.func.sdc
 $(BUILD)/4_place.odb: $(SUMS)/place
 	$(STAGE)=4_place RUN_SCRIPT=$(CURDIR)/flow/place.tcl
 
+cts: $(BUILD)/5_cts.odb
+
+$(SUMS)/tree: $(BUILD)/4_place.odb flow/cts.tcl flow/libraries.tcl constraints/edt_wheel.func.sdc
+$(BUILD)/5_1_tree.odb: $(SUMS)/tree
+	$(STAGE)=5_1_tree RUN_SCRIPT=$(CURDIR)/flow/cts.tcl
+
+$(SUMS)/cts: $(BUILD)/5_1_tree.odb flow/cts_repair.tcl
+$(BUILD)/5_cts.odb: $(SUMS)/cts
+	$(STAGE)=5_2_cts RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl
+
+grt: $(BUILD)/6_1_grt.odb
+
+$(SUMS)/grt: $(BUILD)/5_cts.odb flow/global_route.tcl
+$(BUILD)/6_1_grt.odb: $(SUMS)/grt
+	$(STAGE)=6_1_grt RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl
+
+route: $(BUILD)/6_2_route.odb
+
+$(SUMS)/route: $(BUILD)/6_1_grt.odb flow/detail_route.tcl
+$(BUILD)/6_2_route.odb: $(SUMS)/route
+	$(STAGE)=6_2_route RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl
+
+eco: $(BUILD)/6_3_eco.odb
+
+$(SUMS)/eco: $(BUILD)/6_2_route.odb flow/eco.tcl
+$(BUILD)/6_3_eco.odb: $(SUMS)/eco
+	$(STAGE)=6_3_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+final: $(BUILD)/6_final.odb
+
+$(SUMS)/final: $(BUILD)/6_3_eco.odb flow/finish.tcl flow/picture.py
+$(BUILD)/6_final.odb: $(SUMS)/final
+	$(STAGE)=6_4_final RUN_SCRIPT=$(CURDIR)/flow/finish.tcl
+
+# The stream-out reads the DEF beside the flow's results, where its technology file
+# finds the LEFs. The SRAM macros have no layout in the kit, so they stay empty.
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	cp $(BUILD)/6_final.def $(SYNTH_RESULTS)/6_final.def
+	rm -f $(SYNTH_RESULTS)/6_1_merged.gds
+	$(ORFS) GDS_ALLOW_EMPTY='fake.*' LOG_DIR=$(abspath $(BUILD))/logs do-klayout_tech do-klayout do-gds-merged
+	cp $(SYNTH_RESULTS)/6_1_merged.gds $@
+
+# hand-off views, written from the final database into build/flow/views, one corner a session
+VIEWS = $(BUILD)/views
+VIEW_DB = $(BUILD)/6_final.odb
+VIEW = FLOW_BUILD=$(abspath $(BUILD)) VIEW_DB=$(abspath $(VIEW_DB)) VIEW_DIR=$(abspath $(VIEWS)) \
+	$(ORFS) run LOG_DIR=$(abspath $(VIEWS))/logs RUN_LOG_NAME_STEM
+VIEW_CHECK = $(VIEW)=check RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl
+
+views: $(VIEWS)/edt_wheel.lef $(VIEWS)/edt_wheel.slow.lib $(VIEWS)/edt_wheel.fast.lib \
+	$(VIEWS)/edt_wheel.func.sdc $(VIEWS)/edt_wheel.shift.sdc
+
+$(SUMS)/views: $(VIEW_DB) flow/views.tcl
+$(VIEWS)/edt_wheel.lef: $(SUMS)/views
+	$(VIEW)=views RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+
+$(SUMS)/views-slow $(SUMS)/views-fast: $(VIEW_DB) flow/views_corner.tcl constraints/edt_wheel.func.sdc
+$(VIEWS)/edt_wheel.slow.lib $(VIEWS)/edt_wheel.fast.lib: $(VIEWS)/edt_wheel.%.lib: $(SUMS)/views-%
+	VIEW_CORNER=$* FLOW_SDC=$(CURDIR)/constraints/edt_wheel.func.sdc \
+	$(VIEW)=views_$* RUN_SCRIPT=$(CURDIR)/flow/views_corner.tcl
+
+$(SUMS)/views-func $(SUMS)/views-shift: $(VIEW_DB) flow/views_sdc.tcl $(VIEWS)/edt_wheel.slow.lib $(VIEWS)/edt_wheel.fast.lib
+$(SUMS)/views-func: constraints/edt_wheel.func.sdc
+$(SUMS)/views-shift: constraints/edt_wheel.shift.sdc
+$(VIEWS)/edt_wheel.func.sdc $(VIEWS)/edt_wheel.shift.sdc: $(VIEWS)/edt_wheel.%.sdc: $(SUMS)/views-%
+	VIEW_MODE=$* FLOW_SDC=$(CURDIR)/constraints/edt_wheel.$*.sdc \
+	$(VIEW)=views_$* RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl
+
+check-views: views
+	VIEW_CHECK=abstract $(VIEW_CHECK)_abstract
+	VIEW_CHECK=lvs $(VIEW_CHECK)_lvs
+	VIEW_CHECK=netlist VIEW_MODE=func $(VIEW_CHECK)_func
+	VIEW_CHECK=netlist VIEW_MODE=shift $(VIEW_CHECK)_shift
+
+# own checks beyond sign-off: scan shift, grid and Vt share, shapes on removed layers
+GRID_CHECK = openroad -exit -no_splash -threads 1 scripts/check_grid.tcl
+CASE_EDIT = openroad -exit -no_splash -threads 1
+KLAYOUT_RUN = klayout -zz
+SCAN_DB ?= $(BUILD)/4_place.odb
+GRID_DB ?= $(BUILD)/4_place.odb
+
+scan-shift: $(SCAN_DB)
+	scripts/scan_shift.sh $< $(BUILD)/scan_shift
+
+check-grid: $(GRID_DB)
+	FLOW_DB=$< $(GRID_CHECK)
+
+check-gds: $(BUILD)/6_final.gds
+	$(KLAYOUT_RUN) -rd gds=$< -r scripts/check_gds_layers.py
+
+# bad inputs that the three checks must refuse, made from the good ones at test time
+cases-scan: $(BUILD)/4_place.odb
+	@mkdir -p $(BUILD)/cases
+	CASE_DB=$< CASE_OUT=$(BUILD)/cases/scan_unstitched.odb $(CASE_EDIT) tests/cases/scan_unstitched.tcl > $(BUILD)/cases/scan_unstitched_edit.log
+	! scripts/scan_shift.sh $(BUILD)/cases/scan_unstitched.odb $(BUILD)/cases/scan_unstitched > $(BUILD)/cases/scan_unstitched.log
+	grep -F "scan_in[0] ends after 0 flops" $(BUILD)/cases/scan_unstitched.log
+	CASE_DB=$< CASE_OUT=$(BUILD)/cases/scan_gate_off.odb $(CASE_EDIT) tests/cases/scan_gate_off.tcl > $(BUILD)/cases/scan_gate_off_edit.log
+	! scripts/scan_shift.sh $(BUILD)/cases/scan_gate_off.odb $(BUILD)/cases/scan_gate_off > $(BUILD)/cases/scan_gate_off.log
+	grep "^FAIL  shift_" $(BUILD)/cases/scan_gate_off.log
+	! grep "^FAIL  chain_" $(BUILD)/cases/scan_gate_off.log
+
+cases-grid: $(BUILD)/4_place.odb
+	@mkdir -p $(BUILD)/cases
+	CASE_DB=$< CASE_OUT=$(BUILD)/cases/grid_extra_straps.odb $(CASE_EDIT) tests/cases/grid_extra_straps.tcl > $(BUILD)/cases/grid_extra_straps_edit.log
+	! FLOW_DB=$(BUILD)/cases/grid_extra_straps.odb $(GRID_CHECK) > $(BUILD)/cases/grid_extra_straps.log
+	grep -F "FAIL  strap_share_M7" $(BUILD)/cases/grid_extra_straps.log
+	CASE_DB=$< CASE_OUT=$(BUILD)/cases/grid_slvt_swap.odb $(CASE_EDIT) tests/cases/grid_slvt_swap.tcl > $(BUILD)/cases/grid_slvt_swap_edit.log
+	! FLOW_DB=$(BUILD)/cases/grid_slvt_swap.odb $(GRID_CHECK) > $(BUILD)/cases/grid_slvt_swap.log
+	grep -F "FAIL  slvt_share" $(BUILD)/cases/grid_slvt_swap.log
+
+cases-gds:
+	@mkdir -p $(BUILD)/cases
+	$(KLAYOUT_RUN) -rd folder=$(BUILD)/cases/gds -r tests/cases/gds_layers_bad.py
+	! $(KLAYOUT_RUN) -rd gds=$(BUILD)/cases/gds/m8_box.gds -r scripts/check_gds_layers.py > $(BUILD)/cases/gds_m8_box.log
+	grep -F "FAIL  M8" $(BUILD)/cases/gds_m8_box.log
+	! $(KLAYOUT_RUN) -rd gds=$(BUILD)/cases/gds/no_top.gds -r scripts/check_gds_layers.py > $(BUILD)/cases/gds_no_top.log
+	grep -F "has no top cell" $(BUILD)/cases/gds_no_top.log
+	! $(KLAYOUT_RUN) -rd gds=$(BUILD)/cases/gds/not_gds.gds -r scripts/check_gds_layers.py > $(BUILD)/cases/gds_not_gds.log
+	grep -F "cannot read" $(BUILD)/cases/gds_not_gds.log
+
 CHECK = openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
 
-check-floorplan: $(BUILD)/4_place.odb
+FLOORPLAN_DB ?= $(BUILD)/4_place.odb
+
+check-floorplan: $(FLOORPLAN_DB)
 	FLOW_DB=$< FLOW_SETTINGS=flow/config.mk $(CHECK)
 
 # bad inputs that the platform script and the floorplan check must refuse
-cases: cases-platform cases-floorplan cases-xcheck
+cases: cases-platform cases-floorplan cases-chains cases-xcheck cases-scan cases-grid cases-gds
 
 cases-platform:
 	@mkdir -p $(BUILD)/cases
@@ -85,6 +210,13 @@ cases-floorplan: $(BUILD)/4_place.odb
 	@mkdir -p $(BUILD)/cases
 	! FLOW_DB=$< FLOW_SETTINGS=tests/cases/floorplan_nine_metals/config.mk $(CHECK) > $(BUILD)/cases/floorplan.log
 	grep -F -f tests/cases/floorplan_nine_metals/expected_error $(BUILD)/cases/floorplan.log
+
+cases-chains: $(BUILD)/4_place.odb
+	@mkdir -p $(BUILD)/cases
+	FLOW_DB=$< CASE_DB=$(BUILD)/cases/chain_broken.odb openroad -exit -no_splash -threads 1 \
+	  tests/cases/scan_chain_broken/break_chain.tcl > $(BUILD)/cases/chain_broken_make.log
+	! FLOW_DB=$(BUILD)/cases/chain_broken.odb FLOW_SETTINGS=flow/config.mk $(CHECK) > $(BUILD)/cases/chains.log
+	grep -F -f tests/cases/scan_chain_broken/expected_error $(BUILD)/cases/chains.log
 
 cases-xcheck:
 	@mkdir -p $(BUILD)/cases
@@ -98,7 +230,7 @@ bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/bench -j 4
 
 function:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out build/signoff/function -j 4
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF_RUN) --early $< --out build/signoff/early -j 4
@@ -106,12 +238,25 @@ early: $(BUILD)/4_place.odb
 xcheck:
 	scripts/xcheck.sh
 
+# Sign-off: the whole run on the routed block, and the project's own checks on the
+# final database and GDS. RECORD=--record writes the run's figures to runs/signoff.csv.
+FINAL_CHECKS = FLOORPLAN_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb GRID_DB=$(BUILD)/6_final.odb
+
+signoff: gds views
+	$(MAKE) --no-print-directory -k signoff-run own-checks
+
+signoff-run:
+	$(SIGNOFF_RUN) --out build/signoff/edt_wheel -j $(NUM_CORES) $(RECORD)
+
+own-checks:
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) check-floorplan scan-shift check-grid check-gds xcheck check-views cases
+
 # the test command: function checks beside the flow through placement, then the
 # early sign-off run and the own checks on the placed database
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target function ci-layout
 
-ci-layout: check-floorplan early xcheck cases
+ci-layout: check-floorplan early xcheck scan-shift check-grid cases
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM_COPY)

@@ -28,10 +28,14 @@ styles = [
     ("M5", 0xe09030, 0),
     ("M6", 0x30a060, 0),
     ("M7", 0xc03030, 0),
+    ("clock", 0x8020a0, 0),
     ("pin", 0x000000, 0),
 ]
+optional = ("clock",)
 for name, colour, pattern in styles:
     if name not in layers:
+        if name in optional:
+            continue
         raise SystemExit("picture: no shapes of kind " + name)
     node = pya.LayerPropertiesNode()
     node.source_layer_index = layers[name]

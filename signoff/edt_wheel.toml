@@ -1,9 +1,18 @@
-include = "signoff/edt_wheel.limits.toml"
+include = ["signoff/edt_wheel.limits.toml", "signoff/edt_wheel.power.toml"]
 design = "design.json"
 patience = 4
 
 [vars]
 odb = "build/flow/6_final.odb"
+
+# the seven-metal platform copy that the flow builds (make platform)
+[platform]
+lef = [
+  "build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef",
+  "build/platform/asap7_7m/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/platform/asap7_7m/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/platform/asap7_7m/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
 
 [files]
 synth = "build/flow/orfs/results/asap7/edt_wheel/base/1_2_yosys.v"
@@ -42,6 +51,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is added to the layout after synthesis and is tested by the scan shift simulation"
+
+# the slave acts on NONSEQ and SEQ alike and a BUSY transfer is treated as IDLE,
+# so only htrans[1] is read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which this slave treats alike"
 
 # crossings
 [[crossing]]

@@ -1,0 +1,55 @@
+read_db $::env(FLOW_BUILD)/5_1_tree.odb
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+
+# Port delays count from the registers' mean clock arrival, which the SDC measures
+# once the tree is built, so it is read afresh here.
+source [file dirname [file normalize [info script]]]/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# setup, then hold at both corners
+# The hold margin covers the difference between placement estimates and extracted
+# parasitics, which was a few ps on the placed trial netlist.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 10
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set summary {}
+foreach corner $::env(CORNERS) {
+  lappend summary [format "%-6s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+lappend summary "hold buffers $hold_buffers"
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/5_cts_setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/5_cts_hold_paths.rpt
+report_clock_skew -setup > $reports/5_cts_skew.rpt
+report_clock_skew -hold >> $reports/5_cts_skew.rpt
+set stream [open $reports/5_cts_summary.rpt w]
+puts $stream [join $summary "\n"]
+close $stream
+puts [join $summary "\n"]
+
+write_db $::env(FLOW_BUILD)/5_cts.odb
