@@ -26,7 +26,7 @@ STAGE = FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(CURDIR)/constraints/edt_wheel.
 
 .PHONY: all platform synth floorplan pdn place cts grt route eco final gds check-floorplan cases cases-platform cases-floorplan cases-chains cases-xcheck clean FORCE
 .PHONY: ci ci-layout function bench early xcheck views check-views
-.PHONY: scan-shift check-grid check-gds cases-scan cases-grid cases-gds signoff signoff-run own-checks
+.PHONY: scan-shift check-grid check-gds cases-scan cases-grid cases-gds signoff signoff-run own-checks power-sources
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -35,8 +35,8 @@ all: place check-floorplan
 # so an edit that leaves a file as it was, or a rebuilt database with no change, starts nothing.
 $(SUMS)/%: FORCE
 	@mkdir -p $(@D)
-	@sha1sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha1sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 platform: $(PLATFORM_COPY)/removed_layers.txt
 
@@ -118,7 +118,7 @@ VIEWS = $(BUILD)/views
 VIEW_DB = $(BUILD)/6_final.odb
 VIEW = FLOW_BUILD=$(abspath $(BUILD)) VIEW_DB=$(abspath $(VIEW_DB)) VIEW_DIR=$(abspath $(VIEWS)) \
 	$(ORFS) run LOG_DIR=$(abspath $(VIEWS))/logs RUN_LOG_NAME_STEM
-VIEW_CHECK = $(VIEW)=check RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl
+VIEW_CHECK = RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl $(VIEW)
 
 views: $(VIEWS)/edt_wheel.lef $(VIEWS)/edt_wheel.slow.lib $(VIEWS)/edt_wheel.fast.lib \
 	$(VIEWS)/edt_wheel.func.sdc $(VIEWS)/edt_wheel.shift.sdc
@@ -140,10 +140,10 @@ $(VIEWS)/edt_wheel.func.sdc $(VIEWS)/edt_wheel.shift.sdc: $(VIEWS)/edt_wheel.%.s
 	$(VIEW)=views_$* RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl
 
 check-views: views
-	VIEW_CHECK=abstract $(VIEW_CHECK)_abstract
-	VIEW_CHECK=lvs $(VIEW_CHECK)_lvs
-	VIEW_CHECK=netlist VIEW_MODE=func $(VIEW_CHECK)_func
-	VIEW_CHECK=netlist VIEW_MODE=shift $(VIEW_CHECK)_shift
+	VIEW_CHECK=abstract $(VIEW_CHECK)=check_abstract
+	VIEW_CHECK=lvs $(VIEW_CHECK)=check_lvs
+	VIEW_CHECK=netlist VIEW_MODE=func $(VIEW_CHECK)=check_func
+	VIEW_CHECK=netlist VIEW_MODE=shift $(VIEW_CHECK)=check_shift
 
 # own checks beyond sign-off: scan shift, grid and Vt share, shapes on removed layers
 GRID_CHECK = openroad -exit -no_splash -threads 1 scripts/check_grid.tcl
@@ -242,8 +242,14 @@ xcheck:
 # final database and GDS. RECORD=--record writes the run's figures to runs/signoff.csv.
 FINAL_CHECKS = FLOORPLAN_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb GRID_DB=$(BUILD)/6_final.odb
 
-signoff: gds views
+signoff: gds views power-sources
 	$(MAKE) --no-print-directory -k signoff-run own-checks
+
+# The feed points follow the grid, so the committed list must match the grid just built.
+power-sources: $(BUILD)/3_pdn.odb
+	FLOW_DB=$< SOURCES_TOML=$(BUILD)/edt_wheel.power.toml openroad -exit -no_splash -threads 1 scripts/power_sources.tcl
+	cmp $(BUILD)/edt_wheel.power.toml signoff/edt_wheel.power.toml || \
+	  { echo "signoff/edt_wheel.power.toml does not match the grid, see $(BUILD)/edt_wheel.power.toml"; false; }
 
 signoff-run:
 	$(SIGNOFF_RUN) --out build/signoff/edt_wheel -j $(NUM_CORES) $(RECORD)

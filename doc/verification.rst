@@ -172,7 +172,7 @@ Weaknesses
 * The lateness bounds of the model are its own, beyond the 6-cycle due bound and the bound for inserts into an ending slot, so a design that is slow without losing anything can pass.
 * Catch-up after a large forward jump is checked for order and for no early release, but only against an allowance of 3,000 cycles.
 * The split between level 0 and level 1 in the counters is checked exactly only where no cascade is near.
-* ``scan_out`` and the scan chains are not exercised by this bench.
+* ``scan_out`` and the scan chains are not exercised by this bench. ``scripts/scan_shift.sh`` shifts a marker and a pattern through all ten chains of the gate-level netlist in Icarus, with zero-delay clocks and gates and RVT models for every Vt, so it checks the connections and the shift order but not shift timing, which the ``shift`` mode of the sign-off times.
 * No test lets an overflow entry fall beyond the horizon before its rescan, by a lower HORIZON or a backward step, because the model keeps the class given at enqueue. The due pass of the rescan is run only with entries that are due.
 * An arrival for the current period while the cascade drains a full bank can leave late and flagged. The cascade run aims such arrivals at later slots.
 * The model accepts a level-1 or overflow record that leaves ahead of an older one of its queue whenever both are due at its release, not only when they were due as the cascade or the rescan read them. ``test=overflow_order`` therefore catches a reorder through the status it expects, not through the order rule. ``test=overflow_append`` and ``test=overflow_due`` compare the order in which descriptors are taken with the enqueue order of each queue directly.

@@ -10,10 +10,9 @@ if {![grt::have_routes]} {
   error "detail_route: the database has no global routes"
 }
 
+set_routing_layers -signal M2-M7 -clock M5-M6
 set_thread_count $::env(NUM_CORES)
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports/6_2_route_drc.rpt \
   -output_maze $::env(FLOW_BUILD)/6_2_maze.log \
   -droute_end_iter 64 \

@@ -11,7 +11,7 @@ write_db $::env(FLOW_BUILD)/6_final.odb
 write_def $::env(FLOW_BUILD)/6_final.def
 write_verilog $::env(FLOW_BUILD)/6_final.v
 
-# layout picture: cells, macros, grid straps, clock wires and pins
+# layout picture: cells, macros, grid straps, clock buffers and gates, and pins
 set stream [open $::env(FLOW_BUILD)/6_final.shapes w]
 puts $stream "unit $dbu"
 puts $stream "die [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]"
@@ -33,14 +33,11 @@ foreach net {VDD VSS} {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach box [[$net getWire] getShapes] {
-    if {![$box isVia]} {
-      puts $stream "clock [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-    }
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf* [$inst getName]] || [string match ICG* $master]} {
+    set box [$inst getBBox]
+    puts $stream "clock [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
 }
 foreach bterm [$block getBTerms] {

@@ -109,8 +109,12 @@ set core_height [microns [$core dy]]
 set used 0.0
 set macros {}
 set cells {}
+# fill and decap cells count as free area
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
