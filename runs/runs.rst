@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, in order. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAM macros and 37 ps of setup uncertainty, with ideal clocks before the clock tree. Hold is at the fast corner. Area is standard-cell area without taps. Overflow and DRC are not measured before routing.
+Every run of the flow that decided something, in order. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAM macros and 37 ps of setup uncertainty, with ideal clocks before the clock tree and propagated clocks after it. Hold is at the fast corner. Figures up to global route are the flow's estimates, and those of route-1 come from the flow's own extraction of the routed block. Area is standard-cell area without taps and fill. Overflow is global-route overflow, and DRC is the detailed router's count.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,43 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      -
      - 9,813
      - `place-5 <place-5.rst>`_
+   * - place-6
+     - as place-5, chains stitched after global placement
+     - placement
+     - -18.5
+     - -68.3
+     - -9.8
+     -
+     -
+     - 9,813
+     - `place-7 <place-7.rst>`_
+   * - cts-1
+     - as place-6
+     - clock tree and repair, four trees
+     - -76.5
+     - -8,159.5
+     - -33.7
+     -
+     -
+     -
+     - `cts-1 <cts-1.rst>`_
+   * - place-7
+     - fixes from the second plan review
+     - placement
+     - -0.0
+     - -0.0
+     - -10.2
+     -
+     -
+     - 9,566
+     - `place-7 <place-7.rst>`_
+   * - route-1
+     - as place-7
+     - routed, GDS
+     - +11.6
+     - 0
+     - -6.9
+     - none
+     - 0
+     - 10,748
+     - `route-1 <route-1.rst>`_
