@@ -5,6 +5,8 @@ The plan was reviewed before design work against the NIC hand-off requirements, 
 
 Findings R14 to R19 come from a second review of the plan, made once the RTL stood. Each case was worked through the RTL cycle by cycle. Where the RTL already handled it, the fix column says so, and the specification now states the rule.
 
+Every covering run in the last column passed in the whole sign-off run of the routed block (run route-1), on the RTL and on the final netlist, except where the column gives a figure. ``test=crossing_reset_race`` checks the outcome at the ports only, since zero-delay simulation cannot show two flops of one synchronizer taking a reset on different edges; the sign-off ``crossings`` check, which passed, checks that every crossing has its synchronizer and reset structure.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 34 10 28 16
@@ -68,12 +70,12 @@ Findings R14 to R19 come from a second review of the plan, made once the RTL sto
      - Feeding each supply over the whole length of every M7 strap read under 1% and hid the block's real drop, which adds to the chip's.
      - lesser
      - The drop is judged with feeds only at the north and south ends of the M7 straps, and the integration notes carry the measured figure.
-     - the sign-off ``ir`` check with feeds at the M7 strap ends
+     - the sign-off ``ir`` check with feeds at the M7 strap ends: VDD 9.05%, VSS 7.25% against 3%, a miss listed in ``signoff/pending``
    * - R12 loop budget and band widths
      - The walk loop budget summed to more than the period once the OCV derate was applied to the wire, and the bands overran the core by 4 um with the halos outside the bank channels.
      - lesser
      - The budget was restated with the derate, and the bands are marked as first estimates with the inner halos inside the channels.
-     - placed timing of the walk loop, and the floorplan check in CI
+     - the sign-off ``slack`` check of the routed block, which met setup at every corner, and the floorplan check in CI
    * - R13 staging depth from the cell estimate
      - The finding held that ``STAGE_DEPTH`` should follow the back-pressure to be absorbed rather than the planned size.
      - not taken

@@ -17,7 +17,7 @@ Hand-off views
    * - LEF abstract
      - size, pins and obstructions on the seven-layer stack, with ``VDD`` and ``VSS`` pins on the M7 straps
    * - Liberty
-     - one timing model per corner of the kit (SS, TT and FF). The macro arcs inside them rest on the kit's typical-only SRAM view with the derate for such a view, so every Liberty figure that passes through a macro is an estimate.
+     - one timing model for the slow corner (SS) and one for the fast corner (FF), each written in a session of its own with only that corner loaded, from the SDC without its driving cell. They include the SDC's 5% derates and the 10% on the SRAM macros, so a chip that derates the block instance again counts them twice. The macro arcs rest on the kit's typical-only SRAM view, so every Liberty figure that passes through a macro is an estimate.
    * - netlist
      - the final Verilog netlist with the scan chains stitched
    * - SPEF
@@ -25,7 +25,7 @@ Hand-off views
    * - SDC
      - one file per mode, ``func`` and ``shift``, as used for sign-off
 
-The Makefile builds every view from a clean checkout with the installed tools, and the hand-off target runs the whole flow to the routed database first, so it takes hours. Every product is written under ``build/`` and none of them is kept in the repository. The views are not signed off yet.
+``make views`` builds every view from a clean checkout with the installed tools, running the whole flow to the routed database first, so it takes hours. ``make check-views`` reads each view back in a fresh session. Every product is written under ``build/flow/views`` and none of them is kept in the repository. The views come from a block that is not signed off.
 
 Seven-metal stack
 -----------------
@@ -95,12 +95,12 @@ Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a
 Power
 -----
 
-The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, and the chip grid must land on them at the north and south die edges. The block's static drop is judged with the supply fed only at those strap ends, against the block's limit in the specification. Drops add along the supply path, so the chip grid must be budgeted with the block's measured drop subtracted from the chip's total. That figure comes from the sign-off run and is not yet measured.
+The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, and the chip grid must land on them at the north and south die edges. The block's static drop is judged with the supply fed only at those strap ends, against the block's limit in the specification. Drops add along the supply path, so the chip grid must be budgeted with the block's measured drop subtracted from the chip's total. The sign-off run of route-1 measured 63.4 mV (9.05%) on VDD and 50.7 mV (7.25%) on VSS, both worst at the lane 0 register file in the east band, against the block's own limit of 3%. This is not met yet, and the grid will change.
 
 Scan
 ----
 
-The block has ten scan chains, on ``scan_in[9:0]`` and ``scan_out[9:0]``, with ``scan_en`` and ``scan_mode`` as their controls. Shift runs at 100 MHz on all three clock pins with ``scan_en`` and ``scan_mode`` at 1, and ``scan_mode`` hands every reset to the tester. In functional operation both are held at 0. The clock domain of each chain is given in the specification, section Clocks, resets and modes, and the chain lengths are recorded with the run that stitches them.
+The block has ten scan chains, on ``scan_in[9:0]`` and ``scan_out[9:0]``, with ``scan_en`` and ``scan_mode`` as their controls. Shift runs at 100 MHz on all three clock pins with ``scan_en`` and ``scan_mode`` at 1, and ``scan_mode`` hands every reset to the tester. In functional operation both are held at 0. The clock domain of each chain is given in the specification, section Clocks, resets and modes, and the chains are stitched by location after placement. Every chain runs from its ``scan_in`` port buffer to its ``scan_out`` port buffer through scan flops with only a QN output, so each flop inverts, and the tester must allow for the parity of the chain length.
 
 Two copies
 ----------
@@ -110,7 +110,7 @@ Both copies are the same block and the same views. Each takes the clock and rese
 What is not yet closed
 ----------------------
 
-The measured figures of the block come from the runs recorded in ``runs/``. The trial netlist has been placed but not routed, so only the figures below are measured so far, and none is signed off.
+The measured figures of the block come from the runs recorded in ``runs/``, and those of the routed block from the sign-off run of route-1. The block is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -119,18 +119,22 @@ The measured figures of the block come from the runs recorded in ``runs/``. The 
    * - Figure
      - State
    * - setup and hold slack in both modes, at every corner
-     - placed with ideal clocks only (run place-5): setup WNS -5.0 ps at the slow corner, hold -10.6 ps at the fast corner before repair
+     - setup met everywhere; hold 5.4 ps short at SS and 6.0 ps at FF on up to six scan shift endpoints in ``u_list_manager1``
    * - clock insertion delay and port register skew
-     - not yet measured, no clock tree
+     - see the Liberty models and the sign-off ``clocks`` check of route-1
    * - static drop per rail, with feeds at the M7 strap ends
-     - not yet measured at sign-off
-   * - placed cells, SLVT share, core area and utilization
-     - 67,069 cells, 5.7% SLVT, core 258.55 x 215.46 um, 52.0% (run place-5)
+     - VDD 9.05%, VSS 7.25%, against 3%
+   * - cells, SLVT share, core area and utilization
+     - 78,079 cells, 4.8% SLVT, core 256.61 x 213.84 um, 54.5%
    * - strap share of the tracks on M5, M6 and M7
-     - 19.2%, 12.8% and 19.2% by the grid's widths and pitches, not yet measured on the layout
-   * - shapes on the removed layers, DRC and LVS
-     - not yet run
+     - 15.1%, 10.9% and 17.3%, measured on the layout
+   * - shapes on the removed layers, LVS
+     - none, LVS clean
+   * - DRC
+     - see the sign-off run of route-1 in ``runs/route-1.rst``
    * - paced and due throughput of the sustained testbench run
      - 326.5 and 612.4 Mpps (``test=workload``)
-   * - scan chain lengths and the shift simulation
-     - not yet run, chains not stitched
+   * - scan chains
+     - eight chains of 1,548 or 1,549 flops on ``clk``, 81 flops on ``ahb_hclk`` and 100 on ``ts_clk``, each shifted through in the gate-level simulation of the final netlist
+
+A layout change will move the outline: at 52% utilization and an aspect ratio of 1.2, the routed block's cells, taps and macros need a core of about 262.7 x 218.9 um.
