@@ -121,7 +121,7 @@ The measured figures of the block come from the runs recorded in ``runs/``, and 
    * - setup and hold slack in both modes, at every corner
      - setup met everywhere; hold 5.4 ps short at SS and 6.0 ps at FF on up to six scan shift endpoints in ``u_list_manager1``
    * - clock insertion delay and port register skew
-     - see the Liberty models and the sign-off ``clocks`` check of route-1
+     - mean ``clk`` arrival at the registers 290 ps at SS and 181 ps at FF, port register skew 21 ps; register clock pins behind the clock-gate copies up to 208 ps of slew at TT, against 60 ps
    * - static drop per rail, with feeds at the M7 strap ends
      - VDD 9.05%, VSS 7.25%, against 3%
    * - cells, SLVT share, core area and utilization
@@ -131,7 +131,7 @@ The measured figures of the block come from the runs recorded in ``runs/``, and 
    * - shapes on the removed layers, LVS
      - none, LVS clean
    * - DRC
-     - see the sign-off run of route-1 in ``runs/route-1.rst``
+     - no marker beyond those of a stock block in the 125 of 621 windows that the sign-off run of route-1 drew
    * - paced and due throughput of the sustained testbench run
      - 326.5 and 612.4 Mpps (``test=workload``)
    * - scan chains

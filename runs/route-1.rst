@@ -87,3 +87,41 @@ Final database
      - M5 15.1%, M6 10.9%, M7 17.3%
 
 Standard-cell area grew 12% from place-7 (9,566 um2) to the final database, nearly all of it in hold buffers and clock-gate copies. At 52% utilization and an aspect ratio of 1.2, the final cells, taps and macros (29,907.8 um2) need a core of 262.71 x 218.93 um, a die of 273.51 x 229.73 um with the present 5.4 um margins.
+
+Sign-off
+--------
+
+The whole sign-off run (``make signoff-run RECORD=--record``, 12 threads, 28 minutes) read the final database and GDS. A first attempt was stopped: its feed points for the drop run were still those of the floorplan before the RTL change and lay on no strap, and its GDS lacked the router's patches, so that LVS found 401 database shapes missing from the GDS. Both were fixed in the flow (see its commits), the final database and GDS were built again, and the run below is on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - slack
+     - setup met in both modes at every corner, worst +15.3 ps (func, SS); hold -5.4 ps at SS and -6.0 ps at FF, on one and six scan shift endpoints in ``u_list_manager1``, in both modes
+   * - clocks
+     - register clock pins up to 208 ps of slew at TT against 60 ps, 1,513 of 12,592 pins; mean ``clk`` arrival 290 ps at SS, clock skew 158 ps, port register skew 21 ps
+   * - ir
+     - VDD 9.05% (63.4 mV), VSS 7.25% (50.7 mV), against 3%, both worst at ``u_order_check0.u_last1.u_macro``
+   * - power
+     - 72.6 mW on the workload run, 59.6 mW of it in the macros as their fixed figures give
+   * - drc
+     - no marker beyond those of a stock block, in the 125 of the die's 621 windows that the run drew
+   * - lvs, routing, grid, placement, macros
+     - passed; no router marker, no open or short
+   * - electrical, sdc, constrained, exceptions, corners, parasitics
+     - passed
+   * - bench, gatesim, coverage, mutants, equiv, rtl, structure, crossings, size, design, lock, goals
+     - passed
+   * - frozen, antenna, rebuilt, levels, faults, record
+     - not applicable
+
+The first whole run ended with ``SIGNOFF FAIL`` because the three failed checks were listed in ``signoff/pending`` only after it had started. The run was then made again on the same database with the list in place (10 threads, 31 minutes), with the same figures and the verdict:
+
+::
+
+   SIGNOFF OPEN edt_wheel (not signed off): 25 passed; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks on the final database and GDS, run as ``make own-checks`` runs them (``check-floorplan``, ``scan-shift``, ``check-grid``, ``check-gds`` and ``xcheck``; their bad-input cases ran in CI on the placed database), all passed: the floorplan check with the chain trace (16 items, utilization 54.5%), the scan shift simulation of all ten chains, the strap shares (M5 15.1%, M6 10.9%, M7 17.3%) and the SLVT share (4.8%), no shape on V7, M8, V8 or M9, and the four-state simulation. The hand-off views were written and read back by ``make check-views``, which passed.
