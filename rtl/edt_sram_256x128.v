@@ -7,8 +7,19 @@ module edt_sram_256x128 (
   output wire [127:0] read_data
 );
 
+  // the macro's clock runs only in the cycles that access it; its test enable
+  // is taken over by scan_en when the scan flops go in
+  wire macro_clk;
+
+  edt_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# ceiling at twice the planned size of about 65,000 synthesized cells (STAGE_DEPTH 8),
+# because synthesis settings alone move the count by half
+cells = 130000
 
 [limits]
 ir_drop_pct = 3
@@ -90,3 +92,9 @@ min = 595
 [[goal]]
 figure = "macro_area_um2"
 min = 18880
+
+# outline at 52% utilization of the frozen design's placed cells, taps and macros
+# (28,726 um2), aspect 1.2, with 5.4 um from core to die on every side
+[[goal]]
+figure = "die_area_um2"
+max = 60500
