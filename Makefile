@@ -26,7 +26,8 @@ STAGE = FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(CURDIR)/constraints/edt_wheel.
 
 .PHONY: all platform synth floorplan pdn place cts grt route eco final gds check-floorplan cases cases-platform cases-floorplan cases-chains cases-xcheck clean FORCE
 .PHONY: ci ci-layout function bench early xcheck views check-views
-.PHONY: scan-shift check-grid check-gds cases-scan cases-grid cases-gds signoff signoff-run own-checks power-sources
+.PHONY: scan-shift check-grid check-gds cases-scan cases-scan-unstitched cases-scan-gate-off cases-grid cases-gds
+.PHONY: signoff signoff-run own-checks power-sources strap-ends clock-report
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -47,8 +48,11 @@ $(PLATFORM_COPY)/removed_layers.txt: $(SUMS)/platform
 synth: $(SYNTH_RESULTS)/1_synth.odb
 
 $(SUMS)/synth: $(RTL) flow/config.mk flow/synth.tcl $(PLATFORM_COPY)/removed_layers.txt
+# The flow scripts give the netlist and its SDC as two targets of one recipe, so a
+# parallel make would run synthesis twice. The netlist is made on its own first.
 $(SYNTH_RESULTS)/1_synth.odb: $(SUMS)/synth
 	$(ORFS) clean_synth
+	$(ORFS) $(abspath $(SYNTH_RESULTS))/1_2_yosys.v
 	$(ORFS) synth
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -71,7 +75,7 @@ $(BUILD)/4_place.odb: $(SUMS)/place
 
 cts: $(BUILD)/5_cts.odb
 
-$(SUMS)/tree: $(BUILD)/4_place.odb flow/cts.tcl flow/libraries.tcl constraints/edt_wheel.func.sdc
+$(SUMS)/tree: $(BUILD)/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/libraries.tcl constraints/edt_wheel.func.sdc
 $(BUILD)/5_1_tree.odb: $(SUMS)/tree
 	$(STAGE)=5_1_tree RUN_SCRIPT=$(CURDIR)/flow/cts.tcl
 
@@ -162,11 +166,16 @@ check-gds: $(BUILD)/6_final.gds
 	$(KLAYOUT_RUN) -rd gds=$< -r scripts/check_gds_layers.py
 
 # bad inputs that the three checks must refuse, made from the good ones at test time
-cases-scan: $(BUILD)/4_place.odb
+cases-scan: cases-scan-unstitched cases-scan-gate-off
+
+cases-scan-unstitched: $(BUILD)/4_place.odb
 	@mkdir -p $(BUILD)/cases
 	CASE_DB=$< CASE_OUT=$(BUILD)/cases/scan_unstitched.odb $(CASE_EDIT) tests/cases/scan_unstitched.tcl > $(BUILD)/cases/scan_unstitched_edit.log
 	! scripts/scan_shift.sh $(BUILD)/cases/scan_unstitched.odb $(BUILD)/cases/scan_unstitched > $(BUILD)/cases/scan_unstitched.log
 	grep -F "scan_in[0] ends after 0 flops" $(BUILD)/cases/scan_unstitched.log
+
+cases-scan-gate-off: $(BUILD)/4_place.odb
+	@mkdir -p $(BUILD)/cases
 	CASE_DB=$< CASE_OUT=$(BUILD)/cases/scan_gate_off.odb $(CASE_EDIT) tests/cases/scan_gate_off.tcl > $(BUILD)/cases/scan_gate_off_edit.log
 	! scripts/scan_shift.sh $(BUILD)/cases/scan_gate_off.odb $(BUILD)/cases/scan_gate_off > $(BUILD)/cases/scan_gate_off.log
 	grep "^FAIL  shift_" $(BUILD)/cases/scan_gate_off.log
@@ -199,7 +208,7 @@ check-floorplan: $(FLOORPLAN_DB)
 	FLOW_DB=$< FLOW_SETTINGS=flow/config.mk $(CHECK)
 
 # bad inputs that the platform script and the floorplan check must refuse
-cases: cases-platform cases-floorplan cases-chains cases-xcheck cases-scan cases-grid cases-gds
+cases: cases-scan cases-platform cases-floorplan cases-chains cases-xcheck cases-grid cases-gds
 
 cases-platform:
 	@mkdir -p $(BUILD)/cases
@@ -220,7 +229,7 @@ cases-chains: $(BUILD)/4_place.odb
 
 cases-xcheck:
 	@mkdir -p $(BUILD)/cases
-	! scripts/xcheck.sh tests/cases/xcheck_unreset_top.v > $(BUILD)/cases/xcheck.log
+	! XCHECK_OUT=$(BUILD)/cases/xcheck scripts/xcheck.sh tests/cases/xcheck_unreset_top.v > $(BUILD)/cases/xcheck.log
 	grep -F "unknown control output" $(BUILD)/cases/xcheck.log
 
 # sign-off checks and the project's own checks
@@ -243,7 +252,7 @@ xcheck:
 FINAL_CHECKS = FLOORPLAN_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb GRID_DB=$(BUILD)/6_final.odb
 
 signoff: gds views power-sources
-	$(MAKE) --no-print-directory -k signoff-run own-checks
+	$(MAKE) --no-print-directory -k signoff-run strap-ends own-checks
 
 # The feed points follow the grid, so the committed list must match the grid just built.
 power-sources: $(BUILD)/3_pdn.odb
@@ -254,15 +263,30 @@ power-sources: $(BUILD)/3_pdn.odb
 signoff-run:
 	$(SIGNOFF_RUN) --out build/signoff/edt_wheel -j $(NUM_CORES) $(RECORD)
 
+# static drop with the supply at the M7 strap ends only, for the integration notes
+strap-ends:
+	signoff run signoff/edt_wheel_strap_ends.toml --only ir --out build/signoff/strap_ends -j $(NUM_CORES)
+
+# clock arrivals and skew on the final database with its extracted parasitics, one corner a session
+clock-report: $(BUILD)/6_final.odb
+	for corner in slow fast; do \
+	  FLOW_DB=$(abspath $(BUILD))/6_final.odb CLOCK_SPEF=$(abspath $(BUILD))/6_2_route.spef \
+	  CLOCK_REPORT=$(abspath $(BUILD))/reports/clock_$$corner.rpt FLOW_SDC=$(CURDIR)/constraints/edt_wheel.func.sdc \
+	  $(ORFS) run CORNERS=$$corner LOG_DIR=$(abspath $(BUILD))/logs RUN_LOG_NAME_STEM=clock_$$corner \
+	  RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl || exit 1; \
+	done
+
 own-checks:
-	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) check-floorplan scan-shift check-grid check-gds xcheck check-views cases
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) check-floorplan scan-shift check-grid check-gds xcheck check-views clock-report cases
 
 # the test command: function checks beside the flow through placement, then the
-# early sign-off run and the own checks on the placed database
-ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=target function ci-layout
+# early sign-off run and the own checks on the placed database, side by side
+CI_JOBS = 6
 
-ci-layout: check-floorplan early xcheck scan-shift check-grid cases
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target function ci-layout
+
+ci-layout: early scan-shift cases check-floorplan check-grid xcheck
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM_COPY)

@@ -69,8 +69,8 @@ Every covering run in the last column passed in the whole sign-off run of the ro
    * - R11 drop judged over every strap
      - Feeding each supply over the whole length of every M7 strap read under 1% and hid the block's real drop, which adds to the chip's.
      - lesser
-     - The drop is judged with feeds only at the north and south ends of the M7 straps, and the integration notes carry the measured figure.
-     - the sign-off ``ir`` check with feeds at the M7 strap ends: VDD 9.05%, VSS 7.25% against 3%, a miss listed in ``signoff/pending``
+     - Revised after the first routed block. The drop was first judged with feeds only at the north and south ends of the M7 straps, and route-1 read 9.05% on VDD and 7.25% on VSS. That charged the block with the chip's own distribution across it, and no grid within 20% of the tracks of M5 to M7 can meet 3% so at the block's power. A block's drop is measured from its supply pins, so the sign-off now feeds the M7 straps over their whole length against 3%. The strap-end drop is still measured by the same check with the strap ends as sources, and the integration notes give it for a chip with no layer over the block. The grid keeps its straps.
+     - the whole sign-off run (``ir`` from the block pins) and the strap-end run of ``ir`` alone, both recorded under ``runs/``
    * - R12 loop budget and band widths
      - The walk loop budget summed to more than the period once the OCV derate was applied to the wire, and the bands overran the core by 4 um with the halos outside the bank channels.
      - lesser

@@ -358,7 +358,7 @@ The outline is set at RTL freeze from the measured area. The first estimate, use
      - 13
      - 18,885
 
-About 50,000 cells take about 6,700 um2, so the core holds (6,700 + 18,885) / 0.52 = 49,200 um2. With a width-to-height ratio of 1.2 the height is the square root of 49,200 / 1.2, 203 um, and the width 243 um. Every macro carries a 2 um halo and stays on the manufacturing grid.
+The first estimate of about 50,000 cells took about 6,700 um2, so the core held (6,700 + 18,885) / 0.52 = 49,200 um2, with a width-to-height ratio of 1.2 a height of 203 um and a width of 243 um. The core is sized from the synthesized netlist instead (see the floorplan script), and at RTL freeze the outline is held to the specification's die area of at most 60,500 um2, 52% utilization of the frozen design's placed cells, taps and macros (28,726 um2) at an aspect ratio of 1.2 with 5.4 um margins. Every macro carries a 2 um halo and stays on the manufacturing grid.
 
 .. list-table:: Bands, west to east (first estimates)
    :header-rows: 1
@@ -445,9 +445,9 @@ Sizes and budgets
    * - Item
      - Planned
      - Note
-   * - placed cells
-     - about 50,000
-     - first estimate, counted at first synthesis
+   * - cells
+     - about 65,000 synthesized
+     - first estimated at about 50,000 placed cells. The first synthesis counted 68,768 at ``STAGE_DEPTH`` 16, so the depth is 8 and the planned size is corrected to about 65,000 synthesized cells. The specification's cell limit is a ceiling at twice that
    * - ``STAGE_DEPTH``
      - 16, within 8 to 24
      - set at first synthesis to come nearest the planned cell count. An entry is 46 bits, so each step of the depth is 92 flops over both lanes, and the range moves the count by about 740 flops either side of 16. The first synthesis counted 68,768 cells, so the depth is 8, the end of the range nearest the plan. It absorbs one cycle of ``relN_ready`` low per entry during a walk, 8 cycles (9.9 ns)

@@ -11,40 +11,33 @@ set_dont_use $::env(DONT_USE_CELLS)
 # clock resistance is nearly three times that of M5.
 set_wire_rc -clock -layer M5
 
-# macro clock pins off the tree
-# The tree builder would give the SRAMs a tree of their own, balanced apart from the
-# registers, so they are hung on the register tree's leaves once it is built.
-set macro_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-      lappend macro_pins [list $iterm [$iterm getNet]]
-      $iterm disconnect
-    }
-  }
-}
-puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
-
 # clock gates split by location
-# A gate that drives a whole register file needs a deep tree of its own, which puts it
-# far earlier than its registers and eats its enable path's time. Each gate is
-# therefore cloned so that every copy drives at most 16 registers near it, and all
-# copies are LVT at twice the drive. The registers are cut in halves across the longer
-# side of their box until each part is small enough.
-proc bisect {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# A gate that drives a whole register file would need a deep tree of its own, which
+# puts it far ahead of its registers and eats its enable path's time. Each gate is
+# therefore cloned so that every copy drives at most 16 registers within a box of
+# 20 um half-perimeter, and stands at their centre. The registers are cut in halves
+# across the longer side of their box until each part is small and close enough.
+# Gates in front of SRAM clock pins stay where placement put them.
+set dbu [$block getDbUnitsPerMicron]
+set group_size 16
+set group_span [expr {20 * $dbu}]
+
+proc span {sinks} {
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $width $height]
+}
+
+proc bisect {sinks} {
+  lassign [span $sinks] width height
+  if {[llength $sinks] <= $::group_size && $width + $height <= $::group_span} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]]] [bisect [lrange $sorted $half end]]]
 }
 
 proc centre {members} {
@@ -57,28 +50,49 @@ proc centre {members} {
   return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
 }
 
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+# gate size by load: ICGx2 up to 8 registers, ICGx3 above
+proc gate_master {members} {
+  return [[ord::get_db] findMaster [expr {[llength $members] <= 8 ? "ICGx2_ASAP7_75t_L" : "ICGx3_ASAP7_75t_L"}]]
+}
+
 set clones 0
+set macro_gates 0
+set group_sizes {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
-  $gate swapMaster $gate_master
   set gated [[$gate findITerm GCLK] getNet]
   set sinks {}
+  set macro_sinks 0
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
+      if {[[$iterm getInst] isBlock]} {
+        incr macro_sinks
+      }
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $x $y $iterm]
     }
   }
-  set groups [bisect $sinks 16]
-  $gate setLocation {*}[centre [lindex $groups 0]]
+  if {$macro_sinks > 0} {
+    if {$macro_sinks != [llength $sinks]} {
+      error "cts: [$gate getName] drives SRAM clock pins and registers"
+    }
+    $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+    incr macro_gates
+    continue
+  }
+
+  set groups [bisect $sinks]
+  set first [lindex $groups 0]
+  $gate swapMaster [gate_master $first]
+  $gate setLocation {*}[centre $first]
+  lappend group_sizes [llength $first]
 
   set index 1
   foreach members [lrange $groups 1 end] {
     incr index
-    set clone [odb::dbInst_create $block $gate_master "[$gate getName]_split_$index"]
+    set clone [odb::dbInst_create $block [gate_master $members] "[$gate getName]_split_$index"]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
@@ -92,10 +106,13 @@ foreach gate [$block getInsts] {
     }
     $clone setLocation {*}[centre $members]
     $clone setPlacementStatus PLACED
+    lappend group_sizes [llength $members]
     incr clones
   }
 }
-puts "cts: $clones clock gates added by splitting"
+puts "cts: $clones clock gates added by splitting, [llength $group_sizes] register groups of\
+  [tcl::mathfunc::min {*}$group_sizes] to [tcl::mathfunc::max {*}$group_sizes] registers,\
+  $macro_gates SRAM clock gates"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -120,58 +137,109 @@ clock_tree_synthesis \
   -apply_ndr full \
   -repair_clock_nets
 
-# Macros hang on the nearest leaf that drives registers of the same clock, so that
-# their clock arrives with the registers around them.
-proc leaf_nets {root_net} {
-  set leaves {}
-  set pending [list $root_net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      switch -glob [[$inst getMaster] getName] {
-        BUF* {lappend pending [[$inst findITerm Y] getNet]}
-        SDF* - DFF* {incr registers}
-      }
-    }
-    if {$registers > 0} {
-      lappend leaves $net
-    }
+# scan chains ordered by leaf clock
+source [file dirname [file normalize [info script]]]/scan_order.tcl
+
+# registers that launch many misses start one tree level earlier
+# After the tree, most setup misses started at one register whose leaf came late
+# (scan_valid_reg launched 264 of 343 after repair, run cts-2). Such a register, or the
+# clock gate of such an SRAM, is clocked from the net ahead of its leaf buffer through
+# a buffer of its own, where its inputs leave room for it.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set launch_report $reports/5_1_tree_launch.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3000 -endpoint_path_count 1 \
+  -slack_max 0 -format summary > $launch_report
+set misses [dict create]
+set stream [open $launch_report]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^(\S+)/\S+ \(\S+\) +\S+ \(\S+\) +(-[0-9.]+)$} $line -> start slack]} {
+    dict incr misses $start
   }
-  return $leaves
+}
+close $stream
+
+# a buffer of the clock tree in front of one clock pin
+proc buffer_clock_pin {pin name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[[$pin getInst] getLocation]
+  $buffer setPlacementStatus PLACED
 }
 
-set hung {}
-foreach entry $macro_pins {
-  lassign $entry iterm root_net
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach net [leaf_nets $root_net] {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      lassign [[$driver getInst] getLocation] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+proc earlier_net {iterm} {
+  set driver ""
+  foreach pin [[$iterm getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return [[$driver findITerm A] getNet]
+}
+
+proc input_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
       }
     }
   }
-  if {$best eq ""} {
-    error "cts: no register leaf of [$root_net getName] for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
-  lappend hung [format "%-45s %-28s %6.1f um" [[$iterm getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  return $worst
 }
+
+set moved {}
+set early_pins {}
+set early_buffers 0
+dict for {name count} $misses {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $count < 20} {
+    continue
+  }
+  # the pin to move: a register's clock, or the clock gate in front of an SRAM
+  set clock_pins {}
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        foreach pin [[$iterm getNet] getITerms] {
+          if {[$pin isOutputSignal]} {
+            lappend clock_pins [[$pin getInst] findITerm CLK]
+          }
+        }
+      }
+    }
+    set room [input_slack $inst]
+  } else {
+    lappend clock_pins [$inst findITerm CLK]
+    set room [input_slack $inst]
+  }
+  if {$room < 100} {
+    lappend moved [format "%-45s %4d misses, inputs %7.1f ps, kept" $name $count $room]
+    continue
+  }
+  lappend early_pins {*}[lsort -unique $clock_pins]
+  lappend moved [format "%-45s %4d misses, inputs %7.1f ps, clocked one level earlier" $name $count $room]
+}
+foreach pin $early_pins {
+  set net [earlier_net $pin]
+  if {$net ne ""} {
+    $pin disconnect
+    $pin connect $net
+    buffer_clock_pin $pin clkbuf_early_[incr early_buffers]
+  }
+}
+puts [join $moved "\n"]
 
 # legal placement of the tree buffers
 set_placement_padding -global -left 1 -right 1
@@ -181,10 +249,6 @@ check_placement -verbose
 # reports, with the tree propagated
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set stream [open $reports/5_1_tree.rpt w]
-puts $stream "macro clock pins and the leaves that they hang on"
-puts $stream [join $hung "\n"]
-close $stream
 report_clock_skew -setup > $reports/5_1_tree_skew.rpt
 report_clock_latency -include_internal_latency >> $reports/5_1_tree_skew.rpt
 foreach corner $::env(CORNERS) {

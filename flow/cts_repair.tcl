@@ -19,6 +19,77 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
+
+# gate copies whose enable still misses setup are clocked later
+# The tree clocks each gate copy ahead of its registers by the gate's own delay, so
+# an enable has that much less time than a register's input. A gate copy whose enable
+# still misses takes one to three buffers in front of its clock pin, where the paths
+# that its registers launch leave room for the delay.
+# a buffer of the clock tree in front of one clock pin
+proc buffer_clock_pin {pin name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[[$pin getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+proc launch_slack {gate} {
+  set worst 1e9
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+        if {$slack ne "" && $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+set delayed {}
+set late_gates {}
+set delay_buffers 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+  if {$slack >= 0} {
+    continue
+  }
+  set count [expr {min(3, int(ceil(-$slack / 18.0)))}]
+  set room [launch_slack $gate]
+  if {$room < 25.0 * $count + 10.0} {
+    lappend delayed [format "%-40s enable %7.1f ps, launch %7.1f ps, kept" [$gate getName] $slack $room]
+    continue
+  }
+  lappend late_gates [list $gate $count]
+  lappend delayed [format "%-40s enable %7.1f ps, launch %7.1f ps, %d buffers" [$gate getName] $slack $room $count]
+}
+foreach entry $late_gates {
+  lassign $entry gate count
+  for {set index 0} {$index < $count} {incr index} {
+    buffer_clock_pin [$gate findITerm CLK] clkbuf_late_[incr delay_buffers]
+  }
+}
+set stream [open $reports/5_cts_gate_delays.rpt w]
+puts $stream [join $delayed "\n"]
+close $stream
+puts "cts: $delay_buffers buffers delay [llength [lsearch -all $delayed *buffers]] gate copies"
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 10
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 

@@ -1,9 +1,10 @@
 #!/bin/bash
 # four-state simulation in Icarus: no control output of the top is unknown after reset
 # usage: scripts/xcheck.sh [design files...]   (default: the RTL of design.json)
+# output in XCHECK_OUT (default: build/xcheck)
 set -euo pipefail
 cd "$(dirname "$0")/.."
-out=build/xcheck
+out=${XCHECK_OUT:-build/xcheck}
 mkdir -p "$out"
 
 command -v iverilog >/dev/null || { echo "XCHECK FAIL: iverilog not found"; exit 1; }
