@@ -27,6 +27,7 @@ STAGE = FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(CURDIR)/constraints/edt_wheel.
 .PHONY: all platform synth floorplan pdn place cts grt route eco final gds check-floorplan cases cases-platform cases-floorplan cases-chains cases-xcheck clean FORCE
 .PHONY: ci ci-layout function bench early xcheck views check-views
 .PHONY: scan-shift check-grid check-gds cases-scan cases-scan-unstitched cases-scan-gate-off cases-grid cases-gds
+.PHONY: cases-eco cases-eco-guides cases-eco-blocked
 .PHONY: signoff signoff-run own-checks power-sources strap-ends clock-report
 .DELETE_ON_ERROR:
 
@@ -97,8 +98,21 @@ $(BUILD)/6_2_route.odb: $(SUMS)/route
 
 eco: $(BUILD)/6_3_eco.odb
 
-$(SUMS)/eco: $(BUILD)/6_2_route.odb flow/eco.tcl
+# repair margins in ps, which count as an input of the stage
+ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 0
+export ECO_HOLD_MARGIN ECO_SETUP_MARGIN
+
+$(SUMS)/eco-margins: FORCE
+	@mkdir -p $(@D)
+	@echo "hold $(ECO_HOLD_MARGIN) setup $(ECO_SETUP_MARGIN)" > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+
+# The routed block is extracted in a session of its own, which writes only the SPEF.
+$(SUMS)/eco: $(BUILD)/6_2_route.odb $(SUMS)/eco-margins flow/extract.tcl flow/eco.tcl flow/libraries.tcl \
+	constraints/edt_wheel.func.sdc
 $(BUILD)/6_3_eco.odb: $(SUMS)/eco
+	$(STAGE)=6_3_extract RUN_SCRIPT=$(CURDIR)/flow/extract.tcl
 	$(STAGE)=6_3_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 final: $(BUILD)/6_final.odb
@@ -200,6 +214,33 @@ cases-gds:
 	! $(KLAYOUT_RUN) -rd gds=$(BUILD)/cases/gds/not_gds.gds -r scripts/check_gds_layers.py > $(BUILD)/cases/gds_not_gds.log
 	grep -F "cannot read" $(BUILD)/cases/gds_not_gds.log
 
+# Bad routed databases that the ECO stage must refuse, each run in a folder of its own.
+# A database without global routes fails at once and runs with the own checks. A blocked
+# cell takes a whole incremental route (the router gives up only after its last pass, an
+# hour or more at this size), so that case runs only when asked for.
+ECO_CASES = $(BUILD)/cases/eco
+ECO_CASE = FLOW_SDC=$(CURDIR)/constraints/edt_wheel.func.sdc ECO_HOLD_MARGIN=50 $(ORFS) run RUN_LOG_NAME_STEM
+
+cases-eco: cases-eco-guides cases-eco-blocked
+
+cases-eco-guides: $(BUILD)/6_2_route.odb
+	@mkdir -p $(ECO_CASES)/no_guides/reports
+	CASE_DB=$< CASE_OUT=$(ECO_CASES)/no_guides/6_2_route.odb $(CASE_EDIT) tests/cases/eco_no_guides.tcl > $(ECO_CASES)/no_guides_edit.log
+	FLOW_BUILD=$(abspath $(ECO_CASES))/no_guides $(ECO_CASE)=extract RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
+	  LOG_DIR=$(abspath $(ECO_CASES))/no_guides > $(ECO_CASES)/no_guides_extract.log
+	! FLOW_BUILD=$(abspath $(ECO_CASES))/no_guides $(ECO_CASE)=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  LOG_DIR=$(abspath $(ECO_CASES))/no_guides > $(ECO_CASES)/no_guides.log
+	grep -F "holds no global routes" $(ECO_CASES)/no_guides.log
+
+cases-eco-blocked: $(BUILD)/6_2_route.odb
+	@mkdir -p $(ECO_CASES)/blocked_cell/reports
+	CASE_DB=$< CASE_OUT=$(ECO_CASES)/blocked_cell/6_2_route.odb $(CASE_EDIT) tests/cases/eco_blocked_cell.tcl > $(ECO_CASES)/blocked_cell_edit.log
+	FLOW_BUILD=$(abspath $(ECO_CASES))/blocked_cell $(ECO_CASE)=extract RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
+	  LOG_DIR=$(abspath $(ECO_CASES))/blocked_cell > $(ECO_CASES)/blocked_cell_extract.log
+	! FLOW_BUILD=$(abspath $(ECO_CASES))/blocked_cell $(ECO_CASE)=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  LOG_DIR=$(abspath $(ECO_CASES))/blocked_cell > $(ECO_CASES)/blocked_cell.log
+	grep -F "the incremental route left" $(ECO_CASES)/blocked_cell.log
+
 CHECK = openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
 
 FLOORPLAN_DB ?= $(BUILD)/4_place.odb
@@ -270,14 +311,14 @@ strap-ends:
 # clock arrivals and skew on the final database with its extracted parasitics, one corner a session
 clock-report: $(BUILD)/6_final.odb
 	for corner in slow fast; do \
-	  FLOW_DB=$(abspath $(BUILD))/6_final.odb CLOCK_SPEF=$(abspath $(BUILD))/6_2_route.spef \
+	  FLOW_DB=$(abspath $(BUILD))/6_final.odb CLOCK_SPEF=$(abspath $(BUILD))/6_3_eco.spef \
 	  CLOCK_REPORT=$(abspath $(BUILD))/reports/clock_$$corner.rpt FLOW_SDC=$(CURDIR)/constraints/edt_wheel.func.sdc \
 	  $(ORFS) run CORNERS=$$corner LOG_DIR=$(abspath $(BUILD))/logs RUN_LOG_NAME_STEM=clock_$$corner \
 	  RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl || exit 1; \
 	done
 
 own-checks:
-	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) check-floorplan scan-shift check-grid check-gds xcheck check-views clock-report cases
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) check-floorplan scan-shift check-grid check-gds xcheck check-views clock-report cases cases-eco-guides
 
 # the test command: function checks beside the flow through placement, then the
 # early sign-off run and the own checks on the placed database, side by side

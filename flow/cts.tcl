@@ -17,7 +17,8 @@ set_wire_rc -clock -layer M5
 # therefore cloned so that every copy drives at most 16 registers within a box of
 # 20 um half-perimeter, and stands at their centre. The registers are cut in halves
 # across the longer side of their box until each part is small and close enough.
-# Gates in front of SRAM clock pins stay where placement put them.
+# Gates in front of SRAM clock pins stay where placement put them, as ICGx5: an SRAM
+# clock pin takes 25 fF, and ICGx2 gave it 120 ps of slew at SS.
 set dbu [$block getDbUnitsPerMicron]
 set group_size 16
 set group_span [expr {20 * $dbu}]
@@ -78,7 +79,7 @@ foreach gate [$block getInsts] {
     if {$macro_sinks != [llength $sinks]} {
       error "cts: [$gate getName] drives SRAM clock pins and registers"
     }
-    $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+    $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
     incr macro_gates
     continue
   }

@@ -2,25 +2,21 @@ read_db $::env(FLOW_BUILD)/6_2_route.odb
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 
-# The database is written before the extraction, which drops the router's patches.
-# Streamed from a database written after it, the GDS lacked 401 M2 shapes of the block.
-write_db $::env(FLOW_BUILD)/6_3_eco.odb
-
 source [file dirname [file normalize [info script]]]/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
 
-# extracted parasitics, one rule set for both corners
-define_process_corner -ext_model_index 0 X
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+
+# parasitics of the routed block, extracted in a session of their own
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(FLOW_BUILD)/6_2_route.spef
 }
 
 proc slacks {} {
@@ -33,18 +29,213 @@ proc slacks {} {
   return $found
 }
 
-extract $::env(FLOW_BUILD)/6_2_route.spef
-set summary [list "routed" {*}[slacks]]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 
-# The misses of the routed block are reported, and the database stays as routed.
-# A hold repair with an incremental route from this database rerouted every net on top
-# of the old wires (2.2 million markers after the first pass, run route-1), most likely
-# because the global routes are not in a database read from disk, so no repair is made
-# here until that is solved.
-lappend summary "no repair made, the database is kept as routed"
+set decoder [odb::dbWireDecoder]
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  $::decoder begin $wire
+  set steps {}
+  while {[set step [$::decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    lappend steps $step [$::decoder getPoint] [$::decoder getLayer]
+  }
+  return $steps
+}
+
+set summary [list "routed, margins setup $setup_margin ps and hold $hold_margin ps" {*}[slacks]]
+
+if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin} {
+  lappend summary "no repair needed, the database is kept as routed"
+  file copy -force $::env(FLOW_BUILD)/6_2_route.odb $::env(FLOW_BUILD)/6_3_eco.odb
+  file copy -force $::env(FLOW_BUILD)/6_2_route.spef $::env(FLOW_BUILD)/6_3_eco.spef
+} else {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set connections [dict create]
+  set wires [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set connections [$net getName] [net_pins $net]
+      dict set wires [$net getName] [wire_signature $net]
+    }
+  }
+
+  # layers as at global route
+  set_routing_layers -signal M2-M7 -clock M5-M6
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-M7 0.20
+
+  # The guides of the global route are kept in the routed database, but the router
+  # takes them up only when asked. Without this call, repair_timing -setup stopped
+  # with RSZ-0074 on a net whose global route it could not find. A repair made before
+  # -start_incremental crashed in the global router.
+  if {![grt::have_routes]} {
+    error "eco: 6_2_route.odb holds no global routes"
+  }
+  global_route -start_incremental
+
+  # Pin swaps are left out. On the ORFS gcd example, a repair with them turned a setup
+  # miss of 15.6 ps into one of 31.4 ps after extraction.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin
+
+  # placement of new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] &&
+        [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # nets of changed cells and nets whose pins changed
+  set touched [dict create]
+  set added 0
+  set resized 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      incr added
+    } else {
+      lassign [dict get $cells $name] master location
+      if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+      } elseif {$location ne [$inst getLocation]} {
+        incr moved
+      } else {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
+      dict set touched $name $net
+    }
+  }
+  set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+  lappend summary "repair: $added cells added, $resized resized, $moved moved, $removed removed, [dict size $touched] nets touched"
+
+  if {[dict size $touched] == 0} {
+    global_route -end_incremental
+    lappend summary "the repair changed nothing, the database is kept as routed"
+    file copy -force $::env(FLOW_BUILD)/6_2_route.odb $::env(FLOW_BUILD)/6_3_eco.odb
+    file copy -force $::env(FLOW_BUILD)/6_2_route.spef $::env(FLOW_BUILD)/6_3_eco.spef
+  } else {
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
+
+    # detailed route of the touched nets
+    proc route {} {
+      detailed_route \
+        -output_drc $::env(FLOW_BUILD)/reports/6_3_eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    }
+    set start [clock seconds]
+    utl::teeStringBegin
+    set failed [catch route message]
+    set log [utl::teeStringEnd]
+
+    # The router can stop with DRT-1231 on a pin of an untouched net beside a new cell.
+    # The wires of the nets that it names are then removed as well, and it runs once more.
+    if {$failed && $message eq "DRT-1231"} {
+      set stuck [dict create]
+      foreach line [split $log "\n"] {
+        if {[string match "*DRT-1231*" $line]} {
+          foreach word [regexp -all -inline {[^\s()]+} $line] {
+            set iterm [$block findITerm $word]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+              dict set stuck [[$iterm getNet] getName] [$iterm getNet]
+            }
+          }
+        }
+      }
+      if {[dict size $stuck] == 0} {
+        error "eco: DRT-1231 names no pin of this block"
+      }
+      dict for {name net} $stuck {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      lappend summary "DRT-1231 on [dict size $stuck] nets, their wires removed and the route run again"
+      route
+    } elseif {$failed} {
+      error $message
+    }
+    set minutes [expr {([clock seconds] - $start) / 60.0}]
+    set markers [drt::detailed_route_num_drvs]
+
+    set rerouted 0
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {![$net isSpecial] && (![dict exists $wires $name] || [dict get $wires $name] ne [wire_signature $net])} {
+        incr rerouted
+      }
+    }
+    lappend summary [format "detailed route: %d markers, %d nets with new wires, %.1f min" $markers $rerouted $minutes]
+    check_antennas -report_file $reports/6_3_eco_antennas.rpt
+
+    if {$markers > 0} {
+      write_db $::env(FLOW_BUILD)/6_3_eco_failed.odb
+      set stream [open $reports/6_3_eco_summary.rpt w]
+      puts $stream [join $summary "\n"]
+      close $stream
+      error "eco: the incremental route left $markers markers, see $reports/6_3_eco_drc.rpt"
+    }
+
+    # The database is written before the extraction, which drops the router's patches.
+    # Streamed from a database written after it, the GDS lacked 401 M2 shapes of the block.
+    write_db $::env(FLOW_BUILD)/6_3_eco.odb
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(FLOW_BUILD)/6_3_eco.spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(FLOW_BUILD)/6_3_eco.spef
+    }
+    lappend summary "after the ECO" {*}[slacks]
+  }
+}
+
+# reports
 report_checks -path_delay min -scenes fast -group_path_count 100 -format end > $reports/6_3_eco_hold_ends.rpt
 report_checks -path_delay max -scenes slow -group_path_count 100 -format end > $reports/6_3_eco_setup_ends.rpt
-
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports/6_3_eco_setup_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/6_3_eco_hold_paths.rpt
@@ -52,4 +243,3 @@ set stream [open $reports/6_3_eco_summary.rpt w]
 puts $stream [join $summary "\n"]
 close $stream
 puts [join $summary "\n"]
-

@@ -35,11 +35,12 @@ route_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 10
-# The hold margin covers the change from global-route estimates to extracted
-# parasitics. In route-1, hold slack went from +10.0 to -6.0 ps at SS and from +8.1 to
-# -6.9 ps at FF over that step, 16 ps at most, so 25 ps leaves 9 ps in hand.
+# The hold margin covers most of the change from global-route estimates to extracted
+# parasitics. In route-1, with 10 ps, hold slack went to -6.0 ps at SS and -6.9 ps at
+# FF on 7 endpoints. A margin of 25 ps put 13,406 endpoints, nearly every shift path,
+# under repair, so 15 ps is taken and the ECO stage repairs what is left.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 25 -max_buffer_percent 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 route_incremental
 
 check_placement -verbose

@@ -30,13 +30,29 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set source "placement estimates"
 }
 
-# clock pins by kind and clock port
-proc clock_port {pin} {
-  set clocks [sta::pin_clocks $pin]
-  if {[llength $clocks] != 1} {
-    return ""
+# clock port of a clock pin, through the tree's buffers and gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    switch -glob [[$driver getMaster] getName] {
+      ICG* {set net [[$driver findITerm CLK] getNet]}
+      BUF* - CKBUF* {set net [[$driver findITerm A] getNet]}
+      default {break}
+    }
   }
-  return [get_name [lindex $clocks 0]]
+  return ""
 }
 
 set registers [dict create]
@@ -54,7 +70,7 @@ foreach inst [$block getInsts] {
     incr gates
   } elseif {[string match SDF* $master] || [string match DFF* $master]} {
     set pin [get_pins [$inst getName]/CLK]
-    set port [clock_port $pin]
+    set port [clock_port [$inst findITerm CLK]]
     if {$port eq ""} {
       error "clock_report: [$inst getName]/CLK has no single clock"
     }
