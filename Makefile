@@ -24,8 +24,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE = FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(CURDIR)/constraints/edt_wheel.func.sdc \
 	$(ORFS) run LOG_DIR=$(abspath $(BUILD))/logs RUN_LOG_NAME_STEM
 
-.PHONY: all platform synth floorplan pdn place cts grt route eco final gds check-floorplan cases cases-platform cases-floorplan cases-chains cases-xcheck clean FORCE
-.PHONY: ci ci-layout function bench early xcheck views check-views
+.PHONY: all platform check-platform synth floorplan pdn place cts grt route eco final gds check-floorplan cases cases-platform cases-floorplan cases-chains cases-xcheck clean FORCE
+.PHONY: ci ci-layout function bench early xcheck views check-views cases-views pins
 .PHONY: scan-shift check-grid check-gds cases-scan cases-scan-unstitched cases-scan-gate-off cases-grid cases-gds
 .PHONY: cases-eco cases-eco-guides cases-eco-blocked
 .PHONY: signoff signoff-run own-checks power-sources strap-ends clock-report
@@ -45,6 +45,18 @@ platform: $(PLATFORM_COPY)/removed_layers.txt
 $(SUMS)/platform: flow/asap7_7m.tcl
 $(PLATFORM_COPY)/removed_layers.txt: $(SUMS)/platform
 	tclsh flow/asap7_7m.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_COPY)
+
+# the platform script run alone: two folders and a run over an existing one give the same bytes
+PLATFORM_CHECK = $(BUILD)/platform_check
+SAME_TREE = diff -r --no-dereference
+
+check-platform: $(PLATFORM_COPY)/removed_layers.txt
+	rm -rf $(PLATFORM_CHECK)
+	tclsh flow/asap7_7m.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_CHECK)/one > $(PLATFORM_CHECK).log
+	tclsh flow/asap7_7m.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_CHECK)/two >> $(PLATFORM_CHECK).log
+	tclsh flow/asap7_7m.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_CHECK)/one >> $(PLATFORM_CHECK).log
+	$(SAME_TREE) $(PLATFORM_CHECK)/one $(PLATFORM_CHECK)/two
+	$(SAME_TREE) $(PLATFORM_CHECK)/one $(PLATFORM_COPY)
 
 synth: $(SYNTH_RESULTS)/1_synth.odb
 
@@ -134,34 +146,80 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 # hand-off views, written from the final database into build/flow/views, one corner a session
 VIEWS = $(BUILD)/views
 VIEW_DB = $(BUILD)/6_final.odb
-VIEW = FLOW_BUILD=$(abspath $(BUILD)) VIEW_DB=$(abspath $(VIEW_DB)) VIEW_DIR=$(abspath $(VIEWS)) \
-	$(ORFS) run LOG_DIR=$(abspath $(VIEWS))/logs RUN_LOG_NAME_STEM
-VIEW_CHECK = RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl $(VIEW)
+view_run = FLOW_BUILD=$(abspath $(BUILD)) VIEW_DB=$(abspath $(VIEW_DB)) VIEW_DIR=$(abspath $(1)) \
+	$(ORFS) run LOG_DIR=$(abspath $(1))/logs RUN_LOG_NAME_STEM
+view_check = RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl $(call view_run,$(1))
+supply_check = $(KLAYOUT_RUN) -rd lyt=$(PLATFORM_COPY)/KLayout/asap7.lyt -rd gds=$(1)/edt_wheel.gds \
+	-rd lef=$(1)/edt_wheel.lef -r scripts/check_supply_pins.py
+VIEW = $(call view_run,$(VIEWS))
+VIEW_CHECK = $(call view_check,$(VIEWS))
+VIEW_PORTS = $(VIEWS)/check/ports.slow.txt $(VIEWS)/check/ports.fast.txt
 
-views: $(VIEWS)/edt_wheel.lef $(VIEWS)/edt_wheel.slow.lib $(VIEWS)/edt_wheel.fast.lib \
+views: $(VIEWS)/edt_wheel.gds $(VIEWS)/edt_wheel.lef $(VIEWS)/edt_wheel.v $(VIEWS)/edt_wheel.lvs.v \
+	$(VIEWS)/edt_wheel.slow.lib $(VIEWS)/edt_wheel.fast.lib $(VIEWS)/edt_wheel.slow.spef $(VIEWS)/edt_wheel.fast.spef \
 	$(VIEWS)/edt_wheel.func.sdc $(VIEWS)/edt_wheel.shift.sdc
 
+$(VIEWS)/edt_wheel.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(SUMS)/views: $(VIEW_DB) flow/views.tcl
-$(VIEWS)/edt_wheel.lef: $(SUMS)/views
+$(VIEWS)/edt_wheel.lef $(VIEWS)/edt_wheel.v $(VIEWS)/edt_wheel.lvs.v &: $(SUMS)/views
 	$(VIEW)=views RUN_SCRIPT=$(CURDIR)/flow/views.tcl
 
 $(SUMS)/views-slow $(SUMS)/views-fast: $(VIEW_DB) flow/views_corner.tcl constraints/edt_wheel.func.sdc
-$(VIEWS)/edt_wheel.slow.lib $(VIEWS)/edt_wheel.fast.lib: $(VIEWS)/edt_wheel.%.lib: $(SUMS)/views-%
+$(VIEWS)/edt_wheel.%.lib $(VIEWS)/edt_wheel.%.spef: $(SUMS)/views-%
 	VIEW_CORNER=$* FLOW_SDC=$(CURDIR)/constraints/edt_wheel.func.sdc \
 	$(VIEW)=views_$* RUN_SCRIPT=$(CURDIR)/flow/views_corner.tcl
 
-$(SUMS)/views-func $(SUMS)/views-shift: $(VIEW_DB) flow/views_sdc.tcl $(VIEWS)/edt_wheel.slow.lib $(VIEWS)/edt_wheel.fast.lib
+$(SUMS)/views-func $(SUMS)/views-shift: $(VIEW_DB) flow/views_sdc.tcl $(VIEWS)/edt_wheel.slow.spef $(VIEWS)/edt_wheel.fast.spef
 $(SUMS)/views-func: constraints/edt_wheel.func.sdc
 $(SUMS)/views-shift: constraints/edt_wheel.shift.sdc
 $(VIEWS)/edt_wheel.func.sdc $(VIEWS)/edt_wheel.shift.sdc: $(VIEWS)/edt_wheel.%.sdc: $(SUMS)/views-%
 	VIEW_MODE=$* FLOW_SDC=$(CURDIR)/constraints/edt_wheel.$*.sdc \
 	$(VIEW)=views_$* RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl
 
-check-views: views
+# the block's own port timing at each corner, which the models are checked against
+$(VIEWS)/check/ports.%.txt: $(VIEWS)/edt_wheel.v $(VIEWS)/edt_wheel.%.lib $(VIEWS)/edt_wheel.%.spef flow/views_check.tcl
+	VIEW_CHECK=ports VIEW_CORNER=$* $(VIEW_CHECK)=check_ports_$*
+
+check-views: views $(VIEW_PORTS)
 	VIEW_CHECK=abstract $(VIEW_CHECK)=check_abstract
+	$(KLAYOUT_RUN) -rd gds=$(VIEWS)/edt_wheel.gds -r scripts/check_gds_layers.py
+	$(call supply_check,$(VIEWS))
 	VIEW_CHECK=lvs $(VIEW_CHECK)=check_lvs
 	VIEW_CHECK=netlist VIEW_MODE=func $(VIEW_CHECK)=check_func
 	VIEW_CHECK=netlist VIEW_MODE=shift $(VIEW_CHECK)=check_shift
+
+# the Block pins chapter, from the abstract of the run named by RUN
+pins: $(VIEWS)/edt_wheel.lef
+	test -n "$(RUN)" || { echo "make pins needs RUN=name of the run"; false; }
+	python3 scripts/pin_table.py $< $(RUN) > doc/pins.rst
+
+# edited copies of the written views that check-views must refuse
+VIEW_CASES = $(BUILD)/cases/views
+
+cases-views: views $(VIEW_PORTS)
+	@mkdir -p $(VIEW_CASES)
+	python3 tests/cases/views_bad.py $(VIEWS) $(VIEW_CASES) edt_wheel
+	! VIEW_CHECK=abstract $(call view_check,$(VIEW_CASES)/lef_m8)=check_abstract > $(VIEW_CASES)/lef_m8.log
+	grep -F "FAIL  lef_layers" $(VIEW_CASES)/lef_m8.log
+	! VIEW_CHECK=abstract $(call view_check,$(VIEW_CASES)/obstruction_missing)=check_abstract > $(VIEW_CASES)/obstruction_missing.log
+	grep -F "FAIL  lef_obstructions     not blocked: 1 (M3)" $(VIEW_CASES)/obstruction_missing.log
+	! VIEW_CHECK=abstract $(call view_check,$(VIEW_CASES)/pin_renamed)=check_abstract > $(VIEW_CASES)/pin_renamed.log
+	grep -F "FAIL  pins_agree" $(VIEW_CASES)/pin_renamed.log
+	! $(call supply_check,$(VIEW_CASES)/supply_shifted) > $(VIEW_CASES)/supply_shifted.log
+	grep -E "^FAIL  VDD +M7: .* [1-9][0-9]* pin shapes off a strap" $(VIEW_CASES)/supply_shifted.log
+	! VIEW_CHECK=abstract $(call view_check,$(VIEW_CASES)/timing_off)=check_abstract > $(VIEW_CASES)/timing_off.log
+	grep -E "^FAIL  model_timing_slow .*: 2 \(clock_to_output .*, setup " $(VIEW_CASES)/timing_off.log
+	grep -F "PASS  model_timing_fast" $(VIEW_CASES)/timing_off.log
+	! VIEW_CHECK=abstract $(call view_check,$(VIEW_CASES)/fast_as_slow)=check_abstract > $(VIEW_CASES)/fast_as_slow.log
+	grep -F "FAIL  model_fast_corner" $(VIEW_CASES)/fast_as_slow.log
+	! VIEW_CHECK=lvs $(call view_check,$(VIEW_CASES)/lvs_open)=check_lvs > $(VIEW_CASES)/lvs_open.log
+	grep -F "FAIL  lvs_supplies         1 open supply pins" $(VIEW_CASES)/lvs_open.log
+	! VIEW_CHECK=netlist VIEW_MODE=func $(call view_check,$(VIEW_CASES)/netlist_spef)=check_func > $(VIEW_CASES)/netlist_spef.log
+	grep -F "FAIL  netlist_logical" $(VIEW_CASES)/netlist_spef.log
+	grep -F "FAIL  spef_annotation" $(VIEW_CASES)/netlist_spef.log
 
 # own checks beyond sign-off: scan shift, grid and Vt share, shapes on removed layers
 GRID_CHECK = openroad -exit -no_splash -threads 1 scripts/check_grid.tcl
@@ -251,10 +309,28 @@ check-floorplan: $(FLOORPLAN_DB)
 # bad inputs that the platform script and the floorplan check must refuse
 cases: cases-scan cases-platform cases-floorplan cases-chains cases-xcheck cases-grid cases-gds
 
-cases-platform:
+cases-platform: check-platform
 	@mkdir -p $(BUILD)/cases
 	! tclsh flow/asap7_7m.tcl tests/cases/platform_without_m8 $(BUILD)/cases/asap7_7m 2> $(BUILD)/cases/platform.log
 	grep -F -f tests/cases/platform_without_m8/expected_error $(BUILD)/cases/platform.log
+	tests/cases/platform_copy.sh $(BUILD)/cases/platform_without_lyt
+	rm $(BUILD)/cases/platform_without_lyt/KLayout/asap7.lyt
+	! tclsh flow/asap7_7m.tcl $(BUILD)/cases/platform_without_lyt $(BUILD)/cases/asap7_7m 2> $(BUILD)/cases/platform_lyt.log
+	grep -E "error: missing file .*/platform_without_lyt/KLayout/asap7.lyt$$" $(BUILD)/cases/platform_lyt.log
+	tests/cases/platform_copy.sh $(BUILD)/cases/platform_with_map
+	echo "M8 drawing 80 0" > $(BUILD)/cases/platform_with_map/asap7.layermap
+	! tclsh flow/asap7_7m.tcl $(BUILD)/cases/platform_with_map $(BUILD)/cases/asap7_7m 2> $(BUILD)/cases/platform_map.log
+	grep -F "asap7.layermap: separate layer map files are not cut" $(BUILD)/cases/platform_map.log
+	tests/cases/platform_copy.sh $(BUILD)/cases/platform_without_gds
+	rmdir $(BUILD)/cases/platform_without_gds/gds
+	! tclsh flow/asap7_7m.tcl $(BUILD)/cases/platform_without_gds $(BUILD)/cases/asap7_7m 2> $(BUILD)/cases/platform_gds.log
+	grep -E "error: missing folder .*/platform_without_gds/gds$$" $(BUILD)/cases/platform_gds.log
+	test ! -e $(BUILD)/cases/asap7_7m
+	rm -rf $(BUILD)/cases/platform_edited
+	cp -a $(PLATFORM_CHECK)/one $(BUILD)/cases/platform_edited
+	sed -i 's/^make_tracks M7 /make_tracks M7  /' $(BUILD)/cases/platform_edited/openRoad/make_tracks.tcl
+	! $(SAME_TREE) $(PLATFORM_CHECK)/one $(BUILD)/cases/platform_edited > $(BUILD)/cases/platform_edited.log
+	grep -F "openRoad/make_tracks.tcl" $(BUILD)/cases/platform_edited.log
 
 cases-floorplan: $(BUILD)/4_place.odb
 	@mkdir -p $(BUILD)/cases
@@ -318,7 +394,7 @@ clock-report: $(BUILD)/6_final.odb
 	done
 
 own-checks:
-	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) check-floorplan scan-shift check-grid check-gds xcheck check-views clock-report cases cases-eco-guides
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) check-floorplan scan-shift check-grid check-gds xcheck check-views clock-report cases cases-views cases-eco-guides
 
 # the test command: function checks beside the flow through placement, then the
 # early sign-off run and the own checks on the placed database, side by side

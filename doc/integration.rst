@@ -3,36 +3,167 @@ Integration
 
 ``edt_wheel`` is delivered as a hard block for the seven-metal ASAP7 stack, and the NIC places two copies of it, one for each port. This chapter gives what the chip team needs to place, connect, time and test the block. The design itself is in the specification, and the ports and registers are in the Interface chapter.
 
+Rows marked *to fill* wait for the routed block of the run after route-1 and are completed from its records.
+
 Hand-off views
 --------------
 
+``make views`` writes every view from the final database into ``build/flow/views``, and ``make check-views`` reads them back. None of them is kept in the repository. The views come from a block that is not signed off.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 22 26 52
 
    * - View
+     - File
      - Content
    * - GDS
-     - the routed block on M1 to M7. The SRAM macros of the kit are abstracts without layout, so their cells in the GDS are empty, and the block's DRC and LVS cover only the shapes around them.
+     - ``edt_wheel.gds``
+     - the routed block on M1 to M7, as streamed out by the flow. The SRAM macros of the kit are abstracts without layout, so their cells in the GDS are empty, and the block's DRC and LVS cover only the shapes around them.
    * - LEF abstract
-     - size, pins and obstructions on the seven-layer stack, with ``VDD`` and ``VSS`` pins on the M7 straps
+     - ``edt_wheel.lef``
+     - size, signal pins on M4 (west and east edges) and M5 (south edge), ``VDD`` and ``VSS`` pins as the M7 straps over their whole length, and an obstruction over the whole block on each of M1 to M7 and on no other layer
    * - Liberty
-     - one timing model for the slow corner (SS) and one for the fast corner (FF), each written in a session of its own with only that corner loaded, from the SDC without its driving cell. They include the SDC's 5% derates and the 10% on the SRAM macros, so a chip that derates the block instance again counts them twice. The macro arcs rest on the kit's typical-only SRAM view, so every Liberty figure that passes through a macro is an estimate.
+     - ``edt_wheel.slow.lib``, ``edt_wheel.fast.lib``
+     - one timing model for the slow corner (SS) and one for the fast corner (FF), described under Timing models
    * - netlist
-     - the final Verilog netlist with the scan chains stitched
+     - ``edt_wheel.v``, ``edt_wheel.lvs.v``
+     - the final Verilog netlist with the scan chains stitched and without taps, fill and decaps, and the same netlist with every cell and its supply connections for LVS
    * - SPEF
-     - the parasitics of the routed block, extracted with the kit's one RC set
+     - ``edt_wheel.slow.spef``, ``edt_wheel.fast.spef``
+     - the parasitics of the routed block, extracted with the kit's one RC rule set, so both files hold the same values
    * - SDC
+     - ``edt_wheel.func.sdc``, ``edt_wheel.shift.sdc``
      - one file per mode, ``func`` and ``shift``, as used for sign-off
 
-``make views`` builds every view from a clean checkout with the installed tools, running the whole flow to the routed database first, so it takes hours. ``make check-views`` reads each view back in a fresh session. Every product is written under ``build/flow/views`` and none of them is kept in the repository. The views come from a block that is not signed off.
+The models are written from the copies ``edt_wheel.slow.model.sdc`` and ``edt_wheel.fast.model.sdc``, which are the ``func`` constraints without ``set_driving_cell`` and stay beside the models. The output loads are cleared before a model is written, so that its clock-to-output tables hold the chip's load alone.
+
+``make check-views`` reads the views into fresh databases on the seven-metal platform, one session for each group of items, and stops after the first session with a failing item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Requirement
+   * - layers
+     - the LEF names no layer but M1 to M7, and the GDS has no shape on V7, M8, V8, M9 or V9
+   * - pins
+     - the signal pins of the LEF, the netlist and both models agree in name and direction, every signal pin touches the block edge on the layer of that edge, and every supply shape is on M7
+   * - obstructions
+     - M1 to M7 each blocked over the whole block, and no other layer
+   * - supply pins
+     - each of ``VDD`` and ``VSS`` covers exactly the M7 straps that carry its net in the GDS, strap by strap
+   * - model timing
+     - each model's setup at every input and clock-to-output at every output is within 5 ps or 2% of the block's own figure, whichever is larger, at its corner
+   * - fast model
+     - every clock-to-output of the fast model is shorter than the slow one, and the median ratio is at most 0.8
+   * - netlist and SPEF
+     - the netlist links with no physical-only cell, every driver with a load is annotated at both corners, and each mode's SDC reads without a warning
+   * - LVS netlist
+     - every supply pin of every cell is connected
+
+The block's own figures are timed from the written netlist, SPEF and model SDC copy, in the same way as the model is written. The 5 ps or 2% tolerance is there because a model keeps one arc for each port and clock, tabled over input slew and output load, and the block's figure is read at its own slew and load, between or below the table points.
+
+``make cases-views``, which ``make signoff`` runs, edits copies of the written views at run time and requires the check to refuse each of them: an obstruction on M8, an open M3 obstruction, a renamed signal pin, the ``VDD`` pin moved off its straps, 50 ps more on one setup check and one clock-to-output of the slow model, the slow model passed off as the fast one, a cell without its ``VDD`` connection in the LVS netlist, and a tap cell in the netlist beside a slow SPEF that holds no net. The GDS layer check refuses a GDS with a shape on M8 in ``make cases-gds``.
+
+Timing models
+-------------
+
+Each model is written in a session of its own with only its corner loaded. A fast model written beside the slow corner carries nearly the slow clock-to-output, which would hide hold misses at the chip.
+
+A model gives, for each input, setup and hold against the clock pin that captures it, and for each output the clock-to-output from the clock pin that launches it, with the block's clock tree included. It holds no clock uncertainty and no OCV derate, because the timing model writer of the installed OpenROAD leaves both out, and the block's own figures in the check are timed without them too. The chip therefore sets its own uncertainty and derate on paths through the block instance. The block is signed off with 5% on cells and wires and 10% on the SRAM macros, and a chip derate on the instance applies its own figure to the macro arcs too.
+
+The asynchronous resets (``rst_n``, ``ahb_hresetn`` and ``ts_rst_n``) are bounded inside the block by a maximum delay of one period of their clock without clock latency, not by a setup check. Their model arcs are ordinary setup arcs against their clock pin, which include the clock insertion delay, and the check leaves them out. The model's hold arcs are not compared with the block.
+
+The macro arcs rest on the kit's SRAM views, which are typical only, so every model figure on a path through a macro is an estimate.
 
 Seven-metal stack
 -----------------
 
-The flow runs on a copy of the ASAP7 platform under ``build/``, which a layer-removal script writes before any stage. The script removes M8, M9, V7 and V8 from the copy: their layers, vias and via rules from the technology LEF, their entries in the RC settings, and the routing tracks and layer lists that name them. The installed kit is left unchanged. The DRC and LVS decks are used as installed. The block has no shape on the removed layers (GDS layers 75, 80, 85 and 90 in the kit's layer map), so the rules of those layers find nothing.
+The flow runs on a copy of the ASAP7 platform under ``build/``, which the layer-removal script ``flow/asap7_7m.tcl`` writes before any stage. The installed kit is left unchanged. The chip team can run the same script alone on its own installation, so that chip-level placement, routing and extraction see the same stack as the block's abstract:
 
-The chip team can run the same script on its own installation of the kit, so that chip-level placement, routing and extraction see the same stack as the block's LEF abstract.
+::
+
+   tclsh flow/asap7_7m.tcl $FLOW_HOME/platforms/asap7 DEST
+
+DEST is any folder, and it is replaced if it exists. The Liberty and cell GDS folders are linked, every other file is copied, and the files below are edited. ``DEST/removed_layers.txt`` lists each removal. Two runs on the same kit write the same bytes, whether into two folders or over an earlier copy, which ``make check-platform`` confirms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Edit
+   * - technology LEF
+     - the layers V7, M8, V8, M9, V9 and Pad, and every via and via rule that uses one of them
+   * - ``setRC.tcl``
+     - the resistance of V7 and V8 (the kit gives M8 and M9 no layer RC)
+   * - ``rcx_patterns.rules``
+     - the extraction tables of metal levels 8 to 10 and every table that couples to them, with the layer count set to 7
+   * - ``openlane/config.tcl``
+     - the entries of the removed layers and vias in the RC lists
+   * - ``openRoad/make_tracks.tcl``
+     - the tracks of M8, M9 and Pad
+   * - ``config.mk``
+     - ``MAX_ROUTING_LAYER`` set to M7, and the minimum routing, clock and pin layers checked to lie at or below M7
+   * - KLayout ``.lyt``
+     - the LEF/DEF layer map, with which the flow streams out the GDS, and the connectivity and symbols of the removed layers
+   * - KLayout ``.lyp``
+     - the display entries of GDS layers 75, 80, 85, 90 and 95
+
+The DRC deck is used as installed. The block has no shape on the removed layers, so the deck's rules for those layers find nothing. The kit has no LVS deck of its own. The flow replaces the ``.lyt`` file's LEF entry with the LEFs of its run, so the entry left in the copy is never read.
+
+The script stops with an error and leaves DEST unchanged when a file, folder, layer or section that it expects is missing, when the kit holds a separate layer map file, which the flow would read from the installed kit in place of the ``.lyt`` map, or when a copied file other than the DRC deck still names a removed layer. ``make cases-platform`` shows the error for a kit without M8, one without its ``.lyt`` file, one without its cell GDS folder and one with a separate layer map file.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 73
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4
+     - ``enq_*``, between 10% of the die height and the overflow macro's halo
+   * - east
+     - M4
+     - ``rel0_*`` in 55% to 95% of the die height, ``rel1_*`` in 5% to 45%
+   * - south
+     - M5
+     - west to east: ``ahb_*`` in 4% to 32% of the die width, ``ts_*`` in 35% to 47%, ``clk`` and ``rst_n`` in 49% to 51%, ``scan_*`` in 69% to 95%
+
+The north edge has no signal pin. ``VDD`` and ``VSS`` are the M7 straps, which run from the south edge to the north edge and are described under Power. The position of every pin is listed in the Block pins chapter, which is generated from the LEF abstract (*to fill* from the run after route-1, with ``make pins RUN=name``). Signal pins lie on the kit's M4 and M5 tracks in block coordinates, and the pins of the bits of a bus are interleaved with other pins of the same group.
+
+Power
+-----
+
+The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, which run the full height of the block. Each strap is 0.544 um wide, straps of one net are 8.064 um apart, and ``VDD`` and ``VSS`` alternate 4.032 um apart. In block coordinates the ``VSS`` strap centres are at x = 8.400 + 8.064 n um (n = 0 to 31) and the ``VDD`` strap centres at x = 12.432 + 8.064 n um (n = 0 to 30). These positions are those of the grid of route-1, listed in the drop run's feed points, and they stay while the floorplan and grid are unchanged. The chip grid must land on the straps at the north and south die edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - power on the ``test=workload`` activity
+     - 72.6 mW, 59.6 mW of it in the macros as their fixed figures give
+     - sign-off of route-1, will change
+   * - static drop, supply fed only at the strap ends on the north and south edges
+     - VDD 63.4 mV (9.05%), VSS 50.7 mV (7.25%), both worst at the lane 0 register file in the east band, against the block's limit of 3%
+     - sign-off of route-1, will change
+   * - static drop, supply fed along the whole length of the ``VDD`` and ``VSS`` pins
+     - *to fill*
+     - not run yet
+   * - power and both drops of the run after route-1
+     - *to fill*
+     -
+
+Drops add along the supply path, so the chip grid must be budgeted with the block's drop subtracted from the chip's total. The drop with the supply at the strap ends only is not met yet, and the grid will change.
 
 Clocks and resets
 -----------------
@@ -51,12 +182,31 @@ The three clocks enter at their own pins and are used as they arrive, with no di
    * - ``ts_clk``
      - the time-distribution clock of the time-sync agent
 
-The three clocks are asynchronous to each other and need no phase relation. Each reset may be asserted at any time, without its clock running, and in any order with the other two. The block releases each through a synchronizer of its own domain, and every crossing holds its own reset until both of its domains are out of reset, so the chip needs no reset sequencing. Requests in flight across a crossing whose reset is asserted are dropped and never made up. The outcome of each reset alone, and of an access in the first cycle after it ends, is given in the Interface chapter, section Resets of one domain. Note that a core reset (``rst_n``) leaves the block disabled until software has reprogrammed it and the time has been loaded.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Clock
+     - Mean insertion delay at the registers, SS and FF
+     - Skew, all registers and port registers
+   * - ``clk``
+     - 290 ps and 181 ps in route-1, *to fill* for the run after it
+     - 158 ps and 21 ps in route-1, *to fill* for the run after it
+   * - ``ahb_hclk``
+     - *to fill*
+     - *to fill*
+   * - ``ts_clk``
+     - *to fill*
+     - *to fill*
+
+The three clocks are asynchronous to each other and need no phase relation, and the chip must time them as asynchronous groups at the block. Each reset may be asserted at any time, without its clock running, and in any order with the other two. The block releases each through a synchronizer of its own domain, and every crossing holds its own reset until both of its domains are out of reset, so the chip needs no reset sequencing. Requests in flight across a crossing whose reset is asserted are dropped and never made up. The outcome of each reset alone, and of an access in the first cycle after it ends, is given in the Interface chapter, section Resets of one domain. Note that a core reset (``rst_n``) leaves the block disabled until software has reprogrammed it and the time has been loaded.
+
+Every signal port is timed on one clock, as given in the Interface chapter. Inside the block, AHB requests and time steps and loads reach ``clk`` through toggle synchronizers, and acknowledges and read data return to ``ahb_hclk`` the same way. The block's SDC bounds each of these crossings by one period of the receiving clock and gives it no hold relation.
 
 Port timing
 -----------
 
-Every budget is the share of the period given to the outside, as input or output delay, and counts from the mean clock arrival at the block's registers. The chip must therefore balance the clock at its own registers on these paths to the block's mean insertion delay, which the Liberty model gives. The registers on port paths are held close to that mean at sign-off.
+Every budget is the share of the period given to the outside, as input or output delay, and counts from the mean clock arrival at the block's registers. The chip must therefore balance the clock at its own registers on these paths to the block's mean insertion delay, which the timing models include. The registers on port paths are held close to that mean at sign-off. The block was closed against these budgets, and the models give the setup and clock-to-output that they leave.
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +242,6 @@ Every budget is the share of the period given to the outside, as input or output
 
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 5 fF load. The release budget is the widest because the schedulers sit across the die and decide eligibility in the same cycle. The time left inside the block for each interface is derived in the specification, section Sizes and budgets.
 
-Power
------
-
-The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, and the chip grid must land on them at the north and south die edges. The block's static drop is judged with the supply fed only at those strap ends, against the block's limit in the specification. Drops add along the supply path, so the chip grid must be budgeted with the block's measured drop subtracted from the chip's total. The sign-off run of route-1 measured 63.4 mV (9.05%) on VDD and 50.7 mV (7.25%) on VSS, both worst at the lane 0 register file in the east band, against the block's own limit of 3%. This is not met yet, and the grid will change.
-
 Scan
 ----
 
@@ -105,7 +250,25 @@ The block has ten scan chains, on ``scan_in[9:0]`` and ``scan_out[9:0]``, with `
 Two copies
 ----------
 
-Both copies are the same block and the same views. Each takes the clock and reset of its own port, its own ``ahb_hsel`` from the fabric decoder, and its own time-distribution inputs, and the two have no signal in common inside the block. The chip sees twenty scan chains in all. A copy placed mirrored about the vertical axis keeps its supply feeds at the north and south ends but has its enqueue pins on the east and its release pins on the west.
+Both copies are the same block and the same views. Each takes the clock and reset of its own port, its own ``ahb_hsel`` from the fabric decoder, and its own time-distribution inputs, and the two have no signal in common inside the block. The chip sees twenty scan chains in all.
+
+The placement of each copy must respect the following:
+
+* The orientation keeps the M7 straps vertical: R0, MY, MX or R180. A quarter turn would lay the straps and pins across the kit's preferred directions.
+* With the kit's tracks, whose M4 and M5 pitch is 0.048 um, the pins stay on the chip's tracks when the instance origin is a multiple of 0.048 um along an axis that is not mirrored. Along a mirrored axis, the origin plus the block's size along that axis must be 0.024 um more than a multiple of 0.048 um.
+* The chip grid must reach the M7 strap ends on both the north and the south edge of each copy.
+* A copy mirrored about the vertical axis has its enqueue pins on the east and its release pins on the west, and one mirrored about the horizontal axis has its AHB, time, clock and scan pins on the north.
+
+What the views rest on
+----------------------
+
+The views rest on the final database of the run that wrote them, on the kit's SRAM views, which are typical only, and on the tool behaviour described under Timing models. The following were not checked on the views:
+
+* DRC and LVS of the GDS, which sign-off runs on the flow's own GDS rather than the copy in the views.
+* the models' hold arcs, and the models' figures against any corner but their own.
+* the abstract in a chip-level route or a chip-level DRC, and antenna data, which the abstract does not carry.
+* the SPEF values beyond their annotation, and the SDC files beyond reading them without a warning.
+* the layer-removal script on any installation but this machine's.
 
 What is not yet closed
 ----------------------
@@ -119,22 +282,26 @@ The measured figures of the block come from the runs recorded in ``runs/``, and 
    * - Figure
      - State
    * - setup and hold slack in both modes, at every corner
-     - setup met everywhere; hold 5.4 ps short at SS and 6.0 ps at FF on up to six scan shift endpoints in ``u_list_manager1``
+     - setup met everywhere, and hold 5.4 ps short at SS and 6.0 ps at FF on up to six scan shift endpoints in ``u_list_manager1`` (route-1)
    * - clock insertion delay and port register skew
-     - mean ``clk`` arrival at the registers 290 ps at SS and 181 ps at FF, port register skew 21 ps; register clock pins behind the clock-gate copies up to 208 ps of slew at TT, against 60 ps
+     - mean ``clk`` arrival at the registers 290 ps at SS and 181 ps at FF, port register skew 21 ps, and register clock pins behind the clock-gate copies up to 208 ps of slew at TT, against 60 ps (route-1)
    * - static drop per rail, with feeds at the M7 strap ends
-     - VDD 9.05%, VSS 7.25%, against 3%
+     - VDD 9.05%, VSS 7.25%, against 3% (route-1)
    * - cells, SLVT share, core area and utilization
-     - 78,079 cells, 4.8% SLVT, core 256.61 x 213.84 um, 54.5%
+     - 78,079 cells, 4.8% SLVT, core 256.61 x 213.84 um, 54.5% (route-1)
    * - strap share of the tracks on M5, M6 and M7
-     - 15.1%, 10.9% and 17.3%, measured on the layout
+     - 15.1%, 10.9% and 17.3%, measured on the layout (route-1)
    * - shapes on the removed layers, LVS
-     - none, LVS clean
+     - none, LVS clean (route-1)
    * - DRC
      - no marker beyond those of a stock block in the 125 of 621 windows that the sign-off run of route-1 drew
    * - paced and due throughput of the sustained testbench run
      - 326.5 and 612.4 Mpps (``test=workload``)
    * - scan chains
      - eight chains of 1,548 or 1,549 flops on ``clk``, 81 flops on ``ahb_hclk`` and 100 on ``ts_clk``, each shifted through in the gate-level simulation of the final netlist
+   * - hand-off views of the run after route-1, ``make check-views`` and ``make cases-views``
+     - *to fill*
+   * - each figure above for the run after route-1
+     - *to fill*
 
 A layout change will move the outline: at 52% utilization and an aspect ratio of 1.2, the routed block's cells, taps and macros need a core of about 262.7 x 218.9 um.

@@ -18,17 +18,20 @@ is edited:
   make_tracks.tcl      track definitions
   config.mk            MAX_ROUTING_LAYER set to M7, the other layer settings
                        checked
-  KLayout .lyt         LEF/DEF layer map, connectivity and symbols
+  KLayout .lyt         LEF/DEF layer map, which is the map of the stream-out,
+                       connectivity and symbols
   KLayout .lyp         display entries of the removed GDS layers
 
 Signals then route on M2 to M7. The DRC deck (drc/), Liberty (lib/, linked)
 and cell GDS (gds/, linked) are used as installed, as are the cell and macro
-LEFs, which have no shapes above M4.
+LEFs, which have no shapes above M4. The .lyt keeps the kit's LEF entry,
+which the flow replaces with the LEFs of its own run.
 
 The script stops with an error, and leaves DEST as it was, when a file, a
-layer or a section that it expects is missing, or when a copied file other
-than the DRC deck still names a removed layer afterwards. DEST/removed_layers.txt lists
-what was removed from each file.
+layer or a section that it expects is missing, when SOURCE holds a separate
+layer map file, or when a copied file other than the DRC deck still names a
+removed layer afterwards. DEST/removed_layers.txt lists what was removed from
+each file. Two runs on the same SOURCE write the same bytes, whatever DEST is.
 }
 
 set top_metal M7
@@ -423,10 +426,17 @@ proc build {source dest} {
     fail "config.mk: no TECH_LEF under \$(PLATFORM_DIR)"
   }
 
+  # ORFS streams out with any *map file of the installed platform in place of the
+  # .lyt map, and it reads that file from FLOW_HOME, not from this copy.
+  set layer_maps [glob -nocomplain -types f -directory $source *map]
+  if {[llength $layer_maps] > 0} {
+    fail "[join $layer_maps {, }]: separate layer map files are not cut, and the flow would stream with them"
+  }
+
   set work $dest.partial
   file delete -force $work
   file mkdir $work
-  foreach path [glob -directory $source *] {
+  foreach path [lsort [glob -directory $source *]] {
     set name [file tail $path]
     if {[lsearch -exact $linked_folders $name] >= 0} {
       file link -symbolic $work/$name $path
@@ -444,6 +454,11 @@ proc build {source dest} {
   check_config $source $work
   cut_klayout_tech $source $work
   cut_klayout_properties $source $work
+  foreach name $linked_folders {
+    if {![file isdirectory $source/$name]} {
+      fail "missing folder $source/$name"
+    }
+  }
   sweep $work
 
   set summary "top metal $top_metal, removed layers [join $removed_layers {, }]\n"

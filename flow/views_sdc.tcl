@@ -1,4 +1,5 @@
 set mode $::env(VIEW_MODE)
+set design $::env(DESIGN_NAME)
 set views $::env(VIEW_DIR)
 
 read_db $::env(VIEW_DB)
@@ -13,7 +14,7 @@ foreach corner $::env(CORNERS) {
 # The parasitics come before the SDC, so that the port delays are set against the mean
 # clock arrival on the routed tree.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $views/edt_wheel.$corner.spef
+  read_spef -corner $corner $views/$design.$corner.spef
 }
 
 # constraints as sign-off reads them
@@ -21,4 +22,4 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-write_sdc -no_timestamp $views/edt_wheel.$mode.sdc
+write_sdc -no_timestamp $views/$design.$mode.sdc

@@ -11,7 +11,7 @@ try:
 except ImportError:
     import pya as kdb
 
-REMOVED = ["V7", "M8", "V8", "M9"]
+REMOVED = ["V7", "M8", "V8", "M9", "V9"]
 
 
 def stop(message):

@@ -57,7 +57,7 @@ Open:
 | `tb/` | the self-checking testbench and the behavioural models of the SRAM macros |
 | `constraints/` | the SDC of the modes `func` and `shift` |
 | `flow/` | the seven-metal platform script, the synthesis settings, the stages from floorplan to GDS and the hand-off views |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the generator of the pin table |
 | `signoff/` | the sign-off configuration, the locked limits, the feed points of the drop run and the list of open items |
 | `doc/` | specification, interface, integration notes, verification and the design review |
 | `runs/` | the table of runs, a record of each run that decided something, the sign-off figures and the layout picture |
@@ -69,9 +69,13 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and chain check, the scan shift simulation, the grid and Vt check, the four-state check, and every check's bad inputs |
+| `make ci` | the test command: `signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and chain check, the scan shift simulation, the grid and Vt check, the four-state check, the layer-removal script run twice, and the bad inputs of these checks and of the layer-removal script |
 | `make gds` | every stage from the checkout to the routed block and its GDS, in `build/flow` |
-| `make views` | the hand-off views in `build/flow/views`: LEF abstract, Liberty for the slow and fast corners, netlists, SPEF and the SDC of both modes |
-| `make signoff` | the above, then the whole `signoff run` and the project's own checks on the final database and GDS (`RECORD=--record` writes `runs/signoff.csv`) |
+| `make views` | the hand-off views in `build/flow/views`: GDS, LEF abstract, Liberty for the slow and fast corners, netlists, SPEF and the SDC of both modes |
+| `make check-views` | the views read back on the seven-metal platform: layers, pins, obstructions, supply pins on the M7 straps, each model against the block's own port timing, netlists, SPEF and SDC |
+| `make cases-views` | edited copies of the written views, each of which `make check-views` must refuse |
+| `make pins RUN=name` | the Block pins chapter (`doc/pins.rst`) generated from the views' LEF abstract of the named run |
+| `make check-platform` | the layer-removal script run twice into two folders and once over an earlier copy, with byte-identical results |
+| `make signoff` | the above, then the whole `signoff run` and the project's own checks on the final database, GDS and views, with their bad inputs (`RECORD=--record` writes `runs/signoff.csv`) |
 
 From a clean checkout, `make signoff` takes about three and a half hours on 8 threads, one of them in detailed routing and half an hour in the sign-off run.
