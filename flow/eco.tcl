@@ -56,7 +56,26 @@ proc wire_signature {net} {
 
 set summary [list "routed, margins setup $setup_margin ps and hold $hold_margin ps" {*}[slacks]]
 
-if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin} {
+# signal nets at the markers that the detailed router left, routed again below
+set marker_nets [dict create]
+set stream [open $reports/6_2_route_drc.rpt]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*srcs:} $line]} {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: marker net $name is not in the routed database"
+      }
+      if {![$net isSpecial]} {
+        dict set marker_nets $name $net
+      }
+    }
+  }
+}
+close $stream
+lappend summary "[dict size $marker_nets] signal nets at markers of the detailed route"
+
+if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin && [dict size $marker_nets] == 0} {
   lappend summary "no repair needed, the database is kept as routed"
   file copy -force $::env(FLOW_BUILD)/6_2_route.odb $::env(FLOW_BUILD)/6_3_eco.odb
   file copy -force $::env(FLOW_BUILD)/6_2_route.spef $::env(FLOW_BUILD)/6_3_eco.spef
@@ -142,6 +161,9 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
     if {![$net isSpecial] && (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
       dict set touched $name $net
     }
+  }
+  dict for {name net} $marker_nets {
+    dict set touched $name $net
   }
   set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
   lappend summary "repair: $added cells added, $resized resized, $moved moved, $removed removed, [dict size $touched] nets touched"
