@@ -110,9 +110,10 @@ $(BUILD)/6_2_route.odb: $(SUMS)/route
 
 eco: $(BUILD)/6_3_eco.odb
 
-# repair margins in ps, which count as an input of the stage
+# Repair margins in ps, which count as an input of the stage. The setup margin covers
+# the sign-off's timing of the same extraction, 3.7 ps apart from the flow's in route-1.
 ECO_HOLD_MARGIN ?= 5
-ECO_SETUP_MARGIN ?= 0
+ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ECO_SETUP_MARGIN
 
 $(SUMS)/eco-margins: FORCE

@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 
 # parasitics of the routed block, extracted in a session of their own
 foreach corner $::env(CORNERS) {
@@ -108,9 +108,11 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
   }
   global_route -start_incremental
 
-  # Pin swaps are left out. On the ORFS gcd example, a repair with them turned a setup
-  # miss of 15.6 ps into one of 31.4 ps after extraction.
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_pin_swap
+  # Setup is repaired by Vt swaps and upsizing only. On the ORFS gcd example, pin swaps
+  # turned a setup miss of 15.6 ps into one of 31.4 ps after extraction, and in route-2
+  # the full move set cloned a driver onto a long wire, which left the worst path 3.9 ps
+  # worse once routed.
+  repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup" -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin $hold_margin
 
   # placement of new and resized cells
