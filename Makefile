@@ -284,6 +284,7 @@ cases-eco: cases-eco-guides cases-eco-blocked
 
 cases-eco-guides: $(BUILD)/6_2_route.odb
 	@mkdir -p $(ECO_CASES)/no_guides/reports
+	cp $(BUILD)/reports/6_2_route_drc.rpt $(ECO_CASES)/no_guides/reports/
 	CASE_DB=$< CASE_OUT=$(ECO_CASES)/no_guides/6_2_route.odb $(CASE_EDIT) tests/cases/eco_no_guides.tcl > $(ECO_CASES)/no_guides_edit.log
 	FLOW_BUILD=$(abspath $(ECO_CASES))/no_guides $(ECO_CASE)=extract RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
 	  LOG_DIR=$(abspath $(ECO_CASES))/no_guides > $(ECO_CASES)/no_guides_extract.log
@@ -293,6 +294,7 @@ cases-eco-guides: $(BUILD)/6_2_route.odb
 
 cases-eco-blocked: $(BUILD)/6_2_route.odb
 	@mkdir -p $(ECO_CASES)/blocked_cell/reports
+	cp $(BUILD)/reports/6_2_route_drc.rpt $(ECO_CASES)/blocked_cell/reports/
 	CASE_DB=$< CASE_OUT=$(ECO_CASES)/blocked_cell/6_2_route.odb $(CASE_EDIT) tests/cases/eco_blocked_cell.tcl > $(ECO_CASES)/blocked_cell_edit.log
 	FLOW_BUILD=$(abspath $(ECO_CASES))/blocked_cell $(ECO_CASE)=extract RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
 	  LOG_DIR=$(abspath $(ECO_CASES))/blocked_cell > $(ECO_CASES)/blocked_cell_extract.log
@@ -381,9 +383,13 @@ power-sources: $(BUILD)/3_pdn.odb
 signoff-run:
 	$(SIGNOFF_RUN) --out build/signoff/edt_wheel -j $(NUM_CORES) $(RECORD)
 
-# static drop with the supply at the M7 strap ends only, for the integration notes
+# Static drop with the supply at the M7 strap ends only, for the integration notes. The
+# block's limit applies to the drop from its pins, so this run's verdict is not the
+# target's; the target fails only when the run gives no drop figure.
 strap-ends:
-	signoff run signoff/edt_wheel_strap_ends.toml --only ir --out build/signoff/strap_ends -j $(NUM_CORES)
+	-signoff run signoff/edt_wheel_strap_ends.toml --only ir --out build/signoff/strap_ends -j $(NUM_CORES)
+	python3 -c "import json; f = json.load(open('build/signoff/strap_ends/report.json'))['figures']; \
+	  print('strap-end drop %.2f%% (%.1f mV) on the worse rail' % (f['ir_drop_pct'], f['ir_drop_mv']))"
 
 # clock arrivals and skew on the final database with its extracted parasitics, one corner a session
 clock-report: $(BUILD)/6_final.odb

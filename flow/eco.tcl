@@ -75,7 +75,7 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 lappend summary "[dict size $marker_nets] signal nets at markers of the detailed route"
 
-if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin && [dict size $marker_nets] == 0} {
+if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin && [dict size $marker_nets] == 0 && [sta::max_slew_violation_count] == 0} {
   lappend summary "no repair needed, the database is kept as routed"
   file copy -force $::env(FLOW_BUILD)/6_2_route.odb $::env(FLOW_BUILD)/6_3_eco.odb
   file copy -force $::env(FLOW_BUILD)/6_2_route.spef $::env(FLOW_BUILD)/6_3_eco.spef
@@ -112,6 +112,8 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
   # turned a setup miss of 15.6 ps into one of 31.4 ps after extraction, and in route-2
   # the full move set cloned a driver onto a long wire, which left the worst path 3.9 ps
   # worse once routed.
+  # slew first: in route-2 the routed wire took one scan_en branch over the limit
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup" -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin $hold_margin
 

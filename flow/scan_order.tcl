@@ -4,8 +4,9 @@ set dbu [$block getDbUnitsPerMicron]
 # The chains were stitched by location after global placement. Once the tree is
 # built, a shift path between two leaves of the tree sees their skew, and a path
 # that stays under one leaf sees none. The flops are therefore taken leaf by leaf:
-# the leaves are ordered by location as the flops were before, and each leaf's flops
-# follow one another, nearest first.
+# the leaves are ordered by location as the flops were before, each leaf's flops
+# follow one another, nearest first, and the sequence is cut into chains of equal
+# length.
 set chain_clocks {clk clk clk clk clk clk clk clk ahb_hclk ts_clk}
 set band [expr {int(5.0 * $dbu)}]
 
@@ -158,6 +159,7 @@ foreach clock [lsort -unique $chain_clocks] {
     lset strip_leaves $strip [concat [lindex $strip_leaves $strip] [list $centre]]
     incr before $count
   }
+  set sequence {}
   for {set strip 0} {$strip < $strips} {incr strip} {
     set part [lindex $strip_leaves $strip]
     set count 0
@@ -186,7 +188,15 @@ foreach clock [lsort -unique $chain_clocks] {
       lappend order {*}$path
       lassign [[lindex $path end] getLocation] x y
     }
-    dict set reordered [lindex $indexes $strip] $order
+    lappend sequence {*}$order
+  }
+
+  # equal lengths, so a chain may end inside a leaf
+  set count [llength $sequence]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set first [expr {$strip * $count / $strips}]
+    set last [expr {($strip + 1) * $count / $strips - 1}]
+    dict set reordered [lindex $indexes $strip] [lrange $sequence $first $last]
   }
 }
 

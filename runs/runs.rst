@@ -116,3 +116,23 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 0
      - 10,748
      - `route-1 <route-1.rst>`_
+   * - cts-2
+     - SRAM clocks gated, commit ``6031b76``
+     - clock tree and repair, six attempts
+     - -28.6
+     - -152.3
+     - +7.0
+     -
+     -
+     -
+     - `cts-2 <cts-2.rst>`_
+   * - route-2
+     - as cts-2
+     - routed, ECO, GDS
+     - +4.8
+     - 0
+     - +5.3
+     - none
+     - 2, then 0 after the ECO
+     - 10,656
+     - `route-2 <route-2.rst>`_
