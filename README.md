@@ -44,7 +44,7 @@ Commits after `528add0` change the flow for the next run without a sign-off run 
 
 RTL freeze was declared at commit `9201984`. The one RTL change since, at commit `6031b76`, gates each SRAM clock by its access enable, with the sign-off power report of route-1 as its reason: 59.6 of 72.6 mW were in the macros, whose clock pins ran on every cycle.
 
-Closed: the specification, interface, integration notes and design review, with the six cases of the second review; the RTL and its twelve-run testbench, passing with coverage and mutants above their bars, on RTL and on the synthesized and final netlists; the SDC of both modes; the seven-metal platform script, which a chip team can run alone; synthesis, scan flops and chains, floorplan, power grid, placement, clock tree, routing, the ECO stage, fill and GDS; setup and hold at every corner in both modes; clock slew and port skew; the static drop from the block pins; equivalence, crossings, DRC in the windows that the sign-off draws, LVS, routing and the removed layers; the hand-off views; CI in about 20 minutes.
+Closed: the specification, interface, integration notes and design review, with the six cases of the second review; the RTL and its twelve-run testbench, passing with coverage and mutants above their bars, on RTL and on the synthesized and final netlists; the SDC of both modes; the seven-metal platform script, which a chip team can run alone; synthesis, scan flops and chains, floorplan, power grid, placement, clock tree, routing, the ECO stage, fill and GDS; setup and hold at every corner in both modes; clock slew and port skew; the static drop from the block pins; equivalence, crossings, DRC in the windows that the sign-off draws, LVS, routing and the removed layers; the written hand-off views, except as listed below; CI in about 20 minutes.
 
 Open:
 
