@@ -223,8 +223,6 @@ foreach index [lsort -integer [dict keys $reordered]] {
   [$out_buffer findITerm A] disconnect
   [$out_buffer findITerm A] connect $previous_net
 
-  $in_buffer setLocation {*}[[lindex $order 0] getLocation]
-  $out_buffer setLocation {*}[[lindex $order end] getLocation]
   puts [format "scan_order: chain %d on %-8s %5d flops" $index [lindex $chain_clocks $index] [llength $order]]
 }
 

@@ -81,12 +81,26 @@ foreach clock [lsort -unique $chain_clocks] {
   }
 }
 
-# a buffer at a scan port, placed at the flop that it serves
-proc port_buffer {name master location} {
+# A scan port's buffer stands at its pin, inside the core, as the other port buffers
+# do. Placed at the flop that it serves, it left up to 180 um of wire on the port's
+# own net, whose delay the block's timing model could not follow.
+proc at_pin {port inst} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pin [$port getBBox]
+  set master [$inst getMaster]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc port_buffer {name master port} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
+  at_pin $port $inst
   return $inst
 }
 
@@ -105,7 +119,7 @@ foreach index [lsort -integer [dict keys $chains]] {
   if {[llength [$in_net getITerms]] != 0} {
     error "scan_stitch: scan_in\[$index\] already has loads"
   }
-  set in_buffer [port_buffer scan_in_buffer_$index $buffer_master [lrange [lindex $chain 0] 0 1]]
+  set in_buffer [port_buffer scan_in_buffer_$index $buffer_master $in_port]
   set in_chain [odb::dbNet_create $block scan_in_chain_$index]
   [$in_buffer findITerm A] connect $in_net
   [$in_buffer findITerm Y] connect $in_chain
@@ -137,8 +151,7 @@ foreach index [lsort -integer [dict keys $chains]] {
   set constant [[$out_buffer findITerm A] getNet]
   [$out_buffer findITerm A] disconnect
   [$out_buffer findITerm A] connect [[$previous findITerm QN] getNet]
-  lassign [$previous getLocation] x y
-  $out_buffer setLocation $x $y
+  at_pin $out_port $out_buffer
 
   # the tie cell goes once nothing else reads it
   if {$constant ne "NULL" && [llength [$constant getITerms]] == 1 && [llength [$constant getBTerms]] == 0} {
