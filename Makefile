@@ -122,7 +122,7 @@ $(SUMS)/eco-margins: FORCE
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # The routed block is extracted in a session of its own, which writes only the SPEF.
-$(SUMS)/eco: $(BUILD)/6_2_route.odb $(SUMS)/eco-margins flow/extract.tcl flow/eco.tcl flow/libraries.tcl \
+$(SUMS)/eco: $(BUILD)/6_2_route.odb $(SUMS)/eco-margins flow/extract.tcl flow/eco.tcl flow/net_names.tcl flow/libraries.tcl \
 	constraints/edt_wheel.func.sdc
 $(BUILD)/6_3_eco.odb: $(SUMS)/eco
 	$(STAGE)=6_3_extract RUN_SCRIPT=$(CURDIR)/flow/extract.tcl
@@ -130,7 +130,7 @@ $(BUILD)/6_3_eco.odb: $(SUMS)/eco
 
 final: $(BUILD)/6_final.odb
 
-$(SUMS)/final: $(BUILD)/6_3_eco.odb flow/finish.tcl flow/picture.py
+$(SUMS)/final: $(BUILD)/6_3_eco.odb flow/finish.tcl flow/net_names.tcl flow/picture.py
 $(BUILD)/6_final.odb: $(SUMS)/final
 	$(STAGE)=6_4_final RUN_SCRIPT=$(CURDIR)/flow/finish.tcl
 

@@ -244,7 +244,7 @@ Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a
 Scan
 ----
 
-The block has ten scan chains, on ``scan_in[9:0]`` and ``scan_out[9:0]``, with ``scan_en`` and ``scan_mode`` as their controls. Shift runs at 100 MHz on all three clock pins with ``scan_en`` and ``scan_mode`` at 1, and ``scan_mode`` hands every reset to the tester. In functional operation both are held at 0. The clock domain of each chain is given in the specification, section Clocks, resets and modes, and the chains are stitched by location after placement. Every chain runs from its ``scan_in`` port buffer to its ``scan_out`` port buffer through scan flops with only a QN output, so each flop inverts, and the tester must allow for the parity of the chain length.
+The block has ten scan chains, on ``scan_in[9:0]`` and ``scan_out[9:0]``, with ``scan_en`` and ``scan_mode`` as their controls. Shift runs at 100 MHz on all three clock pins with ``scan_en`` and ``scan_mode`` at 1, and ``scan_mode`` hands every reset to the tester. In functional operation both are held at 0. The clock domain of each chain is given in the specification, section Clocks, resets and modes, and the chains are stitched by location after placement. Every chain runs from its ``scan_in`` port buffer to its ``scan_out`` port buffer through scan flops with only a QN output, so each flop inverts, and the tester must allow for the parity of the chain length. The scan port buffers stand at their pins, as the other port buffers do, so the chip's load on a ``scan_out`` pin sees no long wire inside the block.
 
 Two copies
 ----------

@@ -1,5 +1,6 @@
 read_db $::env(FLOW_BUILD)/6_2_route.odb
 set block [ord::get_db_block]
+source [file dirname [file normalize [info script]]]/net_names.tcl
 set reports $::env(FLOW_BUILD)/reports
 
 source [file dirname [file normalize [info script]]]/libraries.tcl
@@ -58,18 +59,27 @@ set summary [list "routed, margins setup $setup_margin ps and hold $hold_margin 
 
 # signal nets at the markers that the detailed router left, routed again below
 set marker_nets [dict create]
+set markers {}
+set sources {}
 set stream [open $reports/6_2_route_drc.rpt]
 foreach line [split [read $stream] "\n"] {
   if {[regexp {^\s*srcs:} $line]} {
+    set sources {}
     foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[dict exists $renamed_nets $name]} {
+        set name [dict get $renamed_nets $name]
+      }
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         error "eco: marker net $name is not in the routed database"
       }
+      lappend sources $net
       if {![$net isSpecial]} {
         dict set marker_nets $name $net
       }
     }
+  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    lappend markers [list $sources $x0 $y0 $x1 $y1]
   }
 }
 close $stream
@@ -108,6 +118,137 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
   }
   global_route -start_incremental
 
+  # Where a pin lies under a supply strap, the router reaches it beside the strap's via
+  # stack at the rail, and in route-3 three M3 spacing markers there outlived a reroute
+  # of their nets. The cell that owns such a pin moves along its row to the nearest free
+  # place where none of its signal pins lies within a track of the strap. The detailed
+  # placer alone put most of them back under the strap. A second pass uses the room
+  # that the first one freed.
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set clearance [expr {int(0.1 * $dbu)}]
+  set reach [expr {20 * $dbu}]
+  set nudged [dict create]
+  set missed [dict create]
+  foreach pass {first second} {
+    foreach marker $markers {
+      lassign $marker sources x0 y0 x1 y1
+      set supply ""
+      set signal ""
+      foreach net $sources {
+        if {[$net isSpecial]} {
+          set supply $net
+        } else {
+          set signal $net
+        }
+      }
+      if {$supply eq "" || $signal eq ""} {
+        continue
+      }
+      set x0 [expr {round($x0 * $dbu)}]
+      set x1 [expr {round($x1 * $dbu)}]
+      set y [expr {round(($y0 + $y1) / 2 * $dbu)}]
+      set strap ""
+      foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" &&
+              [$box xMin] - $dbu / 2 <= $x1 && [$box xMax] + $dbu / 2 >= $x0 && [$box yMin] <= $y && [$box yMax] >= $y} {
+            set strap $box
+          }
+        }
+      }
+      if {$strap eq ""} {
+        continue
+      }
+      set left [expr {[$strap xMin] - $clearance}]
+      set right [expr {[$strap xMax] + $clearance}]
+      foreach iterm [$signal getITerms] {
+        set pin [$iterm getBBox]
+        set inst [$iterm getInst]
+        if {[$pin xMax] <= $left || [$pin xMin] >= $right || abs(([$pin yMin] + [$pin yMax]) / 2 - $y) > $dbu / 2 ||
+            [dict exists $nudged [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+          continue
+        }
+
+        # signal pins as offsets from the cell's origin, and the neighbours in its row
+        set box [$inst getBBox]
+        set origin [$box xMin]
+        set offsets {}
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+            set shape [$other getBBox]
+            lappend offsets [list [expr {[$shape xMin] - $origin}] [expr {[$shape xMax] - $origin}]]
+          }
+        }
+        # nearest free place in this row or the six above and below, on the site grid
+        # and with the placer's padding of one site a side
+        set gap [expr {2 * $site}]
+        set width [expr {[$box xMax] - $origin}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set nearby {}
+        foreach other [$block getInsts] {
+          set other_box [$other getBBox]
+          if {$other ne $inst && [$other_box yMax] > [$box yMin] - 7 * $height && [$other_box yMin] < [$box yMax] + 7 * $height &&
+              [$other_box xMax] > $origin - $reach - $gap && [$other_box xMin] < [$box xMax] + $reach + $gap} {
+            lappend nearby [list [$other_box xMin] [$other_box xMax] [$other_box yMin] [$other_box yMax]]
+          }
+        }
+        set target ""
+        set best_cost -1
+        foreach row [$block getRows] {
+          set row_box [$row getBBox]
+          if {abs([$row_box yMin] - [$box yMin]) > 6 * $height || [$row_box xMax] < $origin - $reach || [$row_box xMin] > [$box xMax] + $reach} {
+            continue
+          }
+          set neighbours {}
+          foreach other $nearby {
+            if {[lindex $other 3] > [$row_box yMin] && [lindex $other 2] < [$row_box yMax]} {
+              lappend neighbours $other
+            }
+          }
+          set row_cost [expr {2 * abs([$row_box yMin] - [$box yMin])}]
+          for {set step 0} {$step * $site <= $reach} {incr step} {
+            foreach shift [list [expr {-$step * $site}] [expr {$step * $site}]] {
+              set x_new [expr {$origin + $shift}]
+              set x_end [expr {$x_new + $width}]
+              set cost [expr {$row_cost + abs($shift)}]
+              if {$x_new < [$row_box xMin] || $x_end > [$row_box xMax] || ($best_cost >= 0 && $cost >= $best_cost)} {
+                continue
+              }
+              set clear 1
+              foreach offset $offsets {
+                if {$x_new + [lindex $offset 1] > $left && $x_new + [lindex $offset 0] < $right} {
+                  set clear 0
+                }
+              }
+              foreach neighbour $neighbours {
+                if {[lindex $neighbour 1] + $gap > $x_new && [lindex $neighbour 0] - $gap < $x_end} {
+                  set clear 0
+                }
+              }
+              if {$clear} {
+                set target [list $x_new [$row_box yMin] [$row getOrient]]
+                set best_cost $cost
+              }
+            }
+          }
+        }
+        if {$target ne ""} {
+          lassign $target x_new y_new orient
+          $inst setOrient $orient
+          $inst setLocation $x_new $y_new
+          dict set nudged [$inst getName] [list $iterm $left $right]
+        } elseif {$pass eq "second"} {
+          dict set missed [$inst getName] 1
+        }
+      }
+    }
+  }
+  if {[dict size $missed]} {
+    lappend summary "no free place off the strap within 20 um and 6 rows for [join [dict keys $missed]]"
+  }
+
+
   # Setup is repaired by Vt swaps and upsizing only. On the ORFS gcd example, pin swaps
   # turned a setup miss of 15.6 ps into one of 31.4 ps after extraction, and in route-2
   # the full move set cloned a driver onto a long wire, which left the worst path 3.9 ps
@@ -133,6 +274,15 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  set still 0
+  dict for {name entry} $nudged {
+    lassign $entry iterm left right
+    set pin [$iterm getBBox]
+    if {[$pin xMax] > $left && [$pin xMin] < $right} {
+      incr still
+    }
+  }
+  lappend summary "[dict size $nudged] cells moved off supply straps at markers, $still of them back under a strap after legalization"
 
   # nets of changed cells and nets whose pins changed
   set touched [dict create]

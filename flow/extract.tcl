@@ -1,4 +1,5 @@
 read_db $::env(FLOW_BUILD)/6_2_route.odb
+source [file dirname [file normalize [info script]]]/net_names.tcl
 
 # Extraction encodes the wires of every net afresh and drops the router's patches.
 # A detailed route after it in the same session routed every net again on top of the

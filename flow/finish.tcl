@@ -2,17 +2,7 @@ read_db $::env(FLOW_BUILD)/6_3_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# nets named like an instance
-# The tree stage names each buffer that it adds and the net behind it alike, and a
-# Verilog reader refuses a net and a cell of one name, so such nets take a suffix.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "finish: $renamed nets renamed apart from instances"
+source [file dirname [file normalize [info script]]]/net_names.tcl
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
