@@ -55,75 +55,14 @@ proc wire_signature {net} {
   return $steps
 }
 
-set summary [list "routed, margins setup $setup_margin ps and hold $hold_margin ps" {*}[slacks]]
-
-# signal nets at the markers that the detailed router left, routed again below
-set marker_nets [dict create]
-set markers {}
-set sources {}
-set stream [open $reports/6_2_route_drc.rpt]
-foreach line [split [read $stream] "\n"] {
-  if {[regexp {^\s*srcs:} $line]} {
-    set sources {}
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-      if {[dict exists $renamed_nets $name]} {
-        set name [dict get $renamed_nets $name]
-      }
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "eco: marker net $name is not in the routed database"
-      }
-      lappend sources $net
-      if {![$net isSpecial]} {
-        dict set marker_nets $name $net
-      }
-    }
-  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-    lappend markers [list $sources $x0 $y0 $x1 $y1]
-  }
-}
-close $stream
-lappend summary "[dict size $marker_nets] signal nets at markers of the detailed route"
-
-if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin && [dict size $marker_nets] == 0 && [sta::max_slew_violation_count] == 0} {
-  lappend summary "no repair needed, the database is kept as routed"
-  file copy -force $::env(FLOW_BUILD)/6_2_route.odb $::env(FLOW_BUILD)/6_3_eco.odb
-  file copy -force $::env(FLOW_BUILD)/6_2_route.spef $::env(FLOW_BUILD)/6_3_eco.spef
-} else {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  set connections [dict create]
-  set wires [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set connections [$net getName] [net_pins $net]
-      dict set wires [$net getName] [wire_signature $net]
-    }
-  }
-
-  # layers as at global route
-  set_routing_layers -signal M2-M7 -clock M5-M6
-  set_global_routing_layer_adjustment M2 0.50
-  set_global_routing_layer_adjustment M3 0.30
-  set_global_routing_layer_adjustment M4-M7 0.20
-
-  # The guides of the global route are kept in the routed database, but the router
-  # takes them up only when asked. Without this call, repair_timing -setup stopped
-  # with RSZ-0074 on a net whose global route it could not find. A repair made before
-  # -start_incremental crashed in the global router.
-  if {![grt::have_routes]} {
-    error "eco: 6_2_route.odb holds no global routes"
-  }
-  global_route -start_incremental
-
-  # Where a pin lies under a supply strap, the router reaches it beside the strap's via
-  # stack at the rail, and in route-3 three M3 spacing markers there outlived a reroute
-  # of their nets. The cell that owns such a pin moves along its row to the nearest free
-  # place where none of its signal pins lies within a track of the strap. The detailed
-  # placer alone put most of them back under the strap. A second pass uses the room
-  # that the first one freed.
+# Where a pin lies under a supply strap, the router reaches it beside the strap's via
+# stack at the rail, and in route-3 three M3 spacing markers there outlived a reroute
+# of their nets. The cell that owns such a pin moves along its row to the nearest free
+# place where none of its signal pins lies within a track of the strap. The detailed
+# placer alone put most of them back under the strap. A second pass uses the room
+# that the first one freed.
+proc nudge {markers} {
+  set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set clearance [expr {int(0.1 * $dbu)}]
@@ -245,9 +184,91 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
     }
   }
   if {[dict size $missed]} {
-    lappend summary "no free place off the strap within 20 um and 6 rows for [join [dict keys $missed]]"
+    lappend ::summary "no free place off the strap within 20 um and 6 rows for [join [dict keys $missed]]"
+  }
+  return $nudged
+}
+
+set summary [list "routed, margins setup $setup_margin ps and hold $hold_margin ps" {*}[slacks]]
+
+# markers of a detailed route, each with its nets, and the signal nets among them
+proc read_markers {path} {
+  set block [ord::get_db_block]
+  set markers {}
+  set sources {}
+  set stream [open $path]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      set sources {}
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        if {[dict exists $::renamed_nets $name]} {
+          set name [dict get $::renamed_nets $name]
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "eco: marker net $name is not in the routed database"
+        }
+        lappend sources $net
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend markers [list $sources $x0 $y0 $x1 $y1]
+    }
+  }
+  close $stream
+  return $markers
+}
+
+proc signal_nets {markers} {
+  set nets [dict create]
+  foreach marker $markers {
+    foreach net [lindex $marker 0] {
+      if {![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# signal nets at the markers that the detailed router left, routed again below
+set markers [read_markers $reports/6_2_route_drc.rpt]
+set marker_nets [signal_nets $markers]
+lappend summary "[dict size $marker_nets] signal nets at markers of the detailed route"
+
+if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin && [dict size $marker_nets] == 0 && [sta::max_slew_violation_count] == 0} {
+  lappend summary "no repair needed, the database is kept as routed"
+  file copy -force $::env(FLOW_BUILD)/6_2_route.odb $::env(FLOW_BUILD)/6_3_eco.odb
+  file copy -force $::env(FLOW_BUILD)/6_2_route.spef $::env(FLOW_BUILD)/6_3_eco.spef
+} else {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set connections [dict create]
+  set wires [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set connections [$net getName] [net_pins $net]
+      dict set wires [$net getName] [wire_signature $net]
+    }
   }
 
+  # layers as at global route
+  set_routing_layers -signal M2-M7 -clock M5-M6
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-M7 0.20
+
+  # The guides of the global route are kept in the routed database, but the router
+  # takes them up only when asked. Without this call, repair_timing -setup stopped
+  # with RSZ-0074 on a net whose global route it could not find. A repair made before
+  # -start_incremental crashed in the global router.
+  if {![grt::have_routes]} {
+    error "eco: 6_2_route.odb holds no global routes"
+  }
+  global_route -start_incremental
+
+  set nudged [nudge $markers]
 
   # Setup is repaired by Vt swaps and upsizing only. On the ORFS gcd example, pin swaps
   # turned a setup miss of 15.6 ps into one of 31.4 ps after extraction, and in route-2
@@ -375,7 +396,54 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
       error $message
     }
     set minutes [expr {([clock seconds] - $start) / 60.0}]
-    set markers [drt::detailed_route_num_drvs]
+    set marker_count [drt::detailed_route_num_drvs]
+    lappend summary [format "detailed route: %d markers, %.1f min" $marker_count $minutes]
+
+    # Markers that the route leaves at supply straps get two more rounds: the cells at
+    # them move off the strap, and their nets and the marker nets are routed again.
+    set round 1
+    while {$marker_count > 0 && $round < 3} {
+      incr round
+      set markers [read_markers $reports/6_3_eco_drc.rpt]
+      global_route -start_incremental
+      set nudged [nudge $markers]
+      if {[dict size $nudged] == 0} {
+        global_route -end_incremental
+        break
+      }
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $nudged [$inst getName]]} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      check_placement -verbose
+      set again [signal_nets $markers]
+      dict for {name entry} $nudged {
+        foreach iterm [[[lindex $entry 0] getInst] getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set again [$net getName] $net
+          }
+        }
+      }
+      dict for {name net} $again {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental
+      set start [clock seconds]
+      route
+      set marker_count [drt::detailed_route_num_drvs]
+      lappend summary [format "round %d: %d cells moved off supply straps, %d nets routed again, %d markers, %.1f min" \
+        $round [dict size $nudged] [dict size $again] $marker_count [expr {([clock seconds] - $start) / 60.0}]]
+    }
 
     set rerouted 0
     foreach net [$block getNets] {
@@ -384,15 +452,15 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
         incr rerouted
       }
     }
-    lappend summary [format "detailed route: %d markers, %d nets with new wires, %.1f min" $markers $rerouted $minutes]
+    lappend summary "$rerouted nets with new wires"
     check_antennas -report_file $reports/6_3_eco_antennas.rpt
 
-    if {$markers > 0} {
+    if {$marker_count > 0} {
       write_db $::env(FLOW_BUILD)/6_3_eco_failed.odb
       set stream [open $reports/6_3_eco_summary.rpt w]
       puts $stream [join $summary "\n"]
       close $stream
-      error "eco: the incremental route left $markers markers, see $reports/6_3_eco_drc.rpt"
+      error "eco: the incremental route left $marker_count markers, see $reports/6_3_eco_drc.rpt"
     }
 
     # The database is written before the extraction, which drops the router's patches.
