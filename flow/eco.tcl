@@ -399,18 +399,19 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
     set marker_count [drt::detailed_route_num_drvs]
     lappend summary [format "detailed route: %d markers, %.1f min" $marker_count $minutes]
 
-    # Markers that the route leaves at supply straps get two more rounds: the cells at
-    # them move off the strap, and their nets and the marker nets are routed again.
+    # Markers that the route leaves get two more rounds. The cells with a pin at a marker
+    # under a supply strap move off it, M3 is blocked across the strap at each marker for
+    # the round, and every net with a pin within 2 um of a marker is routed again. In
+    # route-3 a scan enable wire that crossed the strap on M3 between two rails came back
+    # to the same place when only its own net was routed again.
+    set dbu [$block getDbUnitsPerMicron]
+    set m3 [[ord::get_db_tech] findLayer M3]
     set round 1
     while {$marker_count > 0 && $round < 3} {
       incr round
       set markers [read_markers $reports/6_3_eco_drc.rpt]
       global_route -start_incremental
       set nudged [nudge $markers]
-      if {[dict size $nudged] == 0} {
-        global_route -end_incremental
-        break
-      }
       set locked {}
       foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $nudged [$inst getName]]} {
@@ -423,9 +424,42 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
         $inst setPlacementStatus PLACED
       }
       check_placement -verbose
+
       set again [signal_nets $markers]
+      set cells_near [dict create]
       dict for {name entry} $nudged {
-        foreach iterm [[[lindex $entry 0] getInst] getITerms] {
+        dict set cells_near $name [[lindex $entry 0] getInst]
+      }
+      set blockages {}
+      foreach marker $markers {
+        lassign $marker sources x0 y0 x1 y1
+        set x0 [expr {round($x0 * $dbu)}]
+        set y0 [expr {round($y0 * $dbu)}]
+        set x1 [expr {round($x1 * $dbu)}]
+        set y1 [expr {round($y1 * $dbu)}]
+        foreach inst [$block getInsts] {
+          set box [$inst getBBox]
+          if {[$box xMax] > $x0 - 2 * $dbu && [$box xMin] < $x1 + 2 * $dbu && [$box yMax] > $y0 - 2 * $dbu && [$box yMin] < $y1 + 2 * $dbu} {
+            dict set cells_near [$inst getName] $inst
+          }
+        }
+        foreach net $sources {
+          if {![$net isSpecial]} {
+            continue
+          }
+          foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+              if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" &&
+                  [$box xMin] - $dbu / 2 <= $x1 && [$box xMax] + $dbu / 2 >= $x0 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
+                lappend blockages [odb::dbObstruction_create $block $m3 [$box xMin] [expr {$y0 - $dbu * 3 / 10}] \
+                  [$box xMax] [expr {$y1 + $dbu * 3 / 10}]]
+              }
+            }
+          }
+        }
+      }
+      dict for {name inst} $cells_near {
+        foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
           if {$net ne "NULL" && ![$net isSpecial]} {
             dict set again [$net getName] $net
@@ -440,9 +474,12 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
       global_route -end_incremental
       set start [clock seconds]
       route
+      foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+      }
       set marker_count [drt::detailed_route_num_drvs]
-      lappend summary [format "round %d: %d cells moved off supply straps, %d nets routed again, %d markers, %.1f min" \
-        $round [dict size $nudged] [dict size $again] $marker_count [expr {([clock seconds] - $start) / 60.0}]]
+      lappend summary [format "round %d: %d cells moved off supply straps, %d M3 blockages, %d nets routed again, %d markers, %.1f min" \
+        $round [dict size $nudged] [llength $blockages] [dict size $again] $marker_count [expr {([clock seconds] - $start) / 60.0}]]
     }
 
     set rerouted 0
