@@ -136,3 +136,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 2, then 0 after the ECO
      - 10,656
      - `route-2 <route-2.rst>`_
+   * - route-3
+     - as cts-2
+     - routed; the ECO stage failed on 3 markers in three rounds
+     - -8.8
+     - -16.9
+     - +4.3
+     - none
+     - 4, then 3 after each ECO round
+     -
+     - `route-3 <route-3.rst>`_
