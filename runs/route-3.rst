@@ -88,7 +88,7 @@ Three attempts on these markers have failed: moving the cells at them, routing t
 Net names and parasitics
 ------------------------
 
-The tree stage names each buffer that it adds and the net behind it alike (``clkbuf_late_404``). Reading the SPEF of the routed block, the ECO stage took the nodes of such nets for pins of the buffers (``STA-1652 pin clkbuf_late_404:18 not found``, 1,001 warnings in route-2 and in route-3) and timed 438 clock nets without their parasitics; ``make clock-report`` read ``6_3_eco.spef`` against the renamed nets of the final database in the same way. Commit ``8527d75`` renames these nets before any SPEF is written, in the extraction and ECO sessions as at the final stage, and the warnings are gone from the later ECO runs of route-3. The ECO figures of route-2 and the ``clk`` skew of 152 ps that ``make clock-report`` gave for route-2 rest on the incomplete annotation.
+The tree stage names each buffer that it adds and the net behind it alike (``clkbuf_late_404``). Reading the SPEF of the routed block, the ECO stage took the nodes of such nets for pins of the buffers (``STA-1652 pin clkbuf_late_404:18 not found``, up to the message limit of 1,000 in route-2 and in route-3) and timed 438 clock nets without their parasitics; ``make clock-report`` read ``6_3_eco.spef`` against the renamed nets of the final database in the same way. Commit ``8527d75`` renames these nets before any SPEF is written, in the extraction and ECO sessions as at the final stage, and the warnings are gone from the later ECO runs of route-3. The ECO figures of route-2 and the ``clk`` skew of 152 ps that ``make clock-report`` gave for route-2 rest on the incomplete annotation.
 
 Diagnostic continuation
 -----------------------
