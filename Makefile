@@ -27,7 +27,7 @@ STAGE = FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(CURDIR)/constraints/edt_wheel.
 .PHONY: all platform check-platform synth floorplan pdn place cts grt route eco final gds check-floorplan cases cases-platform cases-floorplan cases-chains cases-xcheck clean FORCE
 .PHONY: ci ci-layout function bench early xcheck views check-views cases-views pins
 .PHONY: scan-shift check-grid check-gds cases-scan cases-scan-unstitched cases-scan-gate-off cases-grid cases-gds
-.PHONY: cases-eco cases-eco-guides cases-eco-blocked
+.PHONY: cases-eco cases-eco-guides cases-eco-blocked cases-eco-markers
 .PHONY: signoff signoff-run own-checks power-sources strap-ends clock-report
 .DELETE_ON_ERROR:
 
@@ -122,7 +122,7 @@ $(SUMS)/eco-margins: FORCE
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # The routed block is extracted in a session of its own, which writes only the SPEF.
-$(SUMS)/eco: $(BUILD)/6_2_route.odb $(SUMS)/eco-margins flow/extract.tcl flow/eco.tcl flow/net_names.tcl flow/libraries.tcl \
+$(SUMS)/eco: $(BUILD)/6_2_route.odb $(SUMS)/eco-margins flow/extract.tcl flow/eco.tcl flow/markers.tcl flow/net_names.tcl flow/libraries.tcl \
 	constraints/edt_wheel.func.sdc
 $(BUILD)/6_3_eco.odb: $(SUMS)/eco
 	$(STAGE)=6_3_extract RUN_SCRIPT=$(CURDIR)/flow/extract.tcl
@@ -280,7 +280,7 @@ cases-gds:
 ECO_CASES = $(BUILD)/cases/eco
 ECO_CASE = FLOW_SDC=$(CURDIR)/constraints/edt_wheel.func.sdc ECO_HOLD_MARGIN=50 $(ORFS) run RUN_LOG_NAME_STEM
 
-cases-eco: cases-eco-guides cases-eco-blocked
+cases-eco: cases-eco-guides cases-eco-blocked cases-eco-markers
 
 cases-eco-guides: $(BUILD)/6_2_route.odb
 	@mkdir -p $(ECO_CASES)/no_guides/reports
@@ -291,6 +291,12 @@ cases-eco-guides: $(BUILD)/6_2_route.odb
 	! FLOW_BUILD=$(abspath $(ECO_CASES))/no_guides $(ECO_CASE)=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  LOG_DIR=$(abspath $(ECO_CASES))/no_guides > $(ECO_CASES)/no_guides.log
 	grep -F "holds no global routes" $(ECO_CASES)/no_guides.log
+
+cases-eco-markers: $(BUILD)/6_2_route.odb
+	@mkdir -p $(ECO_CASES)/markers
+	CASE_DB=$< CASE_REPORT=$(BUILD)/reports/6_2_route_drc.rpt CASE_OUT=$(ECO_CASES)/markers \
+	  $(CASE_EDIT) tests/cases/eco_markers.tcl > $(ECO_CASES)/markers.log
+	grep -F "eco_markers: PASS" $(ECO_CASES)/markers.log
 
 cases-eco-blocked: $(BUILD)/6_2_route.odb
 	@mkdir -p $(ECO_CASES)/blocked_cell/reports
@@ -401,7 +407,7 @@ clock-report: $(BUILD)/6_final.odb
 	done
 
 own-checks:
-	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) check-floorplan scan-shift check-grid check-gds xcheck check-views clock-report cases cases-views cases-eco-guides
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) check-floorplan scan-shift check-grid check-gds xcheck check-views clock-report cases cases-views cases-eco-guides cases-eco-markers
 
 # the test command: function checks beside the flow through placement, then the
 # early sign-off run and the own checks on the placed database, side by side

@@ -71,7 +71,7 @@ proc nudge {markers} {
   set missed [dict create]
   foreach pass {first second} {
     foreach marker $markers {
-      lassign $marker sources x0 y0 x1 y1
+      lassign $marker sources layer x0 y0 x1 y1
       set supply ""
       set signal ""
       foreach net $sources {
@@ -191,44 +191,7 @@ proc nudge {markers} {
 
 set summary [list "routed, margins setup $setup_margin ps and hold $hold_margin ps" {*}[slacks]]
 
-# markers of a detailed route, each with its nets, and the signal nets among them
-proc read_markers {path} {
-  set block [ord::get_db_block]
-  set markers {}
-  set sources {}
-  set stream [open $path]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*srcs:} $line]} {
-      set sources {}
-      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-        if {[dict exists $::renamed_nets $name]} {
-          set name [dict get $::renamed_nets $name]
-        }
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          error "eco: marker net $name is not in the routed database"
-        }
-        lappend sources $net
-      }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend markers [list $sources $x0 $y0 $x1 $y1]
-    }
-  }
-  close $stream
-  return $markers
-}
-
-proc signal_nets {markers} {
-  set nets [dict create]
-  foreach marker $markers {
-    foreach net [lindex $marker 0] {
-      if {![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
-}
+source [file dirname [file normalize [info script]]]/markers.tcl
 
 # signal nets at the markers that the detailed router left, routed again below
 set markers [read_markers $reports/6_2_route_drc.rpt]
@@ -396,8 +359,18 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
       error $message
     }
     set minutes [expr {([clock seconds] - $start) / 60.0}]
-    set marker_count [drt::detailed_route_num_drvs]
-    lappend summary [format "detailed route: %d markers, %.1f min" $marker_count $minutes]
+    # Each marker is held to the written database (markers.tcl): only live ones count.
+    proc judge {} {
+      set report $::env(FLOW_BUILD)/reports/6_3_eco_drc.rpt
+      set markers [expr {[file exists $report] ? [read_markers $report] : {}}]
+      if {[llength $markers] != [drt::detailed_route_num_drvs]} {
+        error "eco: $report lists [llength $markers] markers, the router counted [drt::detailed_route_num_drvs]"
+      }
+      return [classify_markers $markers]
+    }
+    lassign [judge] live stale
+    lappend summary [format "detailed route: %d markers, %d of them live, %.1f min" \
+      [expr {[llength $live] + [llength $stale]}] [llength $live] $minutes]
 
     # Markers that the route leaves get two more rounds. The cells with a pin at a marker
     # under a supply strap move off it, M3 is blocked across the strap at each marker for
@@ -407,9 +380,9 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
     set dbu [$block getDbUnitsPerMicron]
     set m3 [[ord::get_db_tech] findLayer M3]
     set round 1
-    while {$marker_count > 0 && $round < 3} {
+    while {[llength $live] > 0 && $round < 3} {
       incr round
-      set markers [read_markers $reports/6_3_eco_drc.rpt]
+      set markers $live
       global_route -start_incremental
       set nudged [nudge $markers]
       set locked {}
@@ -432,7 +405,7 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
       }
       set blockages {}
       foreach marker $markers {
-        lassign $marker sources x0 y0 x1 y1
+        lassign $marker sources layer x0 y0 x1 y1
         set x0 [expr {round($x0 * $dbu)}]
         set y0 [expr {round($y0 * $dbu)}]
         set x1 [expr {round($x1 * $dbu)}]
@@ -477,9 +450,10 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
       foreach blockage $blockages {
         odb::dbObstruction_destroy $blockage
       }
-      set marker_count [drt::detailed_route_num_drvs]
-      lappend summary [format "round %d: %d cells moved off supply straps, %d M3 blockages, %d nets routed again, %d markers, %.1f min" \
-        $round [dict size $nudged] [llength $blockages] [dict size $again] $marker_count [expr {([clock seconds] - $start) / 60.0}]]
+      lassign [judge] live stale
+      lappend summary [format "round %d: %d cells moved off supply straps, %d M3 blockages, %d nets routed again, %d markers, %d of them live, %.1f min" \
+        $round [dict size $nudged] [llength $blockages] [dict size $again] [expr {[llength $live] + [llength $stale]}] \
+        [llength $live] [expr {([clock seconds] - $start) / 60.0}]]
     }
 
     set rerouted 0
@@ -492,12 +466,21 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
     lappend summary "$rerouted nets with new wires"
     check_antennas -report_file $reports/6_3_eco_antennas.rpt
 
-    if {$marker_count > 0} {
+    set stream [open $reports/6_3_eco_stale_markers.rpt w]
+    puts $stream "# markers of the last detailed route with no shape of their signal nets within\n# [set markers::reach] dbu in the written database (flow/markers.tcl)"
+    foreach marker $stale {
+      puts $stream [marker_text $marker]
+    }
+    close $stream
+    if {[llength $stale] > 0} {
+      lappend summary "[llength $stale] stale markers, listed in 6_3_eco_stale_markers.rpt"
+    }
+    if {[llength $live] > 0} {
       write_db $::env(FLOW_BUILD)/6_3_eco_failed.odb
       set stream [open $reports/6_3_eco_summary.rpt w]
       puts $stream [join $summary "\n"]
       close $stream
-      error "eco: the incremental route left $marker_count markers, see $reports/6_3_eco_drc.rpt"
+      error "eco: the incremental route left [llength $live] live markers, see $reports/6_3_eco_drc.rpt"
     }
 
     # The database is written before the extraction, which drops the router's patches.
