@@ -480,11 +480,29 @@ switch $::env(VIEW_CHECK) {
     utl::teeStringBegin
     report_parasitic_annotation -report_unannotated
     set log [utl::teeStringEnd]
-    set found [regexp {Found (\d+) unannotated drivers.\n(.*?)Found (\d+) partially} $log -> count listing partial]
+    # read line by line: a regular expression over the whole report took longer than
+    # 23 minutes with 75,000 drivers listed
+    set found 0
+    set count 0
+    set partial 0
+    set listing {}
+    set inside 0
+    foreach line [split $log "\n"] {
+      if {[regexp {^Found (\d+) unannotated drivers\.} $line -> count]} {
+        set inside 1
+      } elseif {[regexp {^Found (\d+) partially unannotated drivers\.} $line -> partial]} {
+        set found $inside
+        set inside 0
+      } elseif {$inside && [string trim $line] ne ""} {
+        lappend listing [string trim $line]
+      }
+    }
+    if {$found && [llength $listing] != $count} {
+      set found 0
+    }
     set loaded {}
     if {$found} {
-      foreach name [split [string trim $listing] "\n"] {
-        set name [string trim $name]
+      foreach name $listing {
         set driver [sta::find_pin $name]
         set loads [expr {$driver eq "NULL"}]
         if {$driver ne "NULL"} {

@@ -50,7 +50,7 @@ Route-2 ended with a marker of the same kind at the same strap (net11318 at x = 
 ECO stage
 ---------
 
-The first ECO round, with the stage of commit ``ca685e4``, repaired setup and slew (3 cells added, 15 resized), routed 344 nets again and left three markers, at the same strap of ``u_list_manager0`` and a few nanometres from where they were. The scan enable pins there (``SE`` of ``SDFHx1`` is a 1.04 um M1 bar) lie under the 0.6 um M5 strap, and the router reaches them beside the strap's V2 to V4 stack at the rail.
+The first ECO round, with the stage of commit ``ca685e4``, repaired setup and slew (3 cells added, 15 resized), routed 344 nets again and left three markers, at the same strap of ``u_list_manager0`` and a few nanometres from where they were. The scan enable pins there (``SE`` of ``SDFHx1`` is a 1.02 um M2 bar 27 nm above the cell's rail) lie under the 0.6 um M5 strap, and the router reaches them by a V2 via beside the strap's V2 to V4 stack at the rail: in ``6_2_route.odb`` the via of ``net11177`` at (240.165, 106.965) um ends 14 nm from the stack's M3 bar.
 
 The stage now moves each cell that has a pin of a marker net under the strap at a marker to the nearest free place, within 20 um and six rows, where none of its signal pins lies within 0.1 um of the strap. The detailed placer alone put seven of eight such cells back under the strap, so the stage finds the place itself, with one site of padding a side. The round of commit ``8527d75`` moved eight cells and cleared the three markers of ``u_list_manager0``, but the route left three new ones at the mirrored strap of ``u_list_manager1``:
 
@@ -81,9 +81,23 @@ The stage of commit ``6d3bcf6`` ran all three rounds:
         srcs: net:VSS net:net11178
         bbox = (240.2280, 105.8570) - (240.2460, 105.8710) on Layer M3
 
-The three markers stayed at exactly the same places through both later rounds, although M3 was blocked there and 166 nets were routed again. The wire of ``net11178`` as written has no shape within 0.3 um of its two markers (its nearest M3 segment runs at x = 240.597 um), so the shape that the router measures there is not yet identified; a pin access shape of the router's own is the likely one. The stage failed, as it must with markers left, and wrote its database as ``6_3_eco_failed.odb``.
+The three markers stayed at exactly the same places through both later rounds, although M3 was blocked there and 166 nets were routed again. The stage failed, as it was then written to with any marker left, and wrote its database as ``6_3_eco_failed.odb``.
 
-Three attempts on these markers have failed: moving the cells at them, routing the nets near them again, and blocking M3 over the strap. The next step is to read the router's own view of the marker (``detailed_route_debug`` on the marker's region) before anything else is changed.
+Markers at former pin places
+----------------------------
+
+The three markers were read against the databases with OpenROAD's Python and DEF writer:
+
+- each lies exactly where a scan flop's ``SE`` pin stood in ``6_2_route.odb``, before the first round moved the flop off the strap: ``u_list_manager1.link_fifo[7][54]_reg`` for ``net11177`` at y = 107.477 um, and ``link_fifo[4][51]_reg`` and ``link_fifo[5][51]_reg`` for ``net11178`` at y = 105.857 and 106.349 um. A V2 via on such a pin, at x = 240.165 or 240.237 um, would end 14 nm from the stack's M3 bar, which is the marker's box;
+- in ``6_3_eco_failed.odb`` those flops stand elsewhere, and neither net has a wire, via or pin within 0.3 um of its markers;
+- ``drt::check_drc`` over the whole failed database gave no marker with a supply net; over ``6_2_route.odb`` it gave the four markers of the route stage. On both it also gave 203 markers that neither stage's router reported (corner, end-of-line and same-net spacing), which were not read further;
+- a detailed route of the failed database in a new session (``set_routing_layers`` as in the flow, one pass) reported none of the three.
+
+So the ECO stage's router went on reporting markers at the flops' former places, which its own output no longer has there. The earlier reading of this record, that a pin access shape of the router's own was the likely cause, is withdrawn.
+
+Commit ``0506dd9`` holds each marker of the ECO stage's route to the written database (``flow/markers.tcl``): a marker is live when a wire, via or pin of one of its signal nets on the marker's layer lies within 20 nm of its box, and stale otherwise. Later rounds and the stage's failure follow the live markers; stale ones are listed in ``reports/6_3_eco_stale_markers.rpt``. ``make cases-eco-markers`` holds the test to markers made at wires of the routed database (all 20 live), the same markers moved 3 um (all 20 stale) and the route stage's own markers. On route-3 it passed with the route stage's 4 markers live, and failed, as intended, when given the ECO stage's 3 markers and its failed database, all stale.
+
+The new session's route of the failed database also reported 97 spacing markers that neither the route stage nor the ECO stage reported, each between a clock net with a tree non-default rule (``CTS_NDR_1`` to ``CTS_NDR_5``, double spacing) and a neighbour or a rail. Sign-off holds such nets to the LEF's spacing, and its routing and DRC checks passed on this database (below), so these are misses of the non-default rule only. Whether the route stage's database has them as well was not checked.
 
 Net names and parasitics
 ------------------------
@@ -93,7 +107,7 @@ The tree stage names each buffer that it adds and the net behind it alike (``clk
 Diagnostic continuation
 -----------------------
 
-To judge the other fixes without waiting for the markers, the ECO stage's last database was copied in as ``6_3_eco.odb`` in the route-3 build folder, and ``make signoff NUM_CORES=8`` went on from the final stage, without ``--record``. These figures belong to a database with three router markers, which the flow refuses, so they are not a sign-off of the block and are not in ``runs/signoff.csv``.
+To judge the other fixes without waiting for the markers, the ECO stage's last database was copied in as ``6_3_eco.odb`` in the route-3 build folder, and ``make signoff NUM_CORES=8`` went on from the final stage, without ``--record``. These figures belong to a database that the flow of the time refused for its three router markers (stale, as found above), so they are not a sign-off of the block and are not in ``runs/signoff.csv``.
 
 ::
 
