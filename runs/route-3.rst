@@ -88,14 +88,26 @@ Markers at former pin places
 
 The three markers were read against the databases with OpenROAD's Python and DEF writer:
 
-- each lies exactly where a scan flop's ``SE`` pin stood in ``6_2_route.odb``, before the first round moved the flop off the strap: ``u_list_manager1.link_fifo[7][54]_reg`` for ``net11177`` at y = 107.477 um, and ``link_fifo[4][51]_reg`` and ``link_fifo[5][51]_reg`` for ``net11178`` at y = 105.857 and 106.349 um. A V2 via on such a pin, at x = 240.165 or 240.237 um, would end 14 nm from the stack's M3 bar, which is the marker's box;
+- each lies exactly where a scan flop's ``SE`` pin stood in ``6_2_route.odb``, before the second round moved the flop off the strap: ``u_list_manager1.link_fifo[7][54]_reg`` for ``net11177`` at y = 107.477 um, and ``link_fifo[4][51]_reg`` and ``link_fifo[5][51]_reg`` for ``net11178`` at y = 105.857 and 106.349 um. A V2 via on such a pin, at x = 240.165 or 240.237 um, would end 14 nm from the stack's M3 bar, which is the marker's box;
 - in ``6_3_eco_failed.odb`` those flops stand elsewhere, and neither net has a wire, via or pin within 0.3 um of its markers;
 - ``drt::check_drc`` over the whole failed database gave no marker with a supply net; over ``6_2_route.odb`` it gave the four markers of the route stage. On both it also gave 203 markers that neither stage's router reported (corner, end-of-line and same-net spacing), which were not read further;
 - a detailed route of the failed database in a new session (``set_routing_layers`` as in the flow, one pass) reported none of the three.
 
-So the ECO stage's router went on reporting markers at the flops' former places, which its own output no longer has there. The earlier reading of this record, that a pin access shape of the router's own was the likely cause, is withdrawn.
+So the markers were real after the first round, and after the second round moved the three flops the router went on reporting them at the flops' former places, which its own output no longer has there. This points to the router keeping the cell places that it read at its first route of the session; that was not confirmed in the router's source. The earlier reading of this record, that a pin access shape of the router's own was the likely cause, is withdrawn.
 
 Commit ``0506dd9`` holds each marker of the ECO stage's route to the written database (``flow/markers.tcl``): a marker is live when a wire, via or pin of one of its signal nets on the marker's layer lies within 20 nm of its box, and stale otherwise. Later rounds and the stage's failure follow the live markers; stale ones are listed in ``reports/6_3_eco_stale_markers.rpt``. ``make cases-eco-markers`` holds the test to markers made at wires of the routed database (all 20 live), the same markers moved 3 um (all 20 stale) and the route stage's own markers. On route-3 it passed with the route stage's 4 markers live, and failed, as intended, when given the ECO stage's 3 markers and its failed database, all stale.
+
+The ECO stage of commit ``0b23425`` was then run on route-3's routed database, in the same build folder, with 6 threads (``make -o build/flow/6_2_route.odb eco NUM_CORES=6``). It found the three markers of its first route live, moved the three flops in its second round, and ended with the same three markers, stale:
+
+::
+
+   detailed route: 3 markers, 3 of them live, 20.3 min
+   round 2: 4 cells moved off supply straps, 3 M3 blockages, 166 nets routed again, 3 markers, 0 of them live, 11.2 min
+   358 nets with new wires
+   3 stale markers, listed in 6_3_eco_stale_markers.rpt
+   after the ECO
+   slow   setup WNS     0.9 ps  TNS       0.0 ps  hold WNS     8.6 ps  TNS       0.0 ps
+   fast   setup WNS   171.3 ps  TNS       0.0 ps  hold WNS     5.7 ps  TNS       0.0 ps
 
 The new session's route of the failed database also reported 97 spacing markers that neither the route stage nor the ECO stage reported, each between a clock net with a tree non-default rule (``CTS_NDR_1`` to ``CTS_NDR_5``, double spacing) and a neighbour or a rail. Sign-off holds such nets to the LEF's spacing, and its routing and DRC checks passed on this database (below), so these are misses of the non-default rule only. Whether the route stage's database has them as well was not checked.
 
