@@ -6,7 +6,7 @@ Integration
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database into ``build/flow/views``, and ``make check-views`` reads them back. None of them is kept in the repository. The views come from a block that is not signed off.
+``make views`` writes every view from the final database into ``build/flow/views``, and ``make check-views`` reads them back. None of them is kept in the repository. The views of release 1.0 come from the signed-off database of route-4.
 
 .. list-table::
    :header-rows: 1
@@ -134,12 +134,12 @@ Pins
      - M5
      - west to east: ``ahb_*`` in 4% to 32% of the die width, ``ts_*`` in 35% to 47%, ``clk`` and ``rst_n`` in 49% to 51%, ``scan_*`` in 69% to 95%
 
-The north edge has no signal pin. ``VDD`` and ``VSS`` are the M7 straps, which run from the south edge to the north edge and are described under Power. The position of every pin is listed in the Block pins chapter, which is generated from the LEF abstract (``make pins RUN=name`` writes it from the abstract of a run). The chapter was written from the abstract of route-2, and the abstract of route-3 gives the same table. Signal pins lie on the kit's M4 and M5 tracks in block coordinates, and the pins of the bits of a bus are interleaved with other pins of the same group.
+The north edge has no signal pin. ``VDD`` and ``VSS`` are the M7 straps, which run from the south edge to the north edge and are described under Power. The position of every pin is listed in the Block pins chapter, which is generated from the LEF abstract (``make pins RUN=name`` writes it from the abstract of a run). The chapter was written from the abstract of route-4; the abstracts of route-2 and route-3 give the same table. Signal pins lie on the kit's M4 and M5 tracks in block coordinates, and the pins of the bits of a bus are interleaved with other pins of the same group.
 
 Power
 -----
 
-The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, which run the full height of the block. Each strap is 0.544 um wide, straps of one net are 8.064 um apart, and ``VDD`` and ``VSS`` alternate 4.032 um apart. In block coordinates the ``VSS`` strap centres are at x = 8.400 + 8.064 n um (n = 0 to 31) and the ``VDD`` strap centres at x = 12.432 + 8.064 n um (n = 0 to 30). These positions are those of the grid of route-1 and route-2, listed in the feed points of the strap-end drop run, and they stay while the floorplan and grid are unchanged. The chip grid must land on the straps at the north and south die edges.
+The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, which run the full height of the block. Each strap is 0.544 um wide, straps of one net are 8.064 um apart, and ``VDD`` and ``VSS`` alternate 4.032 um apart. In block coordinates the ``VSS`` strap centres are at x = 8.400 + 8.064 n um (n = 0 to 31) and the ``VDD`` strap centres at x = 12.432 + 8.064 n um (n = 0 to 30). These positions are those of the grid of route-1 to route-4, listed in the feed points of the strap-end drop run, and they stay while the floorplan and grid are unchanged. The chip grid must land on the straps at the north and south die edges.
 
 .. list-table::
    :header-rows: 1
@@ -150,13 +150,13 @@ The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, which run the 
      - Run
    * - power on the ``test=workload`` activity
      - 43.6 mW, 28.6 mW of it in the macros (their Liberty clock-pin energy and the specification's fixed figure for each macro)
-     - sign-off of route-2
+     - sign-off of route-4
    * - static drop from the block pins, the ``VDD`` and ``VSS`` straps fed over their whole length
-     - 0.71% (5.0 mV) on the worse rail, against the block's limit of 3%
-     - sign-off of route-2
+     - 0.70% (4.9 mV) on the worse rail, against the block's limit of 3%
+     - sign-off of route-4
    * - static drop with the supply fed only at the strap ends on the north and south die edges
      - VDD 30.5 mV (4.36%), VSS 24.4 mV (3.48%), both worst at the register file ``u_order_check0.u_last1`` in the east band
-     - ``make strap-ends`` of route-2
+     - ``make strap-ends`` of route-4
 
 The block's own drop, the figure that it is signed off against, is the one from its pins. A chip that lands its grid on the straps only at the north and south die edges must add the difference between the two figures to its own budget, about 25 mV on VDD. In route-1, before each SRAM clock was gated by its access enable, the strap-end drop was 9.05% on VDD and 7.25% on VSS at 72.6 mW.
 
@@ -188,15 +188,15 @@ The three clocks enter at their own pins and are used as they arrive, with no di
      - Skew, all registers and port registers
    * - ``clk``
      - 300 ps and 190 ps
-     - 132 ps at SS, and 27.8 ps among the port registers
+     - 132 ps at SS, and 26.3 ps among the port registers
    * - ``ahb_hclk``
      - 99 ps and 58 ps
-     - 18.1 ps at SS
+     - 19.0 ps at SS
    * - ``ts_clk``
-     - 139 ps and 80 ps
-     - 24.8 ps at SS
+     - 138 ps and 80 ps
+     - 25.3 ps at SS
 
-The figures come from the sign-off run of route-2, except the skews of ``ahb_hclk`` and ``ts_clk``, which come from ``make clock-report`` on the same database with its extracted parasitics. The mean insertion delay at TT is 229 ps for ``clk``. The SRAM clock pins sit behind clock gates of their own and arrive after the registers around them (``make clock-report`` lists each).
+The figures come from the sign-off run of route-4, except the skews of ``ahb_hclk`` and ``ts_clk``, which come from ``make clock-report`` on the same database with the flow's extracted parasitics. On those parasitics ``make clock-report`` gives ``clk`` a mean of 325 ps and a skew of 153 ps at SS, over its register clock pins. The mean insertion delay at TT is 229 ps for ``clk``. The SRAM clock pins sit behind clock gates of their own and arrive after the registers around them (``make clock-report`` lists each).
 
 The three clocks are asynchronous to each other and need no phase relation, and the chip must time them as asynchronous groups at the block. Each reset may be asserted at any time, without its clock running, and in any order with the other two. The block releases each through a synchronizer of its own domain, and every crossing holds its own reset until both of its domains are out of reset, so the chip needs no reset sequencing. Requests in flight across a crossing whose reset is asserted are dropped and never made up. The outcome of each reset alone, and of an access in the first cycle after it ends, is given in the Interface chapter, section Resets of one domain. Note that a core reset (``rst_n``) leaves the block disabled until software has reprogrammed it and the time has been loaded.
 
@@ -269,10 +269,10 @@ The views rest on the final database of the run that wrote them, on the kit's SR
 * the SPEF values beyond their annotation, and the SDC files beyond reading them without a warning.
 * the layer-removal script on any installation but this machine's.
 
-What is not yet closed
-----------------------
+Sign-off state
+--------------
 
-The measured figures of the routed block come from the sign-off run of route-2, and the other figures from the runs recorded in ``runs/``. The block is not signed off.
+The block is signed off: the sign-off run of route-4, made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The measured figures of the routed block come from that run, and the other figures from the runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -281,26 +281,26 @@ The measured figures of the routed block come from the sign-off run of route-2, 
    * - Figure
      - State
    * - setup and hold slack in both modes, at every corner
-     - met, worst setup +11.2 ps at SS and worst hold +4.5 ps at FF
+     - met, worst setup +9.1 ps at SS and worst hold +5.1 ps at FF
    * - clock-pin slew at TT and port register skew
-     - 39.7 ps against 60 ps, and 27.8 ps against 30 ps
+     - 40.3 ps against 60 ps, and 26.3 ps against 30 ps
    * - slew and capacitance
-     - 25 pins of one ``scan_en`` branch up to 352 ps of slew against the Liberty limit of 320 ps, the one open sign-off item
+     - met at every corner, worst slew 269 ps against the Liberty limit of 320 ps
    * - static drop per rail
-     - 0.71% from the block pins, against 3%, and 4.36% on VDD with feeds at the M7 strap ends only
+     - 0.70% from the block pins, against 3%, and 4.36% on VDD with feeds at the M7 strap ends only
    * - cells, SLVT share, core area and utilization
-     - 74,178 cells, 5.7% SLVT, core 256.61 x 213.84 um, 54.3%
+     - 74,148 cells, 5.7% SLVT, core 256.61 x 213.84 um, 54.3%
    * - strap share of the tracks on M5, M6 and M7
      - 15.1%, 10.9% and 17.3%, measured on the layout
    * - shapes on the removed layers, LVS
      - none, LVS clean
    * - DRC
-     - no marker beyond those of a stock block in the 125 of 621 windows that the sign-off run drew
+     - no marker beyond those of a stock block in the 125 of 621 windows that the sign-off run drew; the other windows were not checked
    * - paced and due throughput of the sustained testbench run
      - 326.5 and 612.4 Mpps (``test=workload``)
    * - scan chains
-     - eight chains of 1,535 to 1,559 flops on ``clk``, 81 flops on ``ahb_hclk`` and 100 on ``ts_clk``, each shifted through in the gate-level simulation of the final netlist; the ``clk`` chains are not of equal length in route-2, and the flow now cuts them to 1,548 or 1,549 flops
+     - eight chains of 1,548 or 1,549 flops on ``clk``, 81 flops on ``ahb_hclk`` and 100 on ``ts_clk``, each shifted through in the gate-level simulation of the final netlist
    * - hand-off views, ``make check-views`` and ``make cases-views``
-     - ``make check-views`` on route-2: layers, abstract, pin sides, obstructions, pins of the LEF, netlist and models, and the slow model's timing passed; the fast model's clock-to-output at four ``scan_out`` ports was up to 10.8 ps shorter than the block's own, beyond the 5 ps allowed, and the sessions after it (supply pins, LVS netlist, netlist and SPEF reading) did not run. ``make cases-views`` stopped at the case that expects the fast model's timing to pass
+     - every session of ``make check-views`` passed on route-4: layers, abstract, pin sides, obstructions, pins of the LEF, netlist and models, both models' timing (within 2.5 ps of the block's own at SS and 2.0 ps at FF), supply pins on the straps, the LVS netlist, and the netlists and SPEF of both modes; ``make cases-views`` refused every edited view as expected
 
 A layout change will move the outline: at 52% utilization and an aspect ratio of 1.2, the routed block's cells, taps and macros need a core of about 262.7 x 218.9 um.

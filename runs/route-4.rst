@@ -59,3 +59,73 @@ The ECO stage moved the 12 scan flops whose pins lay under the strap at a marker
    after the ECO
    slow   setup WNS     3.1 ps  TNS       0.0 ps  hold WNS     8.6 ps  TNS       0.0 ps
    fast   setup WNS   180.8 ps  TNS       0.0 ps  hold WNS     6.0 ps  TNS       0.0 ps
+
+Sign-off
+--------
+
+The final stage, GDS and views followed in a few minutes. The whole sign-off run (``--record``, 8 threads, 1,511 s) gave:
+
+::
+
+   PASS  slack        45 of 45 items passed, 292 s
+   PASS  clocks       22 of 22 items passed, 903 s
+   PASS  electrical   13 of 13 items passed, 289 s
+   PASS  ir           2 of 2 items passed, 1347 s
+   PASS  drc          3 of 3 items passed, 1437 s
+   PASS  lvs          7 of 7 items passed, 344 s
+   PASS  routing      7 of 7 items passed, 1073 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS edt_wheel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - route-2
+   * - setup, worst (both modes)
+     - +9.1 ps at SS
+     - +11.2 ps at SS
+   * - hold, worst (both modes)
+     - +5.1 ps at FF, +9.4 ps at SS
+     - +4.5 ps at FF, +19.0 ps at SS
+   * - slew and capacitance, worst
+     - 269 ps (limit 320), 14.3 fF (limit 23.0)
+     - 352 ps, 25 pins over
+   * - clock-pin slew at TT, ``clk`` skew, port register skew
+     - 40.3 ps, 132.1 ps, 26.3 ps
+     - 39.7 ps, 132 ps, 27.8 ps
+   * - mean ``clk`` insertion at the registers, SS and FF
+     - 299.9 ps, 190.6 ps
+     - 300 ps, 190 ps
+   * - power, of it in the macros
+     - 43.6 mW, 28.6 mW
+     - 43.6 mW, 28.6 mW
+   * - static drop from the block pins
+     - 0.70% (4.9 mV) on VDD, 0.63% on VSS
+     - 0.71% (5.0 mV)
+   * - placed cells, cell area, utilization
+     - 74,148, 10,656.0 um2, 54.3%
+     - 74,178, 10,656.1 um2, 54.3%
+   * - signal wire, vias
+     - 559,219 um, 769,315
+     - 558,908 um
+   * - DRC, LVS
+     - clean in 125 of 621 windows, clean
+     - clean in 125 of 621 windows, clean
+
+The project's own checks ran beside the sign-off run and all passed, each with its bad inputs:
+
+- ``make check-floorplan`` on the final database: all 16 checks, chains of 1,548 or 1,549 flops on ``clk``, 81 on ``ahb_hclk`` and 100 on ``ts_clk``;
+- ``make scan-shift``: SCAN_SHIFT PASS on the final netlist, balance included;
+- ``make check-grid``: straps on 15.1%, 10.9% and 17.3% of the M5, M6 and M7 tracks, SLVT 5.7% of 74,148 cells;
+- ``make check-gds``: no shape on V7, M8, V8, M9 or V9, in the block's GDS and in the views' GDS;
+- ``make check-views``: every session passed. The models' setup and clock-to-output stay within 2.5 ps of the block's own port timing at SS and 2.0 ps at FF (worst ``rel0_valid``), and the fast model's clock-to-output is 0.55 to 0.63 of the slow one's;
+- ``make cases-views``, with the netlist and SPEF case now ending in about a minute, ``make cases``, ``make cases-eco-guides`` and ``make cases-eco-markers``;
+- ``make xcheck`` and ``make clock-report``.
+
+``make clock-report`` reads the flow's own extraction at the slow corner: ``clk`` arrives at its 12,397 register clock pins between 285.6 and 438.6 ps (mean 325.2 ps, skew 153.1 ps), ``ahb_hclk`` with 19.0 ps of skew and ``ts_clk`` with 25.3 ps. The sign-off's own figures for ``clk`` (mean 299.9 ps, skew 132.1 ps over its 12,605 clock pins) are lower; the two differ in their parasitics and the pins that they count, and this was not read further.
+
+``make strap-ends`` gave 4.36% (30.5 mV) on VDD and 3.48% (24.4 mV) on VSS, both worst at the register file ``u_order_check0.u_last1``, as in route-2.
+
+The whole ``make -j3 signoff`` took 2 hours 22 minutes: 18 minutes to placement, 11 for the tree stage, 15 for global route, 52 for detailed routing, 16 for the ECO stage, 2 for the final stage, GDS and views, and 29 for the sign-off run with the strap-end run and the own checks beside it.

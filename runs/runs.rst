@@ -138,7 +138,7 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - `route-2 <route-2.rst>`_
    * - route-3
      - as cts-2
-     - routed; the ECO stage failed on 3 markers in three rounds
+     - routed; the ECO stage of the time failed on 3 markers, stale as found later
      - -8.8
      - -16.9
      - +4.3
@@ -146,3 +146,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 4, then 3 after each ECO round
      -
      - `route-3 <route-3.rst>`_
+   * - route-4
+     - as cts-2
+     - routed, ECO, GDS, views; SIGNOFF PASS, recorded
+     - +3.1
+     - 0
+     - +6.0
+     - none
+     - 7, then 0 after the ECO
+     - 10,656
+     - `route-4 <route-4.rst>`_
