@@ -129,3 +129,13 @@ The project's own checks ran beside the sign-off run and all passed, each with i
 ``make strap-ends`` gave 4.36% (30.5 mV) on VDD and 3.48% (24.4 mV) on VSS, both worst at the register file ``u_order_check0.u_last1``, as in route-2.
 
 The whole ``make -j3 signoff`` took 2 hours 22 minutes: 18 minutes to placement, 11 for the tree stage, 15 for global route, 52 for detailed routing, 16 for the ECO stage, 2 for the final stage, GDS and views, and 29 for the sign-off run with the strap-end run and the own checks beside it.
+
+Release run
+-----------
+
+``signoff run signoff/edt_wheel.toml --release --out build/signoff/release -j 8`` was then run on the same build folder, at commit ``f9fe190``, which holds the record above. Every figure lay within 2% of ``runs/signoff.csv``:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS edt_wheel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -6,30 +6,34 @@
 
 The picture shows the routed block: SRAM macros in blue, standard cells in grey, clock buffers and clock gates in purple, and the grid straps on M5 (orange), M6 (green) and M7 (red).
 
+## Release 1.0
+
+This is release 1.0 of the block, tagged `v1.0`. It is signed off: one `make signoff` from a clean checkout, with a build folder that started empty, gave SIGNOFF PASS on every check of the sign-off in both modes, and every check of the project's own passed on the same build (run route-4, [runs/route-4.rst](runs/route-4.rst)). The figures below come from that run, whose flow, RTL and sign-off configuration are those of commit `0b23425` (the clone was made at `0506dd9` and moved to `0b23425` during synthesis; between them only the views' check changed), and are recorded in [runs/signoff.csv](runs/signoff.csv). `signoff run signoff/edt_wheel.toml --release` on the results of that run, at commit `f9fe190`, which differs from `0b23425` only in records and documents, gave SIGNOFF PASS with 29 checks passed, every figure within 2% of the record.
+
 ## Targets and results
 
-Figures come from the whole sign-off run of the routed block (run route-2, recorded in [runs/signoff.csv](runs/signoff.csv)), made by `make signoff` in a build folder that started empty, every stage built from the RTL, flow and sign-off configuration of commit `528add0`, and from the runs named in the last column. The flow runs are recorded in [runs/](runs/runs.rst). Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro.
+Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | met in both modes at every corner, worst slack +11.2 ps at SS | route-2, sign-off |
-| hold at SS, TT and FF | no miss | met in both modes, worst slack +4.5 ps at FF | route-2, sign-off |
-| clock-pin slew at TT | at most 60 ps | 39.7 ps at most | route-2, sign-off |
-| port register skew | within 30 ps of the mean | 27.8 ps | route-2, sign-off |
-| slew, capacitance | Liberty's limits | capacitance met; 25 pins of one `scan_en` branch up to 352 ps of slew against 320 ps | route-2, sign-off |
-| cells | about 65,000 synthesized (first estimated at about 50,000 placed) | 64,474 synthesized, 74,178 in the routed block | route-2 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | met in both modes at every corner, worst slack +9.1 ps at SS | route-4, sign-off |
+| hold at SS, TT and FF | no miss | met in both modes, worst slack +5.1 ps at FF, +9.4 ps at SS | route-4, sign-off |
+| clock-pin slew at TT | at most 60 ps | 40.3 ps at most | route-4, sign-off |
+| port register skew | within 30 ps of the mean | 26.3 ps (`clk` at SS) | route-4, sign-off |
+| slew, capacitance | Liberty's limits | met at every corner; worst slew 269 ps against 320 ps | route-4, sign-off |
+| cells | about 65,000 synthesized (first estimated at about 50,000 placed) | 64,474 synthesized, 74,148 in the routed block | route-4, sign-off |
 | `STAGE_DEPTH` | 8 to 24, planned 16 | 8, nearest the planned size | synth-1 |
-| die area | at most 60,500 um2 | 60,070.5 um2 (267.41 x 224.64 um) | route-2, sign-off |
-| utilization (cells, taps, macros over core) | 52% | 52.3% placed, 54.3% routed | route-2 |
-| aspect ratio | 1.2 | 1.200 (core 256.61 x 213.84 um) | route-2 |
-| SLVT share | at most 35% | 5.7% of cells | route-2, `make own-checks` |
-| macro area | 18,880 um2 or more | 18,885 um2, 13 macros | route-2 |
-| grid straps on M5, M6, M7 | at most 20% of tracks | 15.1%, 10.9%, 17.3%, measured on the layout | route-2, `make own-checks` |
-| static IR drop from the block pins | 3% per rail | 0.71% (5.0 mV) | route-2, sign-off |
-| static IR drop, supply at the M7 strap ends only | given in the integration notes | VDD 4.36%, VSS 3.48% (route-1: 9.05%, 7.25%) | route-2, `make strap-ends` |
-| power on the workload | none | 43.6 mW, 28.6 mW of it in the macros (route-1: 72.6 mW and 59.6 mW) | route-2, sign-off |
-| signal layers, removed layers | M2 to M7, no shape on V7, M8, V8, M9 | M2 to M7, none | route-2 |
-| DRC, LVS | clean | DRC clean in the 125 of 621 windows that the sign-off drew, LVS clean | route-2, sign-off |
+| die area | at most 60,500 um2 | 60,070.5 um2 (267.41 x 224.64 um) | route-4, sign-off |
+| utilization (cells, taps, macros over core) | 52% | 52.3% placed, 54.3% routed | route-4 |
+| aspect ratio | 1.2 | 1.200 (core 256.61 x 213.84 um) | route-4, sign-off |
+| SLVT share | at most 35% | 5.7% of cells | route-4, `make own-checks` |
+| macro area | 18,880 um2 or more | 18,885 um2, 13 macros | route-4, sign-off |
+| grid straps on M5, M6, M7 | at most 20% of tracks | 15.1%, 10.9%, 17.3%, measured on the layout | route-4, `make own-checks` |
+| static IR drop from the block pins | 3% per rail | 0.70% (4.9 mV) | route-4, sign-off |
+| static IR drop, supply at the M7 strap ends only | given in the integration notes | VDD 4.36%, VSS 3.48% | route-4, `make strap-ends` |
+| power on the workload | none | 43.6 mW, 28.6 mW of it in the macros | route-4, sign-off |
+| signal layers, removed layers | M2 to M7, no shape on V7, M8, V8, M9 | M2 to M7, none | route-4, sign-off and `make own-checks` |
+| DRC, LVS | clean | DRC clean in the 125 of 621 windows that the sign-off drew, LVS clean | route-4, sign-off |
 | paced throughput | 300 Mpps | 326.5 Mpps | `test=workload` |
 | due throughput | 595 Mpps | 612.4 Mpps | `test=workload` |
 | due latency | 6 cycles | every case within 6 cycles | `test=due_latency` |
@@ -38,24 +42,23 @@ Figures come from the whole sign-off run of the routed block (run route-2, recor
 
 ## Status
 
-The block is not signed off. The whole sign-off run of route-2 in both modes ended with SIGNOFF FAIL: 24 checks passed, setup, hold, clock slew and the drop from the block pins among them, and `electrical` failed on the slew of 25 pins. `slack`, `clocks` and `ir` failed only because their rows from route-1 were still in `signoff/pending` while nothing under them failed; those rows are removed. Of the project's own checks, the scan shift simulation flushed all ten chains but failed its balance item (`clk` chains of 1,535 to 1,559 flops, against at most one flop apart). The slew, the chain balance and the hand-off views' check passed on the diagnostic continuation of route-3 below, so their rows in `signoff/pending` are removed, and the one row left there is the ECO stage's markers.
+Signed off: the block, by SIGNOFF PASS of route-4 in both modes, `func` and `shift`, at the SS, TT and FF corners, with 28 checks passed and none pending, and by the project's own checks on its final database, GDS and views (floorplan and chains, scan shift simulation of all ten chains, grid and Vt, removed layers, four-state check, the hand-off views' check in every session, clock report, and the bad inputs of these checks; `make cases-eco-blocked`, which takes a whole incremental route, was not run). `signoff/pending` is empty.
 
-Route-3 took the flow of commits `ca685e4` to `6d3bcf6` from an empty build folder. The chains were ordered after the tree into `clk` chains of 1,548 and 1,549 flops, and the scan port buffers now stand at their pins. Detailed routing left four M3 spacing markers between scan enable wires and VSS via stacks under M5 straps, and the ECO stage failed after three rounds with three of them left, at the same places in every round ([runs/route-3.rst](runs/route-3.rst)). Route-3 therefore has no recorded sign-off, and the table above stays that of route-2.
-
-To test the other fixes, the ECO stage's last database (`6_3_eco_failed.odb`, with its three markers) was copied in as `6_3_eco.odb` in the route-3 build folder, and `make signoff` went on from the final stage without `--record`. On it, `make check-views` passed every session, the fast model's timing included (worst model minus block -2.0 ps), and the scan shift simulation passed with balanced chains. The whole sign-off run of that database gave SIGNOFF FAIL with 28 checks passed, DRC in its windows and LVS among them: `electrical` failed only on its pending row from route-2, with no pin now over the slew limit (worst 269 ps at SS), so that row is removed. These figures belong to a database that the flow refuses, so they are recorded only in [runs/route-3.rst](runs/route-3.rst) and not in `runs/signoff.csv`.
+Closed: the specification, interface, integration notes and design review, with the six cases of the second review; the RTL and its twelve-run testbench, passing with coverage and mutants above their bars, on RTL and on the synthesized and final netlists; the SDC of both modes; the seven-metal platform script, which a chip team can run alone; synthesis, scan flops and chains, floorplan, power grid, placement, clock tree, routing, fill and GDS; setup and hold at every corner in both modes; slew and capacitance; clock slew and port skew; the static drop from the block pins; equivalence, crossings, DRC in the windows that the sign-off draws, LVS, routing and the removed layers; the written hand-off views and their check; CI in about 20 minutes.
 
 RTL freeze was declared at commit `9201984`. The one RTL change since, at commit `6031b76`, gates each SRAM clock by its access enable, with the sign-off power report of route-1 as its reason: 59.6 of 72.6 mW were in the macros, whose clock pins ran on every cycle.
 
-Closed: the specification, interface, integration notes and design review, with the six cases of the second review; the RTL and its twelve-run testbench, passing with coverage and mutants above their bars, on RTL and on the synthesized and final netlists; the SDC of both modes; the seven-metal platform script, which a chip team can run alone; synthesis, scan flops and chains, floorplan, power grid, placement, clock tree, routing, fill and GDS; setup and hold at every corner in both modes; clock slew and port skew; the static drop from the block pins; equivalence, crossings, DRC in the windows that the sign-off draws, LVS, routing and the removed layers; the written hand-off views and every session of their check, on the diagnostic continuation of route-3; CI in about 20 minutes.
+Open, none of them a sign-off item:
 
-Open:
-
-- the global skew of `clk`, 132 ps at SS in route-2 against 158 ps in route-1, set by the staging buffers of the release lanes, which sit behind two clock gates in series;
-- the port register skew, 27.8 ps against the 30 ps limit, with little to spare;
-- the three M3 spacing markers that the ECO stage of route-3 could not clear by moving the cells at them, routing the nets near them again or blocking M3 over the strap, so that the current flow stops at the ECO stage; the shape that the router measures at them is not yet identified;
-- a whole recorded sign-off of the current flow: the fixes of the chain balance, the scan port buffers and the ECO stage's slew repair were judged only on the diagnostic continuation of route-3 described above;
-- the static drop with the supply at the strap ends only, 4.36% on VDD, which a chip with no layer over the block must budget (the block's own drop from its pins is 0.71%);
-- the weaknesses listed in [doc/verification.rst](doc/verification.rst).
+- the global skew of `clk`, 132 ps at SS in the sign-off (153 ps over 12,397 register clock pins in `make clock-report`, which reads the flow's own extraction), set by the staging buffers of the release lanes, which sit behind two clock gates in series;
+- the port register skew, 26.3 ps against the 30 ps limit, with little to spare;
+- the static drop with the supply at the strap ends only, 4.36% on VDD, which a chip with no layer over the block must budget (the block's own drop from its pins is 0.70%);
+- DRC was run by the sign-off on 125 of the die's 621 windows, as it draws them; the other windows were not checked;
+- the weaknesses listed in [doc/verification.rst](doc/verification.rst), and these of the flow:
+  - the detailed router leaves M3 spacing markers where a scan flop's `SE` pin (an M2 bar beside the rail) lies under an M5 strap's via stack, seven in route-4; the ECO stage moves those flops and routes again, and route-4 ended with none;
+  - after the ECO stage has moved cells in a later round, its router can go on reporting markers at their former places (three in route-3); the stage holds each marker to the written database and fails only on live ones, listing the others;
+  - a detailed route of route-3's ECO database in a new session reported 97 misses of the clock tree's non-default spacing that the stages' own routes did not report; the sign-off holds those nets to the LEF's spacing, and whether the tree's non-default rule is met everywhere was not checked further;
+  - runs are not exactly repeatable from the global route stage on: route-3 and route-4 took the same inputs with the same thread count and differed there by one slew buffer and 57 hold buffers.
 
 ## Layout of the repository
 
@@ -87,7 +90,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make check-platform` | the layer-removal script run twice into two folders and once over an earlier copy, with byte-identical results |
 | `make strap-ends` | the sign-off's `ir` check alone with the supply fed only at the M7 strap ends on the north and south die edges (`signoff/edt_wheel_strap_ends.toml`) |
 | `make clock-report` | clock arrivals, skew and slew at the registers and the SRAM clock pins of the final database, one corner a session |
+| `make cases-eco-markers` | the ECO stage's marker test (`flow/markers.tcl`) on the routed database: markers made at wires must be live, the same markers moved 3 um stale, and the detailed router's own markers live |
 | `make cases-eco-blocked` | the ECO stage on a routed database with a cell blocked on M1 to M3, which it must refuse; it takes a whole incremental route, so it runs only when asked for |
 | `make signoff` | the above except `cases-eco-blocked`, then the whole `signoff run`, the strap-end drop run and the project's own checks on the final database, GDS and views, with their bad inputs (`RECORD=--record` writes `runs/signoff.csv`) |
 
-From a clean checkout, `make signoff` took about three and a half hours in route-2 on 8 threads (12 for the sign-off run): 30 minutes to placement, 50 in detailed routing, 25 in the ECO stage and about 40 in the sign-off run and the own checks. `make ci` took 19.4 minutes on a clean clone with 4 threads, beside an 8-thread detailed route.
+From a clean checkout, `make -j3 signoff NUM_CORES=8` took 2 hours 22 minutes in route-4: 18 minutes to placement, 11 for the tree stage, 15 for global route, 52 in detailed routing, 16 in the ECO stage, a few for the final stage, GDS and views, and 29 for the sign-off run, with the strap-end run and the own checks beside it. `make ci` took 18.3 minutes on a clean clone with 4 threads, beside an 8-thread flow run.
