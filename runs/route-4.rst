@@ -139,3 +139,8 @@ Release run
 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS edt_wheel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Non-default spacing of the clock nets
+-------------------------------------
+
+A detailed route of the final database in a new session (``set_routing_layers -signal M2-M7 -clock M5-M6``, one pass, 6 threads, not written back) reported 95 metal spacing markers: 83 on M2, 11 on M1 and 1 on M3. Each lies beside one of 58 clock nets that carry the tree's non-default rule of double spacing, against a signal net, another clock net or a rail. The route and ECO stages' own routes reported none of them, and route-3's ECO database gave 97 of the same kind. The sign-off holds nets with a non-default rule to the LEF's spacing, and its routing and DRC checks passed, so these are misses of the non-default rule only. Where the stage routes and a new session differ on the rule was not found.

@@ -57,7 +57,7 @@ Open, none of them a sign-off item:
 - the weaknesses listed in [doc/verification.rst](doc/verification.rst), and these of the flow:
   - the detailed router leaves M3 spacing markers where a scan flop's `SE` pin (an M2 bar beside the rail) lies under an M5 strap's via stack, seven in route-4; the ECO stage moves those flops and routes again, and route-4 ended with none;
   - after the ECO stage has moved cells in a later round, its router can go on reporting markers at their former places (three in route-3); the stage holds each marker to the written database and fails only on live ones, listing the others;
-  - a detailed route of route-3's ECO database in a new session reported 97 misses of the clock tree's non-default spacing that the stages' own routes did not report; the sign-off holds those nets to the LEF's spacing, and whether the tree's non-default rule is met everywhere was not checked further;
+  - a detailed route in a new session reported 95 spacing markers on route-4's final database (97 on route-3's ECO database), each beside a clock net with the tree's non-default rule of double spacing, 94 of them on M1 and M2 near the pins; the stages' own routes reported none of them, and the sign-off, which holds those nets to the LEF's spacing, passed its routing and DRC checks. The block's clock nets therefore do not meet their non-default spacing everywhere;
   - runs are not exactly repeatable from the global route stage on: route-3 and route-4 took the same inputs with the same thread count and differed there by one slew buffer and 57 hold buffers.
 
 ## Layout of the repository
