@@ -29,6 +29,7 @@ STAGE = FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(CURDIR)/constraints/edt_wheel.
 .PHONY: scan-shift check-grid check-gds cases-scan cases-scan-unstitched cases-scan-gate-off cases-grid cases-gds
 .PHONY: cases-eco cases-eco-guides cases-eco-blocked cases-eco-markers
 .PHONY: signoff signoff-run own-checks power-sources strap-ends clock-report
+.PHONY: spare-list hold-buffers power-split cases-spares cases-hold clock-rule cases-clock-rule
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -82,13 +83,13 @@ $(BUILD)/3_pdn.odb: $(SUMS)/pdn
 
 place: $(BUILD)/4_place.odb
 
-$(SUMS)/place: $(BUILD)/3_pdn.odb flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl constraints/edt_wheel.func.sdc
+$(SUMS)/place: $(BUILD)/3_pdn.odb flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/spares.tcl constraints/edt_wheel.func.sdc
 $(BUILD)/4_place.odb: $(SUMS)/place
 	$(STAGE)=4_place RUN_SCRIPT=$(CURDIR)/flow/place.tcl
 
 cts: $(BUILD)/5_cts.odb
 
-$(SUMS)/tree: $(BUILD)/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/libraries.tcl constraints/edt_wheel.func.sdc
+$(SUMS)/tree: $(BUILD)/4_place.odb flow/cts.tcl flow/cts_balance.tcl flow/scan_order.tcl flow/libraries.tcl constraints/edt_wheel.func.sdc
 $(BUILD)/5_1_tree.odb: $(SUMS)/tree
 	$(STAGE)=5_1_tree RUN_SCRIPT=$(CURDIR)/flow/cts.tcl
 
@@ -316,7 +317,7 @@ check-floorplan: $(FLOORPLAN_DB)
 	FLOW_DB=$< FLOW_SETTINGS=flow/config.mk $(CHECK)
 
 # bad inputs that the platform script and the floorplan check must refuse
-cases: cases-scan cases-platform cases-floorplan cases-chains cases-xcheck cases-grid cases-gds
+cases: cases-scan cases-platform cases-floorplan cases-chains cases-xcheck cases-grid cases-gds cases-spares
 
 cases-platform: check-platform
 	@mkdir -p $(BUILD)/cases
@@ -340,6 +341,14 @@ cases-platform: check-platform
 	sed -i 's/^make_tracks M7 /make_tracks M7  /' $(BUILD)/cases/platform_edited/openRoad/make_tracks.tcl
 	! $(SAME_TREE) $(PLATFORM_CHECK)/one $(BUILD)/cases/platform_edited > $(BUILD)/cases/platform_edited.log
 	grep -F "openRoad/make_tracks.tcl" $(BUILD)/cases/platform_edited.log
+
+cases-spares: $(BUILD)/4_place.odb
+	@mkdir -p $(BUILD)/cases
+	! FLOW_DB=$(BUILD)/3_pdn.odb SPARE_LIST=$(BUILD)/cases/spares_none.txt $(CASE_EDIT) scripts/spare_list.tcl > $(BUILD)/cases/spares_none.log
+	grep -F "holds no spare cell" $(BUILD)/cases/spares_none.log
+	CASE_DB=$< CASE_OUT=$(BUILD)/cases/spare_used.odb $(CASE_EDIT) tests/cases/spare_used.tcl > $(BUILD)/cases/spare_used_edit.log
+	! FLOW_DB=$(BUILD)/cases/spare_used.odb SPARE_LIST=$(BUILD)/cases/spare_used.txt $(CASE_EDIT) scripts/spare_list.tcl > $(BUILD)/cases/spare_used.log
+	grep -E "drives spare_case_net|is not placed" $(BUILD)/cases/spare_used.log
 
 cases-floorplan: $(BUILD)/4_place.odb
 	@mkdir -p $(BUILD)/cases
@@ -378,7 +387,10 @@ xcheck:
 FINAL_CHECKS = FLOORPLAN_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb GRID_DB=$(BUILD)/6_final.odb
 
 signoff: gds views power-sources
-	$(MAKE) --no-print-directory -k signoff-run strap-ends own-checks
+	status=0; \
+	$(MAKE) --no-print-directory -k signoff-run strap-ends own-checks || status=1; \
+	$(MAKE) --no-print-directory power-split || status=1; \
+	exit $$status
 
 # The feed points follow the grid, so the committed list must match the grid just built.
 power-sources: $(BUILD)/3_pdn.odb
@@ -397,17 +409,71 @@ strap-ends:
 	python3 -c "import json; f = json.load(open('build/signoff/strap_ends/report.json'))['figures']; \
 	  print('strap-end drop %.2f%% (%.1f mV) on the worse rail' % (f['ir_drop_pct'], f['ir_drop_mv']))"
 
-# clock arrivals and skew on the final database with its extracted parasitics, one corner a session
+# Clock arrivals and skew on the final database with its extracted parasitics, one corner
+# a session. At the slow corner clk may spread over its registers, the ones clocked early
+# on purpose aside, by the block's target; the same run with a limit of 1 ps must fail.
+CLOCK_SKEW_LIMIT_PS ?= 60
+clock_run = FLOW_DB=$(abspath $(BUILD))/6_final.odb CLOCK_SPEF=$(abspath $(BUILD))/6_3_eco.spef \
+	CLOCK_REPORT=$(abspath $(BUILD))/reports/clock_$(1).rpt FLOW_SDC=$(CURDIR)/constraints/edt_wheel.func.sdc \
+	CLOCK_SKEW_LIMIT=$(2) $(ORFS) run CORNERS=$(3) LOG_DIR=$(abspath $(BUILD))/logs RUN_LOG_NAME_STEM=clock_$(1) \
+	RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
+
 clock-report: $(BUILD)/6_final.odb
-	for corner in slow fast; do \
-	  FLOW_DB=$(abspath $(BUILD))/6_final.odb CLOCK_SPEF=$(abspath $(BUILD))/6_3_eco.spef \
-	  CLOCK_REPORT=$(abspath $(BUILD))/reports/clock_$$corner.rpt FLOW_SDC=$(CURDIR)/constraints/edt_wheel.func.sdc \
-	  $(ORFS) run CORNERS=$$corner LOG_DIR=$(abspath $(BUILD))/logs RUN_LOG_NAME_STEM=clock_$$corner \
-	  RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl || exit 1; \
-	done
+	@mkdir -p $(BUILD)/reports $(BUILD)/cases
+	$(call clock_run,slow,$(CLOCK_SKEW_LIMIT_PS),slow)
+	$(call clock_run,fast,,fast)
+	! $(call clock_run,slow_limit,1,slow) > $(BUILD)/cases/clock_skew_limit.log
+	grep -F "FAIL  clk_skew" $(BUILD)/cases/clock_skew_limit.log
 
 own-checks:
-	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) check-floorplan scan-shift check-grid check-gds xcheck check-views clock-report cases cases-views cases-eco-guides cases-eco-markers
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) check-floorplan scan-shift check-grid check-gds xcheck check-views clock-report \
+	  spare-list hold-buffers clock-rule cases cases-views cases-eco-guides cases-eco-markers cases-hold cases-clock-rule
+
+# The clock nets' non-default rule, held by a detailed route of the final database in a
+# session of its own: the stage routes leave the shapes that they narrow near pins out
+# of their own count. The case moves one clock wire against its neighbour; it runs after
+# the check because each takes about 13 GB.
+CLOCK_RULE = $(ORFS) run LOG_DIR=$(abspath $(BUILD))/logs RUN_SCRIPT=$(CURDIR)/scripts/check_clock_rule.tcl
+
+clock-rule: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	FLOW_DB=$(abspath $<) CLOCK_RULE_REPORT=$(abspath $(BUILD))/reports/clock_rule.rpt $(CLOCK_RULE) RUN_LOG_NAME_STEM=clock_rule
+
+cases-clock-rule: $(BUILD)/6_final.odb clock-rule
+	@mkdir -p $(BUILD)/cases
+	CASE_DB=$< CASE_OUT=$(BUILD)/cases/clock_rule_moved.odb $(CASE_EDIT) tests/cases/clock_rule_moved.tcl > $(BUILD)/cases/clock_rule_moved_edit.log
+	! FLOW_DB=$(abspath $(BUILD))/cases/clock_rule_moved.odb CLOCK_RULE_REPORT=$(abspath $(BUILD))/cases/clock_rule_moved.rpt \
+	  $(CLOCK_RULE) RUN_LOG_NAME_STEM=clock_rule_moved > $(BUILD)/cases/clock_rule_moved.log
+	grep -E "check_clock_rule: FAIL [1-9][0-9]* misses of the clock rule" $(BUILD)/cases/clock_rule_moved.log
+
+# spare cells of the final database, by type and place: the list that a metal-only change starts from
+SPARE_DB ?= $(BUILD)/6_final.odb
+
+spare-list: $(SPARE_DB)
+	@mkdir -p $(BUILD)/reports
+	FLOW_DB=$< SPARE_LIST=$(BUILD)/reports/spares.txt $(CASE_EDIT) scripts/spare_list.tcl
+
+# hold buffers of the final database by the path that each delays, against the block's target
+HOLD_BUFFER_LIMIT ?= 2500
+
+hold-buffers: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	FLOW_DB=$< HOLD_REPORT=$(BUILD)/reports/hold_buffers.txt HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) $(CASE_EDIT) scripts/hold_buffers.tcl
+
+cases-hold: $(BUILD)/5_cts.odb
+	@mkdir -p $(BUILD)/cases
+	! FLOW_DB=$< HOLD_REPORT=$(BUILD)/cases/hold_buffers.txt HOLD_LIMIT=10 $(CASE_EDIT) scripts/hold_buffers.tcl > $(BUILD)/cases/hold_buffers.log
+	grep -F "FAIL  hold_buffers" $(BUILD)/cases/hold_buffers.log
+
+# standard-cell power on the workload, from the sign-off's listing by instance, against the block's target
+POWER_LIMIT_MW ?= 13.0
+POWER_LIST = build/signoff/edt_wheel/power/instances.tsv
+
+power-split:
+	@mkdir -p $(BUILD)/reports $(BUILD)/cases
+	python3 scripts/power_split.py $(POWER_LIST) $(POWER_LIMIT_MW) | tee $(BUILD)/reports/power_split.txt
+	! python3 scripts/power_split.py $(POWER_LIST) 1.0 > $(BUILD)/cases/power_split.log
+	grep -F "FAIL  standard_cell_power" $(BUILD)/cases/power_split.log
 
 # the test command: function checks beside the flow through placement, then the
 # early sign-off run and the own checks on the placed database, side by side

@@ -118,10 +118,14 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 
 # tree
-# The tree is built on the clock ports' nets only. Each split gate then drives its
-# registers directly and stands in the tree as one more sink, clocked with the ungated
-# registers around it. Left to itself, the builder gave the gates a tree of their own
-# and its delay buffers left them 200 ps ahead of the registers that launch their enables.
+# The tree is built on the clock ports' nets only, so that each split gate drives its
+# registers directly and stands in the tree as a sink. Left to itself, the builder
+# gave the gates a tree of their own and its delay buffers left them 200 ps ahead of
+# the registers that launch their enables. The builder still puts the gates on a tree
+# of their own beside the registers' tree, clustered here in eights within 30 um
+# (the default of four within 341 um gave each pair of gates a buffer of its own).
+# Leaf buffers are BUFx4: at 16 registers within 30 um they keep the clock-pin slew
+# well inside its limit, for half the power of the BUFx8 that the builder picks.
 # CKINVDCx5p33 has no layout in the LVT library, so the builder's dummy loads are left out.
 set root_nets {}
 foreach port {clk ahb_hclk ts_clk} {
@@ -134,9 +138,34 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 16 \
   -sink_clustering_max_diameter 30 \
+  -sink_clustering_buffer BUFx4_ASAP7_75t_L \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 30 \
   -dont_use_dummy_load \
   -apply_ndr full \
   -repair_clock_nets
+
+# double spacing on the tree's upper layers only
+# Near a pin the detailed router narrows a wire with a non-default rule to the LEF's
+# spacing and leaves those shapes out of its own marker count, but a router in a later
+# session holds them to the rule: route-4 then missed it 95 times on M1 to M3 at the
+# tree's pins. The nets that the builder chose keep a rule, with the LEF's spacing on
+# M1 to M3 and double spacing on M4 to M7, where the tree is routed.
+create_ndr -name CLOCK_TREE -width {M1:M7 *1} -spacing {M1:M3 *1 M4:M7 *2}
+set tree_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    assign_ndr -ndr CLOCK_TREE -net [$net getName]
+    incr tree_nets
+  }
+}
+puts "cts: rule CLOCK_TREE on $tree_nets tree nets"
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# gates clocked ahead by their own delay
+source [file dirname [file normalize [info script]]]/cts_balance.tcl
 
 # scan chains ordered by leaf clock
 source [file dirname [file normalize [info script]]]/scan_order.tcl

@@ -13,89 +13,136 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 # setup, then hold at both corners
-# The hold margin covers the difference between placement estimates and extracted
-# parasitics, which was a few ps on the placed trial netlist.
+# The global-route stage repairs hold again at 9 ps. In route-4, endpoints near the
+# margin lost up to 5.4 ps from placement to global-route estimates, so this stage
+# repairs to 4 ps and leaves the rest to the better estimate.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
 
-# gate copies whose enable still misses setup are clocked later
-# The tree clocks each gate copy ahead of its registers by the gate's own delay, so
-# an enable has that much less time than a register's input. A gate copy whose enable
-# still misses takes one to three buffers in front of its clock pin, where the paths
-# that its registers launch leave room for the delay.
-# a buffer of the clock tree in front of one clock pin
-proc buffer_clock_pin {pin name} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$pin getNet]
-  $pin disconnect
-  $pin connect $net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation {*}[[$pin getInst] getLocation]
-  $buffer setPlacementStatus PLACED
+# registers whose launches still miss setup take their clock from higher up the tree
+# The gates are clocked ahead of their registers by their own delay, so an enable has
+# that much less time than a data input. Where one register launches the enables of
+# many gate copies (scan_valid_reg reaches 410 of them), repair cannot buffer the net
+# fast enough, and the register is clocked early by what its misses need, as far as
+# its own inputs leave room. Such registers are listed in the clock report apart.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
-proc launch_slack {gate} {
+proc input_slack {inst} {
   set worst 1e9
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
-        if {$slack ne "" && $slack < $worst} {
-          set worst $slack
-        }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
       }
     }
   }
   return $worst
 }
 
-set delayed {}
-set late_gates {}
-set delay_buffers 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set slack [get_property [get_pins [$gate getName]/ENA] slack_max]
-  if {$slack >= 0} {
-    continue
-  }
-  set count [expr {min(3, int(ceil(-$slack / 18.0)))}]
-  set room [launch_slack $gate]
-  if {$room < 25.0 * $count + 10.0} {
-    lappend delayed [format "%-40s enable %7.1f ps, launch %7.1f ps, kept" [$gate getName] $slack $room]
-    continue
-  }
-  lappend late_gates [list $gate $count]
-  lappend delayed [format "%-40s enable %7.1f ps, launch %7.1f ps, %d buffers" [$gate getName] $slack $room $count]
+proc clock_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
-foreach entry $late_gates {
-  lassign $entry gate count
-  for {set index 0} {$index < $count} {incr index} {
-    buffer_clock_pin [$gate findITerm CLK] clkbuf_late_[incr delay_buffers]
+
+estimate_parasitics -placement
+set launch_report $reports/5_cts_launch.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3000 -endpoint_path_count 1 \
+  -slack_max 0 -format summary > $launch_report
+set misses [dict create]
+set stream [open $launch_report]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^(\S+)/\S+ \(\S+\) +\S+ \(\S+\) +(-[0-9.]+)$} $line -> start slack]} {
+    dict lappend misses $start $slack
   }
 }
-set stream [open $reports/5_cts_gate_delays.rpt w]
-puts $stream [join $delayed "\n"]
 close $stream
-puts "cts: $delay_buffers buffers delay [llength [lsearch -all $delayed *buffers]] gate copies"
+
+set early_lines {}
+set moves {}
+dict for {name slacks} $misses {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [llength $slacks] < 20 || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set needed [expr {10.0 - [tcl::mathfunc::min {*}$slacks]}]
+  set room [expr {[input_slack $inst] - 30.0}]
+  set current [clock_arrival $clock_pin]
+  set target ""
+  set driver [net_driver [$clock_pin getNet]]
+  while {[string match BUF* [[$driver getMaster] getName]]} {
+    set input [$driver findITerm A]
+    if {[llength [[$input getNet] getBTerms]]} {
+      break
+    }
+    # a new buffer at the register adds about 20 ps
+    set gain [expr {$current - [clock_arrival $input] - 20.0}]
+    if {$gain > $room} {
+      break
+    }
+    if {$gain >= $needed} {
+      set target [$input getNet]
+      break
+    }
+    set driver [net_driver [$input getNet]]
+  }
+  if {$target eq ""} {
+    lappend early_lines [format "%-45s %4d misses to %7.1f ps, inputs %7.1f ps, kept" $name [llength $slacks] [expr {-$needed + 10}] [expr {$room + 30}]]
+    continue
+  }
+  lappend moves [list $clock_pin $target]
+  lappend early_lines [format "%-45s %4d misses to %7.1f ps, inputs %7.1f ps, clocked %.1f ps earlier" $name [llength $slacks] \
+    [expr {-$needed + 10}] [expr {$room + 30}] $gain]
+}
+set early_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_early_* [$inst getName]]} {
+    incr early_buffers
+  }
+}
+foreach move $moves {
+  lassign $move clock_pin target
+  set old_driver [net_driver [$clock_pin getNet]]
+  set name clkbuf_early_[incr early_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $target
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[[$clock_pin getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  # an early buffer of the tree stage left without loads goes
+  if {[string match clkbuf_early_* [$old_driver getName]] && [llength [[[$old_driver findITerm Y] getNet] getITerms]] == 1} {
+    set old_net [[$old_driver findITerm Y] getNet]
+    odb::dbInst_destroy $old_driver
+    odb::dbNet_destroy $old_net
+  }
+}
+set stream [open $reports/5_cts_early.rpt w]
+puts $stream [join $early_lines "\n"]
+close $stream
+puts [join $early_lines "\n"]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
+
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 4 -max_buffer_percent 20
 
 set_placement_padding -global -left 1 -right 1
+# optimize_mirroring is not run: it takes nets of equal extent in the order of their
+# memory addresses, so two runs of the same input can flip different cells.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # reports

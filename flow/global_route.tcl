@@ -36,11 +36,13 @@ route_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 10
 # The hold margin covers most of the change from global-route estimates to extracted
-# parasitics. In route-1, with 10 ps, hold slack went to -6.0 ps at SS and -6.9 ps at
-# FF on 7 endpoints. A margin of 25 ps put 13,406 endpoints, nearly every shift path,
-# under repair, so 15 ps is taken and the ECO stage repairs what is left.
+# parasitics. In route-4, 99% of the endpoints under 60 ps lost at most 8.9 ps at FF on
+# extraction, and those that repair had left at its margin at most 12.8 ps, so 9 ps is
+# taken and the ECO stage, which repairs on the extraction, mends the few left short.
+# Each ps of margin here costs hundreds of buffers: 5,474 endpoints of route-4 lay
+# under 18 ps at global route, against 10 under 15 ps.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+repair_timing -hold -hold_margin 9 -max_buffer_percent 20
 route_incremental
 
 check_placement -verbose

@@ -24,6 +24,9 @@ global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -p
 source [file dirname [file normalize [info script]]]/scan_stitch.tcl
 write_db $::env(FLOW_BUILD)/4_1_global_place.odb
 
+# spare cells, tied low and dont_touch
+source [file dirname [file normalize [info script]]]/spares.tcl
+
 # electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
@@ -33,8 +36,9 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 50 -max_passes 5
 
 # legal placement
+# optimize_mirroring is not run: it takes nets of equal extent in the order of their
+# memory addresses, so two runs of the same input can flip different cells.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # reports
