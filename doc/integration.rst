@@ -162,8 +162,6 @@ The block's own drop, the figure that it is signed off against, is the one from 
 
 Clocks and resets
 -----------------
-Clocks and resets
------------------
 
 The three clocks enter at their own pins and are used as they arrive, with no divided or generated clock inside the block.
 
@@ -197,6 +195,8 @@ The three clocks enter at their own pins and are used as they arrive, with no di
      - 25.3 ps at SS
 
 The figures come from the sign-off run of route-4, except the skews of ``ahb_hclk`` and ``ts_clk``, which come from ``make clock-report`` on the same database with the flow's extracted parasitics. On those parasitics ``make clock-report`` gives ``clk`` a mean of 325 ps and a skew of 153 ps at SS, over its register clock pins. The mean insertion delay at TT is 229 ps for ``clk``. The SRAM clock pins sit behind clock gates of their own and arrive after the registers around them (``make clock-report`` lists each).
+
+The nets of the upper levels of the three trees, 59 in all, carry the non-default rule ``CLOCK_TREE``: the LEF's width on every layer, double spacing on M4 to M7, where the trees run on M5 and M6, and the LEF's spacing on M1 to M3. The leaf nets to the registers, the nets below the gates and the nets of the balancing buffers carry no rule. Near a pin the detailed router narrows a wire with a rule to the LEF's spacing and leaves those shapes out of its own count, while a router in a later session holds them to the rule: in route-4, whose rule asked for double spacing on every layer, a later route found 95 misses, all on M1 to M3 at the pins of tree buffers. ``make clock-rule`` runs the detailed router's first pass on the final database in a session of its own and fails on any marker beside a net with a rule.
 
 The three clocks are asynchronous to each other and need no phase relation, and the chip must time them as asynchronous groups at the block. Each reset may be asserted at any time, without its clock running, and in any order with the other two. The block releases each through a synchronizer of its own domain, and every crossing holds its own reset until both of its domains are out of reset, so the chip needs no reset sequencing. Requests in flight across a crossing whose reset is asserted are dropped and never made up. The outcome of each reset alone, and of an access in the first cycle after it ends, is given in the Interface chapter, section Resets of one domain. Note that a core reset (``rst_n``) leaves the block disabled until software has reprogrammed it and the time has been loaded.
 
@@ -245,6 +245,32 @@ Scan
 ----
 
 The block has ten scan chains, on ``scan_in[9:0]`` and ``scan_out[9:0]``, with ``scan_en`` and ``scan_mode`` as their controls. Shift runs at 100 MHz on all three clock pins with ``scan_en`` and ``scan_mode`` at 1, and ``scan_mode`` hands every reset to the tester. In functional operation both are held at 0. The clock domain of each chain is given in the specification, section Clocks, resets and modes, and the chains are stitched by location after placement. Every chain runs from its ``scan_in`` port buffer to its ``scan_out`` port buffer through scan flops with only a QN output, so each flop inverts, and the tester must allow for the parity of the chain length. The scan port buffers stand at their pins, as the other port buffers do, so the chip's load on a ``scan_out`` pin sees no long wire inside the block.
+
+Spare cells
+-----------
+
+The block holds 552 spare gates for metal-only changes, in 46 groups of twelve, each group with a tie cell of its own. ``flow/spares.tcl`` makes them in the placement stage, after global placement and scan stitching and before repair, so that detailed placement legalizes them with the other cells. Each unit with at least 50 cells that carry its instance name gets groups in proportion to its share of those cells, at least one: 11 each for ``u_list_manager0`` and ``u_list_manager1``, 6 each for ``u_lane0`` and ``u_lane1``, 3 for ``u_cascade``, 2 for ``u_registers``, and one each for ``u_enqueue``, ``u_ahb_slave``, ``u_order_check0``, ``u_order_check1``, ``u_time_base``, ``u_time_sync`` and ``u_wheel_state``. A unit with several groups is cut in halves across its longer side until it has one part for each group, and each group stands at the centre of its part, or at the nearest spot clear of every macro and halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Value
+   * - count
+     - 552 spare gates and 46 tie cells
+   * - mix in each group
+     - 2 ``INVx2``, 2 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AOI21x1``, 1 ``OAI21x1``, 1 ``AOI22x1``, 1 ``AO22x1``, all ``_ASAP7_75t_L``. The library has no multiplexer; ``AO22x1`` with an ``INVx2`` on its select makes one. Every ``*xp*`` and ``*x1p*`` cell is dont-use in the flow, so the x1 sizes are taken.
+   * - area
+     - 51.6 um2 of gates and 2.0 um2 of tie cells
+   * - tie rule
+     - every input of a group is tied low to the group's ``TIELOx1_ASAP7_75t_L``, and every output is left open. Spares, tie cells and tie nets are dont_touch, so that repair leaves them alone. ``global_connect`` skips dont_touch cells, so the script connects their supply pins itself. An ECO clears dont_touch on a spare and on its tie net before it rewires them, since the database refuses to connect a pin of a dont_touch cell (ODB-0369).
+   * - names
+     - gates ``spare_<unit>_<n>``, with the unit's instance name less ``u_``, twelve to a group; tie cells ``spare_<unit>_tie_<g>`` and their nets ``spare_<unit>_tie_<g>_net``
+   * - list
+     - ``make spare-list`` writes every spare gate of the final database with its master, its origin in um and its orientation, then the count and area of each type, to ``build/flow/reports/spares.txt``. It fails when the database holds no spare, when a spare or tie cell is unplaced, when a spare's output is connected or when one of its inputs is not tied low, so an ECO that takes a spare into use renames it out of ``spare_*``.
+
+The block has no spare flip-flop. The sign-off's ``equiv``, ``structure`` and ``crossings`` checks passed on route-4's final database with an extra ``SDFHx1_ASAP7_75t_L`` whose inputs and clock were tied low, but the project's floorplan and chain check and the scan shift simulation count every scan flop and refused it as a flop on no chain, and a flop whose clock reaches no clock port stops ``make clock-report``.
 
 Two copies
 ----------

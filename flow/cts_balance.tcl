@@ -15,6 +15,12 @@
 # upper nets.
 set balance_tolerance 8.0
 set tap_threshold 40.0
+# The SRAMs' inputs need about 50 ps of hold: in a trial of the balanced tree, 860 of
+# the 2,351 chains of hold buffers ended at SRAM inputs, which kept 60 ps or more of
+# setup slack after repair. Their clock pins are therefore held 35 ps ahead of the
+# registers around them, each gate on its own. The register files' inputs had no
+# setup slack to give and stay balanced.
+set sram_lead 35.0
 set leaf_share 0.85
 set leaf_cells {BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tap_cell BUFx4_ASAP7_75t_L
@@ -105,6 +111,9 @@ proc gate_delay {gate} {
 
 # the leaf buffer of a gate: a tree buffer that drives gates and nothing else
 proc gate_leaf {gate} {
+  if {[leads_sram $gate]} {
+    return ""
+  }
   set leaf [net_driver [[$gate findITerm CLK] getNet]]
   if {![is_tree_buffer $leaf] || [string match clkbuf_tap_* [$leaf getName]]} {
     return ""
@@ -138,10 +147,22 @@ proc gate_errors {port} {
   foreach gate $gates {
     set clock_pin [$gate findITerm CLK]
     if {![is_gate [net_driver [$clock_pin getNet]]]} {
-      lappend errors [list $gate [expr {[pin_arrival $clock_pin] + [gate_delay $gate] - $target}]]
+      set lead [expr {[leads_sram $gate] ? $::sram_lead : 0.0}]
+      lappend errors [list $gate [expr {[pin_arrival $clock_pin] + [gate_delay $gate] + $lead - $target}]]
     }
   }
   return $errors
+}
+
+# a gate in front of an SRAM, the register files aside
+proc leads_sram {gate} {
+  foreach iterm [input_loads [[$gate findITerm GCLK] getNet]] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [string match fakeram* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # a buffer between a net and the given loads, at a given place
@@ -215,7 +236,7 @@ foreach port {clk ahb_hclk ts_clk} {
   set late_gates {}
   foreach entry $errors {
     lassign $entry gate late
-    if {$late <= $tap_threshold} {
+    if {$late <= ([leads_sram $gate] ? $balance_tolerance : $tap_threshold)} {
       continue
     }
     set clock_pin [$gate findITerm CLK]
