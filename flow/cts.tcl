@@ -123,9 +123,9 @@ detailed_placement
 # gave the gates a tree of their own and its delay buffers left them 200 ps ahead of
 # the registers that launch their enables. The builder still puts the gates on a tree
 # of their own beside the registers' tree, clustered here in eights within 30 um
-# (the default of four within 341 um gave each pair of gates a buffer of its own).
-# Leaf buffers are BUFx4: at 16 registers within 30 um they keep the clock-pin slew
-# well inside its limit, for half the power of the BUFx8 that the builder picks.
+# (the default, four within 341 um, gave the 1,296 gates of clk 324 leaf buffers).
+# Leaf buffers are BUFx4, which saved 0.6 mW at SS against the builder's BUFx8 in a
+# trial on route-4's placement (cts-3).
 # CKINVDCx5p33 has no layout in the LVT library, so the builder's dummy loads are left out.
 set root_nets {}
 foreach port {clk ahb_hclk ts_clk} {

@@ -15,7 +15,7 @@
 # upper nets.
 set balance_tolerance 8.0
 set tap_threshold 40.0
-# The SRAMs' inputs need about 50 ps of hold: in a trial of the balanced tree, 860 of
+# The SRAMs' inputs need about 50 ps of hold: in a trial of the balanced tree, 719 of
 # the 2,351 chains of hold buffers ended at SRAM inputs, which kept 60 ps or more of
 # setup slack after repair. Their clock pins are therefore held 35 ps ahead of the
 # registers around them, each gate on its own. The register files' inputs had no

@@ -35,3 +35,8 @@ Fix
 ``optimize_mirroring`` is left out of the placement and tree stages. It had shortened the half-perimeter wire by 1.4% at placement (430,750 to 424,873 um in route-4) and 1.6% at the tree stage (485,191 to 477,561 um). With it left out, two runs of the tree stage's repair from one database, one of them with the allocator's cache turned off, wrote byte-equal databases and DEFs, and the end of the placement stage (repair and legalization from route-4's global placement) gave equal DEFs in two runs. The whole placement stage was not run twice, and the effect on routed wire and timing was not measured apart from the other changes of this release.
 
 Not settled: the five nets whose pins route-3 listed in another order came out in route-4's order in every new run, at 2 and 4 threads, and were not reproduced.
+
+On this release's flow
+----------------------
+
+The global-route stage of this release (``flow/global_route.tcl`` with its 9 ps hold margin) was run twice side by side at 3 threads from one database of the tree stage, the one written in the second trial of hold-1. The two written databases gave byte-equal DEFs (md5 ``51eb6965``) and byte-equal guides (``7a9267b5``), with setup -11.3 ps at SS, hold +9.0 ps at FF and 3,137 hold buffers in both.
