@@ -29,7 +29,7 @@ STAGE = FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(CURDIR)/constraints/edt_wheel.
 .PHONY: scan-shift check-grid check-gds cases-scan cases-scan-unstitched cases-scan-gate-off cases-grid cases-gds
 .PHONY: cases-eco cases-eco-guides cases-eco-blocked cases-eco-markers
 .PHONY: signoff signoff-run own-checks power-sources strap-ends clock-report
-.PHONY: spare-list hold-buffers power-split cases-spares cases-hold clock-rule cases-clock-rule
+.PHONY: spare-list hold-buffers power-split cases-spares cases-hold clock-rule cases-clock-rule clock-load
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -464,6 +464,16 @@ cases-hold: $(BUILD)/5_cts.odb
 	@mkdir -p $(BUILD)/cases
 	! FLOW_DB=$< HOLD_REPORT=$(BUILD)/cases/hold_buffers.txt HOLD_LIMIT=10 $(CASE_EDIT) scripts/hold_buffers.tcl > $(BUILD)/cases/hold_buffers.log
 	grep -F "FAIL  hold_buffers" $(BUILD)/cases/hold_buffers.log
+
+# clock net capacitance by load and instance power by class on the tree stage's database,
+# to compare trials of the tree stage before routing
+CLOCK_LOAD_DB ?= $(BUILD)/5_1_tree.odb
+
+clock-load: $(CLOCK_LOAD_DB)
+	@mkdir -p $(BUILD)/reports
+	FLOW_DB=$(abspath $<) CLOCK_LOAD_REPORT=$(abspath $(BUILD))/reports/clock_load.txt \
+	  FLOW_SDC=$(CURDIR)/constraints/edt_wheel.func.sdc \
+	  $(ORFS) run LOG_DIR=$(abspath $(BUILD))/logs RUN_LOG_NAME_STEM=clock_load RUN_SCRIPT=$(CURDIR)/scripts/clock_load.tcl
 
 # standard-cell power on the workload, from the sign-off's listing by instance, against the block's target
 POWER_LIMIT_MW ?= 13.0
