@@ -156,3 +156,63 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 7, then 0 after the ECO
      - 10,656
      - `route-4 <route-4.rst>`_
+   * - cts-3
+     - as cts-2
+     - tree stage trials on route-4's placement: gates clustered, ``BUFx4`` leaves, registers balanced through their gates
+     -
+     -
+     -
+     -
+     -
+     -
+     - `cts-3 <cts-3.rst>`_
+   * - hold-1
+     - as cts-2
+     - hold buffers of route-4 by class, two trials of the tree and global-route stages, margins from route-4's loss of hold slack
+     - -11.3
+     -
+     - +9.0
+     -
+     -
+     -
+     - `hold-1 <hold-1.rst>`_
+   * - repeat-1
+     - as cts-2
+     - route-3 and route-4 compared stage by stage, global route run twice from one database
+     -
+     -
+     -
+     -
+     -
+     -
+     - `repeat-1 <repeat-1.rst>`_
+   * - clock-rule-1
+     - as cts-2
+     - a new session's detailed route on route-4's final database, the clock rule changed and routed again
+     -
+     -
+     -
+     -
+     - 5 (no clock net)
+     -
+     - `clock-rule-1 <clock-rule-1.rst>`_
+   * - route-5
+     - as cts-2
+     - routed, ECO, GDS, views; SIGNOFF PASS, recorded; release 1.1
+     - +6.1
+     - 0
+     - +5.1
+     - none
+     - 6, then 0 after the ECO
+     - 10,313
+     - `route-5 <route-5.rst>`_
+   * - power-1
+     - as cts-2
+     - clock capacitance by load, a tree-stage trial with gate copies of up to 32 registers
+     - -15.9
+     - -38.5
+     - +1.8
+     -
+     -
+     -
+     - `power-1 <power-1.rst>`_
