@@ -6,7 +6,7 @@ Integration
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database into ``build/flow/views``, and ``make check-views`` reads them back. None of them is kept in the repository. The views of release 1.0 come from the signed-off database of route-4.
+``make views`` writes every view from the final database into ``build/flow/views``, and ``make check-views`` reads them back. None of them is kept in the repository. The views of release 1.1 come from the signed-off database of route-5, and those of release 1.0 from route-4's.
 
 .. list-table::
    :header-rows: 1
@@ -134,12 +134,12 @@ Pins
      - M5
      - west to east: ``ahb_*`` in 4% to 32% of the die width, ``ts_*`` in 35% to 47%, ``clk`` and ``rst_n`` in 49% to 51%, ``scan_*`` in 69% to 95%
 
-The north edge has no signal pin. ``VDD`` and ``VSS`` are the M7 straps, which run from the south edge to the north edge and are described under Power. The position of every pin is listed in the Block pins chapter, which is generated from the LEF abstract (``make pins RUN=name`` writes it from the abstract of a run). The chapter was written from the abstract of route-4; the abstracts of route-2 and route-3 give the same table. Signal pins lie on the kit's M4 and M5 tracks in block coordinates, and the pins of the bits of a bus are interleaved with other pins of the same group.
+The north edge has no signal pin. ``VDD`` and ``VSS`` are the M7 straps, which run from the south edge to the north edge and are described under Power. The position of every pin is listed in the Block pins chapter, which is generated from the LEF abstract (``make pins RUN=name`` writes it from the abstract of a run). The chapter was written from the abstract of route-5; the abstracts of route-2 to route-4 give the same table. Signal pins lie on the kit's M4 and M5 tracks in block coordinates, and the pins of the bits of a bus are interleaved with other pins of the same group.
 
 Power
 -----
 
-The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, which run the full height of the block. Each strap is 0.544 um wide, straps of one net are 8.064 um apart, and ``VDD`` and ``VSS`` alternate 4.032 um apart. In block coordinates the ``VSS`` strap centres are at x = 8.400 + 8.064 n um (n = 0 to 31) and the ``VDD`` strap centres at x = 12.432 + 8.064 n um (n = 0 to 30). These positions are those of the grid of route-1 to route-4, listed in the feed points of the strap-end drop run, and they stay while the floorplan and grid are unchanged. The chip grid must land on the straps at the north and south die edges.
+The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, which run the full height of the block. Each strap is 0.544 um wide, straps of one net are 8.064 um apart, and ``VDD`` and ``VSS`` alternate 4.032 um apart. In block coordinates the ``VSS`` strap centres are at x = 8.400 + 8.064 n um (n = 0 to 31) and the ``VDD`` strap centres at x = 12.432 + 8.064 n um (n = 0 to 30). These positions are those of the grid of route-1 to route-5, listed in the feed points of the strap-end drop run, and they stay while the floorplan and grid are unchanged. The chip grid must land on the straps at the north and south die edges.
 
 .. list-table::
    :header-rows: 1
@@ -149,14 +149,14 @@ The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, which run the 
      - Value
      - Run
    * - power on the ``test=workload`` activity
-     - 43.6 mW, 28.6 mW of it in the macros (their Liberty clock-pin energy and the specification's fixed figure for each macro)
-     - sign-off of route-4
+     - 41.6 mW, 28.6 mW of it in the macros (their Liberty clock-pin energy and the specification's fixed figure for each macro) and 13.0 mW in the standard cells
+     - sign-off of route-5
    * - static drop from the block pins, the ``VDD`` and ``VSS`` straps fed over their whole length
-     - 0.70% (4.9 mV) on the worse rail, against the block's limit of 3%
-     - sign-off of route-4
+     - 0.92% (6.4 mV) on the worse rail, against the block's limit of 3%
+     - sign-off of route-5
    * - static drop with the supply fed only at the strap ends on the north and south die edges
-     - VDD 30.5 mV (4.36%), VSS 24.4 mV (3.48%), both worst at the register file ``u_order_check0.u_last1`` in the east band
-     - ``make strap-ends`` of route-4
+     - VDD 29.6 mV (4.23%), VSS 23.6 mV (3.38%), both worst at the register file ``u_order_check0.u_last1`` in the east band
+     - ``make strap-ends`` of route-5
 
 The block's own drop, the figure that it is signed off against, is the one from its pins. A chip that lands its grid on the straps only at the north and south die edges must add the difference between the two figures to its own budget, about 25 mV on VDD. In route-1, before each SRAM clock was gated by its access enable, the strap-end drop was 9.05% on VDD and 7.25% on VSS at 72.6 mW.
 
@@ -177,26 +177,68 @@ The three clocks enter at their own pins and are used as they arrive, with no di
    * - ``ts_clk``
      - the time-distribution clock of the time-sync agent
 
+The chip balances its own clock at the block's pins to the mean insertion delay below, from the sign-off run of route-5 (release 1.1). The mean counts every register clock pin of the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - Mean insertion delay, SS
+     - TT
+     - FF
+   * - ``clk``
+     - 309 ps
+     - 233 ps
+     - 191 ps
+   * - ``ahb_hclk``
+     - 98 ps
+     - 71 ps
+     - 57 ps
+   * - ``ts_clk``
+     - 167 ps
+     - 120 ps
+     - 94 ps
+
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Clock
-     - Mean insertion delay at the registers, SS and FF
-     - Skew, all registers and port registers
+     - Skew at SS, ``make clock-report``
+     - Port registers, sign-off
    * - ``clk``
-     - 300 ps and 190 ps
-     - 132 ps at SS, and 26.3 ps among the port registers
+     - 56.9 ps over 12,396 registers, ``scan_valid_reg`` apart
+     - 23.7 ps at SS, 18.4 ps at TT, 16.2 ps at FF
    * - ``ahb_hclk``
-     - 99 ps and 58 ps
-     - 19.0 ps at SS
+     - 19.1 ps
+     - 11.7 ps at SS
    * - ``ts_clk``
-     - 138 ps and 80 ps
-     - 25.3 ps at SS
+     - 18.0 ps
+     - 10.4 ps at SS
 
-The figures come from the sign-off run of route-4, except the skews of ``ahb_hclk`` and ``ts_clk``, which come from ``make clock-report`` on the same database with the flow's extracted parasitics. On those parasitics ``make clock-report`` gives ``clk`` a mean of 325 ps and a skew of 153 ps at SS, over its register clock pins. The mean insertion delay at TT is 229 ps for ``clk``. The SRAM clock pins sit behind clock gates of their own and arrive after the registers around them (``make clock-report`` lists each).
+The tree is balanced at the registers, so a register behind a clock gate arrives with the ungated ones around it: the three classes (ungated, behind one gate, behind two gates) have means within 5.4 ps of each other at SS. The sign-off's own ``clk`` skew, 123.0 ps, counts every clock pin with the block's 5% late derate and its own extraction, and so includes two kinds of pins that are clocked early on purpose:
 
-The nets of the upper levels of the three trees, 59 in all, carry the non-default rule ``CLOCK_TREE``: the LEF's width on every layer, double spacing on M4 to M7, where the trees run on M5 and M6, and the LEF's spacing on M1 to M3. The leaf nets to the registers, the nets below the gates and the nets of the balancing buffers carry no rule. Near a pin the detailed router narrows a wire with a rule to the LEF's spacing and leaves those shapes out of its own count, while a router in a later session holds them to the rule: in route-4, whose rule asked for double spacing on every layer, a later route found 95 misses, all on M1 to M3 at the pins of tree buffers. ``make clock-rule`` runs the detailed router's first pass on the final database in a session of its own and fails on any marker beside a net with a rule.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Pins
+     - Ahead of the mean at SS
+     - Reason
+   * - ``scan_valid_reg/CLK``
+     - 107 ps
+     - its output reaches the enables of many gate copies, whose clocks are held ahead of their registers; its own inputs keep more than 200 ps of setup slack
+   * - clock pins of the nine SRAM macros
+     - 33.6 to 51.2 ps, from the 32 registers nearest each
+     - the macros need about 50 ps of hold at their inputs, and those inputs keep 60 ps or more of setup slack
+   * - clock pins of the four register files
+     - 12.4 ps ahead to 19.6 ps behind
+     - balanced with their registers, because their inputs have little setup slack
+
+These leads are part of the block's own timing and need nothing from the chip. ``make clock-report`` lists each of these pins with its arrival.
+
+The nets of the upper levels of the three trees, 59 in all, carry the non-default rule ``CLOCK_TREE``: the LEF's width on every layer, double spacing on M4 to M7, where the trees run on M5 and M6, and the LEF's spacing on M1 to M3. The leaf nets to the registers, the nets below the gates and the nets of the balancing buffers carry no rule. Near a pin the detailed router narrows a wire with a rule to the LEF's spacing and leaves those shapes out of its own count, while a router in a later session holds them to the rule: in route-4, whose rule asked for double spacing on every layer, a later route found 95 misses, all on M1 to M3 at the pins of tree buffers. ``make clock-rule`` runs the detailed router's first pass on the final database in a session of its own and fails on any marker beside a net with a rule. On route-5's final database it found no marker at all.
 
 The three clocks are asynchronous to each other and need no phase relation, and the chip must time them as asynchronous groups at the block. Each reset may be asserted at any time, without its clock running, and in any order with the other two. The block releases each through a synchronizer of its own domain, and every crossing holds its own reset until both of its domains are out of reset, so the chip needs no reset sequencing. Requests in flight across a crossing whose reset is asserted are dropped and never made up. The outcome of each reset alone, and of an access in the first cycle after it ends, is given in the Interface chapter, section Resets of one domain. Note that a core reset (``rst_n``) leaves the block disabled until software has reprogrammed it and the time has been loaded.
 
@@ -298,7 +340,7 @@ The views rest on the final database of the run that wrote them, on the kit's SR
 Sign-off state
 --------------
 
-The block is signed off: the sign-off run of route-4, made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The measured figures of the routed block come from that run, and the other figures from the runs recorded in ``runs/``.
+The block is signed off: the sign-off run of route-5 (release 1.1), made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The measured figures of the routed block come from that run, and the other figures from the runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -307,15 +349,15 @@ The block is signed off: the sign-off run of route-4, made by ``make signoff`` f
    * - Figure
      - State
    * - setup and hold slack in both modes, at every corner
-     - met, worst setup +9.1 ps at SS and worst hold +5.1 ps at FF
+     - met, worst setup +13.8 ps at SS and worst hold +4.4 ps at FF
    * - clock-pin slew at TT and port register skew
-     - 40.3 ps against 60 ps, and 26.3 ps against 30 ps
+     - 41.6 ps against 60 ps, and 23.7 ps against the sign-off's 62 ps (5% of the period)
    * - slew and capacitance
-     - met at every corner, worst slew 269 ps against the Liberty limit of 320 ps
+     - met at every corner, worst slew 289 ps against the Liberty limit of 320 ps
    * - static drop per rail
-     - 0.70% from the block pins, against 3%, and 4.36% on VDD with feeds at the M7 strap ends only
+     - 0.92% from the block pins, against 3%, and 4.23% on VDD with feeds at the M7 strap ends only
    * - cells, SLVT share, core area and utilization
-     - 74,148 cells, 5.7% SLVT, core 256.61 x 213.84 um, 54.3%
+     - 70,325 cells, 6.1% SLVT, core 256.61 x 213.84 um, 53.7%
    * - strap share of the tracks on M5, M6 and M7
      - 15.1%, 10.9% and 17.3%, measured on the layout
    * - shapes on the removed layers, LVS
@@ -326,7 +368,9 @@ The block is signed off: the sign-off run of route-4, made by ``make signoff`` f
      - 326.5 and 612.4 Mpps (``test=workload``)
    * - scan chains
      - eight chains of 1,548 or 1,549 flops on ``clk``, 81 flops on ``ahb_hclk`` and 100 on ``ts_clk``, each shifted through in the gate-level simulation of the final netlist
+   * - clock-net rule, spare cells
+     - no miss of ``CLOCK_TREE`` on its 59 nets in a detailed route of the final database; 552 spare gates and 46 tie cells, each placed, tied and open
    * - hand-off views, ``make check-views`` and ``make cases-views``
-     - every session of ``make check-views`` passed on route-4: layers, abstract, pin sides, obstructions, pins of the LEF, netlist and models, both models' timing (within 2.5 ps of the block's own at SS and 2.0 ps at FF), supply pins on the straps, the LVS netlist, and the netlists and SPEF of both modes; ``make cases-views`` refused every edited view as expected
+     - every session of ``make check-views`` passed on route-5: layers, abstract, pin sides, obstructions, pins of the LEF, netlist and models, both models' timing (within 3.2 ps of the block's own at SS and 2.9 ps at FF), supply pins on the straps, the LVS netlist, and the netlists and SPEF of both modes; ``make cases-views`` refused every edited view as expected
 
 A layout change will move the outline: at 52% utilization and an aspect ratio of 1.2, the routed block's cells, taps and macros need a core of about 262.7 x 218.9 um.

@@ -1,7 +1,7 @@
 Block pins
 ==========
 
-The signal pins of ``edt_wheel`` as placed in the LEF abstract of run route-4. The block is 267.408 x 224.64 um with its origin at the south-west corner. A position is the pin centre along its edge, y on the west and east edges and x on the south and north edges. This chapter is generated from the abstract by ``scripts/pin_table.py`` and is not edited by hand.
+The signal pins of ``edt_wheel`` as placed in the LEF abstract of run route-5. The block is 267.408 x 224.64 um with its origin at the south-west corner. A position is the pin centre along its edge, y on the west and east edges and x on the south and north edges. This chapter is generated from the abstract by ``scripts/pin_table.py`` and is not edited by hand.
 
 Pins by bus
 -----------
