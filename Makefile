@@ -29,7 +29,7 @@ STAGE = FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(CURDIR)/constraints/edt_wheel.
 .PHONY: scan-shift check-grid check-gds cases-scan cases-scan-unstitched cases-scan-gate-off cases-grid cases-gds
 .PHONY: cases-eco cases-eco-guides cases-eco-blocked cases-eco-markers
 .PHONY: signoff signoff-run own-checks power-sources strap-ends clock-report
-.PHONY: spare-list hold-buffers power-split cases-spares cases-hold clock-rule cases-clock-rule clock-load
+.PHONY: spare-list hold-buffers power-split cases-spares cases-hold clock-rule cases-clock-rule clock-load port-registers
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -464,6 +464,13 @@ cases-hold: $(BUILD)/5_cts.odb
 	@mkdir -p $(BUILD)/cases
 	! FLOW_DB=$< HOLD_REPORT=$(BUILD)/cases/hold_buffers.txt HOLD_LIMIT=10 $(CASE_EDIT) scripts/hold_buffers.tcl > $(BUILD)/cases/hold_buffers.log
 	grep -F "FAIL  hold_buffers" $(BUILD)/cases/hold_buffers.log
+
+# port registers of each clock against the clock's mean arrival, scan chain ends marked, at SS
+port-registers: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	FLOW_DB=$(abspath $<) PORT_SPEF=$(abspath $(BUILD))/6_3_eco.spef PORT_REPORT=$(abspath $(BUILD))/reports/port_registers.txt \
+	  FLOW_SDC=$(CURDIR)/constraints/edt_wheel.func.sdc \
+	  $(ORFS) run CORNERS=slow LOG_DIR=$(abspath $(BUILD))/logs RUN_LOG_NAME_STEM=port_registers RUN_SCRIPT=$(CURDIR)/scripts/port_registers.tcl
 
 # clock net capacitance by load and instance power by class on the tree stage's database,
 # to compare trials of the tree stage before routing
