@@ -216,3 +216,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      -
      -
      - `power-1 <power-1.rst>`_
+   * - skew-1
+     - as cts-2
+     - port registers of route-5 read, a trial through the ECO stage with the scan chain ends chosen near the mean arrival
+     - +6.0
+     - 0
+     - +5.0
+     - none
+     - 4, then 0 after the ECO
+     -
+     - `skew-1 <skew-1.rst>`_

@@ -72,7 +72,7 @@ RTL freeze was declared at commit `9201984`. The one RTL change since, at commit
 
 Open, none of them a sign-off item:
 
-- the port register skew of `clk`, 23.7 ps at SS against the target of 20 ps (the sign-off's limit is 5% of the period, 62 ps). The latest port register is `u_lane0.u_search.index_upper[42]_reg`, 23.6 ps after the mean. The tree stage balances the gated registers against the ungated ones but does not hold the 316 port registers to the mean apart, and no attempt aimed at them has been made yet;
+- the port register skew of `clk`, 23.7 ps at SS against the target of 20 ps (the sign-off's limit is 5% of the period, 62 ps). Every port register more than 16 ps late is the first or last flop of a scan chain, which the `func` SDC times from `scan_in` and to `scan_out` like any port, and the latest, `u_lane0.u_search.index_upper[42]_reg`, is the first of chain 4. Choosing each chain end near the mean arrival is the first attempt at it, tried after route-5 ([runs/skew-1.rst](runs/skew-1.rst)) and not in this release;
 - the SRAM macros are clocked 33.6 to 51.2 ps ahead of the registers around them, on purpose, to give their inputs the hold that they need;
 - `scan_valid_reg` is clocked 107 ps ahead of the `clk` mean at SS, on purpose, and is left out of the 60 ps skew target;
 - the sign-off's `clk` skew (123.0 ps, every clock pin, its own extraction) and the clock report's (56.9 ps) are explained in [runs/route-5.rst](runs/route-5.rst) by the early register and the 5% derate, except for 9.4 ps of the mean, which was not traced;
@@ -80,7 +80,7 @@ Open, none of them a sign-off item:
 - the static drop with the supply at the strap ends only, 4.23% on VDD, which a chip with no layer over the block must budget (the block's own drop from its pins is 0.92%);
 - DRC was run by the sign-off on 125 of the die's 621 windows, as it draws them; the other windows were not checked;
 - the weaknesses listed in [doc/verification.rst](doc/verification.rst), and these of the flow:
-  - the detailed router leaves M3 spacing markers between `VSS` and signal nets where a scan flop's pin lies under an M5 strap's via stack, six in route-5; the ECO stage moves those cells and routes again, and route-5 ended with none;
+  - the detailed router leaves M3 spacing markers between `VSS` and signal nets where a cell's pin lies under an M5 strap's via stack, near x = 87 um and x = 240 um, seven in route-4 and six in route-5; the ECO stage moves those cells and routes again, and both runs ended with none;
   - after the ECO stage has moved cells in a later round, its router can go on reporting markers at their former places (three in route-3); the stage holds each marker to the written database and fails only on live ones, listing the others;
   - the tree stage's own summary line is timed before its SDC is read with the tree built, so its port paths show misses of hundreds of picoseconds that are not there; the repair step's line is the stage's figure.
 
@@ -93,7 +93,7 @@ Open, none of them a sign-off item:
 | `tb/` | the self-checking testbench and the behavioural models of the SRAM macros |
 | `constraints/` | the SDC of the modes `func` and `shift` |
 | `flow/` | the seven-metal platform script, the synthesis settings, the stages from floorplan to GDS and the hand-off views |
-| `scripts/` | the project's own checks and the generator of the pin table |
+| `scripts/` | the project's own checks and reports, and the generator of the pin table |
 | `signoff/` | the sign-off configuration, the locked limits, the feed points of the drop run and the list of open items |
 | `doc/` | specification, interface, integration notes, verification and the design review |
 | `runs/` | the table of runs, a record of each run that decided something, the sign-off figures and the layout picture |
@@ -119,8 +119,9 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make spare-list` | every spare cell of the final database by type and place, in `build/flow/reports/spares.txt`, with the count and area of each type; fails on a spare that is unplaced, driven into a load or not tied |
 | `make hold-buffers` | the hold buffers of the final database by the path that each delays (shift within a leaf, shift between leaves, functional, ports), against the block's target of 2,500 |
 | `make clock-rule` | a detailed route's first pass on the final database in a session of its own, failing on any spacing marker beside a clock net that carries the rule `CLOCK_TREE`; `make cases-clock-rule` runs it on a copy with one clock wire moved against its neighbour, which it must refuse |
+| `make port-registers` | each clock's port registers on the final database, found by walking from the ports through logic, with their clock arrival at SS against the clock's mean and the scan chain ends marked |
 | `make clock-load` | the capacitance of the clock nets by load and the instance power by class on the tree stage's database, from placement estimates, to compare trials of the tree stage |
 | `make power-split` | the sign-off's power on the workload split into macros, tree buffers, clock gates, registers, hold buffers and other logic, against the block's target of 13.0 mW for the standard cells |
-| `make signoff` | the above except `cases-eco-blocked` and `clock-load`, then the whole `signoff run`, the strap-end drop run and the project's own checks on the final database, GDS and views, with their bad inputs (`RECORD=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the above except `cases-eco-blocked`, `port-registers` and `clock-load`, then the whole `signoff run`, the strap-end drop run and the project's own checks on the final database, GDS and views, with their bad inputs (`RECORD=--record` writes `runs/signoff.csv`) |
 
 From a clean checkout, `make -j3 signoff NUM_CORES=8` took 2 hours 22 minutes in route-5: 17 minutes to placement, 20 for the tree stage, 13 for global route, 47 in detailed routing, 15 in the ECO stage, and about 30 for the final stage, GDS, views and the sign-off run, with the strap-end run and the own checks beside it. `make ci` took 20 minutes on a clean clone with 4 threads and an empty HOME, beside an 8-thread flow run.
