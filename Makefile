@@ -28,7 +28,7 @@ STAGE = FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(CURDIR)/constraints/edt_wheel.
 .PHONY: ci ci-layout function bench early xcheck views check-views cases-views pins
 .PHONY: scan-shift check-grid check-gds cases-scan cases-scan-unstitched cases-scan-gate-off cases-grid cases-gds
 .PHONY: cases-eco cases-eco-guides cases-eco-blocked cases-eco-markers
-.PHONY: signoff signoff-run own-checks power-sources strap-ends clock-report
+.PHONY: signoff signoff-run own-checks power-sources clock-report
 .PHONY: spare-list hold-buffers power-split cases-spares cases-hold clock-rule cases-clock-rule clock-load port-registers
 .DELETE_ON_ERROR:
 
@@ -388,11 +388,13 @@ FINAL_CHECKS = FLOORPLAN_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb GR
 
 signoff: gds views power-sources
 	status=0; \
-	$(MAKE) --no-print-directory -k signoff-run strap-ends own-checks || status=1; \
+	$(MAKE) --no-print-directory -k signoff-run own-checks || status=1; \
 	$(MAKE) --no-print-directory power-split || status=1; \
 	exit $$status
 
-# The feed points follow the grid, so the committed list must match the grid just built.
+# The static drop is judged with the supply fed only at the ends of the M7 straps on the
+# north and south die edges. The feed points follow the grid, so the committed list must
+# match the grid just built.
 power-sources: $(BUILD)/3_pdn.odb
 	FLOW_DB=$< SOURCES_TOML=$(BUILD)/edt_wheel.power.toml openroad -exit -no_splash -threads 1 scripts/power_sources.tcl
 	cmp $(BUILD)/edt_wheel.power.toml signoff/edt_wheel.power.toml || \
@@ -400,14 +402,6 @@ power-sources: $(BUILD)/3_pdn.odb
 
 signoff-run:
 	$(SIGNOFF_RUN) --out build/signoff/edt_wheel -j $(NUM_CORES) $(RECORD)
-
-# Static drop with the supply at the M7 strap ends only, for the integration notes. The
-# block's limit applies to the drop from its pins, so this run's verdict is not the
-# target's; the target fails only when the run gives no drop figure.
-strap-ends:
-	-signoff run signoff/edt_wheel_strap_ends.toml --only ir --out build/signoff/strap_ends -j $(NUM_CORES)
-	python3 -c "import json; f = json.load(open('build/signoff/strap_ends/report.json'))['figures']; \
-	  print('strap-end drop %.2f%% (%.1f mV) on the worse rail' % (f['ir_drop_pct'], f['ir_drop_mv']))"
 
 # Clock arrivals and skew on the final database with its extracted parasitics, one corner
 # a session. At the slow corner clk may spread over its registers, the ones clocked early

@@ -1,4 +1,4 @@
-include = ["signoff/edt_wheel.limits.toml"]
+include = ["signoff/edt_wheel.limits.toml", "signoff/edt_wheel.power.toml"]
 design = "design.json"
 patience = 4
 

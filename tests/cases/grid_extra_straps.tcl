@@ -1,5 +1,5 @@
 # openroad -exit -no_splash tests/cases/grid_extra_straps.tcl, with CASE_DB and CASE_OUT
-# (database to write); adds twelve VDD straps on M7 between the grid's own, 3 to 4 points
+# (database to write); adds twelve VDD straps on M7 between the grid's own, about 3 points
 # of the M7 tracks, which takes the layer over the limit of scripts/check_grid.tcl
 read_db $::env(CASE_DB)
 set block [ord::get_db_block]
