@@ -128,7 +128,7 @@ AHB-Lite (``ahb_hclk``)
 
 ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready`` are inputs, and ``ahb_hreadyout``, ``ahb_hrdata[31:0]`` and ``ahb_hresp`` are outputs, with the usual AHB-Lite meaning. The slave takes only aligned 32-bit transfers. Every NONSEQ or SEQ transfer to the slave is carried to the register file on ``clk`` and back, so it has wait states (``ahb_hreadyout`` low) until the register file has answered: 6 or 7 ``ahb_hclk`` cycles, reads and writes alike. IDLE and BUSY transfers, and cycles without ``ahb_hsel``, get an OKAY response with no wait state.
 
-A transfer gets the two-cycle ERROR response when ``ahb_hsize`` is not word (``3'b010``), when ``ahb_haddr[1:0]`` is not zero, or when the core is in reset (see Resets of one domain). A transfer with an ERROR response has no effect.
+A transfer gets the two-cycle ERROR response when ``ahb_hsize`` is not word (``3'b010``), when ``ahb_haddr[1:0]`` is not zero, or when the core is in reset (see Resets of one domain). The ERROR response follows the address phase with no wait state before it, except for a transfer that is in its wait states when ``rst_n`` falls, or whose address phase is sampled at one of the next two ``ahb_hclk`` edges. Such a transfer gets ERROR after its wait states. A transfer with an ERROR response has no effect.
 
 Time distribution (``ts_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,7 +169,7 @@ The local time is 64 bits of ns and 32 bits of fraction. It advances in every ``
 
 When requests meet in one ``clk`` cycle, a load or a software write sets the base and a step is added to it. A load from the time-distribution port wins over a software write in the same cycle, and the software write is then lost.
 
-The wheel time W is the local time held so that it never decreases. After a backward step or load, W stays where it was until the local time passes it again. Every decision below is taken against W, so nothing is released twice and nothing leaves before its departure time because of a step.
+The wheel time W is the local time of the previous ``clk`` cycle, held so that it never decreases. After a backward step or load, W stays where it was until the local time passes it again. Every decision below is taken against W, so nothing is released twice and nothing leaves before its departure time because of a step.
 
 Departure times have 48 bits, and the local time passes 2^48 ns every 78.2 hours. W is therefore held on the low 48 bits of the local time, and every comparison with a departure time is a signed difference modulo 2^48: a departure time counts as ahead of W when it minus W, modulo 2^48, is between 1 and 2^47, and as past otherwise. W follows the local time whenever the local time is ahead of it in this sense, so a backward step or load of less than 2^47 ns holds W, and the wheel runs on across the wrap.
 
@@ -179,7 +179,7 @@ Descriptor handling
 Classification
 ~~~~~~~~~~~~~~
 
-The queue decides the bank and the lane: the bank is the XOR of the ten queue bits, and bank N feeds lane N. A queue's descriptors therefore always leave on one lane. Each accepted descriptor is classified once against W:
+The queue decides the bank and the lane: the bank is the XOR of the ten queue bits, and bank N feeds lane N. A queue's descriptors therefore always leave on one lane. Each accepted descriptor is classified once, in the cycle in which it leaves the port register, against W and the level-1 reach of that cycle and against the level-0 reach and W + HORIZON registered a cycle earlier:
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +191,7 @@ The queue decides the bank and the lane: the bank is the XOR of the ten queue bi
      - ``enq_time`` is not ahead of W, modulo 2^48 (see Local time and wheel time)
      - at once, on its lane
    * - level 0
-     - its 64 ns slot (``enq_time[47:6]``) is fewer than 256 slots after the bank's oldest level-0 slot not yet walked, modulo 2^42, not all of those 256 slots have ended, and the level-1 slot of its period in that bank is empty and not being cascaded
+     - its 64 ns slot (``enq_time[47:6]``) is fewer than 256 slots after the bank's oldest level-0 slot not yet walked, modulo 2^42, not all of those 256 slots have ended, and the level-1 slot of its period in that bank is empty and not being cascaded. A slot is being cascaded only while the cascade walks it or holds records of it still to be linked, not merely because its period begins within the next K slots
      - after its slot has ended
    * - level 1
      - its 16,384 ns period (``enq_time[47:14]``) is fewer than 256 periods after the bank's oldest level-1 slot not yet cascaded, modulo 2^34
@@ -203,37 +203,40 @@ The queue decides the bank and the lane: the bank is the XOR of the ten queue bi
      - otherwise
      - at once, status 2
 
-A descriptor that needs a record when its bank has none free, or the overflow table when it holds 256 entries, is released at once with status 3. The counters ENQ_DUE, ENQ_LEVEL0, ENQ_LEVEL1 and ENQ_OVERFLOW count the class given at enqueue, and a rejected descriptor counts in REJECT_HORIZON or REJECT_FULL.
+The port register, with the one descriptor that its skid entry holds behind it, holds while the due queue of either lane, the insert queue of either bank or the overflow store queue is full, and while a rescanned overflow entry is classified. A descriptor accepted just before such a hold is classified after it, so it can then be due, and it takes a HORIZON written meanwhile. A descriptor for one lane can therefore wait there while the other lane's scheduler holds ``relN_ready`` low.
+
+A descriptor that needs a record when its bank has none free, or the overflow table when it holds 256 entries, is released at once with status 3. The counters ENQ_DUE, ENQ_LEVEL0, ENQ_LEVEL1 and ENQ_OVERFLOW count the class given at enqueue. A descriptor rejected with status 2 counts in REJECT_HORIZON, and one rejected with status 3 counts in REJECT_FULL and in none of ENQ_LEVEL0, ENQ_LEVEL1 and ENQ_OVERFLOW. An overflow entry that a rescan finds within neither reach and past the horizon is released with status 2 and counts in REJECT_HORIZON, and ENQ_OVERFLOW keeps the count of its enqueue.
 
 Release time
 ~~~~~~~~~~~~
 
 No descriptor is released before W has reached its departure time. A level-0 slot is walked once it has ended, that is once W is at or past the slot's last ns, so a paced descriptor normally leaves within one slot (64 ns) plus the walk after its departure time. A link into a level-0 slot that has already ended is released directly.
 
-A due descriptor reaches its release port within 6 ``clk`` cycles of its enqueue handshake when its lane has no other work: port register, classification, order-check read, order-check write and staging write, output register.
+A due descriptor reaches its release port within 6 ``clk`` cycles of its enqueue handshake when its lane has no other work and the port register does not hold: port register, classification, order-check read, order-check write and staging write, output register.
 
 Order
 ~~~~~
 
 Descriptors of one queue keep the order of their departure times, and descriptors of one queue with departure times in one level-0 slot leave in the order in which they were enqueued. A lane takes a due descriptor only when it has no ended slot left to walk.
 
-Three cases are not kept, and the order check flags the descriptor that leaves second whenever its departure time is earlier than the first's:
+Four cases are not kept, and the order check flags the descriptor that leaves second whenever its departure time is earlier than the first's:
 
 * A due descriptor can leave ahead of an earlier-enqueued descriptor of its queue that waits in a level-0 slot which has not ended yet.
-* A due descriptor that waits behind back-pressure can be passed by a record of its queue whose slot ends meanwhile, because a lane walks ended slots first.
+* A due descriptor that waits behind back-pressure or its lane's walks, including one that became due in the port register, can be passed by a record of its queue whose slot ends meanwhile, because a lane walks ended slots first.
 * Records of one level-1 slot, or of the overflow table, that are already due when the cascade or the rescan reads them leave in list order, which is their enqueue order, not in time order.
+* A level-1 or overflow record that is already due before the cascade or the rescan reads it (after a forward step or load, or while a lane lags) can leave after later records of its queue walked from level 0, and after due descriptors of its queue taken meanwhile.
 
 Departure-order check
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each lane keeps the last departure time of each of its 512 queues (bits 30:0 and a valid bit). For every release with status 0 or 1, the departure time is compared with the queue's entry modulo 2^31. The release is flagged (status 1) when the entry is valid and the departure time is earlier, and ORDER_FLAG0 or ORDER_FLAG1 counts it. The later of the two times is written back. A release against an invalid entry is not flagged and writes its own time. Rejects (status 2 and 3) neither read nor write the check.
 
-After a core reset every entry is invalid, and INIT_DONE rises once all entries have been cleared (128 ``clk`` cycles). A background sweep, in cycles in which the check is otherwise idle, invalidates every entry whose time is 2^29 ns or more behind W. With no release traffic, the sweep passes every entry within 512 ``clk`` cycles.
+After a core reset every entry is invalid, and INIT_DONE rises once all entries have been cleared (128 ``clk`` cycles). A background sweep, in cycles in which the check is otherwise idle, invalidates every entry for which W minus its time, modulo 2^31, is 2^29 or more. With no release traffic, the sweep passes every entry within 512 ``clk`` cycles.
 
 Throughput
 ~~~~~~~~~~
 
-The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains paced traffic at 300 Mpps (0.372 descriptors per cycle, every one to level 0) and due traffic at 595 Mpps (0.74 per cycle) without limit of time. Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns. A bank serves its insert queue at least once in every four cycles whatever else it does, so enqueues to one bank at one every five cycles or slower never hold ``enq_ready`` low for more than four cycles while that bank walks.
+The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains due traffic at 595 Mpps (0.74 per cycle) without limit of time, and paced traffic at 300 Mpps (0.372 per cycle) as long as the departures of each lane are no denser than the port's line rate of 595 Mpps (38 in a 64 ns slot), for example when they are spread evenly over the next 16 us. Denser departures make the lane lag, so a descriptor near the end of the lagging level-0 reach goes to level 1 and every later arrival of its bank for that period follows it there, at four bank operations each. With 60 to 100 departures in each of the last six slots of a period, from one queue at 0.3725 a cycle, the lane lags about 13 slots and ``enq_ready`` falls for hundreds of cycles once a period, so that about 0.35 a cycle is accepted. Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns. A bank serves its insert queue at least once in every four cycles whatever else it does, so enqueues to one bank at one every five cycles or slower never hold ``enq_ready`` low for more than four cycles while that bank walks.
 
 Requests that meet
 ------------------
@@ -294,7 +297,7 @@ All registers are 32 bits at word addresses. Unused bits read 0. Writes to read-
      - INCR_NS
      - RW
      - 0
-     - bits 7:0, ns part of the increment
+     - bits 7:0, ns part of the increment. The increment must be at most 64 ns
    * - 0x010
      - INCR_FRAC
      - RW
@@ -324,7 +327,7 @@ All registers are 32 bits at word addresses. Unused bits read 0. Writes to read-
      - TIME_NS_HI
      - RW
      - 0
-     - read: the snapshot of bits 63:32. Write: stages bits 63:32 for the next TIME_NS_LO write
+     - read: the snapshot of bits 63:32. Write: stages bits 63:32, used by every later TIME_NS_LO write until TIME_NS_HI is written again or the core is reset
    * - 0x028
      - TIME_FRAC
      - RO
@@ -409,7 +412,7 @@ All registers are 32 bits at word addresses. Unused bits read 0. Writes to read-
      - LOADS
      - RO
      - 0
-     - time loads applied, from the time-distribution port and from software
+     - time loads applied, from the time-distribution port and from software. A load and a software time write in one ``clk`` cycle count once
 
 STATUS bit 0 is held on the ``ahb_hclk`` side. It is set in every ``ahb_hclk`` cycle in which the register crossing's reset is asserted there, so it reads 1 after power-on, after every core reset and after every AHB reset, until software clears it. The AHB side cannot tell whether the core was reset while it was itself in reset, so an AHB reset alone sets the bit too. READY is ENABLE and TIME_LOADED and INIT_DONE. TIME_LOADED rises at the first time load or software time write after a core reset.
 
@@ -421,7 +424,7 @@ After a core reset the block holds nothing, its registers and counters are at th
 Parity errors
 ~~~~~~~~~~~~~
 
-Every record, table entry and overflow entry carries parity. A next pointer is checked one cycle after it has been followed, and a record is released only after the pointer that led to it has checked. On a parity error in a list, the walk ends, the slot is cleared, PARITY_ERROR counts the error and RECORDS_LOST counts the records of the list that had not been released. No descriptor is released twice or early because of a parity error, and the lane goes on with its next slot. A parity error on a free-list pop drops the rest of the free list, and the records in it are counted as lost.
+Every record, table entry and overflow entry carries parity. A next pointer is checked one cycle after it has been followed, and a record is released only after the pointer that led to it has checked. On a parity error in a list, the walk ends, the slot is cleared, PARITY_ERROR counts the error and RECORDS_LOST counts the records of the list that had not been released. The record whose half A fails its check is one of them, since its handle is in that word. No descriptor is released twice or early because of a parity error, and the lane goes on with its next slot. A parity error on a free-list pop drops the rest of the free list, and the records in it are counted as lost. Lost records return to their bank only at a core reset, so until then the bank holds that many fewer.
 
 Resets of one domain
 --------------------
@@ -438,4 +441,4 @@ Resets of one domain
    * - ``ts_rst_n``
      - No step or load is applied while it is asserted, none is made up when it ends, and the timer keeps running on its increment.
 
-An access in the first cycle after a reset ends is refused, never half done. ``enq_ready`` is still low after ``rst_n``, because the block is disabled. An AHB transfer in the first ``ahb_hclk`` cycles after ``ahb_hresetn`` or ``rst_n`` ends gets an ERROR response until the register crossing is out of reset, a few cycles later, and is answered normally from then on. A step or load in the first four ``ts_clk`` cycles after ``ts_rst_n`` ends is dropped, because the crossing's own reset is released only then.
+An access in the first cycle after a reset ends is refused, never half done. ``enq_ready`` is still low after ``rst_n``, because the block is disabled. An AHB transfer whose address phase is sampled at one of the first 6 ``ahb_hclk`` edges after ``ahb_hresetn`` rises, or at one of the first 4 or 5 after ``rst_n`` rises (depending on the phase of the two clocks), gets an ERROR response while the register crossing comes out of reset. Later transfers are answered normally. A step or load in the first four ``ts_clk`` cycles after ``ts_rst_n`` ends is dropped, because the crossing's own reset is released only then.

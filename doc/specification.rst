@@ -141,7 +141,7 @@ Every test of a departure time is a signed difference modulo 2^48, and slot and 
    * - horizon
      - W plus HORIZON minus the departure time, modulo 2^48, is below 2^47
 
-A departure time 2^47 ns or more ahead of W counts as past and is due. HORIZON is a 32-bit register, so the horizon stays below 2^32 ns, far inside 2^47 ns. Level 0 takes nothing while all the slots within its reach have ended, which happens when a lane lags by a full turn. Any descriptor for those slots is due then, and the test keeps a departure time close to 2^47 ns ahead, whose slot counts as behind the lane modulo 2^42, out of level 0.
+A departure time more than 2^47 ns ahead of W counts as past and is due. HORIZON is a 32-bit register, so the horizon stays below 2^32 ns, far inside 2^47 ns. Level 0 takes nothing while all the slots within its reach have ended, which happens when a lane lags by a full turn. Any descriptor for those slots is due then, and the test keeps a departure time close to 2^47 ns ahead, whose slot counts as behind the lane modulo 2^42, out of level 0.
 
 .. list-table:: Wheel levels
    :header-rows: 1
@@ -184,7 +184,7 @@ The overflow table is a ring of 256 entries in enqueue order, oldest at the head
 
 The table is rescanned at each level-1 turn of either bank, and no cascade starts while a rescan is waiting or running. The first pass walks the ring from the newest entry to the oldest and classifies each entry again against W and the reach of its bank. An entry within level-0 or level-1 reach is linked at the front of its slot's list. All overflow entries of one period were enqueued before any descriptor of that period could enter the wheel directly, because the level-1 reach only moves forward. Linking newest first at the front therefore leaves every slot in enqueue order, with the overflow entries ahead of the descriptors that entered it directly. Entries that stay are moved towards the tail behind the newest one, so that the ring stays in one piece while stores go on at the tail.
 
-An entry that is already due when the first pass reads it, or is now past the horizon, stays in the ring. When the first pass has found such an entry, a second pass walks the ring from the oldest entry to the newest and releases each of them to its lane, so that they leave in enqueue order. Stores wait in the store queue during the second pass. An entry with a parity error is dropped in either pass and counted in PARITY_ERROR and RECORDS_LOST.
+An entry that is already due when the first pass reads it, or is within neither reach and past the horizon, stays in the ring. When the first pass has found such an entry, a second pass walks the ring from the oldest entry to the newest, classifies each entry again and releases those that are due or within neither reach and past the horizon, so that they leave in enqueue order. Stores wait in the store queue during the second pass. An entry with a parity error is dropped in either pass and counted in PARITY_ERROR and RECORDS_LOST.
 
 .. list-table:: Rescan passes
    :header-rows: 1
@@ -198,9 +198,9 @@ An entry that is already due when the first pass reads it, or is now past the ho
      - newest to oldest
      - within level-0 or level-1 reach, linked at the front of their list
      - go on
-   * - second, only after a due entry
+   * - second, only after the first pass has kept a due or past-horizon entry
      - oldest to newest
-     - due or past the horizon, released to the lane
+     - due (status 0), or within neither reach and past the horizon (status 2), released to the lane
      - wait in the store queue
 
 Pipelines and queues
