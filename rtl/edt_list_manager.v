@@ -2,6 +2,7 @@ module edt_list_manager (
   input  wire         clk,
   input  wire         rst_n,
   input  wire [41:0]  wheel_slot,
+  input  wire         slot_tick,
   input  wire         inject_link,
   input  wire         inject_free,
 
@@ -20,7 +21,9 @@ module edt_list_manager (
   input  wire [19:0]  insert_handle,
   input  wire [13:0]  insert_length,
   output wire         insert_room,
-  output wire         insert_pending,
+  output wire [2:0]   insert_wait,
+  output wire [2:0]   insert_granted,
+  output wire         insert_leaving,
   output wire         level1_pending,
   output wire         record_ok,
 
@@ -1017,7 +1020,33 @@ module edt_list_manager (
   end
 
   assign level1_pending = (level1_count != 3'd0);
-  assign insert_pending = (insert_count != 3'd0) || (r_valid && (r_op == OP_INSERT));
+
+  // Only an insert classified before the latest slot boundary can find its
+  // slot ended at the grant, so a due descriptor waits for those alone. The
+  // lane holds it until the grant count reaches insert_wait, and for one more
+  // cycle while a direct release of an insert is in R.
+  reg  [2:0] entered_count;
+  reg  [2:0] granted_count;
+  reg  [2:0] older_end;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      entered_count <= 3'd0;
+      granted_count <= 3'd0;
+      older_end <= 3'd0;
+    end else begin
+      entered_count <= entered_count + {2'd0, insert_valid};
+      granted_count <= granted_count + {2'd0, do_insert};
+      if (slot_tick)
+        older_end <= entered_count;
+      else if (older_end == granted_count)
+        older_end <= granted_count + {2'd0, do_insert};
+    end
+  end
+
+  assign insert_wait = slot_tick ? entered_count : older_end;
+  assign insert_granted = granted_count;
+  assign insert_leaving = r_valid && r_direct && (r_op == OP_INSERT);
   assign link_busy = (link_count != 4'd0) || (r_valid && ((r_op == OP_LINK) || (r_op == OP_REMAINDER)));
 
   // events

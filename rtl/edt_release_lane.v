@@ -42,7 +42,9 @@ module edt_release_lane #(
   input  wire [30:0]  direct_time,
   input  wire [1:0]   direct_status,
   output wire         direct_pop,
-  input  wire         insert_pending,
+  input  wire [2:0]   insert_wait,
+  input  wire [2:0]   insert_granted,
+  input  wire         insert_leaving,
 
   input  wire         due_valid,
   input  wire [9:0]   due_queue,
@@ -177,22 +179,44 @@ module edt_release_lane #(
   assign walk_request = pending;
   assign walk_slot = pending_slot[7:0];
 
-  // due work waits until no ended slot is left to walk and no insert
-  // classified ahead of it is still queued
   wire walk_idle = clean && !pending && !walk_busy;
-  wire due_idle = walk_idle && !insert_pending;
 
   // due queue
 
   reg  [76:0] due_fifo [0:7];
+  reg  [2:0]  due_wait [0:7];
+  reg  [7:0]  due_clear;
   reg  [2:0]  due_read;
   reg  [2:0]  due_write;
   reg  [3:0]  due_count;
   wire        due_pop;
 
   always @(posedge clk) begin
-    if (due_valid)
+    if (due_valid) begin
       due_fifo[due_write] <= {due_status, due_time, due_queue, due_handle, due_length};
+      due_wait[due_write] <= insert_wait;
+    end
+  end
+
+  // An entry is clear once the inserts it waits for have been granted. The
+  // grant count steps by one at most, so each entry compares for equality
+  // and then keeps the result.
+  wire [7:0] due_through;
+  wire [7:0] due_written = due_valid ? (8'd1 << due_write) : 8'd0;
+  wire       fresh_clear = (insert_wait == insert_granted);
+
+  genvar e;
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : due_entry
+      assign due_through[e] = due_clear[e] || (due_wait[e] == insert_granted);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      due_clear <= 8'd0;
+    else
+      due_clear <= (due_through & ~due_written) | (fresh_clear ? due_written : 8'd0);
   end
 
   always @(posedge clk) begin
@@ -215,6 +239,10 @@ module edt_release_lane #(
   wire [76:0] due_head = due_fifo[due_read];
   wire [1:0]  head_status = due_head[76:75];
   assign due_room = (due_count != 4'd8);
+
+  // due work waits until no ended slot is left to walk and no insert
+  // classified ahead of it can still be released directly
+  wire due_idle = walk_idle && due_through[due_read] && !insert_leaving;
 
   // stage 1: pick walk record, direct release or due work; order-check read
 

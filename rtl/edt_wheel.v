@@ -335,8 +335,12 @@ module edt_wheel #(
   wire         record_ok1;
   wire         insert_room0;
   wire         insert_room1;
-  wire         insert_pending0;
-  wire         insert_pending1;
+  wire [2:0]   insert_wait0;
+  wire [2:0]   insert_wait1;
+  wire [2:0]   insert_granted0;
+  wire [2:0]   insert_granted1;
+  wire         insert_leaving0;
+  wire         insert_leaving1;
   wire         due_room0;
   wire         due_room1;
   wire         overflow_room;
@@ -463,6 +467,7 @@ module edt_wheel #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .wheel_slot        (wheel_slot),
+    .slot_tick         (slot_tick),
     .inject_link       (cfg_inject[0]),
     .inject_free       (cfg_inject[2]),
     .l0_map            (l0_map0),
@@ -479,7 +484,9 @@ module edt_wheel #(
     .insert_handle     (item_handle),
     .insert_length     (item_length),
     .insert_room       (insert_room0),
-    .insert_pending    (insert_pending0),
+    .insert_wait       (insert_wait0),
+    .insert_granted    (insert_granted0),
+    .insert_leaving    (insert_leaving0),
     .level1_pending    (level1_pending0),
     .record_ok         (record_ok0),
     .link_valid        (link_valid0),
@@ -570,7 +577,9 @@ module edt_wheel #(
     .direct_time    (direct_time0),
     .direct_status  (direct_status0),
     .direct_pop     (direct_pop0),
-    .insert_pending (insert_pending0),
+    .insert_wait    (insert_wait0),
+    .insert_granted (insert_granted0),
+    .insert_leaving (insert_leaving0),
     .due_valid      (due_valid0),
     .due_queue      (item_queue),
     .due_handle     (item_handle),
@@ -650,6 +659,7 @@ module edt_wheel #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .wheel_slot        (wheel_slot),
+    .slot_tick         (slot_tick),
     .inject_link       (cfg_inject[1]),
     .inject_free       (cfg_inject[3]),
     .l0_map            (l0_map1),
@@ -666,7 +676,9 @@ module edt_wheel #(
     .insert_handle     (item_handle),
     .insert_length     (item_length),
     .insert_room       (insert_room1),
-    .insert_pending    (insert_pending1),
+    .insert_wait       (insert_wait1),
+    .insert_granted    (insert_granted1),
+    .insert_leaving    (insert_leaving1),
     .level1_pending    (level1_pending1),
     .record_ok         (record_ok1),
     .link_valid        (link_valid1),
@@ -757,7 +769,9 @@ module edt_wheel #(
     .direct_time    (direct_time1),
     .direct_status  (direct_status1),
     .direct_pop     (direct_pop1),
-    .insert_pending (insert_pending1),
+    .insert_wait    (insert_wait1),
+    .insert_granted (insert_granted1),
+    .insert_leaving (insert_leaving1),
     .due_valid      (due_valid1),
     .due_queue      (item_queue),
     .due_handle     (item_handle),
