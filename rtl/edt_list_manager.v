@@ -260,6 +260,9 @@ module edt_list_manager (
   localparam [RECYCLE_BITS:0] RECYCLE_FULL = 1 << RECYCLE_BITS;
   localparam [RECYCLE_BITS:0] PUSH_LEVEL = RECYCLE_FULL;
   localparam [RECYCLE_BITS:0] REFILL_LEVEL = 3;
+  // a walk record is freed in E while a step or link may reserve an entry in
+  // A, so the walk leaves that entry to the reservation
+  localparam [RECYCLE_BITS:0] WALK_LEVEL = RECYCLE_FULL - 1;
 
   reg  [10:0] recycle [0:RECYCLE_FULL-1];
   reg  [RECYCLE_BITS-1:0] recycle_read;
@@ -272,6 +275,14 @@ module edt_list_manager (
   reg  [12:0] unreserved;
 
   wire [10:0] recycle_head = recycle[recycle_read];
+
+  // Records freed by a lane walk while the FIFO is full are collected as a
+  // chain. They stay linked through their own half A, and one half-A write at
+  // the chain tail splices the chain onto the free list.
+  reg         chain_valid;
+  reg  [10:0] chain_head;
+  reg  [10:0] chain_tail;
+  reg  [11:0] chain_length;
 
   // remainder list of the cascade
   reg         rem_valid;
@@ -304,7 +315,7 @@ module edt_list_manager (
   wire t1_block;
 
   wire        lane_step_in_r = r_valid && (r_op == OP_STEP) && (r_engine == ENGINE_LANE);
-  wire [6:0]  lane_need = lane_step_in_r ? 7'd3 : 7'd2;
+  wire [6:0]  lane_need = lane_step_in_r ? 7'd2 : 7'd1;
   wire        lane_room = ({1'b0, lane_credit} >= lane_need);
   wire        free_room = (promised < RECYCLE_FULL);
 
@@ -315,7 +326,7 @@ module edt_list_manager (
   wire [41:0] insert_lead = head_time[47:6] - wheel_slot;
   wire        insert_ended = !head_level && insert_lead[41];
   wire        record_here = (recycle_count != 0) || !never_used[11];
-  wire        record_none = !record_here && (free_length == 12'd0) && !engine_active[2];
+  wire        record_none = !record_here && (free_length == 12'd0) && !engine_active[2] && !chain_valid;
   wire        from_recycle = (recycle_count != 0);
   wire [10:0] new_record = from_recycle ? recycle_head : never_used[10:0];
 
@@ -323,8 +334,8 @@ module edt_list_manager (
   wire [41:0] link_lead = link_target - wheel_slot;
   wire        link_ended = link_lead[41];
 
-  wire lane_start_ok = lane_request && !engine_active[0] && !t0_block;
-  wire lane_step_ok = engine_more[0] && lane_room && free_room;
+  wire lane_start_ok = lane_request && !engine_active[0] && !chain_valid && !t0_block;
+  wire lane_step_ok = engine_more[0] && lane_room;
 
   wire link_ok = (link_count != 4'd0) && (link_head_rem || (!t0_block && direct_room && free_room));
   wire cascade_step_ok = engine_more[1] && (({1'b0, link_count} + {1'b0, cascade_inflight}) < 5'd8);
@@ -333,15 +344,20 @@ module edt_list_manager (
   wire insert_ok = (insert_count != 3'd0) && !(head_level ? t1_block : t0_block) && direct_room
                    && (insert_ended || record_here || record_none);
 
+  // the chain is spliced once its walk is over, or earlier when the FIFO runs
+  // low with the free list empty; a push makes room for a waiting link only
+  wire chain_short = (promised <= REFILL_LEVEL) && (free_length == 12'd0);
+  wire link_waits = (link_count != 4'd0) && !link_head_rem;
   wire free_step_ok = engine_more[2] && free_room;
-  wire push_ok = !engine_active[2] && (promised >= PUSH_LEVEL) && (recycle_count != 0);
+  wire splice_ok = chain_valid && !engine_active[2] && (!engine_active[0] || chain_short);
+  wire push_ok = !engine_active[2] && (promised >= PUSH_LEVEL) && (recycle_count != 0) && link_waits;
   wire refill_ok = !engine_active[2] && (promised <= REFILL_LEVEL) && (free_length != 12'd0);
 
   wire [3:0] request;
   assign request[0] = lane_start_ok | lane_step_ok;
   assign request[1] = link_ok | cascade_step_ok | cascade_start_ok;
   assign request[2] = insert_ok;
-  assign request[3] = free_step_ok | push_ok | refill_ok;
+  assign request[3] = free_step_ok | splice_ok | push_ok | refill_ok;
 
   reg  [1:0] last_grant;
   wire [1:0] try0 = last_grant + 2'd1;
@@ -383,8 +399,9 @@ module edt_list_manager (
   wire do_cascade_start = grant[1] && !link_ok && !cascade_step_ok;
   wire do_insert = grant[2];
   wire do_free_step = grant[3] && free_step_ok;
-  wire do_push = grant[3] && !free_step_ok && push_ok;
-  wire do_refill = grant[3] && !free_step_ok && !push_ok;
+  wire do_splice = grant[3] && !free_step_ok && splice_ok;
+  wire do_push = grant[3] && !free_step_ok && !splice_ok && push_ok;
+  wire do_refill = grant[3] && !free_step_ok && !splice_ok && !push_ok;
 
   wire do_link_rem = do_link && link_head_rem;
   wire do_rem_start = do_cascade_start && cascade_remainder;
@@ -412,7 +429,7 @@ module edt_list_manager (
       r_valid <= 1'b0;
     else
       r_valid <= do_lane_start | do_lane_step | do_link | do_cascade_step | (do_cascade_start && !cascade_remainder)
-                 | do_insert | do_free_step | do_push;
+                 | do_insert | do_free_step | do_push | do_splice;
   end
 
   always @(posedge clk) begin
@@ -463,9 +480,9 @@ module edt_list_manager (
       r_last <= do_lane_step ? (engine_issued[0] + 12'd1 == engine_count[0])
               : do_cascade_step ? (engine_issued[1] + 12'd1 == engine_count[1])
               : (engine_issued[2] + 12'd1 == engine_count[2]);
-    end else if (do_push) begin
+    end else if (do_push || do_splice) begin
       r_op <= OP_PUSH;
-      r_record <= recycle_head;
+      r_record <= do_push ? recycle_head : chain_tail;
       r_link_tail <= free_head;
     end
   end
@@ -908,10 +925,17 @@ module edt_list_manager (
 
   // recycle FIFO, free list and record accounting
 
-  wire        free_from_walk = e_good && (e_engine != ENGINE_CASCADE);
+  // a lane record goes to the FIFO only while no chain is open, so that a
+  // chain holds consecutive records of one list, and not while a refill may
+  // still need room for its own steps
+  wire        lane_freed = e_good && (e_engine == ENGINE_LANE);
+  wire        refill_good = e_good && e_is_free;
+  wire        lane_to_recycle = lane_freed && !chain_valid && !engine_active[2] && (promised < WALK_LEVEL);
+  wire        lane_to_chain = lane_freed && !lane_to_recycle;
+  wire        free_from_walk = refill_good || lane_to_recycle;
   wire        free_from_link = r_valid && r_direct && (r_op == OP_LINK);
   wire [RECYCLE_BITS-1:0] second_slot = recycle_write + {{(RECYCLE_BITS-1){1'b0}}, free_from_walk};
-  wire        walk_dropped = e_valid && (e_engine != ENGINE_CASCADE) && !e_good;
+  wire        refill_dropped = e_valid && e_is_free && !e_good;
   wire        link_kept = r_valid && !r_direct && (r_op == OP_LINK);
 
   always @(posedge clk) begin
@@ -922,8 +946,9 @@ module edt_list_manager (
   end
 
   wire [RECYCLE_BITS:0] recycle_in = {{RECYCLE_BITS{1'b0}}, free_from_walk} + {{RECYCLE_BITS{1'b0}}, free_from_link};
-  wire                  promise_up = do_lane_step || do_free_step || (do_link && !link_head_rem);
-  wire [RECYCLE_BITS:0] promise_down = {{RECYCLE_BITS{1'b0}}, recycle_pop} + {{RECYCLE_BITS{1'b0}}, walk_dropped}
+  wire                  promise_granted = do_free_step || (do_link && !link_head_rem);
+  wire [RECYCLE_BITS:0] promise_up = {{RECYCLE_BITS{1'b0}}, promise_granted} + {{RECYCLE_BITS{1'b0}}, lane_to_recycle};
+  wire [RECYCLE_BITS:0] promise_down = {{RECYCLE_BITS{1'b0}}, recycle_pop} + {{RECYCLE_BITS{1'b0}}, refill_dropped}
                                        + {{RECYCLE_BITS{1'b0}}, link_kept};
 
   always @(posedge clk) begin
@@ -937,7 +962,7 @@ module edt_list_manager (
       if (recycle_pop)
         recycle_read <= recycle_read + 1'b1;
       recycle_count <= recycle_count + recycle_in - {{RECYCLE_BITS{1'b0}}, recycle_pop};
-      promised <= promised + {{RECYCLE_BITS{1'b0}}, promise_up} - promise_down;
+      promised <= promised + promise_up - promise_down;
     end
   end
 
@@ -948,7 +973,26 @@ module edt_list_manager (
       never_used <= never_used + 12'd1;
   end
 
-  wire refill_good = e_good && e_is_free;
+  // chain of freed walk records; a record freed in the cycle of a splice
+  // starts the next chain
+  always @(posedge clk) begin
+    if (!rst_n)
+      chain_valid <= 1'b0;
+    else if (do_splice || lane_to_chain)
+      chain_valid <= lane_to_chain;
+  end
+
+  always @(posedge clk) begin
+    if (lane_to_chain) begin
+      if (do_splice || !chain_valid) begin
+        chain_head <= e_address;
+        chain_length <= 12'd1;
+      end else begin
+        chain_length <= chain_length + 12'd1;
+      end
+      chain_tail <= e_address;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -959,6 +1003,9 @@ module edt_list_manager (
     end else if (do_push) begin
       free_head <= recycle_head;
       free_length <= free_length + 12'd1;
+    end else if (do_splice) begin
+      free_head <= chain_head;
+      free_length <= free_length + chain_length;
     end else if (refill_good) begin
       free_head <= e_next;
       free_length <= free_length - 12'd1;
@@ -966,7 +1013,6 @@ module edt_list_manager (
   end
 
   // records not yet promised to a classified insert
-  wire        lane_freed = e_good && (e_engine == ENGINE_LANE);
   wire        insert_released = r_valid && r_direct && (r_op == OP_INSERT);
   wire [12:0] unreserved_up = {12'd0, lane_freed} + {12'd0, free_from_link} + {12'd0, insert_released};
   wire [12:0] unreserved_down = {12'd0, insert_valid} + (engine_fail[2] ? {1'b0, free_length} : 13'd0);

@@ -256,7 +256,9 @@ module edt_release_lane #(
   wire [5:0] used = reserved - popped;
   assign credit = DEPTH - used;
 
-  wire [6:0] take_need = walk_grant ? 7'd2 : 7'd1;
+  // while a walk runs, one credit is kept for a step that the list manager
+  // may grant in the same cycle
+  wire [6:0] take_need = 7'd1 + {6'd0, walk_grant} + {6'd0, walk_busy};
   wire       can_take = !walk_valid && ({1'b0, credit} >= take_need);
   wire       direct_ok = direct_valid && (direct_status[1] || walk_idle);
   wire       due_ok = (due_count != 4'd0) && (head_status[1] || due_idle);
