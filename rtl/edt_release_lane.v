@@ -365,19 +365,20 @@ module edt_release_lane #(
     end
   end
 
-  // output register; rel_ready only enables it and moves the read pointer
+  // output register; rel_ready only enables it and moves the read pointer,
+  // and a new entry is loaded only while the block is active
 
   reg        out_valid;
   reg [45:0] out_entry;
   wire       stage_empty = (written == popped);
-  wire       out_load = out_valid ? rel_ready : active;
-  wire       out_pop = out_load && !stage_empty;
+  wire       out_free = !out_valid || rel_ready;
+  wire       out_pop = out_free && active && !stage_empty;
 
   always @(posedge clk) begin
     if (!rst_n)
       out_valid <= 1'b0;
-    else if (out_load)
-      out_valid <= !stage_empty;
+    else if (out_free)
+      out_valid <= out_pop;
   end
 
   always @(posedge clk) begin
