@@ -183,7 +183,7 @@ module edt_enqueue (
   assign item_level = level1;
   assign item_status = due ? 2'd0 : reject_horizon ? 2'd2 : 2'd3;
 
-  // events
+  // events; a status-3 reject counts in REJECT_FULL alone
 
   wire port_advance = main_take;
 
@@ -199,8 +199,8 @@ module edt_enqueue (
     end else begin
       ev_enq_accepted <= accept;
       ev_enq_due <= port_advance && due;
-      ev_enq_level0 <= port_advance && level0;
-      ev_enq_level1 <= port_advance && level1;
+      ev_enq_level0 <= port_advance && level0 && records;
+      ev_enq_level1 <= port_advance && level1 && records;
       ev_enq_overflow <= port_advance && to_overflow;
       ev_reject_horizon <= advance && reject_horizon && scan_lane;
       ev_reject_full <= advance && reject_full;
