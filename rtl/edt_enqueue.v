@@ -19,7 +19,7 @@ module edt_enqueue (
   input  wire [255:0] l1_map0,
   input  wire         cascading0,
   input  wire [7:0]   cascade_index0,
-  input  wire         level1_pending0,
+  input  wire         level1_queued0,
   input  wire         record_ok0,
   input  wire         insert_room0,
   input  wire         due_room0,
@@ -29,7 +29,7 @@ module edt_enqueue (
   input  wire [255:0] l1_map1,
   input  wire         cascading1,
   input  wire [7:0]   cascade_index1,
-  input  wire         level1_pending1,
+  input  wire         level1_queued1,
   input  wire         record_ok1,
   input  wire         insert_room1,
   input  wire         due_room1,
@@ -141,8 +141,8 @@ module edt_enqueue (
   wire [33:0] gap1_bank1 = item_time[47:14] - period1;
   wire [7:0]  period_index = item_time[21:14];
 
-  wire busy1_bank0 = l1_map0[period_index] || (cascading0 && (cascade_index0 == period_index)) || level1_pending0;
-  wire busy1_bank1 = l1_map1[period_index] || (cascading1 && (cascade_index1 == period_index)) || level1_pending1;
+  wire busy1_bank0 = l1_map0[period_index] || (cascading0 && (cascade_index0 == period_index)) || level1_queued0;
+  wire busy1_bank1 = l1_map1[period_index] || (cascading1 && (cascade_index1 == period_index)) || level1_queued1;
 
   wire reach0 = bank ? (gap0_bank1[41] && past0_bank1[41]) : (gap0_bank0[41] && past0_bank0[41]);
   wire window1 = bank ? (gap1_bank1[33:8] == 26'd0) : (gap1_bank0[33:8] == 26'd0);

@@ -25,6 +25,7 @@ module edt_list_manager (
   output wire [2:0]   insert_granted,
   output wire         insert_leaving,
   output wire         level1_pending,
+  output wire         level1_queued,
   output wire         record_ok,
 
   input  wire         link_valid,
@@ -1066,6 +1067,28 @@ module edt_list_manager (
   end
 
   assign level1_pending = (level1_count != 3'd0);
+
+  // a level-1 insert for the period of the descriptor being classified is
+  // queued or in R, so that period's level-1 slot is about to be occupied
+  reg  [3:0] level1_held;
+  wire [3:0] level1_same;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      level1_held <= 4'd0;
+    else
+      level1_held <= (level1_held & ~(insert_pop ? (4'd1 << insert_read) : 4'd0))
+                     | ((insert_valid && insert_level) ? (4'd1 << insert_write) : 4'd0);
+  end
+
+  genvar q;
+  generate
+    for (q = 0; q < 4; q = q + 1) begin : level1_entry
+      assign level1_same[q] = level1_held[q] && (insert_fifo[q][65:58] == insert_time[21:14]);
+    end
+  endgenerate
+
+  assign level1_queued = (|level1_same) || (level1_done && (r_slot == insert_time[21:14]));
 
   // Only an insert classified before the latest slot boundary can find its
   // slot ended at the grant, so a due descriptor waits for those alone. The

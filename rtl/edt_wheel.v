@@ -331,6 +331,8 @@ module edt_wheel #(
   wire [7:0]   cascade_index1;
   wire         level1_pending0;
   wire         level1_pending1;
+  wire         level1_queued0;
+  wire         level1_queued1;
   wire         record_ok0;
   wire         record_ok1;
   wire         insert_room0;
@@ -376,7 +378,7 @@ module edt_wheel #(
     .l1_map0            (l1_map0),
     .cascading0         (cascading0),
     .cascade_index0     (cascade_index0),
-    .level1_pending0    (level1_pending0),
+    .level1_queued0     (level1_queued0),
     .record_ok0         (record_ok0),
     .insert_room0       (insert_room0),
     .due_room0          (due_room0),
@@ -385,7 +387,7 @@ module edt_wheel #(
     .l1_map1            (l1_map1),
     .cascading1         (cascading1),
     .cascade_index1     (cascade_index1),
-    .level1_pending1    (level1_pending1),
+    .level1_queued1     (level1_queued1),
     .record_ok1         (record_ok1),
     .insert_room1       (insert_room1),
     .due_room1          (due_room1),
@@ -488,6 +490,7 @@ module edt_wheel #(
     .insert_granted    (insert_granted0),
     .insert_leaving    (insert_leaving0),
     .level1_pending    (level1_pending0),
+    .level1_queued     (level1_queued0),
     .record_ok         (record_ok0),
     .link_valid        (link_valid0),
     .link_remainder    (link_remainder0),
@@ -680,6 +683,7 @@ module edt_wheel #(
     .insert_granted    (insert_granted1),
     .insert_leaving    (insert_leaving1),
     .level1_pending    (level1_pending1),
+    .level1_queued     (level1_queued1),
     .record_ok         (record_ok1),
     .link_valid        (link_valid1),
     .link_remainder    (link_remainder1),
