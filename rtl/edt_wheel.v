@@ -331,12 +331,18 @@ module edt_wheel #(
   wire [7:0]   cascade_index1;
   wire         level1_pending0;
   wire         level1_pending1;
+  wire         level1_queued0;
+  wire         level1_queued1;
   wire         record_ok0;
   wire         record_ok1;
   wire         insert_room0;
   wire         insert_room1;
-  wire         insert_pending0;
-  wire         insert_pending1;
+  wire [2:0]   insert_wait0;
+  wire [2:0]   insert_wait1;
+  wire [2:0]   insert_granted0;
+  wire [2:0]   insert_granted1;
+  wire         insert_leaving0;
+  wire         insert_leaving1;
   wire         due_room0;
   wire         due_room1;
   wire         overflow_room;
@@ -372,7 +378,7 @@ module edt_wheel #(
     .l1_map0            (l1_map0),
     .cascading0         (cascading0),
     .cascade_index0     (cascade_index0),
-    .level1_pending0    (level1_pending0),
+    .level1_queued0     (level1_queued0),
     .record_ok0         (record_ok0),
     .insert_room0       (insert_room0),
     .due_room0          (due_room0),
@@ -381,7 +387,7 @@ module edt_wheel #(
     .l1_map1            (l1_map1),
     .cascading1         (cascading1),
     .cascade_index1     (cascade_index1),
-    .level1_pending1    (level1_pending1),
+    .level1_queued1     (level1_queued1),
     .record_ok1         (record_ok1),
     .insert_room1       (insert_room1),
     .due_room1          (due_room1),
@@ -463,6 +469,7 @@ module edt_wheel #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .wheel_slot        (wheel_slot),
+    .slot_tick         (slot_tick),
     .inject_link       (cfg_inject[0]),
     .inject_free       (cfg_inject[2]),
     .l0_map            (l0_map0),
@@ -479,8 +486,11 @@ module edt_wheel #(
     .insert_handle     (item_handle),
     .insert_length     (item_length),
     .insert_room       (insert_room0),
-    .insert_pending    (insert_pending0),
+    .insert_wait       (insert_wait0),
+    .insert_granted    (insert_granted0),
+    .insert_leaving    (insert_leaving0),
     .level1_pending    (level1_pending0),
+    .level1_queued     (level1_queued0),
     .record_ok         (record_ok0),
     .link_valid        (link_valid0),
     .link_remainder    (link_remainder0),
@@ -570,7 +580,9 @@ module edt_wheel #(
     .direct_time    (direct_time0),
     .direct_status  (direct_status0),
     .direct_pop     (direct_pop0),
-    .insert_pending (insert_pending0),
+    .insert_wait    (insert_wait0),
+    .insert_granted (insert_granted0),
+    .insert_leaving (insert_leaving0),
     .due_valid      (due_valid0),
     .due_queue      (item_queue),
     .due_handle     (item_handle),
@@ -650,6 +662,7 @@ module edt_wheel #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .wheel_slot        (wheel_slot),
+    .slot_tick         (slot_tick),
     .inject_link       (cfg_inject[1]),
     .inject_free       (cfg_inject[3]),
     .l0_map            (l0_map1),
@@ -666,8 +679,11 @@ module edt_wheel #(
     .insert_handle     (item_handle),
     .insert_length     (item_length),
     .insert_room       (insert_room1),
-    .insert_pending    (insert_pending1),
+    .insert_wait       (insert_wait1),
+    .insert_granted    (insert_granted1),
+    .insert_leaving    (insert_leaving1),
     .level1_pending    (level1_pending1),
+    .level1_queued     (level1_queued1),
     .record_ok         (record_ok1),
     .link_valid        (link_valid1),
     .link_remainder    (link_remainder1),
@@ -757,7 +773,9 @@ module edt_wheel #(
     .direct_time    (direct_time1),
     .direct_status  (direct_status1),
     .direct_pop     (direct_pop1),
-    .insert_pending (insert_pending1),
+    .insert_wait    (insert_wait1),
+    .insert_granted (insert_granted1),
+    .insert_leaving (insert_leaving1),
     .due_valid      (due_valid1),
     .due_queue      (item_queue),
     .due_handle     (item_handle),
