@@ -70,13 +70,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=due_latency,reach",
-      "+test=cascade,backpressure",
-      "+test=overflow,parity",
+      "+test=due_latency,reach,due_during_inserts",
+      "+test=cascade,backpressure,walk_rate",
+      "+test=overflow,parity,full_reject_counts",
       "+test=order,steps",
-      "+test=registers,core_reset,resets",
+      "+test=registers,core_reset,resets,disable_offers",
       "+test=empty_slot_cascade",
-      "+test=stale_level1_slot",
+      "+test=stale_level1_slot,level0_after_level1",
       "+test=time_wrap",
       "+test=crossing_reset_race",
       "+test=remainder_order",

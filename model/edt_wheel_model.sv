@@ -65,6 +65,7 @@ package edt_wheel_model_pkg;
     longint    not_before;
     bit [3:0]  status_ok;
     int        max_latency;
+    bit        plus_holds;
     int        late_cycles;
     bit        may_be_lost;
   } stim_t;
@@ -92,6 +93,8 @@ package edt_wheel_model_pkg;
     bit              full_ovf;
     bit [3:0]        status_ok;
     int              max_latency;
+    bit              plus_holds;
+    longint          holds_at_enq;
     int              late_cycles;
     bit              may_be_lost;
     bit              appeared;
@@ -196,6 +199,10 @@ package edt_wheel_model_pkg;
     longint last_jump_cycle;
     int reach_lag;
     int trace_queue;
+    int stage_depth;
+
+    // cycles with enq_ready low, which hold the port register
+    longint port_holds;
 
     // last TIME_NS_LO read, for the snapshot registers
     bit [63:0] snap_ns;
@@ -217,6 +224,8 @@ package edt_wheel_model_pkg;
       last_jump_cycle = -1000000;
       reach_lag = 300;
       trace_queue = -1;
+      stage_depth = STAGE_DEPTH;
+      port_holds = 0;
       cyc = 0;
       seq = 0;
       power_on();
@@ -770,8 +779,8 @@ package edt_wheel_model_pkg;
       if (lo > cnt_lo[idx]) lo = cnt_lo[idx];
       hi = cnt_hi[idx];
       if (!quiet() && idx != C_STEPS && idx != C_LOADS && idx != C_PARITY_ERROR && idx != C_RECORDS_LOST) begin
-        lo = lo - 2 * STAGE_DEPTH;
-        hi = hi + 2 * STAGE_DEPTH + 8;
+        lo = lo - 2 * stage_depth;
+        hi = hi + 2 * stage_depth + 8;
       end
     endfunction
 
@@ -868,6 +877,8 @@ package edt_wheel_model_pkg;
       d.enq_cycle = cyc;
       d.status_ok = s.status_ok;
       d.max_latency = s.max_latency;
+      d.plus_holds = s.plus_holds;
+      d.holds_at_enq = port_holds;
       d.late_cycles = s.late_cycles;
       d.may_be_lost = s.may_be_lost;
       d.appeared = 0;
@@ -1073,9 +1084,16 @@ package edt_wheel_model_pkg;
         error($sformatf("handle %0d queue %0d time %0d: status %0d, allowed mask %b (class mask %b)",
                         handle, queue, d.tdep, status, allowed, d.mask));
 
-      if (d.max_latency >= 0 && cyc - d.enq_cycle > d.max_latency)
-        error($sformatf("handle %0d (time %0d, W about %0d at enqueue): %0d cycles from enqueue to release, limit %0d",
-                        handle, d.tdep, d.wlo_enq, cyc - d.enq_cycle, d.max_latency));
+      if (d.max_latency >= 0) begin
+        longint limit;
+        limit = d.max_latency;
+        // a port register that holds delays the descriptor in it
+        if (d.plus_holds)
+          limit += port_holds - d.holds_at_enq;
+        if (cyc - d.enq_cycle > limit)
+          error($sformatf("handle %0d (time %0d, W about %0d at enqueue): %0d cycles from enqueue to release, limit %0d with %0d cycles of enq_ready low",
+                          handle, d.tdep, d.wlo_enq, cyc - d.enq_cycle, limit, limit - d.max_latency));
+      end
 
       if (status <= 1) begin
         if (d.tdep > whi)
@@ -1141,9 +1159,9 @@ package edt_wheel_model_pkg;
         if (status == 2)
           refine(d, 5'b10000);
         else begin
-          // a full reject may or may not count in its class counter as well
+          // a full reject counts in REJECT_FULL only, not in the class it would have taken
           refine(d, 5'b01110);
-          count_mask(d.mask, -1, 0);
+          count_mask(d.mask, -1, 1);
           cnt_lo[C_REJECT_FULL]++;
           cnt_hi[C_REJECT_FULL]++;
         end

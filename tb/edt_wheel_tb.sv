@@ -114,6 +114,8 @@ module edt_wheel_tb;
 
   string   test_name = "workload";
   bit      verbose = 0;
+  // a build with another STAGE_DEPTH is run with +stage_depth
+  int      stage_depth = STAGE_DEPTH;
   longint  seed = 1;
   realtime watchdog_ns = 100_000.0;
   realtime test_start_ns = 0;
@@ -240,7 +242,7 @@ module edt_wheel_tb;
     if (recent_take[lane].size() < 25)
       return;
     rate = real'(recent_take[lane].size() - 1) / real'(recent_take[lane][$] - recent_take[lane][0]);
-    need = int'($floor(real'(len < STAGE_DEPTH ? len : STAGE_DEPTH) * rate));
+    need = int'($floor(real'(len < stage_depth ? len : stage_depth) * rate));
     if (need < 1) need = 1;
     bubble_need[lane] = -len;
     bubble_total[lane] = need;
@@ -276,6 +278,9 @@ module edt_wheel_tb;
   int     enq_stall_max = 0;
   bit     log_taken = 0;
   edt_desc taken_log[$];
+  bit     log_take_cycles = 0;
+  longint take_cycles[2][$];
+  int     offers[2] = '{0, 0};
 
   function automatic bit ready_possible();
     if (!rst_n || m.in_core_reset)
@@ -294,9 +299,13 @@ module edt_wheel_tb;
     data = {q, h, len, st};
     if (held[l] && (!v || data != held_data[l]))
       m.error($sformatf("lane %0d dropped or changed an offer that was not taken (handle %0d)", l, held_data[l][35:16]));
-    if (v && !(held[l] && data == held_data[l]))
+    if (v && !(held[l] && data == held_data[l])) begin
+      offers[l]++;
       m.appear(l, q, h, len, st);
+    end
     if (v && r) begin
+      if (log_take_cycles)
+        take_cycles[l].push_back(m.cyc);
       recent_take[l].push_back(m.cyc);
       if (recent_take[l].size() > 25)
         void'(recent_take[l].pop_front());
@@ -336,9 +345,12 @@ module edt_wheel_tb;
       enq_taken = 0;
     end else begin
       core_reset_edges = 0;
-      if (!ready_possible() && (enq_ready || rel0_valid || rel1_valid))
+      // an offer made before ENABLE was cleared stays until it is taken
+      if (!ready_possible() && (enq_ready || (rel0_valid && !held[0]) || (rel1_valid && !held[1])))
         m.error($sformatf("block not ready yet but enq_ready %0b rel0_valid %0b rel1_valid %0b",
                           enq_ready, rel0_valid, rel1_valid));
+      if (!enq_ready)
+        m.port_holds++;
       if (enq_valid && !enq_ready) begin
         enq_stall_run++;
         if (enq_stall_run > enq_stall_max)
@@ -711,6 +723,7 @@ module edt_wheel_tb;
     s.not_before = 0;
     s.status_ok = 0;
     s.max_latency = -1;
+    s.plus_holds = 0;
     s.late_cycles = -1;
     s.may_be_lost = 0;
     return s;
@@ -962,6 +975,9 @@ module edt_wheel_tb;
       m.last_jump_cycle = -1000000;
       log_taken = 0;
       taken_log.delete();
+      log_take_cycles = 0;
+      take_cycles[0].delete();
+      take_cycles[1].delete();
       @(negedge clk);
       core_reset_on();
       ahb_hresetn = 0;
@@ -1004,6 +1020,8 @@ module edt_wheel_tb;
     split_names(test_name, names);
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("trace_queue=%d", m.trace_queue)) ;
+    if ($value$plusargs("stage_depth=%d", stage_depth)) ;
+    m.stage_depth = stage_depth;
     verbose = $test$plusargs("verbose");
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     for (int i = 0; i < 8; i++) v = rnd();
@@ -1055,6 +1073,11 @@ module edt_wheel_tb;
         "overflow_order":      seq.test_overflow_order();
         "overflow_append":     seq.test_overflow_append();
         "overflow_due":        seq.test_overflow_due();
+        "due_during_inserts":  seq.test_due_during_inserts();
+        "walk_rate":           seq.test_walk_rate();
+        "disable_offers":      seq.test_disable_offers();
+        "full_reject_counts":  seq.test_full_reject_counts();
+        "level0_after_level1": seq.test_level0_after_level1();
         default: m.error($sformatf("unknown test %s", test_name));
       endcase
       seq.end_test(errors_before, enq_before, released_before, ahb_before, cycle_before);

@@ -354,7 +354,7 @@
     wait_sent();
     wait_until_w(slot_last(st));
 
-    // holds of STAGE_DEPTH cycles and others, at different points of each walk; 50
+    // holds of the staging depth and others, at different points of each walk; 50
     // handshakes between holds keep the burst after one out of the rate seen by the next
     holds = '{16, 8, 16, 1, 17, 30, 16};
     fork
@@ -362,7 +362,7 @@
         foreach (holds[i]) begin
           wait_releases(0, 50);
           hold_request[0] = holds[i];
-          cycles(holds[i] + STAGE_DEPTH + 2);
+          cycles(holds[i] + stage_depth + 2);
         end
       end
       begin
@@ -370,7 +370,7 @@
         foreach (holds[i]) begin
           wait_releases(1, 53);
           hold_request[1] = holds[6 - i];
-          cycles(holds[6 - i] + STAGE_DEPTH + 2);
+          cycles(holds[6 - i] + stage_depth + 2);
         end
       end
     join
@@ -1950,4 +1950,268 @@
     wait_until_w(w + 11_100_000, 120_000);
     wait_drain(20000);
     check_enqueue_order(jump, due_count);
+  endtask
+
+  // Due descriptors among inserts to their own bank at one a cycle, with the time
+  // stopped so that no slot ends. Each due descriptor is offered within 6 cycles of
+  // its handshake, plus the cycles in which the port register holds.
+  task test_due_during_inserts();
+    longint unsigned t0, w, p;
+    stim_t s;
+    watchdog_ns = 60_000;
+    t0 = 64'd45_678 * PERIOD_NS + 10 * SLOT_NS + 21;
+    setup(0, 0, 1000, 32'd50_000_000, 128, t0);
+    w = m.now_ns();
+    p = period_start(w);
+
+    // level-0 inserts on bank 0, then level-1 inserts on bank 1
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int i = 0; i < ((bank == 0) ? 400 : 160); i++) begin
+        if (bank == 0)
+          s = mk(queue_on(0), w + urand(100, 15_000));
+        else
+          s = mk(queue_on(1), p + urand(2, 5) * PERIOD_NS + urand(0, PERIOD_NS - 1));
+        s.status_ok = 4'b0011;
+        push(s);
+        if (i % 16 == 15) begin
+          s = mk(queue_on(bank), w - urand(0, 1000));
+          s.status_ok = 4'b0011;
+          s.max_latency = 6;
+          s.plus_holds = 1;
+          push(s);
+        end
+      end
+      wait_sent();
+      cycles(20);
+    end
+
+    // the time moved past every slot, so the inserted descriptors leave
+    ts_load(p + 6 * PERIOD_NS);
+    wait_drain();
+  endtask
+
+  // a list of 300 records in one slot of each bank, walked one record a cycle
+  task test_walk_rate();
+    longint unsigned t0, st;
+    longint first, last;
+    stim_t s;
+    watchdog_ns = 40_000;
+    t0 = 64'd13_131 * PERIOD_NS + 50 * SLOT_NS + 3;
+    setup(1, INCR_FRAC_805, 1000, 32'd50_000_000, 128, t0);
+
+    for (int lane = 0; lane < 2; lane++) begin
+      st = slot_start(m.now_ns()) + 16 * SLOT_NS;
+      for (int i = 0; i < 300; i++) begin
+        s = mk(queue_on(lane), st + urand(0, 63));
+        s.status_ok = 4'b0011;
+        push(s);
+      end
+      wait_sent();
+      if (m.whi >= slot_last(st))
+        m.error($sformatf("bench: slot %0d ended before its list was sent", st));
+      take_cycles[lane].delete();
+      log_take_cycles = 1;
+      wait_until_w(slot_last(st));
+      wait_drain();
+      log_take_cycles = 0;
+
+      if (take_cycles[lane].size() != 300)
+        m.error($sformatf("lane %0d: %0d records taken from the walk, expected 300", lane, take_cycles[lane].size()));
+      else begin
+        first = take_cycles[lane][0];
+        last = take_cycles[lane][$];
+        if (verbose)
+          $display("lane %0d: 300 records in %0d cycles", lane, last - first + 1);
+        if (last - first + 1 != 300)
+          m.error($sformatf("lane %0d walked 300 records of one slot in %0d cycles, %0.2f a cycle, expected one a cycle",
+                            lane, last - first + 1, 300.0 / real'(last - first + 1)));
+      end
+    end
+  endtask
+
+  // Both lanes hold due descriptors in their due queues and staging buffers, with one
+  // on each port, when ENABLE is cleared. The offer on the port leaves once relN_ready
+  // returns, and no other follows until ENABLE is set again.
+  task test_disable_offers();
+    longint unsigned t0;
+    int taken[2], offered[2];
+    bit reported[2];
+    int n, accepted;
+    stim_t s;
+    watchdog_ns = 40_000;
+    t0 = 64'd31_415 * PERIOD_NS + 70 * SLOT_NS + 11;
+    setup(1, INCR_FRAC_805, 1000, 32'd50_000_000, 128, t0);
+
+    // the lanes held until the port register holds
+    accepted = int'(enq_count);
+    hold_until = '{m.cyc + 1_000_000, m.cyc + 1_000_000};
+    for (int i = 0; i < 4 * stage_depth + 40; i++) begin
+      s = mk_rel(queue_on(i % 2), -longint'(m.tol_ns() + 2 + urand(0, 500)));
+      s.status_ok = 4'b0011;
+      push(s);
+    end
+    n = 0;
+    while (enq_stall_run < 16 && n < 2000) begin
+      @(posedge clk);
+      n++;
+    end
+    if (!rel0_valid || !rel1_valid || enq_stall_run < 16)
+      m.error($sformatf("bench: the lanes did not fill (rel0_valid %0b rel1_valid %0b, enq_ready low for %0d cycles)",
+                        rel0_valid, rel1_valid, enq_stall_run));
+    if (verbose)
+      $display("disable_offers: %0d accepted before ENABLE was cleared", int'(enq_count) - accepted);
+
+    wr(A_CONTROL, 0);
+    cycles(20);
+    for (int l = 0; l < 2; l++) begin
+      taken[l] = m.rel_count[l];
+      offered[l] = offers[l];
+    end
+    hold_until = '{0, 0};
+    reported = '{0, 0};
+    // the monitor has counted each edge by the falling edge after it
+    for (int c = 1; c <= 60; c++) begin
+      @(negedge clk);
+      for (int l = 0; l < 2; l++)
+        if (!reported[l] && offers[l] != offered[l]) begin
+          m.error($sformatf("lane %0d: a new offer %0d cycles after relN_ready rose with ENABLE 0", l, c));
+          reported[l] = 1;
+        end
+    end
+    for (int l = 0; l < 2; l++) begin
+      taken[l] = m.rel_count[l] - taken[l];
+      offered[l] = offers[l] - offered[l];
+      if (taken[l] != 1 || offered[l] != 0)
+        m.error($sformatf("lane %0d: %0d taken and %0d new offers with ENABLE 0, expected the one on the port and none",
+                          l, taken[l], offered[l]));
+    end
+
+    wr(A_CONTROL, 1);
+    wait_drain();
+  endtask
+
+  // A full bank and a full overflow table, each ten descriptors over, with the time
+  // stopped. Every status-3 reject counts in REJECT_FULL only.
+  task test_full_reject_counts();
+    longint unsigned t0, p;
+    int counter[7];
+    int expected[7];
+    bit [31:0] v;
+    int n;
+    stim_t s;
+    watchdog_ns = 60_000;
+    t0 = 64'd27_182 * PERIOD_NS + 10 * SLOT_NS + 5;
+    setup(0, 0, 1000, 32'd12_000_000, 128, t0);
+    p = period_start(t0);
+
+    // level 1 on bank 0, then overflow on both banks
+    for (int i = 0; i < RECORDS + 10; i++) begin
+      s = mk(queue_on(0), p + urand(2, 5) * PERIOD_NS + urand(0, PERIOD_NS - 1));
+      s.status_ok = (i < RECORDS) ? 4'b0011 : 4'b1000;
+      push(s);
+    end
+    for (int i = 0; i < OVERFLOW_ENTRIES + 10; i++) begin
+      s = mk(any_queue(), p + urand(260, 300) * PERIOD_NS + urand(0, PERIOD_NS - 1));
+      s.status_ok = (i < OVERFLOW_ENTRIES) ? 4'b0011 : 4'b1000;
+      push(s);
+    end
+    wait_sent();
+    n = 0;
+    while (m.outstanding_count > RECORDS + OVERFLOW_ENTRIES && n < 2000) begin
+      @(posedge clk);
+      n++;
+    end
+    cycles(40);
+
+    counter = '{C_ENQ_ACCEPTED, C_ENQ_DUE, C_ENQ_LEVEL0, C_ENQ_LEVEL1, C_ENQ_OVERFLOW, C_REJECT_HORIZON, C_REJECT_FULL};
+    expected = '{RECORDS + OVERFLOW_ENTRIES + 20, 0, 0, RECORDS, OVERFLOW_ENTRIES, 0, 20};
+    foreach (counter[i]) begin
+      rd(A_COUNTERS + 12'(4 * counter[i]), v);
+      if (v != 32'(expected[i]))
+        m.error($sformatf("counter at 0x%03x reads %0d after a full bank and a full overflow table, expected %0d",
+                          A_COUNTERS + 12'(4 * counter[i]), v, expected[i]));
+    end
+
+    // the time moved past every entry, so the wheel and the table drain
+    ts_load(p + 301 * PERIOD_NS);
+    wait_drain();
+  endtask
+
+  // A level-0 arrival one or two cycles after a level-1 arrival of its bank for a
+  // later period keeps level 0, and keeps its place ahead of a later slot of its queue.
+  task test_level0_after_level1();
+    longint unsigned t0, p, far, w;
+    bit [9:0] qx, qa, qy;
+    int banks[4], gaps[4];
+    longint apart;
+    bit [31:0] level0, level1;
+    int handle_a, handle_y, pos_a, pos_y;
+    stim_t s;
+    watchdog_ns = 60_000;
+    t0 = 64'd60_001 * PERIOD_NS + 100 * SLOT_NS + 20;
+    setup(0, 0, 1000, 32'd50_000_000, 30, t0);
+    p = period_start(t0);
+    far = t0 + 1_228_884;
+
+    // pairs: X 75 periods ahead, then A 170 slots ahead 0 or 1 idle cycles later
+    banks = '{0, 1, 1, 0};
+    gaps = '{0, 1, 0, 1};
+    foreach (banks[k]) begin
+      qx = bank_queue(banks[k], 100 + 40 * k);
+      qa = bank_queue(banks[k], 120 + 40 * k);
+      s = mk(qx, far + k);
+      s.status_ok = 4'b0001;
+      push(s);
+      s = mk(qa, p + PERIOD_NS + 14 * SLOT_NS + k);
+      s.status_ok = 4'b0001;
+      s.gap = gaps[k];
+      push(s);
+      wait_sent();
+      cycles(30);
+      apart = m.waiting[qa][0].enq_cycle - m.waiting[qx][0].enq_cycle;
+      if (apart != gaps[k] + 1)
+        m.error($sformatf("bench: handshakes %0d cycles apart, expected %0d", apart, gaps[k] + 1));
+      rd(A_COUNTERS + 4 * C_ENQ_LEVEL0, level0);
+      rd(A_COUNTERS + 4 * C_ENQ_LEVEL1, level1);
+      if (level0 != 32'(k + 1) || level1 != 32'(k + 1))
+        m.error($sformatf("bank %0d, %0d idle cycles: ENQ_LEVEL0 %0d and ENQ_LEVEL1 %0d after %0d pairs, expected %0d each",
+                          banks[k], gaps[k], level0, level1, k + 1, k + 1));
+    end
+
+    // Y in slot 27 of the next period, X, then A of Y's queue in slot 26 in the cycle after X
+    qy = bank_queue(0, 300);
+    qx = bank_queue(0, 320);
+    s = mk(qy, p + PERIOD_NS + 27 * SLOT_NS + 5);
+    s.status_ok = 4'b0001;
+    push(s);
+    s = mk(qx, far + 10);
+    s.status_ok = 4'b0001;
+    push(s);
+    s = mk(qy, p + PERIOD_NS + 26 * SLOT_NS + 5);
+    s.status_ok = 4'b0001;
+    push(s);
+    wait_sent();
+    cycles(30);
+    handle_y = m.waiting[qy][0].handle;
+    handle_a = m.waiting[qy][1].handle;
+
+    // a software write moves W to slot 40 of that period
+    log_taken = 1;
+    w = p + PERIOD_NS + 40 * SLOT_NS;
+    wr(A_TIME_NS_HI, w[63:32]);
+    wr(A_TIME_NS_LO, w[31:0]);
+    cycles(300);
+    pos_a = -1;
+    pos_y = -1;
+    foreach (taken_log[i]) begin
+      if (taken_log[i].handle == handle_a) pos_a = i;
+      if (taken_log[i].handle == handle_y) pos_y = i;
+    end
+    if (pos_a < 0 || pos_y < 0 || pos_a > pos_y)
+      m.error($sformatf("queue %0d: slot 26 taken at position %0d and slot 27 at %0d, expected slot 26 first",
+                        qy, pos_a, pos_y));
+
+    // X and its kind leave 75 periods on
+    ts_load(far + 2000);
+    wait_drain();
   endtask
