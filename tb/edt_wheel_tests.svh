@@ -1964,8 +1964,8 @@
     w = m.now_ns();
     p = period_start(w);
 
-    // level-0 inserts on bank 0, then level-1 inserts on bank 1
-    for (int bank = 0; bank < 2; bank++) begin
+    // level-1 inserts on bank 1, then level-0 inserts on bank 0
+    for (int bank = 1; bank >= 0; bank--) begin
       for (int i = 0; i < ((bank == 0) ? 400 : 160); i++) begin
         if (bank == 0)
           s = mk(queue_on(0), w + urand(100, 15_000));
