@@ -1985,7 +1985,7 @@
       cycles(20);
     end
 
-    // the time moved past every slot, so the inserted descriptors leave
+    // a load past every slot drains the wheel
     ts_load(p + 6 * PERIOD_NS);
     wait_drain();
   endtask
@@ -2132,7 +2132,7 @@
                           A_COUNTERS + 12'(4 * counter[i]), v, expected[i]));
     end
 
-    // the time moved past every entry, so the wheel and the table drain
+    // a load past every entry drains the wheel and the table
     ts_load(p + 301 * PERIOD_NS);
     wait_drain();
   endtask
@@ -2211,7 +2211,7 @@
       m.error($sformatf("queue %0d: slot 26 taken at position %0d and slot 27 at %0d, expected slot 26 first",
                         qy, pos_a, pos_y));
 
-    // X and its kind leave 75 periods on
+    // a load past the level-1 arrivals
     ts_load(far + 2000);
     wait_drain();
   endtask
