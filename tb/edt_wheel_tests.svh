@@ -2139,6 +2139,7 @@
 
   // A level-0 arrival one or two cycles after a level-1 arrival of its bank for a
   // later period keeps level 0, and keeps its place ahead of a later slot of its queue.
+  // After a level-1 arrival for its own period it goes to level 1.
   task test_level0_after_level1();
     longint unsigned t0, p, far, w;
     bit [9:0] qx, qa, qy;
@@ -2210,6 +2211,28 @@
     if (pos_a < 0 || pos_y < 0 || pos_a > pos_y)
       m.error($sformatf("queue %0d: slot 26 taken at position %0d and slot 27 at %0d, expected slot 26 first",
                         qy, pos_a, pos_y));
+
+    // a level-1 arrival for the next period, then one within the level-0 reach of that period
+    for (int bank = 0; bank < 2; bank++) begin
+      qx = bank_queue(bank, 400 + 20 * bank);
+      qa = bank_queue(bank, 410 + 20 * bank);
+      s = mk(qx, w + PERIOD_NS + 60 * SLOT_NS + 7);
+      s.status_ok = 4'b0001;
+      push(s);
+      s = mk(qa, w + PERIOD_NS - 30 * SLOT_NS + 7);
+      s.status_ok = 4'b0001;
+      push(s);
+      wait_sent();
+      cycles(30);
+      apart = m.waiting[qa][0].enq_cycle - m.waiting[qx][0].enq_cycle;
+      if (apart != 1)
+        m.error($sformatf("bench: handshakes %0d cycles apart, expected 1", apart));
+      rd(A_COUNTERS + 4 * C_ENQ_LEVEL0, level0);
+      rd(A_COUNTERS + 4 * C_ENQ_LEVEL1, level1);
+      if (level0 != 6 || level1 != 32'(7 + 2 * bank))
+        m.error($sformatf("bank %0d, a level-1 insert of the same period queued: ENQ_LEVEL0 %0d and ENQ_LEVEL1 %0d, expected 6 and %0d",
+                          bank, level0, level1, 7 + 2 * bank));
+    end
 
     // a load past the level-1 arrivals
     ts_load(far + 2000);
