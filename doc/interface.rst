@@ -191,7 +191,7 @@ The queue decides the bank and the lane: the bank is the XOR of the ten queue bi
      - ``enq_time`` is not ahead of W, modulo 2^48 (see Local time and wheel time)
      - at once, on its lane
    * - level 0
-     - its 64 ns slot (``enq_time[47:6]``) is fewer than 256 slots after the bank's oldest level-0 slot not yet walked, modulo 2^42, not all of those 256 slots have ended, and the level-1 slot of its period in that bank is empty and not being cascaded. A slot is being cascaded only while the cascade walks it or holds records of it still to be linked, not merely because its period begins within the next K slots
+     - its 64 ns slot (``enq_time[47:6]``) is fewer than 256 slots after the bank's oldest level-0 slot not yet walked, modulo 2^42, not all of those 256 slots have ended, and the level-1 slot of its period in that bank is empty, has no level-1 insert still queued for it, and is not being cascaded. A slot is being cascaded only while the cascade walks it or holds records of it still to be linked, not merely because its period begins within the next K slots
      - after its slot has ended
    * - level 1
      - its 16,384 ns period (``enq_time[47:14]``) is fewer than 256 periods after the bank's oldest level-1 slot not yet cascaded, modulo 2^34
@@ -212,7 +212,7 @@ Release time
 
 No descriptor is released before W has reached its departure time. A level-0 slot is walked once it has ended, that is once W is at or past the slot's last ns, so a paced descriptor normally leaves within one slot (64 ns) plus the walk after its departure time. A link into a level-0 slot that has already ended is released directly.
 
-A due descriptor reaches its release port within 6 ``clk`` cycles of its enqueue handshake when its lane has no other work and the port register does not hold: port register, classification, order-check read, order-check write and staging write, output register.
+A due descriptor reaches its release port within 6 ``clk`` cycles of its enqueue handshake when its lane has no other work and the port register does not hold: port register, classification, order-check read, order-check write and staging write, output register. Inserts of its bank that were classified before the latest slot boundary, at most four, count as other work of its lane, since one of them can find its slot ended and be released directly ahead of it.
 
 Order
 ~~~~~

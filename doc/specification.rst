@@ -117,7 +117,7 @@ An insert from the overflow rescan goes to the front of its slot's list. It writ
 
 The bank of a queue is the XOR of its ten bits, and bank N feeds lane N. Queue numbers that differ in one bit fall in different banks. Within a lane the order-check entry is addressed by queue bits 9:1, because bit 0 follows from those nine bits and the bank, so the 512 queues of a lane map one to one onto its 512 entries.
 
-Free records come from a recycle FIFO of 16 addresses per bank, then from a counter of records never used, then from a free list linked through half A. A freed record enters the FIFO, or is pushed onto the free list with one half-A write when the FIFO is full. The free list refills the FIFO with half-A reads in idle bank cycles.
+Free records come from a recycle FIFO of 16 addresses per bank, then from a counter of records never used, then from a free list linked through half A. A freed record enters the FIFO while it has room. Once the FIFO is full, the records that a lane walk frees are kept as a chain, because each of them still points to the next through its own half A, and one half-A write at the chain's last record joins the whole chain to the head of the free list when the walk ends, or earlier when the FIFO runs low with the free list empty. A walk therefore costs no bank operation for its freed records beyond that one write. A cascade link that needs room in a full FIFO first pushes one record onto the free list with a half-A write. The free list refills the FIFO with half-A reads in idle bank cycles.
 
 Wheel operation
 ---------------
@@ -225,9 +225,9 @@ The classifier works in one stage on the port register. It compares the departur
    * - 5
      - ``relN_valid`` high
 
-The list manager of each bank runs one operation per cycle through six stages: grant and record allocation (A), table read and occupancy update (R), table data with bypass (M), element-store access and table write (X), read data and parity (D), and delivery, free or abort (E). The grant goes round robin among the lane's walk, the cascade, inserts and free-list work. Each table keeps one write held back when it meets a read, and the bypass in M takes the write in X first, then the held write, then the macro's data. The recycle FIFO holds 16 addresses with two write ports, and a freed record is pushed onto the free list only when the FIFO is full. The link queue holds 8 entries and the direct-release queue 4.
+The list manager of each bank runs one operation per cycle through six stages: grant and record allocation (A), table read and occupancy update (R), table data with bypass (M), element-store access and table write (X), read data and parity (D), and delivery, free or abort (E). The grant goes round robin among the lane's walk, the cascade, inserts and free-list work. Each table keeps one write held back when it meets a read, and the bypass in M takes the write in X first, then the held write, then the macro's data. The recycle FIFO holds 16 addresses with two write ports. The link queue holds 8 entries and the direct-release queue 4.
 
-A lane keeps one slot search in flight: it is launched, its result arrives two cycles later, and the lane acts on it in the next cycle. The lane's oldest unwalked slot moves past a slot only when that slot's walk start is granted, which is the detach. A lane is clean when no ended slot is occupied. It checks each slot that ends, and takes due descriptors and direct releases only while clean. A walk step needs two free staging credits, or three while another of its steps is in flight, so nothing is lost under back-pressure.
+A lane keeps one slot search in flight: it is launched, its result arrives two cycles later, and the lane acts on it in the next cycle. The lane's oldest unwalked slot moves past a slot only when that slot's walk start is granted, which is the detach. A lane is clean when no ended slot is occupied. It checks each slot that ends, and takes due descriptors and direct releases only while clean. A due descriptor also waits for the inserts of its bank that were classified before the latest slot boundary, at most the four of the insert queue, because such an insert can find its slot ended and be released directly ahead of it. Inserts classified after that boundary have a slot that has not ended, so it never waits for them. The list manager grants a walk step while the lane has one free staging credit, or two while another step is in its R stage, and while a walk runs the lane takes a due descriptor or a direct release only with one credit to spare. Nothing is then lost under back-pressure, and a walk runs at one record a cycle at every ``STAGE_DEPTH`` from 8 to 24.
 
 The order check indexes its two register files by the lane's queue index: bit 8 selects the file, bits 7:1 the row, and bit 0 the entry in the row. A flagged release writes nothing back, because the stored time is already the later one. The ageing sweep reads a row only in cycles in which no check is in its first two stages, at most every other cycle.
 
