@@ -337,7 +337,7 @@ All registers are 32 bits at word addresses. Unused bits read 0. Writes to read-
      - ERROR_INJECT
      - WO
      - 0
-     - a 1 arms a one-shot flip of bit 0 of the next pointer in the next half-A write of its kind: bit 0 a bank 0 list link, bit 1 a bank 1 list link, bit 2 a bank 0 free-list push, bit 3 a bank 1 free-list push. Reads 0
+     - a 1 arms a one-shot flip of bit 0 of the next pointer in the next half-A write of its kind: bit 0 a bank 0 list link, bit 1 a bank 1 list link, bit 2 a bank 0 free-list write, bit 3 a bank 1 free-list write (a push of one record, or the join of a walk's freed records to the free list). Reads 0
    * - 0x040
      - ENQ_ACCEPTED
      - RO
