@@ -6,7 +6,7 @@ The block is verified at its ports by one self-checking testbench, ``edt_wheel_t
 Model and checks
 ----------------
 
-The model bounds the local time and W from the loads, steps and increment that the bench has applied, and keeps every outstanding descriptor with the set of classes that it could still take. It checks every release: exactly once, on the lane of its bank, with its own queue, handle and length, with an allowed status, never before its departure time, and within a lateness bound for its class. It predicts the order-check flag from the observed release order and the last departure time of each queue, and it checks the per-queue order rules and their stated exceptions. In every cycle the bench checks that ``enq_ready`` and the release valids stay low until the block can be ready, that an offer is held until taken, and that the AHB slave answers OKAY with no wait state outside a transfer. Every AHB response is checked, and the counters are compared with the model at the end of every run. Where a test asks for it, the bench also keeps the order in which descriptors are taken and compares it with their enqueue order within each queue.
+The model bounds the local time and W from the loads, steps and increment that the bench has applied, and keeps every outstanding descriptor with the set of classes that it could still take. It checks every release: exactly once, on the lane of its bank, with its own queue, handle and length, with an allowed status, never before its departure time, and within a lateness bound for its class. It predicts the order-check flag from the observed release order and the last departure time of each queue, and it checks the per-queue order rules and their stated exceptions. In every cycle the bench checks that ``enq_ready`` and the release valids stay low until the block can be ready, that an offer is held until taken, and that the AHB slave answers OKAY with no wait state outside a transfer. An offer that is on a release port when ENABLE is cleared may stay there until it is taken. Every AHB response is checked, and the counters are compared with the model at the end of every run. A status-3 reject is counted in REJECT_FULL and in no class counter. Where a test asks for it, the bench also keeps the order in which descriptors are taken and compares it with their enqueue order within each queue.
 
 Handles are a one-to-one scramble of a counter over all 20 bits, and lengths and queues use all their bits, so that every descriptor bit passes the element store and the overflow table with both values.
 
@@ -25,14 +25,27 @@ Departure times have 48 bits and wrap every 2^48 ns (78.2 hours), while the loca
    * - classification
      - open until the port has been ready with no lane stalled for 8 cycles, since the class taken is not visible at the ports
    * - lateness
-     - 150 cycles plus 12 for each release on the lane since the slot ended, plus stalled cycles, and up to 3,000 cycles of catch-up after a forward jump. Stricter bounds where the specification gives one: 6 cycles for a due descriptor, one slot and 24 cycles for an insert into a slot that ends (R4).
+     - 150 cycles plus 12 for each release on the lane since the slot ended, plus stalled cycles, and up to 3,000 cycles of catch-up after a forward jump. Stricter bounds where the specification gives one: 6 cycles for a due descriptor, one slot and 24 cycles for an insert into a slot that ends (R4). In ``test=due_during_inserts`` the due bound grows by every cycle of ``enq_ready`` low since the descriptor's handshake, since a port register that holds delays the descriptor in it.
    * - no bubble after back-pressure
-     - the lane's walk rate before the hold times the shorter of the hold and ``STAGE_DEPTH``, because a walk shares its bank with free-list work
+     - the lane's take rate over its last 25 takes before the hold, times the shorter of the hold and the staging depth, because a walk shares its bank with inserts and cascade links
 
 Runs
 ----
 
-Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a test that hangs. The sign-off takes at most twelve runs, so ``+test`` may name several tests separated by commas. They run in that order, with all three domains reset between them as at power-on, and each prints a line with its own error count. The runs in ``design.json`` are ``test=workload``, ``test=due_latency,reach``, ``test=cascade,backpressure``, ``test=overflow,parity``, ``test=order,steps``, ``test=registers,core_reset,resets``, one run for each of ``test=empty_slot_cascade`` to ``test=remainder_order``, and ``test=overflow_order,overflow_append,overflow_due``.
+Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a test that hangs. The sign-off takes at most twelve runs, so ``+test`` may name several tests separated by commas. They run in that order, with all three domains reset between them as at power-on, and each prints a line with its own error count. The twelve runs in ``design.json`` are these:
+
+* ``test=workload``
+* ``test=due_latency,reach,due_during_inserts``
+* ``test=cascade,backpressure,walk_rate``
+* ``test=overflow,parity,full_reject_counts``
+* ``test=order,steps``
+* ``test=registers,core_reset,resets,disable_offers``
+* ``test=empty_slot_cascade``
+* ``test=stale_level1_slot,level0_after_level1``
+* ``test=time_wrap``
+* ``test=crossing_reset_race``
+* ``test=remainder_order``
+* ``test=overflow_order,overflow_append,overflow_due``
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +60,9 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
    * - ``test=due_latency``
      - departures from W-63 to W over every offset of a slot, each at its port within 6 cycles, with the timer stopped and running
      - R1
+   * - ``test=due_during_inserts``
+     - with the time stopped, 160 level-1 descriptors to the queues of bank 1 and then 400 level-0 descriptors to the queues of bank 0, one a cycle, with a due descriptor of the same bank after every 16th. Each due descriptor is at its port within 6 cycles of its handshake plus the cycles of ``enq_ready`` low since then.
+     -
    * - ``test=cascade``
      - 1,900 records a bank in one level-1 slot, arrivals during both cascade passes, a level-0 lead of 255 slots onto a slot being walked, a full bank
      - R2, R10
@@ -56,6 +72,9 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
    * - ``test=backpressure``
      - holds of 1 to 30 cycles on each lane during long walks with no bubble on resume, random ready on both lanes, and a bound on ``enq_ready`` low while a bank walks and takes inserts
      - R13
+   * - ``test=walk_rate``
+     - with the time running at 1.241 ns a cycle and both lanes ready, 300 level-0 descriptors of one bank in one slot, first for bank 0 and then for bank 1. Each lane takes its 300 records in 300 cycles, from its first take of the list to its last.
+     -
    * - ``test=order``
      - both lanes busy, queues in and out of time order, the stated due-passes-paced case, ORDER_FLAG counts, a time load 0.3 s and 3 s forward with the ageing sweep
      - R5, R6
@@ -65,9 +84,15 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
    * - ``test=registers``
      - reset values, every register, read-only and unmapped addresses, ERROR on other sizes and unaligned addresses, IDLE and BUSY transfers, counters after known traffic, ENABLE cleared
      -
+   * - ``test=disable_offers``
+     - both lanes held with ``relN_ready`` low while due descriptors fill their staging buffers, until ``enq_ready`` has been low for 16 cycles. CONTROL is then written 0 and ``relN_ready`` rises 20 cycles later. In the next 60 cycles each lane hands over the offer that was on its port and makes no new offer. ENABLE is then set again and the rest drains.
+     -
    * - ``test=parity``
      - a flipped next pointer mid-list in each bank and one in a free-list push, with exact PARITY_ERROR and RECORDS_LOST
      - R9
+   * - ``test=full_reject_counts``
+     - with the time stopped, 2,058 level-1 descriptors to bank 0 and then 266 overflow descriptors 260 to 300 periods ahead, so that the bank and the overflow table each get 10 more than they hold. ENQ_ACCEPTED reads 2,324, ENQ_LEVEL1 2,048, ENQ_OVERFLOW 256 and REJECT_FULL 20, and ENQ_DUE, ENQ_LEVEL0 and REJECT_HORIZON read 0.
+     -
    * - ``test=core_reset``
      - ``rst_n`` in mid-traffic with a read in flight, enqueue in the first cycles after, CORE_RESET, reprogramming, first descriptor of each queue after reset
      - R8, R6, R7
@@ -82,6 +107,9 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
      -
    * - ``test=stale_level1_slot``
      - both lanes held in a long walk of slot 249 of period J-1 until W is in slot 10 of period J, then descriptors for slots 253 to 255 of period J and slot 0 of J+1, each released in its own period
+     -
+   * - ``test=level0_after_level1``
+     - with ``K`` = 30 and every descriptor expected with status 0. On both banks, a level-0 arrival one or two cycles after a level-1 arrival of its bank for a period 75 periods ahead goes to level 0, and ENQ_LEVEL0 and ENQ_LEVEL1 each count one more. An arrival for slot 26 of the next period, one cycle after such a level-1 arrival, leaves ahead of a descriptor of its queue for slot 27 enqueued before it, once a software time write moves W to slot 40. On both banks, an arrival within the level-0 reach of a period whose level-1 insert is still queued, one cycle ahead of it, goes to level 1.
      -
    * - ``test=time_wrap``
      - a 64-bit time that crosses a wrap of bits 47:0, with due, level-0, level-1 and overflow traffic on both sides, departures 2,000 ns after a W 1,000 ns before the wrap, due descriptors one at a time within 6 cycles across it, and rejects beyond the horizon and 2^47 ns behind W
@@ -105,7 +133,7 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
 Results
 -------
 
-The figures below come from ``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants`` on the RTL of this revision, with the twelve runs listed above.
+The figures below come from ``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants --out build/signoff/verif -j 4`` on the RTL of this revision, with the twelve runs listed above. All five checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -113,19 +141,21 @@ The figures below come from ``signoff run signoff/edt_wheel.toml --only lock,des
    * - Item
      - Result
    * - runs
-     - 12 of 12 pass, 8.6 s of simulation together
+     - 12 of 12 pass, 4.5 s of simulation together
    * - paced throughput (``test=workload``)
      - 326.5 Mpps against 300
    * - due throughput (``test=workload``)
      - 612.4 Mpps against 595
    * - line coverage
-     - 99.8%, 1,101 of 1,103 lines
+     - 99.8%, 1,139 of 1,141 lines
    * - branch coverage
-     - 99.2%, 608 of 613 branches
+     - 99.2%, 627 of 632 branches
    * - mutants over all modules
      - 26 of 30 caught (86.7% against 85%), 2 more proved to change no output
    * - mutants in control logic
      - 17 of 20 caught (85% against 70%), 1 more proved to change no output
+   * - run time with ``-j 4``
+     - 299 s, of which 297 s for the mutants
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -142,18 +172,18 @@ Each survivor below was examined for a difference at the ports that the Interfac
    * - 7
      - ``edt_order_check`` of lane 0, bit 0 of the ageing pointer inverted
      - The sweep visits the same rows in another order, and every entry is still passed within the 512 cycles that the Interface chapter allows.
-   * - 11
+   * - 12
      - ``edt_sync`` of the AHB acknowledge, first-stage reset value inverted
      - The false acknowledge edge appears only in the first cycles after the crossing's reset ends, when no transfer can be waiting for it.
-   * - 12
+   * - 13
      - ``edt_reset_sync`` of the core, first stage stuck at 1
      - The core reset is released one ``clk`` edge early. Every ``clk`` output stays low until READY, which needs software and a time load, so no port shows the edge.
    * - 31
      - ``edt_cascade``, bank 1, bit 5 of the reset value of ``min_remainder`` inverted, 288 instead of 256
-     - ``min_remainder`` is read only where it is compared with ``{1'b0, record_fine[13:6]}`` (lines 161 and 179 of ``rtl/edt_cascade.v``), which is never above 255. Any value from 256 up gives the same result in both comparisons. Apart from the reset value at line 147, under the condition at line 143, the register is loaded only with 256 (line 160) or with a fine slot below its old value (line 162), so both versions take the same fine slots in the same cycles. All twelve runs also passed on a copy of the RTL with 288 as the reset value in both banks.
+     - ``min_remainder`` is read only where it is compared with ``{1'b0, record_fine[13:6]}`` (lines 161 and 179 of ``rtl/edt_cascade.v``), which is never above 255. Any value from 256 up gives the same result in both comparisons. Apart from the reset value at line 147, under the condition at line 143, the register is loaded only with 256 (line 160) or with a fine slot below its old value (line 162), so both versions take the same fine slots in the same cycles.
    * - 90
      - ``edt_cascade``, the read of ``scan_due_pass`` in its own next value at the end of a pass stuck at 0
-     - Line 308 of ``rtl/edt_cascade.v`` then loads ``due_seen`` alone, which differs only at the end of a due pass with ``due_seen`` set. ``due_seen`` is cleared as each pass starts (lines 304 and 309) and set only by ``scan_due_seen`` (line 313), which line 176 of ``rtl/edt_enqueue.v`` holds low while ``scan_due_pass`` is 1. It is therefore 0 at the end of every due pass. ``test=overflow_due`` runs the due pass, and all twelve runs passed on a copy of the RTL with this change.
+     - Line 308 of ``rtl/edt_cascade.v`` then loads ``due_seen`` alone, which differs only at the end of a due pass with ``due_seen`` set. ``due_seen`` is cleared as each pass starts (lines 304 and 309) and set only by ``scan_due_seen`` (line 313), which line 176 of ``rtl/edt_enqueue.v`` holds low while ``scan_due_pass`` is 1. It is therefore 0 at the end of every due pass, which ``test=overflow_due`` runs.
    * - 93
      - ``edt_wheel_state``, bit 12 of the reset value of ``period1``, the level-1 cursor of bank 1
      - The cursor is reloaded from the wheel time in every cycle until the first time load, and nothing reads it before then.
@@ -166,10 +196,19 @@ Four-state check
 
 ``scripts/xcheck.sh`` simulates the RTL in Icarus Verilog with four-state values, brings the block up, sends due and paced descriptors on both lanes, and fails if ``enq_ready``, a release valid, the payload of a valid release, the AHB response or ``scan_out`` is unknown after reset. The broken top in ``tests/cases/xcheck_unreset_top.v``, whose outputs come from registers that no reset reaches, makes it fail.
 
+Other staging depths
+--------------------
+
+The sign-off's bench cannot override parameters, so ``make bench-depth`` (``scripts/bench_depth.sh``) checks other staging depths on copies of the RTL. For ``STAGE_DEPTH`` 16 and 24 in turn, it sets the parameter in the copy of ``edt_wheel.v``, builds the testbench in Verilator and runs ``test=walk_rate``, ``test=backpressure`` and ``test=disable_offers`` at 1.241 ns a cycle. ``+stage_depth`` gives the depth to the bench and the model, which otherwise take the build's ``STAGE_DEPTH``. The script fails unless every run ends with ``BENCH PASS``, and ``make ci`` runs it beside the layout checks.
+
 Weaknesses
 ----------
 
-* The lateness bounds of the model are its own, beyond the 6-cycle due bound and the bound for inserts into an ending slot, so a design that is slow without losing anything can pass.
+* The lateness bounds of the model are its own, beyond the 6-cycle due bound, the bound for inserts into an ending slot and the walk rate of ``test=walk_rate``, so a design that is slow without losing anything can pass.
+* With the time running, a due descriptor that arrives just after a slot boundary waits for the inserts of its bank classified before that boundary, at most four, as the Interface chapter allows (section Release time). It can then take longer than 6 cycles plus the cycles of ``enq_ready`` low, and that wait is held only to the model's general lateness bound. ``test=due_during_inserts`` keeps the time stopped, so no slot ends among its inserts.
+* The due-latency allowance of ``test=due_during_inserts`` adds every cycle of ``enq_ready`` low after the handshake, including holds that did not delay that descriptor, so a slow due path can pass behind a hold.
+* The no-bubble check after back-pressure scales with the take rate measured before the hold, so a walk that is slow throughout passes it. Only ``test=walk_rate`` catches a slow walk.
+* ``test=walk_rate`` measures from the first take of the list to the last. The delay from the end of the slot to the first record is bounded only by the model's lateness allowance of 150 cycles.
 * Catch-up after a large forward jump is checked for order and for no early release, but only against an allowance of 3,000 cycles.
 * The split between level 0 and level 1 in the counters is checked exactly only where no cascade is near.
 * ``scan_out`` and the scan chains are not exercised by this bench. ``scripts/scan_shift.sh`` shifts a marker and a pattern through all ten chains of the gate-level netlist in Icarus, with zero-delay clocks and gates and RVT models for every Vt, so it checks the connections and the shift order but not shift timing, which the ``shift`` mode of the sign-off times.
@@ -178,3 +217,4 @@ Weaknesses
 * The model accepts a level-1 or overflow record that leaves ahead of an older one of its queue whenever both are due at its release, not only when they were due as the cascade or the rescan read them. ``test=overflow_order`` therefore catches a reorder through the status it expects, not through the order rule. ``test=overflow_append`` and ``test=overflow_due`` compare the order in which descriptors are taken with the enqueue order of each queue directly.
 * A reset of one domain alone that reaches the two flops of a synchronizer on different edges cannot occur in zero-delay simulation. ``test=crossing_reset_race`` checks the outcome at the ports only, and the race itself needs a structural check of the crossings.
 * The cascade steps through empty level-1 slots one period about every 5 cycles unless the whole level-1 map of its bank is empty, so catch-up after a forward load of many periods takes some hundreds of cycles.
+* The sign-off's mutant draws with ``--seed 2`` and ``--seed 3`` stop before drawing, because with no mutant on, the RTL as Yosys reads it fails ``test=due_latency,reach`` with ``enq_ready`` high at the second ``clk`` edge of a core reset. The cause has not been traced. The default draw, which gives the figures above, passes every run with no mutant on.
