@@ -320,44 +320,53 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
     global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
 
     # detailed route of the touched nets
-    proc route {} {
+    proc route_once {} {
       detailed_route \
         -output_drc $::env(FLOW_BUILD)/reports/6_3_eco_drc.rpt \
         -droute_end_iter 64 \
         -verbose 1
     }
-    set start [clock seconds]
-    utl::teeStringBegin
-    set failed [catch route message]
-    set log [utl::teeStringEnd]
 
-    # The router can stop with DRT-1231 on a pin of an untouched net beside a new cell.
-    # The wires of the nets that it names are then removed as well, and it runs once more.
-    if {$failed && $message eq "DRT-1231"} {
-      set stuck [dict create]
-      foreach line [split $log "\n"] {
-        if {[string match "*DRT-1231*" $line]} {
-          foreach word [regexp -all -inline {[^\s()]+} $line] {
-            set iterm [$block findITerm $word]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-              dict set stuck [[$iterm getNet] getName] [$iterm getNet]
+    # The router can stop with DRT-1231 on a pin of an untouched net beside a new cell,
+    # one pin at a time. The wires of the nets that it names are then removed as well,
+    # and it runs again, up to six times.
+    proc route {} {
+      global summary
+      set block [ord::get_db_block]
+      for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch route_once message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+          return
+        }
+        if {$message ne "DRT-1231" || $attempt == 6} {
+          error $message
+        }
+        set stuck [dict create]
+        foreach line [split $log "\n"] {
+          if {[string match "*DRT-1231*" $line]} {
+            foreach word [regexp -all -inline {[^\s()]+} $line] {
+              set iterm [$block findITerm $word]
+              if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict set stuck [[$iterm getNet] getName] [$iterm getNet]
+              }
             }
           }
         }
-      }
-      if {[dict size $stuck] == 0} {
-        error "eco: DRT-1231 names no pin of this block"
-      }
-      dict for {name net} $stuck {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
+        if {[dict size $stuck] == 0} {
+          error "eco: DRT-1231 names no pin of this block"
         }
+        dict for {name net} $stuck {
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+        lappend summary "DRT-1231 on [join [dict keys $stuck] {, }], wires removed and the route run again"
       }
-      lappend summary "DRT-1231 on [dict size $stuck] nets, their wires removed and the route run again"
-      route
-    } elseif {$failed} {
-      error $message
     }
+    set start [clock seconds]
+    route
     set minutes [expr {([clock seconds] - $start) / 60.0}]
     # Each marker is held to the written database (markers.tcl): only live ones count.
     proc judge {} {
