@@ -327,9 +327,10 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
         -verbose 1
     }
 
-    # The router can stop with DRT-1231 on a pin of an untouched net beside a new cell,
-    # one pin at a time. The wires of the nets that it names are then removed as well,
-    # and it runs again, up to six times.
+    # The router can stop with DRT-1231, one pin at a time, when the wires left around a
+    # pin of a rerouted net (in route-6, scan enable nets that the slew repair buffered)
+    # leave it no access point. The wires of every net with a pin on a cell within 2 um
+    # of the named pin are then removed as well, and it runs again, up to six times.
     proc route {} {
       global summary
       set block [ord::get_db_block]
@@ -343,26 +344,44 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
         if {$message ne "DRT-1231" || $attempt == 6} {
           error $message
         }
-        set stuck [dict create]
+        set pins {}
         foreach line [split $log "\n"] {
           if {[string match "*DRT-1231*" $line]} {
             foreach word [regexp -all -inline {[^\s()]+} $line] {
               set iterm [$block findITerm $word]
               if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                dict set stuck [[$iterm getNet] getName] [$iterm getNet]
+                lappend pins $word $iterm
               }
             }
           }
         }
-        if {[dict size $stuck] == 0} {
+        if {[llength $pins] == 0} {
           error "eco: DRT-1231 names no pin of this block"
+        }
+        set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+        set stuck [dict create]
+        foreach {name iterm} $pins {
+          set box [[$iterm getInst] getBBox]
+          foreach inst [$block getInsts] {
+            set near [$inst getBBox]
+            if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+                [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
+              continue
+            }
+            foreach pin [$inst getITerms] {
+              set net [$pin getNet]
+              if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set stuck [$net getName] $net
+              }
+            }
+          }
         }
         dict for {name net} $stuck {
           if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
           }
         }
-        lappend summary "DRT-1231 on [join [dict keys $stuck] {, }], wires removed and the route run again"
+        lappend summary "DRT-1231 on [join [dict keys $pins] {, }], wires of [dict size $stuck] nets around it removed and the route run again"
       }
     }
     set start [clock seconds]
