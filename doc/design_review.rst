@@ -69,8 +69,8 @@ Every covering run in the last column passed in the whole sign-off run of the ro
    * - R11 drop judged over every strap
      - Feeding each supply over the whole length of every M7 strap read under 1% and hid the block's real drop, which adds to the chip's.
      - lesser
-     - Revised after the first routed block. The drop was first judged with feeds only at the north and south ends of the M7 straps, and route-1 read 9.05% on VDD and 7.25% on VSS. That charged the block with the chip's own distribution across it, and no grid within 20% of the tracks of M5 to M7 can meet 3% so at the block's power. A block's drop is measured from its supply pins, so the sign-off now feeds the M7 straps over their whole length against 3%. The strap-end drop is still measured by the same check with the strap ends as sources, and the integration notes give it for a chip with no layer over the block. The grid keeps its straps.
-     - the whole sign-off run (``ir`` from the block pins) and the strap-end run of ``ir`` alone, both recorded under ``runs/``
+     - The drop is judged with the supply fed only at the north and south ends of the M7 straps, because no chip wire crosses the block on seven metals. M7 takes the kit's widest strap (0.544 um) with pairs 7.68 um apart and M6 its widest strap, so that M5, M6 and M7 carry straps on 17.3%, 17.3% and 18.3% of their tracks. The estimate from placement is about 3.3% on ``VDD``, over the limit, so the block is not signed off on the static drop and the item stands in the list of open items.
+     - the sign-off's ``ir`` check with the strap-end feed points, not yet run on a routed block of this grid
    * - R12 loop budget and band widths
      - The walk loop budget summed to more than the period once the OCV derate was applied to the wire, and the bands overran the core by 4 um with the halos outside the bank channels.
      - lesser

@@ -139,7 +139,7 @@ The north edge has no signal pin. ``VDD`` and ``VSS`` are the M7 straps, which r
 Power
 -----
 
-The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, which run the full height of the block. Each strap is 0.544 um wide, straps of one net are 8.064 um apart, and ``VDD`` and ``VSS`` alternate 4.032 um apart. In block coordinates the ``VSS`` strap centres are at x = 8.400 + 8.064 n um (n = 0 to 31) and the ``VDD`` strap centres at x = 12.432 + 8.064 n um (n = 0 to 30). These positions are those of the grid of route-1 to route-5, listed in the feed points of the strap-end drop run, and they stay while the floorplan and grid are unchanged. The chip grid must land on the straps at the north and south die edges.
+The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, which run the full height of the block. Each strap is 0.544 um wide, straps of one net are 7.680 um apart, and ``VDD`` and ``VSS`` alternate 3.840 um apart. In block coordinates the ``VSS`` strap centres are at x = 8.400 + 7.680 n um (n = 0 to 33) and the ``VDD`` strap centres at x = 12.240 + 7.680 n um (n = 0 to 32). These positions are those of the current grid and outline, and are listed as the feed points of the sign-off's drop analysis in ``signoff/edt_wheel.power.toml``. They stay while the floorplan and grid are unchanged. No chip wire crosses the block on seven metals, so the chip grid must land on the straps at the north and south die edges, and the block is fed there alone.
 
 .. list-table::
    :header-rows: 1
@@ -149,16 +149,13 @@ The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, which run the 
      - Value
      - Run
    * - power on the ``test=workload`` activity
-     - 41.6 mW, 28.6 mW of it in the macros (their Liberty clock-pin energy and the specification's fixed figure for each macro) and 13.0 mW in the standard cells
-     - sign-off of route-5
-   * - static drop from the block pins, the ``VDD`` and ``VSS`` straps fed over their whole length
-     - 0.92% (6.4 mV) on the worse rail, against the block's limit of 3%
+     - 41.6 mW, 28.6 mW of it in the macros (their Liberty clock-pin energy and the specification's fixed figure for each macro) and 13.0 mW in the standard cells, on the RTL and grid of release 1.1
      - sign-off of route-5
    * - static drop with the supply fed only at the strap ends on the north and south die edges
-     - VDD 29.6 mV (4.23%), VSS 23.6 mV (3.38%), both worst at the register file ``u_order_check0.u_last1`` in the east band
-     - ``make strap-ends`` of route-5
+     - about 3.3% on ``VDD`` and 2.6% on ``VSS``, against 3%, estimated from placement with the current grid
+     - ``runs/grid-1.rst``
 
-The block's own drop, the figure that it is signed off against, is the one from its pins. A chip that lands its grid on the straps only at the north and south die edges must add the difference between the two figures to its own budget, about 25 mV on VDD. In route-1, before each SRAM clock was gated by its access enable, the strap-end drop was 9.05% on VDD and 7.25% on VSS at 72.6 mW.
+The block is not signed off on the static drop. Route-5's sign-off analysis with these feed points, on the grid of release 1.1, read 4.23% (29.6 mV) on ``VDD`` and 3.38% (23.6 mV) on ``VSS``, worst at the register file ``u_order_check0.u_last1`` in the east band. The current grid takes the kit's widest M7 strap and close to 20% of the tracks on M5 to M7, and the estimate still exceeds 3% on ``VDD``, so the item stands in ``signoff/pending``. A chip with no layer over the block must budget this drop on top of its own.
 
 Clocks and resets
 -----------------
@@ -340,7 +337,7 @@ The views rest on the final database of the run that wrote them, on the kit's SR
 Sign-off state
 --------------
 
-The block is signed off: the sign-off run of route-5 (release 1.1), made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The measured figures of the routed block come from that run, and the other figures from the runs recorded in ``runs/``.
+Release 1.1 was signed off: the sign-off run of route-5, made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The current RTL and grid are not signed off. Their layout run, route-6, stopped in its ECO stage, so the views and figures of this chapter that name route-5 are those of release 1.1, and the block is not signed off on the static drop with the supply at the strap ends, which stands in the list of open items. The measured figures of the routed block come from that run, and the other figures from the runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1

@@ -226,3 +226,23 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 4, then 0 after the ECO
      -
      - `skew-1 <skew-1.rst>`_
+   * - grid-1
+     - placed database of the 1.1 RTL
+     - grid variants for the drop with the supply at the M7 strap ends, OpenROAD's analysis
+     - -16.6
+     - -47.4
+     - +2.8
+     - none
+     -
+     -
+     - `grid-1 <grid-1.rst>`_
+   * - route-6
+     - mended RTL, strap-end grid
+     - detailed route with no marker; ECO stage stopped with DRT-1231, then with 231 live markers
+     - -3.6
+     - -21.7
+     - +0.1
+     - none
+     - 0, ECO not finished
+     - 9,827
+     - `route-6 <route-6.rst>`_
