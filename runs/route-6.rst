@@ -41,4 +41,6 @@ After extraction, the ECO stage's repair found no setup miss, 3 slew misses (3 b
 
 Commit ``14d4f16`` made every route of the stage retry DRT-1231 in the same way, and ``make signoff`` was run again on the same build, which rebuilt the ECO stage alone. The third attempt routed, but the first round ended with 414 markers after 64 iterations (shorts, spacing and end-of-line rules on M2 and M3), the second round started from 11,633 and the stage stopped with ``eco: the incremental route left 231 live markers``.
 
-Commit ``a422e1c`` removes the wires of every net with a pin on a cell within 2 um of the named pin before the route runs again. Its ECO stage was started on the same build; its outcome is not part of this record.
+Commit ``a422e1c`` removes the wires of every net with a pin on a cell within 2 um of the named pin before the route runs again, and its ECO stage was run on the same build. The third attempt routed again, and its markers went 1,259, 260, 231, 215, 212, 211 and then stayed at 210 to the 64th iteration. The second round started from 9,315 markers, mostly shorts and end-of-line rules on M2 and M3, and the run was stopped there, since it was not converging and the session's time was short.
+
+Not tried: finding why the two scan enable pins lose their access points, which the routed database of the detailed route stage did not show; routing the ECO stage's changes with every wire removed and the guides kept; or holding the slew repair off the scan enable nets. No final database, GDS, view or sign-off figure exists for this RTL and grid.

@@ -238,7 +238,7 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - `grid-1 <grid-1.rst>`_
    * - route-6
      - mended RTL, strap-end grid
-     - detailed route with no marker; ECO stage stopped with DRT-1231, then with 231 live markers
+     - detailed route with no marker; ECO stage stopped with DRT-1231, then with 231 live markers, then stopped by hand at 210
      - -3.6
      - -21.7
      - +0.1

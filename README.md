@@ -66,13 +66,13 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 
 Release 1.1 (`f6f2299`, route-5) is the signed-off release. The current commit is not signed off and has not been through a whole sign-off run.
 
-Route-6's `make signoff` started from a clean checkout of commit `c5d5ee5` with an empty build folder. Placement, the tree stage, global route (no overflow) and detailed routing (no marker) passed. The ECO stage, which repairs hold after extraction, stopped with the router's DRT-1231 on the scan enable pin of a flop on a net that its slew repair had buffered. Commit `14d4f16` retried that error by removing the named net's wires, and the stage then ended with 231 live markers. Commit `a422e1c` removes the wires of every net around the named pin instead. Its ECO stage had not been run when this commit was written, so no final database, sign-off figure or release exists for the current RTL.
+Route-6's `make signoff` started from a clean checkout of commit `c5d5ee5` with an empty build folder. Placement, the tree stage, global route (no overflow) and detailed routing (no marker) passed. The ECO stage, which repairs hold after extraction, stopped with the router's DRT-1231 on the scan enable pin of a flop on a net that its slew repair had buffered. Commit `14d4f16` retried that error by removing the named net's wires, and the stage then ended with 231 live markers. Commit `a422e1c` removes the wires of every net around the named pin instead; that route stayed at 210 markers after 64 iterations, and the run was stopped in the stage's second round. No final database, sign-off figure or release exists for the current RTL.
 
 The figures of the current RTL in the table come from the sign-off's bench, coverage and mutants (`signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants`, all passed) and from route-6's logs up to detailed routing.
 
 Open:
 
-- a whole `make signoff` of the current commit, and with it every layout figure of the table marked as not measured;
+- the ECO stage on route-6's routed database, which does not converge after DRT-1231 on two scan enable pins, and with it a whole `make signoff` of the current commit and every layout figure of the table marked as not measured;
 - the static drop with the supply at the M7 strap ends, about 3.3% on `VDD` against 3% in the estimate from placement, listed in `signoff/pending`. The grid already takes the kit's widest M7 strap (0.544 um) and close to 20% of the tracks on M5, M6 and M7, and the east band's load reaches the strap ends through M7 alone, because its register files break the M5 straps ([runs/grid-1.rst](runs/grid-1.rst));
 - the port register skew of `clk` in release 1.1, 23.7 ps at SS against the target of 20 ps, whose late registers are scan chain ends ([runs/skew-1.rst](runs/skew-1.rst));
 - the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them that a due descriptor that arrives just after a slot boundary waits for up to four inserts of its bank classified before it, and these of the flow:
@@ -121,4 +121,4 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make power-split` | the sign-off's power on the workload split into macros, tree buffers, clock gates, registers, hold buffers and other logic, against the block's target of 13.0 mW for the standard cells |
 | `make signoff` | the above except `cases-eco-blocked`, `port-registers` and `clock-load`, then the whole `signoff run` and the project's own checks on the final database, GDS and views, with their bad inputs (`RECORD=--record` writes `runs/signoff.csv`) |
 
-From a clean checkout, `make -j3 signoff NUM_CORES=8` took 2 hours 22 minutes in route-5 (route-6 reached the end of detailed routing in 1 hour 22 minutes): 17 minutes to placement, 20 for the tree stage, 13 for global route, 47 in detailed routing, 15 in the ECO stage, and about 30 for the final stage, GDS, views and the sign-off run, with the strap-end run and the own checks beside it. `make ci` took 20 minutes on a clean clone with 4 threads and an empty HOME, beside an 8-thread flow run.
+From a clean checkout, `make -j3 signoff NUM_CORES=8` took 2 hours 22 minutes in route-5 (route-6 reached the end of detailed routing in about 1 hour 30 minutes): 17 minutes to placement, 20 for the tree stage, 13 for global route, 47 in detailed routing, 15 in the ECO stage, and about 30 for the final stage, GDS, views and the sign-off run, with the strap-end run and the own checks beside it. `make ci` took 20 minutes on a clean clone with 4 threads and an empty HOME, beside an 8-thread flow run.
