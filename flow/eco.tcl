@@ -327,62 +327,49 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
         -verbose 1
     }
 
-    # The router can stop with DRT-1231, one pin at a time, when the wires left around a
-    # pin of a rerouted net (in route-6, scan enable nets that the slew repair buffered)
-    # leave it no access point. The wires of every net with a pin on a cell within 2 um
-    # of the named pin are then removed as well, and it runs again, up to six times.
-    proc route {} {
+    # The router can stop with DRT-1231 (a pin with no access point) on a pin of a net
+    # that the repair did not touch: in route-6, the SE pins of two scan flops beside
+    # scan enable nets that the slew repair had buffered. Removing the wires of the named
+    # nets, and then of every net with a pin within 2 um of the named pin, moved the
+    # error on and left 70 and then 210 markers that did not clear in 64 iterations.
+    # The block is then routed again whole: every signal wire is removed, the global
+    # route's guides are kept, and the detailed route runs once more. It fails on a
+    # second DRT-1231.
+    proc route_whole {why} {
       global summary
       set block [ord::get_db_block]
-      for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch route_once message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-          return
+      set count 0
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr count
         }
-        if {$message ne "DRT-1231" || $attempt == 6} {
-          error $message
-        }
-        set pins {}
-        foreach line [split $log "\n"] {
-          if {[string match "*DRT-1231*" $line]} {
-            foreach word [regexp -all -inline {[^\s()]+} $line] {
-              set iterm [$block findITerm $word]
-              if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                lappend pins $word $iterm
-              }
-            }
-          }
-        }
-        if {[llength $pins] == 0} {
-          error "eco: DRT-1231 names no pin of this block"
-        }
-        set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-        set stuck [dict create]
-        foreach {name iterm} $pins {
-          set box [[$iterm getInst] getBBox]
-          foreach inst [$block getInsts] {
-            set near [$inst getBBox]
-            if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
-                [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
-              continue
-            }
-            foreach pin [$inst getITerms] {
-              set net [$pin getNet]
-              if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set stuck [$net getName] $net
-              }
-            }
-          }
-        }
-        dict for {name net} $stuck {
-          if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-          }
-        }
-        lappend summary "DRT-1231 on [join [dict keys $pins] {, }], wires of [dict size $stuck] nets around it removed and the route run again"
       }
+      lappend summary "$why: the wires of all $count routed signal nets removed and the block routed again from the guides"
+      set ::routed_whole 1
+      route_once
+    }
+    set ::routed_whole 0
+    proc route {} {
+      utl::teeStringBegin
+      set failed [catch route_once message]
+      set log [utl::teeStringEnd]
+      if {!$failed} {
+        return
+      }
+      if {$message ne "DRT-1231" || $::routed_whole} {
+        error $message
+      }
+      set pins {}
+      foreach line [split $log "\n"] {
+        if {[regexp {DRT-1231\] Pin (\S+)} $line -> pin]} {
+          lappend pins $pin
+        }
+      }
+      if {[llength $pins] == 0} {
+        error "eco: DRT-1231 names no pin"
+      }
+      route_whole "DRT-1231 on [join $pins {, }]"
     }
     set start [clock seconds]
     route
@@ -399,6 +386,14 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
     lassign [judge] live stale
     lappend summary [format "detailed route: %d markers, %d of them live, %.1f min" \
       [expr {[llength $live] + [llength $stale]}] [llength $live] $minutes]
+    # Live markers of an incremental route: the block is routed again whole, as above.
+    if {[llength $live] > 0 && !$::routed_whole} {
+      set start [clock seconds]
+      route_whole "[llength $live] live markers after the incremental route"
+      lassign [judge] live stale
+      lappend summary [format "whole detailed route: %d markers, %d of them live, %.1f min" \
+        [expr {[llength $live] + [llength $stale]}] [llength $live] [expr {([clock seconds] - $start) / 60.0}]]
+    }
 
     # Markers that the route leaves get two more rounds. The cells with a pin at a marker
     # under a supply strap move off it, M3 is blocked across the strap at each marker for
