@@ -4,6 +4,14 @@ source [file dirname [file normalize [info script]]]/net_names.tcl
 set reports $::env(FLOW_BUILD)/reports
 
 source [file dirname [file normalize [info script]]]/libraries.tcl
+# The SDC places the ports' external delays at the register whose clock arrival is
+# nearest the mean (at_mean_arrival), chosen when the SDC is read, so the routed
+# parasitics are read first, as the sign-off does. In route-7 the SDC was read before
+# them, the two chose different registers for clk, and the hold slack of scan_in[4]
+# read +6.5 ps here and -4.3 ps in the sign-off.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(FLOW_BUILD)/6_2_route.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
@@ -15,7 +23,8 @@ set_thread_count $::env(NUM_CORES)
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 
-# parasitics of the routed block, extracted in a session of their own
+# parasitics of the routed block, extracted in a session of their own, read again after
+# the SDC's output loads
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(FLOW_BUILD)/6_2_route.spef
 }
