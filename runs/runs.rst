@@ -246,3 +246,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 0, ECO not finished
      - 9,827
      - `route-6 <route-6.rst>`_
+   * - route-7
+     - mended RTL, strap-end grid
+     - sign-off; ECO stage routed whole after DRT-1231; pass 2 with the SDC read after the parasitics: SIGNOFF OPEN (drop), four own checks failed
+     - +16.0
+     - 0
+     - +1.5
+     - none
+     - 0 after the ECO stage
+     - 10,502
+     - `route-7 <route-7.rst>`_

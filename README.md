@@ -4,7 +4,7 @@
 
 ![routed block](runs/route.png)
 
-The picture shows the routed block: SRAM macros in blue, standard cells in grey, clock buffers and clock gates in purple, and the grid straps on M5 (orange), M6 (green) and M7 (red).
+The picture shows the routed block of route-7 (current RTL): SRAM macros in blue, standard cells in grey, clock buffers and clock gates in purple, and the grid straps on M5 (orange), M6 (green) and M7 (red).
 
 ## Releases
 
@@ -12,6 +12,7 @@ The picture shows the routed block: SRAM macros in blue, standard cells in grey,
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | `12f84e3` | route-4 | SIGNOFF PASS, 29 passed with the record | +9.1 at SS, +5.1 at FF | 132.1 ps | 6,469 | 15.0 mW | 74,148 |
 | 1.1 | `f6f2299` | route-5 | SIGNOFF PASS, 29 passed with the record | +13.8 at SS, +4.4 at FF | 123.0 ps | 2,355 | 12.98 mW | 70,325 |
+| none (current RTL) | `ed0e340` | route-7 | SIGNOFF OPEN, 27 passed, open: static drop (`VDD` 3.48%); not a release | +16.0 at SS, +1.5 at FF | 81.9 ps | 2,082 | 13.07 mW | 71,759 |
 
 A release is made by one `make signoff` from a clean checkout of its commit with a build folder that started empty, followed by `signoff run signoff/edt_wheel.toml --release` on the same build. The commit named for 1.0 holds route-4's records, and its flow, RTL and sign-off configuration are those of commit `0b23425`. The repository carries no tag, so a release is named by its commit. To rebuild a release, for example 1.1:
 
@@ -23,38 +24,38 @@ make -j3 signoff NUM_CORES=8
 
 Release 1.1 kept the RTL and testbench of 1.0 and balanced `clk` at the registers through their clock gates, sized the hold margins from route-4, gave the upper clock nets a rule that the router holds at every pin, added spare cells, and made the placement and tree stages repeatable.
 
-The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. No release has been made of it yet: its layout run, route-6 ([runs/route-6.rst](runs/route-6.rst)), routed the block with no marker and then stopped in its ECO stage.
+The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. It is not a release: its layout run, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed (see Status).
 
 ## Targets and results
 
 Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named.
 
-| target | specification | 1.1 (route-5) | current RTL, route-6 where named |
+| target | specification | 1.1 (route-5) | current RTL (`ed0e340`), route-7 |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | +13.8 ps | -3.6 ps at global route, met after detailed routing (the ECO stage's repair found no setup miss); not measured, route-6 stopped in its ECO stage |
-| hold at SS, TT and FF, 8 ps uncertainty | no miss | +4.4 ps at FF, +9.7 ps at TT, +12.7 ps at SS | +0.1 ps at FF at global route; 27 endpoints missed after extraction, for the ECO stage; not measured, route-6 stopped in its ECO stage |
-| clock-pin slew at TT | at most 60 ps | 41.6 ps | not measured, route-6 stopped in its ECO stage |
-| `clk` skew at SS over the register clock pins, the early register apart, `make clock-report` | at most 60 ps | 56.9 ps | not measured, route-6 stopped in its ECO stage |
-| `clk` skew at SS in the sign-off, every clock pin | given | 123.0 ps | not measured, route-6 stopped in its ECO stage |
-| port register skew at SS | at most 20 ps from the mean (the sign-off's limit is 62 ps, 5% of the period) | 23.7 ps, target missed | not measured, route-6 stopped in its ECO stage |
-| SRAM clock pins against the registers around them, `make clock-report` | within 60 ps, or listed | SRAMs 33.6 to 51.2 ps ahead on purpose, register files within 19.6 ps | not measured, route-6 stopped in its ECO stage |
-| hold buffers, `make hold-buffers` | at most 2,500 | 2,355 | not measured, route-6 stopped in its ECO stage |
-| standard-cell power on the workload at TT, `make power-split` | at most 13.0 mW | 12.98 mW | not measured, route-6 stopped in its ECO stage |
-| power on the workload | none | 41.6 mW, 28.6 mW of it in the macros | not measured, route-6 stopped in its ECO stage |
-| non-default rule of the clock nets, `make clock-rule` | no miss | no miss on 59 nets | not measured, route-6 stopped in its ECO stage |
-| spare cells, `make spare-list` | 0.5 to 1% of the placed cells | 552 gates and 46 ties, 0.8% | 552 gates and 46 ties, 0.83% of the placed cells (route-6 placement) |
-| slew, capacitance | Liberty's limits | met, worst slew 289 ps against 320 ps | not measured, route-6 stopped in its ECO stage |
-| cells | about 65,000 synthesized | 64,474 synthesized, 70,325 routed | 65,235 synthesized, 66,482 placed (route-6) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | +13.8 ps | +16.0 ps |
+| hold at SS, TT and FF, 8 ps uncertainty | no miss | +4.4 ps at FF, +9.7 ps at TT, +12.7 ps at SS | +1.5 ps at FF, +9.8 ps at TT, +12.2 ps at SS |
+| clock-pin slew at TT | at most 60 ps | 41.6 ps | 40.7 ps |
+| `clk` skew at SS over the register clock pins, the early register apart, `make clock-report` | at most 60 ps | 56.9 ps | 89.9 ps, target missed |
+| `clk` skew at SS in the sign-off, every clock pin | given | 123.0 ps | 81.9 ps |
+| port register skew at SS | at most 20 ps from the mean (the sign-off's limit is 62 ps, 5% of the period) | 23.7 ps, target missed | 25.1 ps, target missed |
+| SRAM clock pins against the registers around them, `make clock-report` | within 60 ps, or listed | SRAMs 33.6 to 51.2 ps ahead on purpose, register files within 19.6 ps | SRAMs 25.7 to 64.2 ps ahead (`u_cascade.u_overflow` 64.2 ps, beyond 60 ps), register files 0.5 ps ahead to 19.1 ps behind |
+| hold buffers, `make hold-buffers` | at most 2,500 | 2,355 | 2,082 |
+| standard-cell power on the workload at TT, `make power-split` | at most 13.0 mW | 12.98 mW | 13.07 mW, target missed |
+| power on the workload | none | 41.6 mW, 28.6 mW of it in the macros | 41.69 mW, 28.62 mW of it in the macros |
+| non-default rule of the clock nets, `make clock-rule` | no miss | no miss on 59 nets | not decided: the check stopped with DRT-1231 before its first pass, failed |
+| spare cells, `make spare-list` | 0.5 to 1% of the placed cells | 552 gates and 46 ties, 0.8% | 552 gates and 46 ties, 0.83% of the placed cells |
+| slew, capacitance | Liberty's limits | met, worst slew 289 ps against 320 ps | met, worst slew 280.3 ps against 320 ps |
+| cells | about 65,000 synthesized | 64,474 synthesized, 70,325 routed | 65,222 synthesized, 71,759 routed |
 | `STAGE_DEPTH` | 8 to 24, planned 16 | 8 | 8, with the walk rate and back-pressure runs also at 16 and 24 (`make bench-depth`) |
 | die area | at most 60,500 um2 | 60,070.5 um2 (267.41 x 224.64 um) | 60,361 um2 (268.06 x 225.18 um) |
-| utilization (cells, taps, macros over core) | 52% | 52.4% placed, 53.7% routed | 52.6% placed (route-6) |
+| utilization (cells, taps, macros over core) | 52% | 52.4% placed, 53.7% routed | 52.6% placed, 53.8% routed |
 | aspect ratio | 1.2 | 1.200 (core 256.61 x 213.84 um) | 1.200 (core 257.26 x 214.38 um) |
-| SLVT share, `make check-grid` | at most 35% | 6.1% of cells | 5.4% of cells placed (route-6) |
+| SLVT share, `make check-grid` | at most 35% | 6.1% of cells | 6.1% of cells |
 | macro area | 18,880 um2 or more | 18,885 um2, 13 macros | the same |
-| grid straps on M5, M6, M7, `make check-grid` | at most 20% of tracks | 15.1%, 10.9%, 17.3% | 17.3%, 17.3%, 18.3% on route-5's placement with this grid (`scripts/check_grid.tcl`, [runs/grid-1.rst](runs/grid-1.rst)); not measured, route-6 stopped in its ECO stage |
-| static IR drop, supply fed only at the M7 strap ends on the north and south die edges | 3% per rail | VDD 4.23%, VSS 3.38% (judged from the block pins then, 0.92%) | about 3.3% on VDD and 2.6% on VSS, estimated from placement ([runs/grid-1.rst](runs/grid-1.rst)); listed in `signoff/pending` |
-| signal layers, removed layers | M2 to M7, no shape on V7, M8, V8, M9 | met | not measured, route-6 stopped in its ECO stage |
-| DRC, LVS | clean | clean in the 125 of 621 windows that the sign-off drew, LVS clean | detailed route of route-6 ended with no marker; not measured, route-6 stopped in its ECO stage |
+| grid straps on M5, M6, M7, `make check-grid` | at most 20% of tracks | 15.1%, 10.9%, 17.3% | 17.7%, 17.2%, 18.3% |
+| static IR drop, supply fed only at the M7 strap ends on the north and south die edges | 3% per rail | VDD 4.23%, VSS 3.38% (judged from the block pins then, 0.92%) | `VDD` 3.48% (24.4 mV), `VSS` 2.78%; `VDD` open, listed in `signoff/pending` |
+| signal layers, removed layers | M2 to M7, no shape on V7, M8, V8, M9 | met | met |
+| DRC, LVS | clean | clean in the 125 of 621 windows that the sign-off drew, LVS clean | clean in the 125 of 621 windows that the sign-off drew, LVS clean |
 | paced throughput, `test=workload` | 300 Mpps | 326.5 Mpps | 326.5 Mpps |
 | due throughput, `test=workload` | 595 Mpps | 612.4 Mpps | 612.4 Mpps |
 | due latency, `test=due_latency` and `test=due_during_inserts` | 6 cycles | every case within 6 cycles, without inserts queued | every case within 6 cycles with time frozen, also with 400 inserts queued; see the weaknesses for time running |
@@ -64,22 +65,30 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 
 ## Status
 
-Release 1.1 (`f6f2299`, route-5) is the signed-off release. The current commit is not signed off and has not been through a whole sign-off run.
+Release 1.1 (`f6f2299`, route-5) is the signed-off release. The current commit is not signed off.
 
-Route-6's `make signoff` started from a clean checkout of commit `c5d5ee5` with an empty build folder. Placement, the tree stage, global route (no overflow) and detailed routing (no marker) passed. The ECO stage, which repairs hold after extraction, stopped with the router's DRT-1231 on the scan enable pin of a flop on a net that its slew repair had buffered. Commit `14d4f16` retried that error by removing the named net's wires, and the stage then ended with 231 live markers. Commit `a422e1c` removes the wires of every net around the named pin instead; that route stayed at 210 markers after 64 iterations, and the run was stopped in the stage's second round. No final database, sign-off figure or release exists for the current RTL.
+Route-7 ([runs/route-7.rst](runs/route-7.rst)) ran `make -j3 signoff NUM_CORES=8 RECORD=--record` in a clean clone with an empty build folder. The clone was moved to `e6c1fc3` during detailed routing, and then to `ed0e340`, on which the ECO stage and every later step ran again on the same build, since only `flow/eco.tcl` had changed. It is therefore not one `make signoff` from a clean checkout of `ed0e340`, although the stages up to detailed routing have the same inputs at that commit. The table's figures of the current RTL come from its second pass. The sign-off gave SIGNOFF OPEN: every check passed except the static drop on `VDD`, which stands in `signoff/pending`. The project's own checks did not all pass, so the block is not signed off on them either.
 
-The figures of the current RTL in the table come from the sign-off's bench, coverage and mutants (`signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants`, all passed) and from route-6's logs up to detailed routing.
+Closed in the current commit:
+
+- the five RTL faults named above, each with its test, and the sign-off's bench, coverage and mutants above their bars;
+- the static drop judged with the supply at the M7 strap ends, failing `make signoff` on a miss;
+- the ECO stage's convergence: on DRT-1231 after its repair, or on live markers, it removes every signal wire and routes the block again from the kept guides (29.5 minutes in route-7), and it reads the routed parasitics before the SDC, so that the ports' external delays sit at the register that the sign-off chooses.
 
 Open:
 
-- the ECO stage on route-6's routed database, which does not converge after DRT-1231 on two scan enable pins, and with it a whole `make signoff` of the current commit and every layout figure of the table marked as not measured;
-- the static drop with the supply at the M7 strap ends, about 3.3% on `VDD` against 3% in the estimate from placement, listed in `signoff/pending`. The grid already takes the kit's widest M7 strap (0.544 um) and close to 20% of the tracks on M5, M6 and M7, and the east band's load reaches the strap ends through M7 alone, because its register files break the M5 straps ([runs/grid-1.rst](runs/grid-1.rst));
-- the port register skew of `clk` in release 1.1, 23.7 ps at SS against the target of 20 ps, whose late registers are scan chain ends ([runs/skew-1.rst](runs/skew-1.rst));
+- the static drop on `VDD`, 3.48% (24.4 mV) against 3% with the supply at the M7 strap ends, listed in `signoff/pending`. The grid already takes the kit's widest M7 strap (0.544 um) and 17.7%, 17.2% and 18.3% of the tracks on M5, M6 and M7, and the east band's load reaches the strap ends through M7 alone, because its register files break the M5 straps ([runs/grid-1.rst](runs/grid-1.rst));
+- `make clock-report`: `clk` spreads over 89.9 ps at SS over its registers against 60 ps (56.9 ps in release 1.1); the cause was not traced;
+- `make clock-rule`: the router stops with DRT-1231 on the SE pin of `u_enqueue.horizon_limit[16]_reg` before its first pass on the final database, so the check cannot decide and fails;
+- `make check-views`: the fast model's clock-to-output of `rel0_valid` is 7.2 ps (2.5%) below the block's own, beyond the check's 5 ps or 2%, because the port buffer of `rel0_valid` stands about 120 um from its pin; `make cases-views` fails with it;
+- `make power-split`: 13.07 mW in the standard cells against the block's target of 13.0 mW;
+- the port register skew of `clk`, 25.1 ps at SS against the block's target of 20 ps (the sign-off's limit of 62 ps is met);
 - the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them that a due descriptor that arrives just after a slot boundary waits for up to four inserts of its bank classified before it, and these of the flow:
-  - the ECO stage's router can stop with DRT-1231, as above;
+  - the ECO stage's incremental route stopped with DRT-1231 on a scan flop's SE pin in route-6 and in both passes of route-7, so the stage routed the whole block again each time;
   - the detailed router leaves M3 spacing markers between `VSS` and signal nets where a cell's pin lies under an M5 strap's via stack; the ECO stage moves those cells and routes again;
   - after the ECO stage has moved cells in a later round, its router can go on reporting markers at their former places; the stage holds each marker to the written database and fails only on live ones, listing the others;
-  - the tree stage's own summary line is timed before its SDC is read with the tree built, so its port paths show misses of hundreds of picoseconds that are not there; the repair step's line is the stage's figure.
+  - the tree stage's own summary line is timed before its SDC is read with the tree built, so its port paths show misses of hundreds of picoseconds that are not there; the repair step's line is the stage's figure;
+  - detailed routing of the same inputs at the same thread count left no marker in route-6 and 1 in route-7, so that stage did not repeat exactly.
 
 ## Layout of the repository
 
@@ -121,4 +130,4 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make power-split` | the sign-off's power on the workload split into macros, tree buffers, clock gates, registers, hold buffers and other logic, against the block's target of 13.0 mW for the standard cells |
 | `make signoff` | the above except `cases-eco-blocked`, `port-registers` and `clock-load`, then the whole `signoff run` and the project's own checks on the final database, GDS and views, with their bad inputs (`RECORD=--record` writes `runs/signoff.csv`) |
 
-From a clean checkout, `make -j3 signoff NUM_CORES=8` took 2 hours 22 minutes in route-5 (route-6 reached the end of detailed routing in about 1 hour 30 minutes): 17 minutes to placement, 20 for the tree stage, 13 for global route, 47 in detailed routing, 15 in the ECO stage, and about 30 for the final stage, GDS, views and the sign-off run, with the strap-end run and the own checks beside it. `make ci` took 20 minutes on a clean clone with 4 threads and an empty HOME, beside an 8-thread flow run.
+From a clean checkout, `make -j3 signoff NUM_CORES=8` took 2 hours 22 minutes in route-5 and about 2 hours 15 minutes in route-7's first pass, whose ECO stage routed the whole block again (27 minutes): 17 minutes to placement, 20 for the tree stage, 13 for global route, 30 to 47 in detailed routing, 15 to 45 in the ECO stage, and about 30 for the final stage, GDS, views and the sign-off run, with the own checks beside it. `make ci` took 20 minutes on a clean clone with 4 threads and an empty HOME, beside an 8-thread flow run (28 minutes beside route-7).
