@@ -134,7 +134,7 @@ Pins
      - M5
      - west to east: ``ahb_*`` in 4% to 32% of the die width, ``ts_*`` in 35% to 47%, ``clk`` and ``rst_n`` in 49% to 51%, ``scan_*`` in 69% to 95%
 
-The north edge has no signal pin. ``VDD`` and ``VSS`` are the M7 straps, which run from the south edge to the north edge and are described under Power. The position of every pin is listed in the Block pins chapter, which is generated from the LEF abstract (``make pins RUN=name`` writes it from the abstract of a run). The chapter was written from the abstract of route-5; the abstracts of route-2 to route-4 give the same table. Signal pins lie on the kit's M4 and M5 tracks in block coordinates, and the pins of the bits of a bus are interleaved with other pins of the same group.
+The north edge has no signal pin. ``VDD`` and ``VSS`` are the M7 straps, which run from the south edge to the north edge and are described under Power. The position of every pin is listed in the Block pins chapter, which is generated from the LEF abstract (``make pins RUN=name`` writes it from the abstract of a run). The chapter was written from the abstract of route-7, on the outline of the current RTL; the abstracts of route-2 to route-5 gave the table of release 1.1. Signal pins lie on the kit's M4 and M5 tracks in block coordinates, and the pins of the bits of a bus are interleaved with other pins of the same group.
 
 Power
 -----
