@@ -77,10 +77,10 @@
       "+test=registers,core_reset,resets,disable_offers",
       "+test=empty_slot_cascade",
       "+test=stale_level1_slot,level0_after_level1",
-      "+test=time_wrap",
-      "+test=crossing_reset_race",
+      "+test=time_wrap,crossing_reset_race",
       "+test=remainder_order",
-      "+test=overflow_order,overflow_append,overflow_due"
+      "+test=overflow_order,overflow_append,overflow_due",
+      "+test=paced_one_queue,one_bank_rate"
     ]
   },
   "spec": "doc/interface.rst",

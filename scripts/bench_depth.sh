@@ -1,5 +1,5 @@
 #!/bin/bash
-# testbench runs of the staging buffer and the walk rate on copies of the RTL with another STAGE_DEPTH
+# testbench runs of the staging buffer, the walk rate and the paced rate on copies of the RTL with another STAGE_DEPTH
 # usage: scripts/bench_depth.sh [depth...]   (default: 16 24)
 # output in BENCH_DEPTH_OUT (default: build/bench_depth)
 set -euo pipefail
@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 out=${BENCH_DEPTH_OUT:-build/bench_depth}
 depths=("$@")
 [ ${#depths[@]} -gt 0 ] || depths=(16 24)
-tests=(walk_rate backpressure disable_offers)
+tests=(walk_rate backpressure disable_offers paced_one_queue)
 
 command -v verilator >/dev/null || { echo "BENCH_DEPTH FAIL: verilator not found"; exit 1; }
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')

@@ -2238,3 +2238,147 @@
     ts_load(far + 2000);
     wait_drain();
   endtask
+
+  // The rate tests draw each offer after the clock edge at which the port frees, so
+  // the driver presents it at the next falling edge and its lead counts from that W.
+  function bit port_frees();
+    return stim.size() == 0 && (!enq_valid || enq_taken);
+  endfunction
+
+  // form 1: evenly over 10 us; form 2: up to 12 us while W is in slots 0 to 109 of its
+  // period, then up to 2 ns before the period ends
+  function longint one_queue_lead(int form, longint unsigned w);
+    longint left;
+    if (form == 1)
+      return urand(1, 10_000);
+    if (w[13:6] < 110)
+      return urand(1, 12_000);
+    left = longint'(period_start(w) + PERIOD_NS - 2 - w);
+    return urand(1, (left > 1) ? int'(left) : 1);
+  endfunction
+
+  // The source makes offers on a schedule of its own, 3,725 in every 10,000 cycles,
+  // and keeps those the port has not taken yet.
+  task one_queue_offers(input int form, input bit [9:0] queue, input int bound, output real rate);
+    longint accepted_before, made, sent, waiting, worst, worst_at, first_over;
+    stim_t s;
+    accepted_before = enq_count;
+    sent = 0;
+    worst = 0;
+    worst_at = 0;
+    first_over = -1;
+    for (int k = 0; k < 60_000; k++) begin
+      @(posedge clk);
+      #0.1;
+      made = (longint'(k) * 3725) / 10_000 + 1;
+      waiting = made - (enq_count - accepted_before);
+      if (waiting > worst) begin
+        worst = waiting;
+        worst_at = k;
+        if (verbose && first_over < 0)
+          $display("form %0d: %0d waiting at cycle %0d, %0.4f a cycle accepted so far",
+                   form, waiting, k, real'(enq_count - accepted_before) / real'(k + 1));
+      end
+      if (waiting > bound && first_over < 0)
+        first_over = k;
+      if (sent < made && port_frees()) begin
+        // one queue with random times in a slot leaves out of time order, so some are flagged
+        s = mk_rel(queue, one_queue_lead(form, m.now_ns()));
+        s.status_ok = 4'b0011;
+        push(s);
+        sent++;
+      end
+    end
+    @(posedge clk);
+    rate = real'(enq_count - accepted_before) / 60_000.0;
+    if (first_over >= 0)
+      m.error($sformatf("form %0d: more than %0d offers waiting %0d cycles in, %0d at most (cycle %0d), %0.4f a cycle accepted",
+                        form, bound, first_over, worst, worst_at, rate));
+    wait_sent();
+    wait_drain();
+  endtask
+
+  // One queue at 0.3725 a cycle, with departures within the line rate of its lane
+  // (form 1) and crowded towards the end of each period (form 2). The port must keep
+  // up, and no descriptor may be refused for want of a record.
+  task test_paced_one_queue();
+    longint unsigned t0;
+    bit [9:0] queue;
+    real rate[2];
+    watchdog_ns = 250_000;
+    t0 = 64'd52_117 * PERIOD_NS - 30 * SLOT_NS + 9;
+
+    // each form on a block reset and set up again, from slot 20 of a period, form 1
+    // on bank 0 and form 2 on bank 1
+    for (int form = 1; form <= 2; form++) begin
+      queue = queue_on(form - 1);
+      if (form > 1)
+        restart();
+      setup(1, INCR_FRAC_805, 1000, 32'hFFFF_FFFF, 128, t0);
+      wait_until_w(period_start(m.now_ns()) + PERIOD_NS + 20 * SLOT_NS);
+      // while the port keeps up no offer waits more than a cycle; eight waiting is
+      // about 21 cycles of enq_ready low at this rate
+      one_queue_offers(form, queue, 8, rate[form - 1]);
+    end
+
+    $display("FIGURE paced_one_queue_form1 %0.4f", rate[0]);
+    $display("FIGURE paced_one_queue_form2 %0.4f", rate[1]);
+  endtask
+
+  // enq_valid high in every cycle to one bank for 12,000 cycles. Part 0 takes random
+  // queues from 300 ns ahead to 12 us ahead or the end of W's period; part 1 takes one
+  // queue in a slot 100 slots ahead, moved on once W is within 2 us of it.
+  task one_bank_offers(input int part, input int bank, output real rate);
+    longint accepted, full_before;
+    longint unsigned w, last, target;
+    bit [9:0] queue;
+    stim_t s;
+    queue = queue_on(bank);
+    target = 0;
+    accepted = enq_count;
+    full_before = m.cnt_lo[C_REJECT_FULL];
+    for (int k = 0; k < 12_000; k++) begin
+      @(posedge clk);
+      #0.1;
+      if (verbose && k % 1000 == 0)
+        $display("part %0d: cycle %0d, %0d accepted, %0d outstanding", part, k, enq_count - accepted, m.outstanding_count);
+      if (!port_frees())
+        continue;
+      w = m.now_ns();
+      if (part == 0) begin
+        last = period_start(w) + PERIOD_NS - 1;
+        if (last > w + 12_000)
+          last = w + 12_000;
+        s = mk_rel(queue_on(bank), (last > w + 300) ? urand(300, int'(last - w)) : 300);
+      end else begin
+        if (w + 2000 >= target)
+          target = slot_start(w) + 100 * SLOT_NS;
+        s = mk(queue, target + urand(0, 63));
+      end
+      // the bank can fill; full rejects are allowed, but not counted as accepted
+      s.status_ok = 4'b1011;
+      push(s);
+    end
+    @(posedge clk);
+    accepted = enq_count - accepted;
+    wait_sent();
+    wait_drain();
+    rate = real'(accepted - (m.cnt_lo[C_REJECT_FULL] - full_before)) / 12_000.0;
+    if (rate < 0.3725)
+      m.error($sformatf("%s: %0.4f accepted a cycle with enq_valid always high, expected at least 0.3725",
+                        (part == 0) ? "one bank" : "one slot", rate));
+  endtask
+
+  task test_one_bank_rate();
+    longint unsigned t0;
+    real rate[2][2];
+    watchdog_ns = 200_000;
+    t0 = 64'd70_913 * PERIOD_NS + 60 * SLOT_NS + 17;
+    setup(1, INCR_FRAC_805, 1000, 32'hFFFF_FFFF, 128, t0);
+    for (int bank = 0; bank < 2; bank++)
+      for (int part = 0; part < 2; part++)
+        one_bank_offers(part, bank, rate[bank][part]);
+
+    $display("FIGURE one_bank_rate_queues %0.4f", (rate[0][0] < rate[1][0]) ? rate[0][0] : rate[1][0]);
+    $display("FIGURE one_bank_rate_slot %0.4f", (rate[0][1] < rate[1][1]) ? rate[0][1] : rate[1][1]);
+  endtask
