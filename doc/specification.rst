@@ -117,7 +117,7 @@ An insert from the overflow rescan goes to the front of its slot's list. It writ
 
 The bank of a queue is the XOR of its ten bits, and bank N feeds lane N. Queue numbers that differ in one bit fall in different banks. Within a lane the order-check entry is addressed by queue bits 9:1, because bit 0 follows from those nine bits and the bank, so the 512 queues of a lane map one to one onto its 512 entries.
 
-Free records come from a recycle FIFO of 16 addresses per bank, then from a counter of records never used, then from a free list linked through half A. A freed record enters the FIFO while it has room. Once the FIFO is full, the records that a lane walk frees are kept as a chain, because each of them still points to the next through its own half A, and one half-A write at the chain's last record joins the whole chain to the head of the free list when the walk ends, or earlier when the FIFO runs low with the free list empty. A walk therefore costs no bank operation for its freed records beyond that one write. A cascade link that needs room in a full FIFO first pushes one record onto the free list with a half-A write. The free list refills the FIFO with half-A reads in idle bank cycles.
+Free records come from a recycle FIFO of 16 addresses per bank, then from a counter of records never used, then from a free list linked through half A. A record that a lane walk frees is sent to the FIFO or kept when its walk step is granted, and the FIFO keeps room for the steps that a running refill still has to make. While the FIFO has room the record enters it, and the inserts beside the walk take it from there without a bank operation. Once the FIFO is full, the walk's records are kept as a chain, because each of them still points to the next through its own half A, and one half-A write at the chain's last record joins the whole chain to the head of the free list. A chain holds consecutive records of one walk, so it stays open until the FIFO has drained to half, and the walk's records then go to the FIFO again. The chain is joined to the free list once its last record has arrived and the chain is closed, its walk has ended, or the FIFO runs low with the free list empty, and a walk step that finds the FIFO full while its chain is closed waits for that write. A cascade link that needs room in a full FIFO first pushes one record onto the free list with a half-A write. The free list refills the FIFO with half-A reads in idle bank cycles.
 
 Wheel operation
 ---------------

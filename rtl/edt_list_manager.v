@@ -185,6 +185,7 @@ module edt_list_manager (
   reg  [13:0] r_length;
   reg  [13:0] r_fine;
   reg  [30:0] r_time;
+  reg         r_to_fifo;
   reg         r_direct;
   reg  [1:0]  r_status;
   reg         r_last;
@@ -209,6 +210,7 @@ module edt_list_manager (
   reg         m_link_has;
   reg         m_reads;
   reg         m_occupied;
+  reg         m_to_fifo;
 
   reg         x_valid;
   reg  [2:0]  x_op;
@@ -227,6 +229,7 @@ module edt_list_manager (
   reg         x_link_has;
   reg         x_reads;
   reg         x_occupied;
+  reg         x_to_fifo;
   reg         x_ok;
   reg  [10:0] x_entry_head;
   reg  [10:0] x_entry_tail;
@@ -240,12 +243,14 @@ module edt_list_manager (
   reg  [1:0]  d_engine;
   reg         d_suppressed;
   reg         d_last;
+  reg         d_to_fifo;
   reg  [10:0] d_address;
 
   reg         e_valid;
   reg  [1:0]  e_engine;
   reg         e_suppressed;
   reg         e_last;
+  reg         e_to_fifo;
   reg  [10:0] e_address;
   reg  [10:0] e_next;
   reg  [19:0] e_handle;
@@ -261,9 +266,9 @@ module edt_list_manager (
   localparam [RECYCLE_BITS:0] RECYCLE_FULL = 1 << RECYCLE_BITS;
   localparam [RECYCLE_BITS:0] PUSH_LEVEL = RECYCLE_FULL;
   localparam [RECYCLE_BITS:0] REFILL_LEVEL = 3;
-  // a walk record is freed in E while a step or link may reserve an entry in
-  // A, so the walk leaves that entry to the reservation
-  localparam [RECYCLE_BITS:0] WALK_LEVEL = RECYCLE_FULL - 1;
+  // an open chain is closed only once the FIFO has drained to half, because a
+  // closed chain costs a splice before the next one can open
+  localparam [RECYCLE_BITS:0] CLOSE_LEVEL = RECYCLE_FULL / 2;
 
   reg  [10:0] recycle [0:RECYCLE_FULL-1];
   reg  [RECYCLE_BITS-1:0] recycle_read;
@@ -284,6 +289,8 @@ module edt_list_manager (
   reg  [10:0] chain_head;
   reg  [10:0] chain_tail;
   reg  [11:0] chain_length;
+  reg  [2:0]  chain_inflight;
+  reg         chain_closed;
 
   // remainder list of the cascade
   reg         rem_valid;
@@ -335,8 +342,20 @@ module edt_list_manager (
   wire [41:0] link_lead = link_target - wheel_slot;
   wire        link_ended = link_lead[41];
 
+  // A walk record is sent to the FIFO or to the chain when its step is
+  // granted, leaving room for the steps that a running refill still has to
+  // make. A chain holds consecutive records of the walk, so once a record has
+  // gone to the FIFO behind it, the chain is closed and is spliced before the
+  // walk may open another; a step that would need it waits for the splice.
+  wire [2:0]  refill_left = engine_active[2] ? engine_count[2][2:0] - engine_issued[2][2:0] : 3'd0;
+  wire [RECYCLE_BITS+1:0] fifo_taken = {1'b0, promised} + {{(RECYCLE_BITS-1){1'b0}}, refill_left};
+  wire        fifo_open = (fifo_taken < {1'b0, RECYCLE_FULL});
+  wire        fifo_drained = (fifo_taken < {1'b0, CLOSE_LEVEL});
+  wire        chain_used = chain_valid || (chain_inflight != 3'd0);
+  wire        step_to_fifo = chain_used ? (chain_closed ? fifo_open : fifo_drained) : fifo_open;
+
   wire lane_start_ok = lane_request && !engine_active[0] && !chain_valid && !t0_block;
-  wire lane_step_ok = engine_more[0] && lane_room;
+  wire lane_step_ok = engine_more[0] && lane_room && (!chain_closed || fifo_open);
 
   wire link_ok = (link_count != 4'd0) && (link_head_rem || (!t0_block && direct_room && free_room));
   wire cascade_step_ok = engine_more[1] && (({1'b0, link_count} + {1'b0, cascade_inflight}) < 5'd8);
@@ -345,12 +364,14 @@ module edt_list_manager (
   wire insert_ok = (insert_count != 3'd0) && !(head_level ? t1_block : t0_block) && direct_room
                    && (insert_ended || record_here || record_none);
 
-  // the chain is spliced once its walk is over, or earlier when the FIFO runs
-  // low with the free list empty; a push makes room for a waiting link only
+  // the chain is spliced once its walk is over or it is closed, or earlier when
+  // the FIFO runs low with the free list empty; a push makes room for a
+  // waiting link only
   wire chain_short = (promised <= REFILL_LEVEL) && (free_length == 12'd0);
   wire link_waits = (link_count != 4'd0) && !link_head_rem;
   wire free_step_ok = engine_more[2] && free_room;
-  wire splice_ok = chain_valid && !engine_active[2] && (!engine_active[0] || chain_short);
+  wire splice_ok = chain_valid && (chain_inflight == 3'd0) && !engine_active[2]
+                   && (!engine_active[0] || chain_short || chain_closed);
   wire push_ok = !engine_active[2] && (promised >= PUSH_LEVEL) && (recycle_count != 0) && link_waits;
   wire refill_ok = !engine_active[2] && (promised <= REFILL_LEVEL) && (free_length != 12'd0);
 
@@ -435,6 +456,7 @@ module edt_list_manager (
 
   always @(posedge clk) begin
     r_direct <= 1'b0;
+    r_to_fifo <= 1'b0;
     r_status <= 2'd0;
     r_link_has <= 1'b0;
     r_front <= 1'b0;
@@ -478,6 +500,7 @@ module edt_list_manager (
     end else if (do_lane_step || do_cascade_step || do_free_step) begin
       r_op <= OP_STEP;
       r_engine <= do_lane_step ? ENGINE_LANE : do_cascade_step ? ENGINE_CASCADE : ENGINE_FREE;
+      r_to_fifo <= do_lane_step && step_to_fifo;
       r_last <= do_lane_step ? (engine_issued[0] + 12'd1 == engine_count[0])
               : do_cascade_step ? (engine_issued[1] + 12'd1 == engine_count[1])
               : (engine_issued[2] + 12'd1 == engine_count[2]);
@@ -559,6 +582,7 @@ module edt_list_manager (
     m_link_handle <= r_link_handle;
     m_link_has <= r_link_has;
     m_reads <= r_table_read;
+    m_to_fifo <= r_to_fifo;
     m_occupied <= r_table_read && r_occupied;
   end
 
@@ -624,6 +648,7 @@ module edt_list_manager (
     x_link_handle <= m_link_handle;
     x_link_has <= m_link_has;
     x_reads <= m_reads;
+    x_to_fifo <= m_to_fifo;
     x_occupied <= m_occupied;
     x_ok <= !m_reads || m_table_good;
     x_entry_head <= m_entry[63:53];
@@ -771,6 +796,7 @@ module edt_list_manager (
     d_engine <= x_engine;
     d_suppressed <= x_stop;
     d_last <= x_last;
+    d_to_fifo <= x_to_fifo;
     d_address <= a_address;
   end
 
@@ -787,6 +813,7 @@ module edt_list_manager (
     e_engine <= d_engine;
     e_suppressed <= d_suppressed;
     e_last <= d_last;
+    e_to_fifo <= d_to_fifo;
     e_address <= d_address;
     e_next <= read_next;
     e_handle <= a_read[27:8];
@@ -926,17 +953,16 @@ module edt_list_manager (
 
   // recycle FIFO, free list and record accounting
 
-  // a lane record goes to the FIFO only while no chain is open, so that a
-  // chain holds consecutive records of one list, and not while a refill may
-  // still need room for its own steps
+  wire        lane_retired = e_valid && (e_engine == ENGINE_LANE);
   wire        lane_freed = e_good && (e_engine == ENGINE_LANE);
   wire        refill_good = e_good && e_is_free;
-  wire        lane_to_recycle = lane_freed && !chain_valid && !engine_active[2] && (promised < WALK_LEVEL);
-  wire        lane_to_chain = lane_freed && !lane_to_recycle;
+  wire        lane_to_recycle = lane_freed && e_to_fifo;
+  wire        lane_to_chain = lane_freed && !e_to_fifo;
   wire        free_from_walk = refill_good || lane_to_recycle;
   wire        free_from_link = r_valid && r_direct && (r_op == OP_LINK);
   wire [RECYCLE_BITS-1:0] second_slot = recycle_write + {{(RECYCLE_BITS-1){1'b0}}, free_from_walk};
   wire        refill_dropped = e_valid && e_is_free && !e_good;
+  wire        lane_dropped = lane_retired && e_to_fifo && !e_good;
   wire        link_kept = r_valid && !r_direct && (r_op == OP_LINK);
 
   always @(posedge clk) begin
@@ -947,9 +973,10 @@ module edt_list_manager (
   end
 
   wire [RECYCLE_BITS:0] recycle_in = {{RECYCLE_BITS{1'b0}}, free_from_walk} + {{RECYCLE_BITS{1'b0}}, free_from_link};
-  wire                  promise_granted = do_free_step || (do_link && !link_head_rem);
-  wire [RECYCLE_BITS:0] promise_up = {{RECYCLE_BITS{1'b0}}, promise_granted} + {{RECYCLE_BITS{1'b0}}, lane_to_recycle};
+  wire                  promise_granted = do_free_step || (do_link && !link_head_rem) || (do_lane_step && step_to_fifo);
+  wire [RECYCLE_BITS:0] promise_up = {{RECYCLE_BITS{1'b0}}, promise_granted};
   wire [RECYCLE_BITS:0] promise_down = {{RECYCLE_BITS{1'b0}}, recycle_pop} + {{RECYCLE_BITS{1'b0}}, refill_dropped}
+                                       + {{RECYCLE_BITS{1'b0}}, lane_dropped}
                                        + {{RECYCLE_BITS{1'b0}}, link_kept};
 
   always @(posedge clk) begin
@@ -974,24 +1001,45 @@ module edt_list_manager (
       never_used <= never_used + 12'd1;
   end
 
-  // chain of freed walk records; a record freed in the cycle of a splice
-  // starts the next chain
+  // chain of freed walk records
   always @(posedge clk) begin
     if (!rst_n)
       chain_valid <= 1'b0;
-    else if (do_splice || lane_to_chain)
-      chain_valid <= lane_to_chain;
+    else if (do_splice)
+      chain_valid <= 1'b0;
+    else if (lane_to_chain)
+      chain_valid <= 1'b1;
   end
 
   always @(posedge clk) begin
     if (lane_to_chain) begin
-      if (do_splice || !chain_valid) begin
+      if (!chain_valid) begin
         chain_head <= e_address;
         chain_length <= 12'd1;
       end else begin
         chain_length <= chain_length + 12'd1;
       end
       chain_tail <= e_address;
+    end
+  end
+
+  wire chain_step = do_lane_step && !step_to_fifo;
+  wire chain_retired = lane_retired && !e_to_fifo;
+  wire close_step = do_lane_step && step_to_fifo && chain_used;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      chain_inflight <= 3'd0;
+      chain_closed <= 1'b0;
+    end else begin
+      if (chain_step && !chain_retired)
+        chain_inflight <= chain_inflight + 3'd1;
+      else if (!chain_step && chain_retired)
+        chain_inflight <= chain_inflight - 3'd1;
+      if (do_splice || !chain_used)
+        chain_closed <= 1'b0;
+      else if (close_step)
+        chain_closed <= 1'b1;
     end
   end
 
