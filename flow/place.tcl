@@ -22,6 +22,24 @@ global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -p
 
 # scan chains, stitched by location
 source [file dirname [file normalize [info script]]]/scan_stitch.tcl
+
+# Every port buffer is moved to its pin. The timing-driven placer left some of
+# them by their registers, with up to 120 um of wire on the port's own net,
+# which the block's timing model holds as pin capacitance instead of a delay.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    at_pin $port $inst
+  }
+}
 write_db $::env(FLOW_BUILD)/4_1_global_place.odb
 
 # spare cells, tied low and dont_touch
