@@ -236,7 +236,7 @@ After a core reset every entry is invalid, and INIT_DONE rises once all entries 
 Throughput
 ~~~~~~~~~~
 
-The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains due traffic at 595 Mpps (0.74 per cycle) without limit of time, and paced traffic at 300 Mpps (0.372 per cycle) as long as the departures of each lane are no denser than the port's line rate of 595 Mpps (38 in a 64 ns slot), for example when they are spread evenly over the next 16 us. Denser departures make the lane lag, so a descriptor near the end of the lagging level-0 reach goes to level 1 and every later arrival of its bank for that period follows it there, at four bank operations each. With 60 to 100 departures in each of the last six slots of a period, from one queue at 0.3725 a cycle, the lane lags about 13 slots and ``enq_ready`` falls for hundreds of cycles once a period, so that about 0.35 a cycle is accepted. Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns. A bank serves its insert queue at least once in every four cycles whatever else it does, so enqueues to one bank at one every five cycles or slower never hold ``enq_ready`` low for more than four cycles while that bank walks.
+The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains due traffic at 595 Mpps (0.74 per cycle) without limit of time. Paced traffic at 300 Mpps (0.372 per cycle), to one queue or many, is taken as offered while the descriptors held in each bank stay within its 2,048 records. At that rate to one bank, their mean lead must not exceed 6.5 us, which departures spread evenly over the next 13 us meet. Longer leads fill the bank, and the descriptors beyond its records are rejected with status 3: over 60,000 cycles at 0.3725 per cycle to one queue, 156 of 22,350 with departures spread over 13.5 us, 762 over 14 us and 3,126 over 16 us. Within those leads, every release leaves within 140 ns of its departure time as long as no 64 ns slot of a lane holds more than 24 departures, because the lane's walk takes one bank operation per record beside the 19 operations a slot that the inserts take. Denser slots do not hold up the enqueue port, but the lane falls behind them: with departures crowded towards the end of each period, the latest release was 320 ns after its departure time at 28 departures a slot, 1.1 us at 38 and 2.1 us at up to 130. These figures come from ``test=paced_limits`` of the testbench at ``STAGE_DEPTH`` 8. Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns. A bank serves its insert queue at least once in every four cycles whatever else it does, so enqueues to one bank at one every five cycles or slower never hold ``enq_ready`` low for more than four cycles while that bank walks.
 
 Requests that meet
 ------------------

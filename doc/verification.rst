@@ -42,10 +42,10 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
 * ``test=registers,core_reset,resets,disable_offers``
 * ``test=empty_slot_cascade``
 * ``test=stale_level1_slot,level0_after_level1``
-* ``test=time_wrap``
-* ``test=crossing_reset_race``
+* ``test=time_wrap,crossing_reset_race``
 * ``test=remainder_order``
 * ``test=overflow_order,overflow_append,overflow_due``
+* ``test=paced_one_queue,one_bank_rate``
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +74,12 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
      - R13
    * - ``test=walk_rate``
      - with the time running at 1.241 ns a cycle and both lanes ready, 300 level-0 descriptors of one bank in one slot, first for bank 0 and then for bank 1. Each lane takes its 300 records in 300 cycles, from its first take of the list to its last.
+     -
+   * - ``test=paced_one_queue``
+     - with the time running at 1.241 ns a cycle, HORIZON at its largest, ``K`` = 128 and both lanes ready, a source offers 3,725 descriptors in every 10,000 cycles to one queue for 60,000 cycles, each held until taken. Departures lie 1 to 10,000 ns ahead of W, and in a second run on a reset block 1 to 12,000 ns ahead while W is in slots 0 to 109 of its period and up to 2 ns before the period ends after that. More than 8 offers waiting, or a status-3 reject, fails the test.
+     -
+   * - ``test=one_bank_rate``
+     - ``enq_valid`` high in every cycle for 12,000 cycles, first to random queues of one bank with departures from 300 ns ahead of W to 12,000 ns ahead or the end of W's period, then to one queue and one slot 100 slots ahead of W, moved on when W comes within 2 us of it. Each part must accept at least 0.3725 descriptors a cycle, full rejects not counted.
      -
    * - ``test=order``
      - both lanes busy, queues in and out of time order, the stated due-passes-paced case, ORDER_FLAG counts, a time load 0.3 s and 3 s forward with the ageing sweep
@@ -133,7 +139,7 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
 Results
 -------
 
-The figures below come from ``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants --out build/signoff/verif -j 4`` on the RTL of this revision, with the twelve runs listed above. All five checks pass.
+The figures below come from ``make function`` (``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4``) on the RTL of commit ``979d100`` with the twelve runs listed above. All five checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -141,21 +147,25 @@ The figures below come from ``signoff run signoff/edt_wheel.toml --only lock,des
    * - Item
      - Result
    * - runs
-     - 12 of 12 pass, 4.5 s of simulation together
+     - 12 of 12 pass, 14.4 s of simulation together
    * - paced throughput (``test=workload``)
      - 326.5 Mpps against 300
    * - due throughput (``test=workload``)
      - 612.4 Mpps against 595
+   * - paced traffic to one queue (``test=paced_one_queue``)
+     - 0.3725 descriptors a cycle on both forms, against 0.3725
+   * - one bank offered every cycle (``test=one_bank_rate``)
+     - 0.468 a cycle to random queues and 0.392 to one slot, the lower bank of each, against 0.3725
    * - line coverage
-     - 99.8%, 1,139 of 1,141 lines
+     - 99.8%, 1,162 of 1,164 lines
    * - branch coverage
-     - 99.2%, 627 of 632 branches
+     - 99.2%, 642 of 647 branches
    * - mutants over all modules
-     - 26 of 30 caught (86.7% against 85%), 2 more proved to change no output
+     - 27 of 30 caught (90% against 85%), 3 more proved to change no output
    * - mutants in control logic
      - 17 of 20 caught (85% against 70%), 1 more proved to change no output
    * - run time with ``-j 4``
-     - 299 s, of which 297 s for the mutants
+     - 356 s, of which 354 s for the mutants
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -178,9 +188,6 @@ Each survivor below was examined for a difference at the ports that the Interfac
    * - 13
      - ``edt_reset_sync`` of the core, first stage stuck at 1
      - The core reset is released one ``clk`` edge early. Every ``clk`` output stays low until READY, which needs software and a time load, so no port shows the edge.
-   * - 31
-     - ``edt_cascade``, bank 1, bit 5 of the reset value of ``min_remainder`` inverted, 288 instead of 256
-     - ``min_remainder`` is read only where it is compared with ``{1'b0, record_fine[13:6]}`` (lines 161 and 179 of ``rtl/edt_cascade.v``), which is never above 255. Any value from 256 up gives the same result in both comparisons. Apart from the reset value at line 147, under the condition at line 143, the register is loaded only with 256 (line 160) or with a fine slot below its old value (line 162), so both versions take the same fine slots in the same cycles.
    * - 90
      - ``edt_cascade``, the read of ``scan_due_pass`` in its own next value at the end of a pass stuck at 0
      - Line 308 of ``rtl/edt_cascade.v`` then loads ``due_seen`` alone, which differs only at the end of a due pass with ``due_seen`` set. ``due_seen`` is cleared as each pass starts (lines 304 and 309) and set only by ``scan_due_seen`` (line 313), which line 176 of ``rtl/edt_enqueue.v`` holds low while ``scan_due_pass`` is 1. It is therefore 0 at the end of every due pass, which ``test=overflow_due`` runs.
@@ -191,6 +198,67 @@ Each survivor below was examined for a difference at the ports that the Interfac
      - ``edt_list_manager``, bank 1 round-robin pointer bit 1 stuck at 1 where it is held
      - The pointer is held only in cycles with no request, and a requester with work asks in every cycle until served, so the bound of three cycles still holds. Only the order of requests that start together after an idle cycle changes, and that order is free.
 
+Limits of paced traffic
+-----------------------
+
+``test=paced_limits`` is a measurement and is not among the twelve runs. It offers 3,725 descriptors in every 10,000 cycles to one queue for 60,000 cycles, as ``test=paced_one_queue`` does, with departures 1 to ``+lead_ns`` ahead of W (16,000 by default). ``+crowd=1`` lets W in slots 110 to 255 of its period draw only up to the period's end, and ``+slot_cap=N`` draws again any departure that would be the N+1st of its slot. It prints the rate accepted, the first cycle with more than 8 offers waiting, the status-3 rejects, the most departures in one slot, the most descriptors held, the latest release after its departure time and the class counts, and fails only on the model's own checks. The Interface chapter (section Throughput) gives its figures, from these runs at ``STAGE_DEPTH`` 8 with seed 1, and seed 2 where a second figure is given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arguments
+     - Accepted a cycle
+     - Status 3
+     - Most held
+     - Latest release after departure
+   * - ``+lead_ns=10000 +crowd=1 +slot_cap=20``
+     - 0.3725
+     - 0
+     - 1,733
+     - 128 ns
+   * - ``+lead_ns=10000 +crowd=1 +slot_cap=24``
+     - 0.3725
+     - 0
+     - 1,612 and 1,580
+     - 137 and 140 ns
+   * - ``+lead_ns=10000 +crowd=1 +slot_cap=28``
+     - 0.3725
+     - 0
+     - 1,578 and 1,591
+     - 319 and 323 ns
+   * - ``+lead_ns=10000 +crowd=1 +slot_cap=38``
+     - 0.3725
+     - 0
+     - 1,581 and 1,561
+     - 1,106 and 1,036 ns
+   * - ``+lead_ns=10000 +crowd=1`` (up to 130 in one slot)
+     - 0.3725
+     - 0
+     - 1,535 and 1,524
+     - 2,083 and 2,042 ns
+   * - ``+lead_ns=13000``
+     - 0.3725
+     - 0
+     - 2,012 and 2,031
+     - 148 and 150 ns
+   * - ``+lead_ns=13500``
+     - 0.3725
+     - 156 and 170
+     - 2,050
+     - 151 and 142 ns
+   * - ``+lead_ns=14000``
+     - 0.3725
+     - 762
+     - 2,050
+     - 141 ns
+   * - ``+lead_ns=16000``
+     - 0.3725
+     - 3,126
+     - 2,050
+     - 134 ns
+
+No run gave a level-1 class or more than 8 offers waiting. The latest release is measured from W at the handshake, so it includes the wait of one to two slots that every paced descriptor has.
+
 Four-state check
 ----------------
 
@@ -199,7 +267,7 @@ Four-state check
 Other staging depths
 --------------------
 
-The sign-off's bench cannot override parameters, so ``make bench-depth`` (``scripts/bench_depth.sh``) checks other staging depths on copies of the RTL. For ``STAGE_DEPTH`` 16 and 24 in turn, it sets the parameter in the copy of ``edt_wheel.v``, builds the testbench in Verilator and runs ``test=walk_rate``, ``test=backpressure`` and ``test=disable_offers`` at 1.241 ns a cycle. ``+stage_depth`` gives the depth to the bench and the model, which otherwise take the build's ``STAGE_DEPTH``. The script fails unless every run ends with ``BENCH PASS``, and ``make ci`` runs it beside the layout checks.
+The sign-off's bench cannot override parameters, so ``make bench-depth`` (``scripts/bench_depth.sh``) checks other staging depths on copies of the RTL. For ``STAGE_DEPTH`` 16 and 24 in turn, it sets the parameter in the copy of ``edt_wheel.v``, builds the testbench in Verilator and runs ``test=walk_rate``, ``test=backpressure``, ``test=disable_offers`` and ``test=paced_one_queue`` at 1.241 ns a cycle. ``+stage_depth`` gives the depth to the bench and the model, which otherwise take the build's ``STAGE_DEPTH``. The script fails unless every run ends with ``BENCH PASS``, and ``make ci`` runs it beside the layout checks.
 
 Weaknesses
 ----------
@@ -209,6 +277,9 @@ Weaknesses
 * The due-latency allowance of ``test=due_during_inserts`` adds every cycle of ``enq_ready`` low after the handshake, including holds that did not delay that descriptor, so a slow due path can pass behind a hold.
 * The no-bubble check after back-pressure scales with the take rate measured before the hold, so a walk that is slow throughout passes it. Only ``test=walk_rate`` catches a slow walk.
 * ``test=walk_rate`` measures from the first take of the list to the last. The delay from the end of the slot to the first record is bounded only by the model's lateness allowance of 150 cycles.
+* Beyond both limits at once, ``test=paced_limits`` fails: with ``+lead_ns=16000 +crowd=1 +slot_cap=38`` (seeds 1 and 2) and ``+slot_cap=32``, the bank is full and the walk falls about 100 slots behind, and a descriptor whose slot ended before its insert was granted is released directly ahead of older descriptors of its queue that are still waiting, which the model reports as an order error. The RTL before the mend of the walk's freed records gave the same with seed 2, and lateness errors of up to 3,100 cycles with seed 1. The cause has not been traced, and the case is open.
+* ``test=one_bank_rate`` fills the bank's 2,048 records in its first part after 6,000 to 9,000 cycles, so that part measures the number of records as much as the bank's operations.
+* ``test=workload`` reports its paced enqueue as ending one cycle before its window when it runs after ``test=walk_rate`` or ``test=backpressure`` in one run, so it runs first in its own run. The cause has not been traced.
 * Catch-up after a large forward jump is checked for order and for no early release, but only against an allowance of 3,000 cycles.
 * The split between level 0 and level 1 in the counters is checked exactly only where no cascade is near.
 * ``scan_out`` and the scan chains are not exercised by this bench. ``scripts/scan_shift.sh`` shifts a marker and a pattern through all ten chains of the gate-level netlist in Icarus, with zero-delay clocks and gates and RVT models for every Vt, so it checks the connections and the shift order but not shift timing, which the ``shift`` mode of the sign-off times.

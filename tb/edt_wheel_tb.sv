@@ -1080,6 +1080,7 @@ module edt_wheel_tb;
         "level0_after_level1": seq.test_level0_after_level1();
         "paced_one_queue":     seq.test_paced_one_queue();
         "one_bank_rate":       seq.test_one_bank_rate();
+        "paced_limits":        seq.test_paced_limits();
         default: m.error($sformatf("unknown test %s", test_name));
       endcase
       seq.end_test(errors_before, enq_before, released_before, ahb_before, cycle_before);

@@ -2382,3 +2382,134 @@
     $display("FIGURE one_bank_rate_queues %0.4f", (rate[0][0] < rate[1][0]) ? rate[0][0] : rate[1][0]);
     $display("FIGURE one_bank_rate_slot %0.4f", (rate[0][1] < rate[1][1]) ? rate[0][1] : rate[1][1]);
   endtask
+
+  // Departures of one queue 1 to lead ns ahead of W. With crowd set, W in slots 110 to
+  // 255 of its period draws only up to the period's end, so the last slots fill up.
+  function longint limits_lead(longint unsigned w, int lead, bit crowd);
+    longint left;
+    if (!crowd || w[13:6] < 110)
+      return urand(1, lead);
+    left = longint'(period_start(w) + PERIOD_NS - 1 - w);
+    return urand(1, (left > 1) ? int'(left) : 1);
+  endfunction
+
+  // latest release after its departure, in ns, among those taken since the last call
+  function void note_releases(ref longint late_most);
+    edt_desc d;
+    while (taken_log.size() > 0) begin
+      d = taken_log.pop_front();
+      if (d.status <= 1 && longint'(m.wlo) - longint'(d.tdep) > late_most)
+        late_most = longint'(m.wlo) - longint'(d.tdep);
+    end
+  endfunction
+
+  // Where paced traffic stops: one queue at 0.3725 a cycle, as in paced_one_queue, with
+  // no slot receiving more than +slot_cap departures over the run. A draw into a full
+  // slot is drawn again anywhere 1 to +lead_ns ahead. Falling behind is measured, not
+  // failed.
+  task test_paced_limits();
+    longint unsigned t0, w, tdep;
+    longint accepted_before, full_before, made, sent, waiting, first_over, held_most, late_most;
+    int slot_cap, lead, crowd, slot_most, slots_at_most, tries;
+    int received[longint];
+    bit [31:0] due[2], level0[2], level1[2];
+    bit [9:0] queue;
+    real rate;
+    stim_t s;
+
+    // run parameters
+    slot_cap = 1 << 30;
+    lead = 16_000;
+    crowd = 0;
+    if ($value$plusargs("slot_cap=%d", slot_cap)) ;
+    if ($value$plusargs("lead_ns=%d", lead)) ;
+    if ($value$plusargs("crowd=%d", crowd)) ;
+    watchdog_ns = 250_000;
+    t0 = 64'd52_117 * PERIOD_NS - 30 * SLOT_NS + 9;
+    queue = any_queue();
+    setup(1, INCR_FRAC_805, 1000, 32'hFFFF_FFFF, 128, t0);
+    wait_until_w(period_start(m.now_ns()) + PERIOD_NS + 20 * SLOT_NS);
+
+    // class counters before
+    rd(A_COUNTERS + 4 * C_ENQ_DUE, due[0]);
+    rd(A_COUNTERS + 4 * C_ENQ_LEVEL0, level0[0]);
+    rd(A_COUNTERS + 4 * C_ENQ_LEVEL1, level1[0]);
+    full_before = m.cnt_lo[C_REJECT_FULL];
+
+    // offers on their own schedule, held until taken
+    accepted_before = enq_count;
+    sent = 0;
+    first_over = -1;
+    held_most = 0;
+    slot_most = 0;
+    late_most = 0;
+    taken_log.delete();
+    log_taken = 1;
+    for (int k = 0; k < 60_000; k++) begin
+      @(posedge clk);
+      #0.1;
+      made = (longint'(k) * 3725) / 10_000 + 1;
+      waiting = made - (enq_count - accepted_before);
+      if (waiting > 8 && first_over < 0)
+        first_over = k;
+      if (m.outstanding_count > held_most)
+        held_most = m.outstanding_count;
+      note_releases(late_most);
+      if (sent < made && port_frees()) begin
+        w = m.now_ns();
+        tdep = w + limits_lead(w, lead, crowd);
+        tries = 0;
+        while (received.exists(tdep >> 6) && received[tdep >> 6] >= slot_cap && tries < 100_000) begin
+          tdep = w + urand(1, lead);
+          tries++;
+        end
+        // the source offers about 19.2 departures a slot, so a lower cap cannot be kept
+        if (tries == 100_000) begin
+          m.error($sformatf("no slot within %0d ns of W below %0d departures, offers stopped at cycle %0d",
+                            lead, slot_cap, k));
+          break;
+        end
+        if (!received.exists(tdep >> 6))
+          received[tdep >> 6] = 0;
+        received[tdep >> 6]++;
+        if (received[tdep >> 6] > slot_most)
+          slot_most = received[tdep >> 6];
+        s = mk(queue, tdep);
+        s.status_ok = 4'b1011;
+        push(s);
+        sent++;
+      end
+    end
+    @(posedge clk);
+    rate = real'(enq_count - accepted_before) / 60_000.0;
+
+    // drain
+    wait_sent();
+    for (int k = 0; k < 50_000 && m.outstanding_count > m.lost_count(); k++) begin
+      @(posedge clk);
+      #0.1;
+      note_releases(late_most);
+    end
+    wait_drain();
+    log_taken = 0;
+    slots_at_most = 0;
+    foreach (received[slot])
+      if (received[slot] == slot_most)
+        slots_at_most++;
+
+    // class counters after
+    rd(A_COUNTERS + 4 * C_ENQ_DUE, due[1]);
+    rd(A_COUNTERS + 4 * C_ENQ_LEVEL0, level0[1]);
+    rd(A_COUNTERS + 4 * C_ENQ_LEVEL1, level1[1]);
+
+    $display("FIGURE paced_limits_accepted_per_cycle %0.4f", rate);
+    $display("FIGURE paced_limits_first_over_8_waiting %0d", first_over);
+    $display("FIGURE paced_limits_full_rejects %0d", m.cnt_lo[C_REJECT_FULL] - full_before);
+    $display("FIGURE paced_limits_most_in_one_slot %0d", slot_most);
+    $display("FIGURE paced_limits_slots_at_most %0d", slots_at_most);
+    $display("FIGURE paced_limits_most_held %0d", held_most);
+    $display("FIGURE paced_limits_latest_release_ns %0d", late_most);
+    $display("FIGURE paced_limits_due %0d", due[1] - due[0]);
+    $display("FIGURE paced_limits_level0 %0d", level0[1] - level0[0]);
+    $display("FIGURE paced_limits_level1 %0d", level1[1] - level1[0]);
+  endtask
