@@ -40,10 +40,13 @@ puts "check_clock_rule: [dict size $rule_nets] nets carry the rules [join $rules
 # A router in a new session holds every shape of the net to the rule. Its first iteration on a
 # connected block moves no wire; on route-4 the wire length and via count stayed as written.
 # drt::check_drc was no use here: it leaves the rule out everywhere.
+# The access points found when the block was routed are kept in the database and used
+# as they are: computed again on route-7's routed block, they failed at a scan flop's SE
+# pin (DRT-1231) before the first pass, so the check could not decide.
 set_routing_layers -signal M2-M7 -clock M5-M6
 set_thread_count $::env(NUM_CORES)
 set start [clock seconds]
-detailed_route -output_drc $report -droute_end_iter 0 -verbose 0
+detailed_route -output_drc $report -droute_end_iter 0 -verbose 0 -no_pin_access
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 set counted [drt::detailed_route_num_drvs]
 
