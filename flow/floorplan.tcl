@@ -67,6 +67,14 @@ set core_width [snap [expr {$core_height * $aspect}] $site_width]
 
 set margin_x [expr {100 * $site_width}]
 set margin_y [expr {20 * $row_height}]
+
+# The outline stays within the specification's 60,500 um2. Rounded up to a pair of rows,
+# 52% of a slightly larger netlist can pass it, and the core then gives up a pair of rows.
+set die_area_limit 60500.0
+while {($core_width + 2 * $margin_x) * ($core_height + 2 * $margin_y) > $die_area_limit} {
+  set core_height [expr {$core_height - 2 * $row_height}]
+  set core_width [snap [expr {$core_height * $aspect}] $site_width]
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, taps about %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $tap_estimate $core_width $core_height]
 
