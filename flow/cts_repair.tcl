@@ -77,7 +77,10 @@ dict for {name slacks} $misses {
   set needed [expr {10.0 - [tcl::mathfunc::min {*}$slacks]}]
   set room [expr {[input_slack $inst] - 30.0}]
   set current [clock_arrival $clock_pin]
+  # the first net up the tree that gives what the misses need, or else the highest
+  # within the room of the register's own inputs
   set target ""
+  set target_gain 0.0
   set driver [net_driver [$clock_pin getNet]]
   while {[string match BUF* [[$driver getMaster] getName]]} {
     set input [$driver findITerm A]
@@ -89,12 +92,16 @@ dict for {name slacks} $misses {
     if {$gain > $room} {
       break
     }
-    if {$gain >= $needed} {
+    if {$gain > 0.0} {
       set target [$input getNet]
+      set target_gain $gain
+    }
+    if {$gain >= $needed} {
       break
     }
     set driver [net_driver [$input getNet]]
   }
+  set gain $target_gain
   if {$target eq ""} {
     lappend early_lines [format "%-45s %4d misses to %7.1f ps, inputs %7.1f ps, kept" $name [llength $slacks] [expr {-$needed + 10}] [expr {$room + 30}]]
     continue
