@@ -337,7 +337,7 @@ The views rest on the final database of the run that wrote them, on the kit's SR
 Sign-off state
 --------------
 
-Release 1.1 was signed off: the sign-off run of route-5, made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The current RTL and grid are not signed off. Their layout run, route-7, gave SIGNOFF OPEN with only the static drop on ``VDD`` open (3.48% against 3%, listed in the open items), and four of the project's own checks failed on its final database and views: the ``clk`` skew at the registers (89.9 ps at SS against 60 ps), the clock-net rule check (which stopped with the router's DRT-1231 before its first pass), the fast model's clock-to-output of ``rel0_valid`` (7.2 ps below the block's own, beyond 5 ps or 2%), and the standard-cell power (13.07 mW against 13.0 mW). Route-7 also read setup +16.0 ps at SS, hold +1.5 ps at FF, a ``clk`` skew of 81.9 ps and a port register skew of 25.1 ps at SS in the sign-off, and mean ``clk`` insertion delays of 304, 229 and 187 ps at SS, TT and FF. The views and figures of this chapter that name route-5 are those of release 1.1; the table below is route-5's.
+Release 1.1 was signed off: the sign-off run of route-5, made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The current RTL and grid are not signed off. Their layout run, route-7, gave SIGNOFF OPEN with only the static drop on ``VDD`` open (3.48% against 3%, listed in the open items), and four of the project's own checks failed on its final database and views: the ``clk`` skew at the registers (89.9 ps at SS against 60 ps), the clock-net rule check (which stopped with the router's DRT-1231 before its first pass), the fast model's clock-to-output of ``rel0_valid`` (7.2 ps below the block's own, beyond 5 ps or 2%), and the standard-cell power (13.07 mW against 13.0 mW). Route-7 also read setup +16.0 ps at SS, hold +1.5 ps at FF, a ``clk`` skew of 81.9 ps and a port register skew of 25.1 ps at SS in the sign-off, and mean ``clk`` insertion delays of 304, 229 and 187 ps at SS, TT and FF. The current RTL, whose walk frees its records to the recycle FIFO while it has room, has no signed-off layout: its run route-8 routed with no marker, but the ECO stage's route after its hold repair left 48 live markers, so no final database, views or sign-off figures of it exist, and the figures of this chapter that name route-7 are those of the RTL before that change. The views and figures of this chapter that name route-5 are those of release 1.1; the table below is route-5's.
 
 .. list-table::
    :header-rows: 1

@@ -256,3 +256,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 0 after the ECO stage
      - 10,502
      - `route-7 <route-7.rst>`_
+   * - route-8
+     - walk-rate mend, port buffers at pins, trunk registers to leaves
+     - ECO stage failed: the whole route after DRT-1231 left 71 markers, 48 live; no sign-off
+     - +9.4
+     - 0
+     - -1.0
+     - none
+     - 0 before the ECO, 71 after it
+     - 9,784
+     - `route-8 <route-8.rst>`_

@@ -4,7 +4,7 @@
 
 ![routed block](runs/route.png)
 
-The picture shows the routed block of route-7 (current RTL): SRAM macros in blue, standard cells in grey, clock buffers and clock gates in purple, and the grid straps on M5 (orange), M6 (green) and M7 (red).
+The picture shows the routed block of route-8 (current RTL) before its ECO stage: SRAM macros in blue, standard cells in grey, clock buffers and clock gates in purple, and the grid straps on M5 (orange), M6 (green) and M7 (red).
 
 ## Releases
 
@@ -12,7 +12,8 @@ The picture shows the routed block of route-7 (current RTL): SRAM macros in blue
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | `12f84e3` | route-4 | SIGNOFF PASS, 29 passed with the record | +9.1 at SS, +5.1 at FF | 132.1 ps | 6,469 | 15.0 mW | 74,148 |
 | 1.1 | `f6f2299` | route-5 | SIGNOFF PASS, 29 passed with the record | +13.8 at SS, +4.4 at FF | 123.0 ps | 2,355 | 12.98 mW | 70,325 |
-| none (current RTL) | `ed0e340` | route-7 | SIGNOFF OPEN, 27 passed, open: static drop (`VDD` 3.48%); not a release | +16.0 at SS, +1.5 at FF | 81.9 ps | 2,082 | 13.07 mW | 71,759 |
+| none | `ed0e340` | route-7 | SIGNOFF OPEN, 27 passed, open: static drop (`VDD` 3.48%); not a release | +16.0 at SS, +1.5 at FF | 81.9 ps | 2,082 | 13.07 mW | 71,759 |
+| none (current RTL) | `76a874e` | route-8 | no verdict: the ECO stage failed with 48 live router markers, so the sign-off did not run | +9.4 at SS, -1.0 at FF before the ECO (flow's extraction) | not measured | not measured | not measured | 66,600 placed |
 
 A release is made by one `make signoff` from a clean checkout of its commit with a build folder that started empty, followed by `signoff run signoff/edt_wheel.toml --release` on the same build. The commit named for 1.0 holds route-4's records, and its flow, RTL and sign-off configuration are those of commit `0b23425`. The repository carries no tag, so a release is named by its commit. To rebuild a release, for example 1.1:
 
@@ -24,13 +25,13 @@ make -j3 signoff NUM_CORES=8
 
 Release 1.1 kept the RTL and testbench of 1.0 and balanced `clk` at the registers through their clock gates, sized the hold margins from route-4, gave the upper clock nets a rule that the router holds at every pin, added spare cells, and made the placement and tree stages repeatable.
 
-The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. It is not a release: its layout run, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed (see Status).
+The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. A sixth mend sends the records that a walk frees to the recycle FIFO while it has room, so that inserts beside a walk take them without a refill read: paced traffic to one queue at 0.3725 descriptors a cycle is taken as offered again (`test=paced_one_queue`), where the RTL of `ed0e340` fell behind after about 12,000 cycles. The Interface chapter (section Throughput) now states the paced-traffic condition in the bank's records and in a lane's departures per slot, measured by `test=paced_limits`. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. It is not a release. The layout run of the RTL of `ed0e340`, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed. The layout run of the current RTL, route-8 ([runs/route-8.rst](runs/route-8.rst)), routed with no marker but failed in its ECO stage, so it has no sign-off verdict (see Status).
 
 ## Targets and results
 
 Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named.
 
-| target | specification | 1.1 (route-5) | current RTL (`ed0e340`), route-7 |
+| target | specification | 1.1 (route-5) | RTL of `ed0e340`, route-7 |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | +13.8 ps | +16.0 ps |
 | hold at SS, TT and FF, 8 ps uncertainty | no miss | +4.4 ps at FF, +9.7 ps at TT, +12.7 ps at SS | +1.5 ps at FF, +9.8 ps at TT, +12.2 ps at SS |
@@ -60,31 +61,36 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 | due throughput, `test=workload` | 595 Mpps | 612.4 Mpps | 612.4 Mpps |
 | due latency, `test=due_latency` and `test=due_during_inserts` | 6 cycles | every case within 6 cycles, without inserts queued | every case within 6 cycles with time frozen, also with 400 inserts queued; see the weaknesses for time running |
 | list walk, `test=walk_rate` | one record a cycle | 0.51 a cycle once the recycle FIFO is full | one record a cycle (300 records in 300 cycles on each lane), also at `STAGE_DEPTH` 16 and 24 |
+| paced traffic to one queue at 0.3725 a cycle, `test=paced_one_queue` | every offer taken | not run | current RTL (`979d100`): 0.3725 a cycle on both forms; RTL of `ed0e340`: 0.2885 and 0.2707 |
+| one bank offered every cycle, `test=one_bank_rate` | at least 0.3725 a cycle | not run | current RTL: 0.468 to random queues, 0.392 to one slot; RTL of `ed0e340`: 0.299 to one slot |
 | line and branch coverage | 90% | 99.8%, 99.2% | 99.8%, 99.2% |
-| mutants, all and control | 85%, 70% | 86.7% (26 of 30), 85% (17 of 20) | 86.7% (26 of 30), 85% (17 of 20) |
+| mutants, all and control | 85%, 70% | 86.7% (26 of 30), 85% (17 of 20) | 86.7% (26 of 30), 85% (17 of 20); current RTL 90% (27 of 30), 85% (17 of 20), also with `STAGE_DEPTH` 16 and 24 |
 
 ## Status
 
 Release 1.1 (`f6f2299`, route-5) is the signed-off release. The current commit is not signed off.
 
-Route-7 ([runs/route-7.rst](runs/route-7.rst)) ran `make -j3 signoff NUM_CORES=8 RECORD=--record` in a clean clone with an empty build folder. The clone was moved to `e6c1fc3` during detailed routing, and then to `ed0e340`, on which the ECO stage and every later step ran again on the same build, since only `flow/eco.tcl` had changed. It is therefore not one `make signoff` from a clean checkout of `ed0e340`, although the stages up to detailed routing have the same inputs at that commit. The table's figures of the current RTL come from its second pass. The sign-off gave SIGNOFF OPEN: every check passed except the static drop on `VDD`, which stands in `signoff/pending`. The project's own checks did not all pass, so the block is not signed off on them either.
+The current RTL (`979d100`) passes the sign-off's bench, coverage and mutants (`make function`: 12 of 12 runs, lines 99.8%, branches 99.2%, mutants 90% and 85%), and the same on copies with `STAGE_DEPTH` 16 and 24, whose bench keeps its own staging depth at 8 for the back-pressure checks; `make bench-depth` runs the walk-rate, back-pressure, ENABLE and one-queue runs at 16 and 24 with the depth given to the bench. `make ci` passed on a clean clone of `76a874e` with an empty HOME in 15 minutes 50 seconds at 4 threads.
+
+Route-8 ([runs/route-8.rst](runs/route-8.rst)) ran `make -j3 signoff NUM_CORES=8 RECORD=--record` in a clean clone with an empty build folder. It was started at `1fe8baa`, moved to `db00480` during placement (the clock-rule check only), stopped after placement because the outline had passed the specification's 60,500 um2 and the drop's feed points no longer matched, restarted from the floorplan at `0d90f4a`, and restarted again from the tree repair at `76a874e`, all on the same build. Placement read -35.4 ps at SS, global route -11.9 ps with no overflow, and detailed routing left no marker. In the ECO stage the incremental route stopped with DRT-1231 on a scan flop's SE pin, and the whole route from the guides that follows left 71 markers (48 live) in the east band, so the stage failed and nothing after it ran.
 
 Closed in the current commit:
 
-- the five RTL faults named above, each with its test, and the sign-off's bench, coverage and mutants above their bars;
-- the static drop judged with the supply at the M7 strap ends, failing `make signoff` on a miss;
-- the ECO stage's convergence: on DRT-1231 after its repair, or on live markers, it removes every signal wire and routes the block again from the kept guides (29.5 minutes in route-7), and it reads the routed parasitics before the SDC, so that the ports' external delays sit at the register that the sign-off chooses.
+- the six RTL faults named above, each with its test;
+- the Throughput paragraph of the Interface chapter, with measured limits;
+- the outline held within the specification's 60,500 um2 when the netlist grows;
+- port buffers placed at their pins (all within 7 um in route-8), the fault behind `make check-views` in route-7, not yet checked on views;
+- registers left on trunk nets of the tree moved to leaves, and the tree repair's early clocking of a register that launches many misses taken as far as its inputs allow.
 
 Open:
 
-- the static drop on `VDD`, 3.48% (24.4 mV) against 3% with the supply at the M7 strap ends, listed in `signoff/pending`. The grid already takes the kit's widest M7 strap (0.544 um) and 17.7%, 17.2% and 18.3% of the tracks on M5, M6 and M7, and the east band's load reaches the strap ends through M7 alone, because its register files break the M5 straps ([runs/grid-1.rst](runs/grid-1.rst));
-- `make clock-report`: `clk` spreads over 89.9 ps at SS over its registers against 60 ps (56.9 ps in release 1.1); the cause was not traced;
-- `make clock-rule`: the router stops with DRT-1231 on the SE pin of `u_enqueue.horizon_limit[16]_reg` before its first pass on the final database, so the check cannot decide and fails;
-- `make check-views`: the fast model's clock-to-output of `rel0_valid` is 7.2 ps (2.5%) below the block's own, beyond the check's 5 ps or 2%, because the port buffer of `rel0_valid` stands about 120 um from its pin; `make cases-views` fails with it;
-- `make power-split`: 13.07 mW in the standard cells against the block's target of 13.0 mW;
-- the port register skew of `clk`, 25.1 ps at SS against the block's target of 20 ps (the sign-off's limit of 62 ps is met);
-- the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them that a due descriptor that arrives just after a slot boundary waits for up to four inserts of its bank classified before it, and these of the flow:
-  - the ECO stage's incremental route stopped with DRT-1231 on a scan flop's SE pin in route-6 and in both passes of route-7, so the stage routed the whole block again each time;
+- no layout of the current RTL is signed off: route-8's ECO stage failed on the whole route after DRT-1231 (71 markers in the east band, cause not traced);
+- the static drop on `VDD`, 3.48% (24.4 mV) against 3% in route-7 with the supply at the M7 strap ends, listed in `signoff/pending` ([runs/grid-1.rst](runs/grid-1.rst));
+- `make clock-report`: 89.9 ps of `clk` skew in route-7 against 60 ps; in route-8's tree the registers still spread over 74.6 ps with placement estimates, set by gates that the balance leaves 20 to 44 ps late;
+- `make clock-rule`: the check now keeps the stored access points (`-no_pin_access`), which gave the same markers as a full run on the flow's gcd example, but it has not run on a routed block of this design;
+- `make check-views` and `make cases-views`, `make power-split` (13.07 mW against 13.0 mW in route-7) and the port register skew (25.1 ps against 20 ps in route-7) have no figure of the current RTL;
+- the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them an order error that `test=paced_limits` finds when departures over 16 us are also crowded to 32 or 38 a slot (bank full, lane 100 slots behind), on this RTL and on that of `ed0e340`, and these of the flow:
+  - the ECO stage's incremental route stopped with DRT-1231 on a scan flop's SE pin in route-6, route-7 and route-8;
   - the detailed router leaves M3 spacing markers between `VSS` and signal nets where a cell's pin lies under an M5 strap's via stack; the ECO stage moves those cells and routes again;
   - after the ECO stage has moved cells in a later round, its router can go on reporting markers at their former places; the stage holds each marker to the written database and fails only on live ones, listing the others;
   - the tree stage's own summary line is timed before its SDC is read with the tree built, so its port paths show misses of hundreds of picoseconds that are not there; the repair step's line is the stage's figure;
@@ -117,7 +123,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make check-views` | the views read back on the seven-metal platform: layers, pins, obstructions, supply pins on the M7 straps, each model against the block's own port timing, netlists, SPEF and SDC |
 | `make cases-views` | edited copies of the written views, each of which `make check-views` must refuse |
 | `make pins RUN=name` | the Block pins chapter (`doc/pins.rst`) generated from the views' LEF abstract of the named run |
-| `make bench-depth` | the testbench's walk-rate, back-pressure and ENABLE runs on copies of the RTL with `STAGE_DEPTH` 16 and 24, which the sign-off's bench cannot set |
+| `make bench-depth` | the testbench's walk-rate, back-pressure, ENABLE and one-queue runs on copies of the RTL with `STAGE_DEPTH` 16 and 24, which the sign-off's bench cannot set |
 | `make check-platform` | the layer-removal script run twice into two folders and once over an earlier copy, with byte-identical results |
 | `make clock-report` | clock arrivals, skew and slew at the registers and the SRAM clock pins of the final database, one corner a session, by the number of gates above each register, with the registers clocked early on purpose listed apart; fails when `clk` spreads over more than 60 ps at SS without them |
 | `make cases-eco-markers` | the ECO stage's marker test (`flow/markers.tcl`) on the routed database: markers made at wires must be live, the same markers moved 3 um stale, and the detailed router's own markers live |
