@@ -337,13 +337,16 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
     }
 
     # The router can stop with DRT-1231 (a pin with no access point) on a pin of a net
-    # that the repair did not touch: in route-6, the SE pins of two scan flops beside
-    # scan enable nets that the slew repair had buffered. Removing the wires of the named
-    # nets, and then of every net with a pin within 2 um of the named pin, moved the
-    # error on and left 70 and then 210 markers that did not clear in 64 iterations.
-    # The block is then routed again whole: every signal wire is removed, the global
-    # route's guides are kept, and the detailed route runs once more. It fails on a
-    # second DRT-1231.
+    # that the repair did not touch: in route-6 to route-8, the SE pin of a scan flop. In
+    # a trial on route-8's repaired database the error came back when only the access
+    # points were computed again (pin_access), and went away when the wires of every net
+    # on the named cell and on the cells that touch it were removed: the route then ran
+    # through. So the stage removes those wires and routes again, up to four times. Only
+    # if the error still comes back is the block routed again whole: every signal wire
+    # is removed, the global route's guides are kept, and the detailed route runs once
+    # more. Route-7 so ended with 1 marker; route-8 with 71 that did not clear, which
+    # came from the hold buffers in the strip east of the order checks' register files
+    # (see the hold repair in global_route.tcl). A DRT-1231 of the whole route fails.
     proc route_whole {why} {
       global summary
       set block [ord::get_db_block]
@@ -358,17 +361,7 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
       set ::routed_whole 1
       route_once
     }
-    set ::routed_whole 0
-    proc route {} {
-      utl::teeStringBegin
-      set failed [catch route_once message]
-      set log [utl::teeStringEnd]
-      if {!$failed} {
-        return
-      }
-      if {$message ne "DRT-1231" || $::routed_whole} {
-        error $message
-      }
+    proc access_pins {log} {
       set pins {}
       foreach line [split $log "\n"] {
         if {[regexp {DRT-1231\] Pin (\S+)} $line -> pin]} {
@@ -378,7 +371,61 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
       if {[llength $pins] == 0} {
         error "eco: DRT-1231 names no pin"
       }
-      route_whole "DRT-1231 on [join $pins {, }]"
+      return $pins
+    }
+    # the wires of every signal net on the cell of each pin and on the cells that touch it
+    proc clear_around {pins} {
+      set block [ord::get_db_block]
+      set nets [dict create]
+      foreach pin $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+          error "eco: DRT-1231 names $pin, whose cell is not in the block"
+        }
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+          set near [$other getBBox]
+          if {[$near xMax] >= [$box xMin] && [$near xMin] <= [$box xMax] && [$near yMax] >= [$box yMin] && [$near yMin] <= [$box yMax]} {
+            foreach iterm [$other getITerms] {
+              set net [$iterm getNet]
+              if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+              }
+            }
+          }
+        }
+      }
+      dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      return [dict size $nets]
+    }
+    set ::routed_whole 0
+    proc route {} {
+      global summary
+      for {set attempt 0} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch route_once message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+          return
+        }
+        if {$message ne "DRT-1231"} {
+          error $message
+        }
+        set pins [access_pins $log]
+        if {$attempt == 4 && $::routed_whole} {
+          error "eco: DRT-1231 on [join $pins {, }] after four reroutes"
+        }
+        if {$attempt == 4} {
+          route_whole "DRT-1231 on [join $pins {, }] after four reroutes"
+          return
+        }
+        set count [clear_around $pins]
+        lappend summary "DRT-1231 on [join $pins {, }]: the wires of $count nets on its cell and the cells that touch it removed, routed again"
+      }
     }
     set start [clock seconds]
     route

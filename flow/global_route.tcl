@@ -41,8 +41,22 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 # taken and the ECO stage, which repairs on the extraction, mends the few left short.
 # Each ps of margin here costs hundreds of buffers: 5,474 endpoints of route-4 lay
 # under 18 ps at global route, against 10 under 15 ps.
+#
+# The register files' write inputs lose more than that: in route-8 their hold slack at
+# FF fell from 9 ps or more at global route to 1.5 to 5 ps once extracted, and the ECO
+# stage's 29 hold buffers for them crowded the strip between the order checks' register
+# files and the east edge, where its route left 71 markers. Their clocks therefore
+# carry 6 ps more hold uncertainty during this repair only, which the reports below do
+# not include.
+set register_file_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile*" *] \
+  -filter "direction == input && name =~ *clk"]
+if {[llength $register_file_clocks] == 0} {
+  error "global_route: no register file clock pin found"
+}
 estimate_parasitics -global_routing
+set_clock_uncertainty -hold 14 $register_file_clocks
 repair_timing -hold -hold_margin 9 -max_buffer_percent 20
+unset_clock_uncertainty -hold $register_file_clocks
 route_incremental
 
 check_placement -verbose
