@@ -266,3 +266,23 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 0 before the ECO, 71 after it
      - 9,784
      - `route-8 <route-8.rst>`_
+   * - eco-1
+     - walk-rate mend (route-8's databases)
+     - trials of route-8's ECO stage route: DRT-1231 cleared by removing the wires around the named flop, 69 markers left at new hold buffers east of a register file
+     -
+     -
+     - -1.0
+     -
+     - 69
+     -
+     - `eco-1 <eco-1.rst>`_
+   * - cts-4
+     - walk-rate mend (route-8's placement)
+     - tree stage, gate sizing trial, not taken
+     -
+     -
+     -
+     -
+     -
+     -
+     - `cts-4 <cts-4.rst>`_
