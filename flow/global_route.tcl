@@ -42,21 +42,41 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 # Each ps of margin here costs hundreds of buffers: 5,474 endpoints of route-4 lay
 # under 18 ps at global route, against 10 under 15 ps.
 #
-# The register files' write inputs lose more than that: in route-8 their hold slack at
-# FF fell from 9 ps or more at global route to 1.5 to 5 ps once extracted, and the ECO
-# stage's 29 hold buffers for them crowded the strip between the order checks' register
-# files and the east edge, where its route left 71 markers. Their clocks therefore
-# carry 6 ps more hold uncertainty during this repair only, which the reports below do
-# not include.
-set register_file_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile*" *] \
-  -filter "direction == input && name =~ *clk"]
-if {[llength $register_file_clocks] == 0} {
-  error "global_route: no register file clock pin found"
+# The register files' data inputs lose more than that: in route-8 the hold slack of
+# their write data at FF fell from 9 ps or more at global route to 1.5 to 5 ps once
+# extracted, and the ECO stage's hold buffers for them crowded the strip between the
+# order checks' register files and the east edge, under the widened M5 straps, where its
+# route left 71 markers. A first repair therefore gives the write clocks 6 ps more hold
+# uncertainty than the SDC. The write address, enable and mask inputs are left out of it
+# (their checks disabled for that repair only): the address comes through the long
+# read-to-write path, and with them included a hold buffer on waddr_in[5] left a setup
+# miss of 43 ps there. A second repair with the SDC's uncertainty then takes every
+# endpoint. Neither change stays for the reports below.
+set register_files [get_cells -filter "ref_name =~ fakeregfile*" *]
+set write_clocks [get_pins -of_objects $register_files -filter "name == wclk"]
+if {[llength $write_clocks] == 0} {
+  error "global_route: no register file write clock found"
+}
+set held_checks {}
+foreach pin [get_pins -of_objects $register_files -filter "direction == input"] {
+  set name [get_property $pin lib_pin_name]
+  if {[string match waddr_in* $name] || [string match wen_in* $name] || [string match wmask_in* $name]} {
+    lappend held_checks [list [get_cells -of_objects $pin] $name]
+  }
 }
 estimate_parasitics -global_routing
-set_clock_uncertainty -hold 14 $register_file_clocks
+set_clock_uncertainty -hold 14 $write_clocks
+foreach check $held_checks {
+  lassign $check cell name
+  set_disable_timing -from wclk -to $name $cell
+}
 repair_timing -hold -hold_margin 9 -max_buffer_percent 20
-unset_clock_uncertainty -hold $register_file_clocks
+unset_clock_uncertainty -hold $write_clocks
+foreach check $held_checks {
+  lassign $check cell name
+  unset_disable_timing -from wclk -to $name $cell
+}
+repair_timing -hold -hold_margin 9 -max_buffer_percent 20
 route_incremental
 
 check_placement -verbose
