@@ -341,12 +341,16 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
     # a trial on route-8's repaired database the error came back when only the access
     # points were computed again (pin_access), and went away when the wires of every net
     # on the named cell and on the cells that touch it were removed: the route then ran
-    # through. So the stage removes those wires and routes again, up to four times. Only
-    # if the error still comes back is the block routed again whole: every signal wire
-    # is removed, the global route's guides are kept, and the detailed route runs once
-    # more. Route-7 so ended with 1 marker; route-8 with 71 that did not clear, which
-    # came from the hold buffers in the strip east of the order checks' register files
-    # (see the hold repair in global_route.tcl). A DRT-1231 of the whole route fails.
+    # through. So the stage removes those wires and routes again, up to four times.
+    #
+    # Where the error still comes back, or the incremental route leaves live markers, the
+    # block is routed again whole: every signal wire is removed, the block is routed
+    # globally afresh with the global-route stage's layers and adjustments, and the
+    # detailed route runs once more. Route-7 and route-8 kept the incremental global
+    # route's guides for this, which ended with 1 marker in route-7 and with 71 and 43
+    # that did not clear in route-8 and route-9, at the nets of the slew and hold buffers
+    # that the repair had added, while a detailed route of the same block before the
+    # repair left 0 and 1. A DRT-1231 of the whole route fails the stage.
     proc route_whole {why} {
       global summary
       set block [ord::get_db_block]
@@ -357,7 +361,9 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
           incr count
         }
       }
-      lappend summary "$why: the wires of all $count routed signal nets removed and the block routed again from the guides"
+      pin_access
+      global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_BUILD)/reports/6_3_eco_congestion_whole.rpt
+      lappend summary "$why: the wires of all $count routed signal nets removed and the block routed again, globally and then in detail"
       set ::routed_whole 1
       route_once
     }
