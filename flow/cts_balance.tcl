@@ -408,18 +408,27 @@ foreach port {clk ahb_hclk ts_clk} {
   lappend balance_lines "$port: $sized late leaves sized up"
 
   # delay buffers in front of early leaves, and of early gates that share no leaf, one a pass
+  # A leaf is early when the mean lateness of its gates, each counted by the registers
+  # behind it, is: in route-8's tree the plain mean delayed a leaf whose two 16-register
+  # gates were already late, and left their 47 registers 44 ps after the ungated mean.
   foreach pass {1 2 3 4} {
     set leaves [dict create]
     foreach entry [gate_errors $port] {
       lassign $entry gate late
       set leaf [gate_leaf $gate]
       if {$leaf ne ""} {
-        dict lappend leaves [$leaf getName] $late
+        dict lappend leaves [$leaf getName] $late [register_count $gate]
       }
     }
     set early {}
     dict for {name values} $leaves {
-      if {[tcl::mathop::+ {*}$values] / [llength $values] < -$balance_tolerance} {
+      set weighted 0.0
+      set count 0
+      foreach {late registers} $values {
+        set weighted [expr {$weighted + $late * $registers}]
+        incr count $registers
+      }
+      if {$weighted / $count < -$balance_tolerance} {
         lappend early [[$block findInst $name] findITerm A]
       }
     }

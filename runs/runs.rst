@@ -286,3 +286,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      -
      -
      - `cts-4 <cts-4.rst>`_
+   * - cts-5
+     - walk-rate mend (route-8's placement)
+     - tree stage, leaf delays counted by registers: 64.0 ps of register spread against 74.6 ps, taken after route-9
+     -
+     -
+     -
+     -
+     -
+     -
+     - `cts-5 <cts-5.rst>`_
