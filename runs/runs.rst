@@ -296,3 +296,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      -
      -
      - `cts-5 <cts-5.rst>`_
+   * - route-9
+     - walk-rate mend, register files' hold margin at global route, ECO whole route from a fresh global route
+     - sign-off: SIGNOFF FAIL (electrical: 4 slew pins at SS after the ECO stage's whole route), drop open; clock-report and clock-rule failed
+     - +1.4
+     - 0
+     - +3.8
+     - none
+     - 1 before the ECO, 0 live after it
+     - 10,470
+     - `route-9 <route-9.rst>`_
