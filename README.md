@@ -70,7 +70,7 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 
 Release 1.1 (`f6f2299`, route-5) is the signed-off release. The current commit is not signed off.
 
-The current RTL (`979d100`) passes the sign-off's bench, coverage and mutants in route-9's sign-off run (12 of 12 runs, lines 99.8%, branches 99.2%, mutants 90% and 85%); the same sign-off groups passed on copies with `STAGE_DEPTH` 16 and 24 of the same RTL, whose bench keeps its own staging depth at 8 for the back-pressure checks; `make bench-depth` runs the walk-rate, back-pressure, ENABLE and one-queue runs at 16 and 24 with the depth given to the bench. `make ci` passed on a clean clone of `cd49b9b` with an empty HOME in 14 minutes at 4 threads.
+The current RTL (`979d100`) passes the sign-off's bench, coverage and mutants in route-9's sign-off run (12 of 12 runs, lines 99.8%, branches 99.2%, mutants 90% and 85%); the same sign-off groups passed on copies with `STAGE_DEPTH` 16 and 24 of the same RTL, whose bench keeps its own staging depth at 8 for the back-pressure checks; `make bench-depth` runs the walk-rate, back-pressure, ENABLE and one-queue runs at 16 and 24 with the depth given to the bench. `make ci` passed on a clean clone of `2eda491` with an empty HOME in 13 minutes at 4 threads.
 
 Route-9 ([runs/route-9.rst](runs/route-9.rst)) ran `make -j3 signoff NUM_CORES=8 RECORD=--record` in a clean clone with an empty build folder, in three starts on the same build: at `df24e08` (moved to `9e5ec1b`, whose only change for the flow is the global-route hold repair, before that stage began), again from the detailed route after its `make` had been stopped together with a trial run, and from the ECO stage at `9e5b17d` after its first ECO pass had been stopped during its whole route. Placement and the tree stage gave route-8's figures, global route -11.9 ps with no overflow, and the detailed route 1 marker. The ECO stage left no live marker and the sign-off gave `SIGNOFF FAIL edt_wheel (not signed off): 26 passed; failed: electrical; open: ir`.
 
