@@ -127,7 +127,8 @@ $(SUMS)/eco: $(BUILD)/6_2_route.odb $(SUMS)/eco-margins flow/extract.tcl flow/ec
 	constraints/edt_wheel.func.sdc
 $(BUILD)/6_3_eco.odb: $(SUMS)/eco
 	$(STAGE)=6_3_extract RUN_SCRIPT=$(CURDIR)/flow/extract.tcl
-	$(STAGE)=6_3_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+	$(STAGE)=6_3_1_eco ECO_FROM=6_2_route ECO_TO=6_3_1_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+	$(STAGE)=6_3_eco ECO_FROM=6_3_1_eco ECO_TO=6_3_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 final: $(BUILD)/6_final.odb
 

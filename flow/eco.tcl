@@ -1,4 +1,12 @@
-read_db $::env(FLOW_BUILD)/6_2_route.odb
+# The stage runs twice, each pass in a session of its own. The first repairs the routed
+# block (6_2_route) and routes it again, the second repairs whatever the first pass's
+# extraction shows on its written database (6_3_1_eco) and writes 6_3_eco. A whole route
+# moves every wire: in route-9 it left four slew misses at SS and a setup miss of 6.7 ps
+# after the repair made before it. The second pass needs a session of its own because
+# the extraction drops the router's patches from the database in memory.
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_2_route"}]
+set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_3_eco"}]
+read_db $::env(FLOW_BUILD)/$from.odb
 set block [ord::get_db_block]
 source [file dirname [file normalize [info script]]]/net_names.tcl
 set reports $::env(FLOW_BUILD)/reports
@@ -10,7 +18,7 @@ source [file dirname [file normalize [info script]]]/libraries.tcl
 # them, the two chose different registers for clk, and the hold slack of scan_in[4]
 # read +6.5 ps here and -4.3 ps in the sign-off.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(FLOW_BUILD)/6_2_route.spef
+  read_spef -corner $corner $::env(FLOW_BUILD)/$from.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -26,7 +34,7 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 # parasitics of the routed block, extracted in a session of their own, read again after
 # the SDC's output loads
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(FLOW_BUILD)/6_2_route.spef
+  read_spef -corner $corner $::env(FLOW_BUILD)/$from.spef
 }
 
 proc slacks {} {
@@ -198,19 +206,23 @@ proc nudge {markers} {
   return $nudged
 }
 
-set summary [list "routed, margins setup $setup_margin ps and hold $hold_margin ps" {*}[slacks]]
+set summary [list "$from, routed, margins setup $setup_margin ps and hold $hold_margin ps" {*}[slacks]]
 
 source [file dirname [file normalize [info script]]]/markers.tcl
 
-# signal nets at the markers that the detailed router left, routed again below
-set markers [read_markers $reports/6_2_route_drc.rpt]
+# signal nets at the live markers that the last detailed route left, routed again below
+lassign [classify_markers [read_markers $reports/${from}_drc.rpt]] markers stale_input
+if {[llength $stale_input] > 0} {
+  lappend summary "[llength $stale_input] stale markers of $from left aside"
+}
 set marker_nets [signal_nets $markers]
 lappend summary "[dict size $marker_nets] signal nets at markers of the detailed route"
 
 if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin && [dict size $marker_nets] == 0 && [sta::max_slew_violation_count] == 0} {
   lappend summary "no repair needed, the database is kept as routed"
-  file copy -force $::env(FLOW_BUILD)/6_2_route.odb $::env(FLOW_BUILD)/6_3_eco.odb
-  file copy -force $::env(FLOW_BUILD)/6_2_route.spef $::env(FLOW_BUILD)/6_3_eco.spef
+  file copy -force $::env(FLOW_BUILD)/$from.odb $::env(FLOW_BUILD)/$to.odb
+  file copy -force $::env(FLOW_BUILD)/$from.spef $::env(FLOW_BUILD)/$to.spef
+  file copy -force $reports/${from}_drc.rpt $reports/${to}_drc.rpt
 } else {
   set cells [dict create]
   foreach inst [$block getInsts] {
@@ -236,7 +248,7 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
   # with RSZ-0074 on a net whose global route it could not find. A repair made before
   # -start_incremental crashed in the global router.
   if {![grt::have_routes]} {
-    error "eco: 6_2_route.odb holds no global routes"
+    error "eco: $from.odb holds no global routes"
   }
   global_route -start_incremental
 
@@ -318,20 +330,21 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
   if {[dict size $touched] == 0} {
     global_route -end_incremental
     lappend summary "the repair changed nothing, the database is kept as routed"
-    file copy -force $::env(FLOW_BUILD)/6_2_route.odb $::env(FLOW_BUILD)/6_3_eco.odb
-    file copy -force $::env(FLOW_BUILD)/6_2_route.spef $::env(FLOW_BUILD)/6_3_eco.spef
+    file copy -force $::env(FLOW_BUILD)/$from.odb $::env(FLOW_BUILD)/$to.odb
+    file copy -force $::env(FLOW_BUILD)/$from.spef $::env(FLOW_BUILD)/$to.spef
+    file copy -force $reports/${from}_drc.rpt $reports/${to}_drc.rpt
   } else {
     dict for {name net} $touched {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $reports/${::to}_congestion.rpt
 
     # detailed route of the touched nets
     proc route_once {} {
       detailed_route \
-        -output_drc $::env(FLOW_BUILD)/reports/6_3_eco_drc.rpt \
+        -output_drc $::env(FLOW_BUILD)/reports/${::to}_drc.rpt \
         -droute_end_iter 64 \
         -verbose 1
     }
@@ -362,7 +375,7 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
         }
       }
       pin_access
-      global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_BUILD)/reports/6_3_eco_congestion_whole.rpt
+      global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_BUILD)/reports/${::to}_congestion_whole.rpt
       lappend summary "$why: the wires of all $count routed signal nets removed and the block routed again, globally and then in detail"
       set ::routed_whole 1
       route_once
@@ -438,7 +451,7 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
     set minutes [expr {([clock seconds] - $start) / 60.0}]
     # Each marker is held to the written database (markers.tcl): only live ones count.
     proc judge {} {
-      set report $::env(FLOW_BUILD)/reports/6_3_eco_drc.rpt
+      set report $::env(FLOW_BUILD)/reports/${::to}_drc.rpt
       set markers [expr {[file exists $report] ? [read_markers $report] : {}}]
       if {[llength $markers] != [drt::detailed_route_num_drvs]} {
         error "eco: $report lists [llength $markers] markers, the router counted [drt::detailed_route_num_drvs]"
@@ -549,46 +562,46 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
       }
     }
     lappend summary "$rerouted nets with new wires"
-    check_antennas -report_file $reports/6_3_eco_antennas.rpt
+    check_antennas -report_file $reports/${::to}_antennas.rpt
 
-    set stream [open $reports/6_3_eco_stale_markers.rpt w]
+    set stream [open $reports/${::to}_stale_markers.rpt w]
     puts $stream "# markers of the last detailed route with no shape of their signal nets within\n# [set markers::reach] dbu in the written database (flow/markers.tcl)"
     foreach marker $stale {
       puts $stream [marker_text $marker]
     }
     close $stream
     if {[llength $stale] > 0} {
-      lappend summary "[llength $stale] stale markers, listed in 6_3_eco_stale_markers.rpt"
+      lappend summary "[llength $stale] stale markers, listed in ${to}_stale_markers.rpt"
     }
     if {[llength $live] > 0} {
-      write_db $::env(FLOW_BUILD)/6_3_eco_failed.odb
-      set stream [open $reports/6_3_eco_summary.rpt w]
+      write_db $::env(FLOW_BUILD)/${to}_failed.odb
+      set stream [open $reports/${::to}_summary.rpt w]
       puts $stream [join $summary "\n"]
       close $stream
-      error "eco: the incremental route left [llength $live] live markers, see $reports/6_3_eco_drc.rpt"
+      error "eco: the incremental route left [llength $live] live markers, see $reports/${::to}_drc.rpt"
     }
 
     # The database is written before the extraction, which drops the router's patches.
     # Streamed from a database written after it, the GDS lacked 401 M2 shapes of the block.
-    write_db $::env(FLOW_BUILD)/6_3_eco.odb
+    write_db $::env(FLOW_BUILD)/$to.odb
 
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(FLOW_BUILD)/6_3_eco.spef
+    write_spef $::env(FLOW_BUILD)/$to.spef
     foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(FLOW_BUILD)/6_3_eco.spef
+      read_spef -corner $corner $::env(FLOW_BUILD)/$to.spef
     }
     lappend summary "after the ECO" {*}[slacks]
   }
 }
 
 # reports
-report_checks -path_delay min -scenes fast -group_path_count 100 -format end > $reports/6_3_eco_hold_ends.rpt
-report_checks -path_delay max -scenes slow -group_path_count 100 -format end > $reports/6_3_eco_setup_ends.rpt
+report_checks -path_delay min -scenes fast -group_path_count 100 -format end > $reports/${::to}_hold_ends.rpt
+report_checks -path_delay max -scenes slow -group_path_count 100 -format end > $reports/${::to}_setup_ends.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $reports/6_3_eco_setup_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/6_3_eco_hold_paths.rpt
-set stream [open $reports/6_3_eco_summary.rpt w]
+  -fields {slew cap fanout} -digits 1 > $reports/${::to}_setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/${::to}_hold_paths.rpt
+set stream [open $reports/${::to}_summary.rpt w]
 puts $stream [join $summary "\n"]
 close $stream
 puts [join $summary "\n"]

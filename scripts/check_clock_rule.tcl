@@ -43,10 +43,89 @@ puts "check_clock_rule: [dict size $rule_nets] nets carry the rules [join $rules
 # The access points found when the block was routed are kept in the database and used
 # as they are: computed again on route-7's routed block, they failed at a scan flop's SE
 # pin (DRT-1231) before the first pass, so the check could not decide.
+#
+# In route-9 the router still stopped with DRT-1231 on a scan flop's SE pin with the
+# stored access points. The ECO stage got past the same error by removing the wires of
+# the nets on the named cell and on the cells touching it and computing the access points
+# again, so this check does the same, up to four times, for nets without a non-default
+# rule. Those nets are routed again by the first iteration, so markers at them judge new
+# wires, and they are listed. A rule net on such a cell cannot be rerouted without
+# losing what is checked, and the check then cannot decide.
 set_routing_layers -signal M2-M7 -clock M5-M6
 set_thread_count $::env(NUM_CORES)
+
+proc access_pins {log} {
+  set pins {}
+  foreach line [split $log "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    stop "DRT-1231 names no pin"
+  }
+  return $pins
+}
+
+proc clear_around {pins} {
+  global block rule_nets
+  set nets [dict create]
+  foreach pin $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      stop "DRT-1231 names $pin, whose cell is not in the block"
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set near [$other getBBox]
+      if {[$near xMax] >= [$box xMin] && [$near xMin] <= [$box xMax] && [$near yMax] >= [$box yMin] && [$near yMin] <= [$box yMax]} {
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[dict exists $rule_nets $name]} {
+      stop "DRT-1231 on [join $pins {, }], beside $name, which carries a non-default rule"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict keys $nets]
+}
+
+set rerouted {}
+set access -no_pin_access
 set start [clock seconds]
-detailed_route -output_drc $report -droute_end_iter 0 -verbose 0 -no_pin_access
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter 0 -verbose 0 {*}$access} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$message ne "DRT-1231"} {
+    stop "the router stopped: $message"
+  }
+  set pins [access_pins $log]
+  if {$attempt == 4} {
+    stop "DRT-1231 on [join $pins {, }] after four reroutes"
+  }
+  set cleared [clear_around $pins]
+  lappend rerouted {*}$cleared
+  set access {}
+  puts "check_clock_rule: DRT-1231 on [join $pins {, }], the wires of [llength $cleared] nets on its cell and the cells touching it removed"
+}
+set rerouted [lsort -unique $rerouted]
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 set counted [drt::detailed_route_num_drvs]
 
@@ -134,6 +213,9 @@ foreach miss $misses {
 }
 puts [format "check_clock_rule: %d markers in %.1f min, %d of them beside a net with a non-default rule" \
   [llength $markers] $minutes [llength $misses]]
+if {[llength $rerouted] > 0} {
+  puts "check_clock_rule: [llength $rerouted] nets routed again after DRT-1231: [join $rerouted { }]"
+}
 if {$others > 0} {
   puts "check_clock_rule: $others markers between nets without a non-default rule, listed in $report"
 }
