@@ -14,6 +14,8 @@
 # the nets above it, and clock pins moved onto the register tree overloaded its few
 # upper nets.
 set balance_tolerance 8.0
+set window 50.0
+set delay_step 15.0
 set tap_threshold 40.0
 # The SRAMs' inputs need about 50 ps of hold: in a trial of the balanced tree, 719 of
 # the 2,351 chains of hold buffers ended at SRAM inputs, which kept 60 ps or more of
@@ -206,6 +208,37 @@ proc root_branch {port clock_pin} {
     set net [[$branch findITerm A] getNet]
   }
   return $branch
+}
+
+# register clock pins that a clock port reaches, behind gates or not
+proc clock_registers {port} {
+  set registers {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend registers {*}[clock_registers_of $net]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+proc clock_registers_of {net} {
+  set registers {}
+  foreach iterm [input_loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ([string match SDF* [$master getName]] || [string match DFF* [$master getName]])} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
 }
 
 proc register_count {gate} {
@@ -443,6 +476,47 @@ foreach port {clk ahb_hclk ts_clk} {
     }
     estimate_parasitics -placement
     lappend balance_lines "$port: [llength $early] leaves delayed in pass $pass"
+  }
+
+  # The registers' spread is set by the latest of them, mostly behind gates with 16 or
+  # more registers, which the leaf passes cannot make earlier. So the earliest groups of
+  # registers, a gate's or an ungated leaf's, are held back instead, each behind delay
+  # buffers of its own until its first register falls within the window of the latest,
+  # as long as its last register stays a buffer's delay ahead of it.
+  foreach pass {1 2 3} {
+    set groups [dict create]
+    set latest 0.0
+    foreach iterm [clock_registers $port] {
+      set arrival [pin_arrival $iterm]
+      set latest [expr {max($latest, $arrival)}]
+      set driver [net_driver [$iterm getNet]]
+      if {[is_gate $driver]} {
+        set input [$driver findITerm CLK]
+      } elseif {[is_tree_buffer $driver] && [llength [input_loads [$iterm getNet]]] == [llength [clock_registers_of [$iterm getNet]]]} {
+        set input [$driver findITerm A]
+      } else {
+        continue
+      }
+      set key [$driver getName]
+      if {[dict exists $groups $key]} {
+        lassign [dict get $groups $key] input first last
+        dict set groups $key [list $input [expr {min($first, $arrival)}] [expr {max($last, $arrival)}]]
+      } else {
+        dict set groups $key [list $input $arrival $arrival]
+      }
+    }
+    set held {}
+    dict for {name group} $groups {
+      lassign $group input first last
+      if {$first < $latest - $window && $last + $delay_step < $latest} {
+        lappend held $input
+      }
+    }
+    foreach input $held {
+      insert_clock_buffer $delay_cell clkbuf_delay_[incr delays] [$input getNet] [list $input] [[$input getInst] getLocation]
+    }
+    estimate_parasitics -placement
+    lappend balance_lines [format "%s: %d groups held back in window pass %d, latest register %.1f ps" $port [llength $held] $pass $latest]
   }
 
   set lateness {}
