@@ -306,3 +306,23 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 1 before the ECO, 0 live after it
      - 10,470
      - `route-9 <route-9.rst>`_
+   * - eco-2
+     - walk-rate mend (route-9's databases)
+     - a second ECO pass on route-9's final routing: 3 slew buffers, 18 cells resized, 2 hold buffers, 0 markers; and the clock-rule check past DRT-1231, 0 misses on 56 nets
+     - +2.2
+     - 0
+     - +5.1
+     -
+     - 0
+     -
+     - `eco-2 <eco-2.rst>`_
+   * - cts-6
+     - walk-rate mend (route-8's placement)
+     - tree stage, earliest registers held back into a 50 ps window of the latest: 58.3 ps of register spread against 64.0 ps, 80 more delay buffers
+     -
+     -
+     -
+     -
+     -
+     -
+     - `cts-6 <cts-6.rst>`_
