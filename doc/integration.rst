@@ -235,7 +235,7 @@ The tree is balanced at the registers, so a register behind a clock gate arrives
 
 These leads are part of the block's own timing and need nothing from the chip. ``make clock-report`` lists each of these pins with its arrival.
 
-The nets of the upper levels of the three trees, 59 in all, carry the non-default rule ``CLOCK_TREE``: the LEF's width on every layer, double spacing on M4 to M7, where the trees run on M5 and M6, and the LEF's spacing on M1 to M3. The leaf nets to the registers, the nets below the gates and the nets of the balancing buffers carry no rule. Near a pin the detailed router narrows a wire with a rule to the LEF's spacing and leaves those shapes out of its own count, while a router in a later session holds them to the rule: in route-4, whose rule asked for double spacing on every layer, a later route found 95 misses, all on M1 to M3 at the pins of tree buffers. ``make clock-rule`` runs the detailed router's first pass on the final database in a session of its own and fails on any marker beside a net with a rule. On route-5's final database it found no marker at all.
+The nets of the upper levels of the three trees, 59 in all, carry the non-default rule ``CLOCK_TREE``: the LEF's width on every layer, double spacing on M4 to M7, where the trees run on M5 and M6, and the LEF's spacing on M1 to M3. The leaf nets to the registers, the nets below the gates and the nets of the balancing buffers carry no rule. Near a pin the detailed router narrows a wire with a rule to the LEF's spacing and leaves those shapes out of its own count, while a router in a later session holds them to the rule: in route-4, whose rule asked for double spacing on every layer, a later route found 95 misses, all on M1 to M3 at the pins of tree buffers. ``make clock-rule`` runs the detailed router's first pass on the final database in a session of its own and fails on any marker beside a net with a rule. Where the router stops at a pin without an access point (DRT-1231), the check removes the wires of the nets without a rule on that cell and the cells touching it, routes them again with new access points and lists them, and it gives no verdict where a net with a rule would have to be routed again. On route-5's final database it found no marker at all.
 
 The three clocks are asynchronous to each other and need no phase relation, and the chip must time them as asynchronous groups at the block. Each reset may be asserted at any time, without its clock running, and in any order with the other two. The block releases each through a synchronizer of its own domain, and every crossing holds its own reset until both of its domains are out of reset, so the chip needs no reset sequencing. Requests in flight across a crossing whose reset is asserted are dropped and never made up. The outcome of each reset alone, and of an access in the first cycle after it ends, is given in the Interface chapter, section Resets of one domain. Note that a core reset (``rst_n``) leaves the block disabled until software has reprogrammed it and the time has been loaded.
 
