@@ -326,3 +326,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      -
      -
      - `cts-6 <cts-6.rst>`_
+   * - route-10
+     - walk-rate mend, tree balance of cts-5, two-pass ECO stage
+     - sign-off: SIGNOFF OPEN, only the drop open; clock-report (76.6 ps) and hold-buffers (2,513) failed
+     - +16.4
+     - 0
+     - +4.6
+     - none
+     - 1 before the ECO, 0 after it
+     - 10,467
+     - `route-10 <route-10.rst>`_
