@@ -337,7 +337,7 @@ The views rest on the final database of the run that wrote them, on the kit's SR
 Sign-off state
 --------------
 
-Release 1.1 was signed off: the sign-off run of route-5, made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The current RTL and grid are not signed off. Their layout run route-10 gave SIGNOFF OPEN with only the static drop open (3.53% on ``VDD`` and 3.06% on ``VSS`` against 3%, listed in the open items). Two of the project's own checks failed on its final database and are listed in the open items too: the ``clk`` skew at the registers (76.6 ps at SS against 60 ps) and the hold buffer count (2,513 against 2,500); the clock-net rule check, the views check, the standard-cell power (12.89 mW against 13.0 mW) and the others passed. Route-10 also read setup +16.4 ps at SS, hold +4.6 ps at FF, a ``clk`` skew of 75.4 ps and a port register skew of 28.6 ps at SS in the sign-off. The views and figures of this chapter that name route-5 are those of release 1.1; the table below is route-5's.
+Release 1.1 was signed off: the sign-off run of route-5, made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The current RTL and grid are not signed off. Their layout run route-10 gave SIGNOFF OPEN with only the static drop open (3.53% on ``VDD`` and 3.06% on ``VSS`` against 3%, listed in the open items). Two of the project's own checks failed on its final database: the ``clk`` skew at the registers (76.6 ps at SS against 60 ps) and the hold buffer count (2,513 against 2,500). Route-11, with the tree balance of the current commit, met the hold buffer count (2,432) and read 72.2 ps of skew, which stands in the open items; the clock-net rule check, the views check, the standard-cell power (12.89 mW against 13.0 mW) and the others passed. Route-10 also read setup +16.4 ps at SS, hold +4.6 ps at FF, a ``clk`` skew of 75.4 ps and a port register skew of 28.6 ps at SS in the sign-off. The views and figures of this chapter that name route-5 are those of release 1.1; the table below is route-5's.
 
 .. list-table::
    :header-rows: 1

@@ -336,3 +336,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 1 before the ECO, 0 after it
      - 10,467
      - `route-10 <route-10.rst>`_
+   * - route-11
+     - as route-10, with the register window of cts-6
+     - sign-off: SIGNOFF OPEN, only the drop open; clock-report (72.2 ps) failed, hold buffers 2,432 passed
+     - +19.2
+     - 0
+     - +4.2
+     - none
+     - 0 before the ECO, 0 after it
+     - 10,469
+     - `route-11 <route-11.rst>`_

@@ -4,7 +4,7 @@
 
 ![routed block](runs/route.png)
 
-The picture shows the final routed block of route-10 (current RTL): SRAM macros in blue, standard cells in grey, clock buffers and clock gates in purple, and the grid straps on M5 (orange), M6 (green) and M7 (red).
+The picture shows the final routed block of route-11 (current commit): SRAM macros in blue, standard cells in grey, clock buffers and clock gates in purple, and the grid straps on M5 (orange), M6 (green) and M7 (red).
 
 ## Releases
 
@@ -14,7 +14,8 @@ The picture shows the final routed block of route-10 (current RTL): SRAM macros 
 | 1.1 | `f6f2299` | route-5 | SIGNOFF PASS, 29 passed with the record | +13.8 at SS, +4.4 at FF | 123.0 ps | 2,355 | 12.98 mW | 70,325 |
 | none | `ed0e340` | route-7 | SIGNOFF OPEN, 27 passed, open: static drop (`VDD` 3.48%); not a release | +16.0 at SS, +1.5 at FF | 81.9 ps | 2,082 | 13.07 mW | 71,759 |
 | none | `9e5b17d` | route-9 | SIGNOFF FAIL, 26 passed; failed: electrical (4 pins at 335 to 345 ps of slew at SS, against 320 ps); open: static drop; not a release | +1.4 at SS, +3.8 at FF | 76.9 ps | 2,465 | 12.92 mW | 71,420 |
-| none (current RTL) | `0cdd163` | route-10 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.06%); own checks failed: `clk` skew at the registers 76.6 ps, hold buffers 2,513; not a release | +16.4 at SS, +4.6 at FF | 75.4 ps | 2,513 | 12.89 mW | 71,414 |
+| none | `0cdd163` | route-10 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.06%); own checks failed: `clk` skew at the registers 76.6 ps, hold buffers 2,513; not a release | +16.4 at SS, +4.6 at FF | 75.4 ps | 2,513 | 12.89 mW | 71,414 |
+| none (current commit) | `fe87e9e` | route-11 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.08%); own check failed: `clk` skew at the registers 72.2 ps; not a release | +19.2 at SS, +4.2 at FF | 75.2 ps | 2,432 | 12.97 mW | 71,421 |
 
 A release is made by one `make signoff` from a clean checkout of its commit with a build folder that started empty, followed by `signoff run signoff/edt_wheel.toml --release` on the same build. The commit named for 1.0 holds route-4's records, and its flow, RTL and sign-off configuration are those of commit `0b23425`. The repository carries no tag, so a release is named by its commit. To rebuild a release, for example 1.1:
 
@@ -26,22 +27,22 @@ make -j3 signoff NUM_CORES=8
 
 Release 1.1 kept the RTL and testbench of 1.0 and balanced `clk` at the registers through their clock gates, sized the hold margins from route-4, gave the upper clock nets a rule that the router holds at every pin, added spare cells, and made the placement and tree stages repeatable.
 
-The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. A sixth mend sends the records that a walk frees to the recycle FIFO while it has room, so that inserts beside a walk take them without a refill read: paced traffic to one queue at 0.3725 descriptors a cycle is taken as offered again (`test=paced_one_queue`), where the RTL of `ed0e340` fell behind after about 12,000 cycles. The Interface chapter (section Throughput) now states the paced-traffic condition in the bank's records and in a lane's departures per slot, measured by `test=paced_limits`. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. It is not a release. The layout run of the RTL of `ed0e340`, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed. The first layout run of the current RTL, route-8 ([runs/route-8.rst](runs/route-8.rst)), failed in its ECO stage. The second, route-9 ([runs/route-9.rst](runs/route-9.rst)), ended SIGNOFF FAIL on four slew misses that the ECO stage's whole route left. The third, route-10 ([runs/route-10.rst](runs/route-10.rst)), with an ECO stage that repairs again after its route, ended SIGNOFF OPEN with only the drop open, and two of the project's own checks failed (see Status).
+The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. A sixth mend sends the records that a walk frees to the recycle FIFO while it has room, so that inserts beside a walk take them without a refill read: paced traffic to one queue at 0.3725 descriptors a cycle is taken as offered again (`test=paced_one_queue`), where the RTL of `ed0e340` fell behind after about 12,000 cycles. The Interface chapter (section Throughput) now states the paced-traffic condition in the bank's records and in a lane's departures per slot, measured by `test=paced_limits`. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. It is not a release. The layout run of the RTL of `ed0e340`, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed. The first layout run of the current RTL, route-8 ([runs/route-8.rst](runs/route-8.rst)), failed in its ECO stage. The second, route-9 ([runs/route-9.rst](runs/route-9.rst)), ended SIGNOFF FAIL on four slew misses that the ECO stage's whole route left. The third, route-10 ([runs/route-10.rst](runs/route-10.rst)), with an ECO stage that repairs again after its route, ended SIGNOFF OPEN with only the drop open, and two of the project's own checks failed. The fourth, route-11 ([runs/route-11.rst](runs/route-11.rst)), at the current commit's flow, ended the same way with one own check failed, the `clk` skew at the registers (see Status).
 
 ## Targets and results
 
-Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named. Those of the current RTL are route-10's, made at commit `0cdd163` in one start ([runs/route-10.rst](runs/route-10.rst)). The tree balance of the current commit (`fe87e9e`) is not in them.
+Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named. Those of the current RTL are route-10's, made at commit `0cdd163` in one start ([runs/route-10.rst](runs/route-10.rst)). Route-11, at the current commit's flow (`fe87e9e`), differs from them in: clock report 72.2 ps, hold buffers 2,432 (target met), standard-cell power 12.97 mW, setup +19.2 ps, hold +4.2 ps, `VSS` drop 3.08% ([runs/route-11.rst](runs/route-11.rst)).
 
 | target | specification | 1.1 (route-5) | current RTL, route-10 |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | +13.8 ps | +16.4 ps |
 | hold at SS, TT and FF, 8 ps uncertainty | no miss | +4.4 ps at FF, +9.7 ps at TT, +12.7 ps at SS | +4.6 ps at FF, +10.2 ps at TT, +13.7 ps at SS |
 | clock-pin slew at TT | at most 60 ps | 41.6 ps | 45.2 ps |
-| `clk` skew at SS over the register clock pins, the early registers apart, `make clock-report` | at most 60 ps | 56.9 ps | 76.6 ps, target missed (route-9: 70.4 ps), listed in `signoff/pending` |
+| `clk` skew at SS over the register clock pins, the early registers apart, `make clock-report` | at most 60 ps | 56.9 ps | 76.6 ps, target missed (route-11 at the current commit: 72.2 ps), listed in `signoff/pending` |
 | `clk` skew at SS in the sign-off, every clock pin | given | 123.0 ps | 75.4 ps |
 | port register skew at SS | at most 20 ps from the mean (the sign-off's limit is 62 ps, 5% of the period) | 23.7 ps, target missed | 28.6 ps at `enq_ready_reg`, target missed |
 | SRAM clock pins against the registers around them, `make clock-report` | within 60 ps, or listed | SRAMs 33.6 to 51.2 ps ahead on purpose, register files within 19.6 ps | SRAMs 25.0 to 60.2 ps ahead on purpose, register files 7.1 ps ahead to 25.8 ps behind |
-| hold buffers, `make hold-buffers` | at most 2,500 | 2,355 | 2,513, target missed, listed in `signoff/pending` |
+| hold buffers, `make hold-buffers` | at most 2,500 | 2,355 | 2,513, target missed (route-11 at the current commit: 2,432) |
 | standard-cell power on the workload at TT, `make power-split` | at most 13.0 mW | 12.98 mW | 12.89 mW |
 | power on the workload | none | 41.6 mW, 28.6 mW of it in the macros | 41.44 mW, 28.55 mW of it in the macros |
 | non-default rule of the clock nets, `make clock-rule` | no miss | no miss on 59 nets | no miss on 56 nets |
@@ -90,8 +91,8 @@ Open:
 
 - no layout of the current RTL is signed off;
 - the static drop: `VDD` 3.53% (24.7 mV) and `VSS` 3.06% (21.4 mV) against 3% in route-10 with the supply at the M7 strap ends, listed in `signoff/pending` ([runs/grid-1.rst](runs/grid-1.rst));
-- `make clock-report`: 76.6 ps of `clk` skew at SS in route-10 against 60 ps (route-9: 70.4 ps), listed in `signoff/pending`. Route-10 took the cts-5 balance, which had read 64.0 ps with placement estimates; routed, its earliest register behind a gate came 13.2 ps earlier than in route-9. The current commit (`fe87e9e`) also holds the earliest registers back into a 50 ps window of the latest, 58.3 ps with placement estimates in the trial cts-6 ([runs/cts-6.rst](runs/cts-6.rst)); its layout run, route-11, had not finished when this was written;
-- `make hold-buffers`: 2,513 hold buffers in route-10 against 2,500 (route-9: 2,465), listed in `signoff/pending`;
+- `make clock-report`: 76.6 ps of `clk` skew at SS in route-10 against 60 ps (route-9: 70.4 ps), listed in `signoff/pending`. Route-10 took the cts-5 balance, which had read 64.0 ps with placement estimates; routed, its earliest register behind a gate came 13.2 ps earlier than in route-9. The current commit (`fe87e9e`) also holds the earliest registers back into a 50 ps window of the latest, 58.3 ps with placement estimates in the trial cts-6 ([runs/cts-6.rst](runs/cts-6.rst)); its layout run, route-11, read 72.2 ps, so the target stays missed with that change too;
+- `make hold-buffers`: 2,513 hold buffers in route-10 against 2,500 (route-9: 2,465); route-11, at the current commit, has 2,432 and passes;
 - the port register skew: 28.6 ps against 20 ps in route-10;
 - the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them an order error that `test=paced_limits` finds when departures over 16 us are also crowded to 32 or 38 a slot (bank full, lane 100 slots behind), on this RTL and on that of `ed0e340`, and these of the flow:
   - the detailed router stops with DRT-1231 on a scan flop's SE pin when it routes a routed block again, in the ECO stage of route-6 to route-10 and in the clock-rule check on route-9; its cause in the router was not found, and both steps route the nets around the cell again;
