@@ -236,7 +236,24 @@ After a core reset every entry is invalid, and INIT_DONE rises once all entries 
 Throughput
 ~~~~~~~~~~
 
-The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains due traffic at 595 Mpps (0.74 per cycle) without limit of time. Paced traffic at 300 Mpps (0.372 per cycle), to one queue or many, is taken as offered while the descriptors held in each bank stay within its 2,048 records. At that rate to one bank, their mean lead must not exceed 6.5 us, which departures spread evenly over the next 13 us meet. Longer leads fill the bank, and the descriptors beyond its records are rejected with status 3: over 60,000 cycles at 0.3725 per cycle to one queue, 156 of 22,350 with departures spread over 13.5 us, 762 over 14 us and 3,126 over 16 us. Within those leads, every release leaves within 140 ns of its departure time as long as no 64 ns slot of a lane holds more than 24 departures, because the lane's walk takes one bank operation per record beside the 19 operations a slot that the inserts take. Denser slots do not hold up the enqueue port, but the lane falls behind them: with departures crowded towards the end of each period, the latest release was 320 ns after its departure time at 28 departures a slot, 1.1 us at 38 and 2.1 us at up to 130. These figures come from ``test=paced_limits`` of the testbench at ``STAGE_DEPTH`` 8. Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns. A bank serves its insert queue at least once in every four cycles whatever else it does, so enqueues to one bank at one every five cycles or slower never hold ``enq_ready`` low for more than four cycles while that bank walks.
+The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains due traffic at 595 Mpps (0.74 per cycle) without limit of time. Paced traffic at 300 Mpps (0.372 per cycle), all of it to one bank at worst, is taken as offered and released on time within the two conditions below. The figures are the extremes over eight seeds of ``test=paced_limits`` at ``STAGE_DEPTH`` 8, with one queue at 0.3725 per cycle, and the latest release covers every release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition for each bank
+     - Within it
+     - Beyond it
+   * - no departure more than 12 us ahead of W
+     - at most 1,901 descriptors held in the bank's 2,048 records
+     - from about 13 us, the descriptors that find the records full are rejected with status 3 (135 to 385 of 22,350 with departures spread over 13.5 us), and every offer is still taken. Leads of 15 us and more, crowded towards the end of each period, also release descriptors of one queue out of order (see the Verification chapter)
+   * - no 64 ns slot of a lane with more than 24 departures
+     - every release within 140 ns of its departure time
+     - the enqueue port takes every offer. A few denser slots cost little: departures spread evenly, with up to 39 in a slot here and there, left within 160 ns. Over a stretch of dense slots the lane falls behind. With departures crowded towards the end of each period, the latest release was 411 ns after its departure time at 28 departures a slot, 1.3 us at 38 and 2.4 us at up to 137
+
+The second limit follows from the walk, which takes one bank operation per record beside the 19 operations a slot that the inserts take. No descriptor of these runs was due when classified. Such a descriptor waits until its lane has no ended slot left to walk (section Order), so in a crowded stretch it waits until the lane has caught up.
+
+Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns. A bank serves its insert queue at least once in every four cycles whatever else it does, so enqueues to one bank at one every five cycles or slower never hold ``enq_ready`` low for more than four cycles while that bank walks.
 
 Requests that meet
 ------------------

@@ -201,63 +201,187 @@ Each survivor below was examined for a difference at the ports that the Interfac
 Limits of paced traffic
 -----------------------
 
-``test=paced_limits`` is a measurement and is not among the twelve runs. It offers 3,725 descriptors in every 10,000 cycles to one queue for 60,000 cycles, as ``test=paced_one_queue`` does, with departures 1 to ``+lead_ns`` ahead of W (16,000 by default). ``+crowd=1`` lets W in slots 110 to 255 of its period draw only up to the period's end, and ``+slot_cap=N`` draws again any departure that would be the N+1st of its slot. It prints the rate accepted, the first cycle with more than 8 offers waiting, the status-3 rejects, the most departures in one slot, the most descriptors held, the latest release after its departure time and the class counts, and fails only on the model's own checks. The Interface chapter (section Throughput) gives its figures, from these runs at ``STAGE_DEPTH`` 8 with seed 1, and seed 2 where a second figure is given:
+``test=paced_limits`` is a measurement and is not among the twelve runs. It offers 3,725 descriptors in every 10,000 cycles to one queue for 60,000 cycles, as ``test=paced_one_queue`` does, with departures 1 to ``+lead_ns`` ahead of W (16,000 by default). ``+crowd=1`` lets W in slots 110 to 255 of its period draw only up to the period's end, and ``+slot_cap=N`` draws again any departure that would be the N+1st of its slot. It prints the rate accepted, the first cycle with more than 8 offers waiting, the status-3 rejects, the most departures in one slot, the most descriptors held, the latest release after its departure time and the class counts, and fails only on the model's own checks. The Interface chapter (section Throughput) gives its figures, from these runs at ``STAGE_DEPTH`` 8 with ``+seed`` over the range given, each figure the extremes over those seeds:
 
 .. list-table::
    :header-rows: 1
 
    * - Arguments
-     - Accepted a cycle
+     - Seeds
      - Status 3
      - Most held
+     - Most in one slot
      - Latest release after departure
-   * - ``+lead_ns=10000 +crowd=1 +slot_cap=20``
-     - 0.3725
+   * - ``+lead_ns=11000``
+     - 1 to 8
      - 0
-     - 1,733
-     - 128 ns
-   * - ``+lead_ns=10000 +crowd=1 +slot_cap=24``
-     - 0.3725
+     - 1,732 to 1,751
+     - 32 to 37
+     - 143 to 157 ns
+   * - ``+lead_ns=12000``
+     - 1 to 8
      - 0
-     - 1,612 and 1,580
-     - 137 and 140 ns
-   * - ``+lead_ns=10000 +crowd=1 +slot_cap=28``
-     - 0.3725
+     - 1,861 to 1,897
+     - 31 to 39
+     - 144 to 153 ns
+   * - ``+lead_ns=12500``
+     - 1 to 8
      - 0
-     - 1,578 and 1,591
-     - 319 and 323 ns
-   * - ``+lead_ns=10000 +crowd=1 +slot_cap=38``
-     - 0.3725
-     - 0
-     - 1,581 and 1,561
-     - 1,106 and 1,036 ns
-   * - ``+lead_ns=10000 +crowd=1`` (up to 130 in one slot)
-     - 0.3725
-     - 0
-     - 1,535 and 1,524
-     - 2,083 and 2,042 ns
+     - 1,941 to 1,965
+     - 32 to 36
+     - 145 to 155 ns
    * - ``+lead_ns=13000``
-     - 0.3725
-     - 0
-     - 2,012 and 2,031
-     - 148 and 150 ns
+     - 1 to 12
+     - up to 12 in 2 runs
+     - 2,012 to 2,050
+     - 31 to 36
+     - 141 to 167 ns
    * - ``+lead_ns=13500``
-     - 0.3725
-     - 156 and 170
+     - 1 to 8
+     - 135 to 385
      - 2,050
-     - 151 and 142 ns
+     - 33 to 37
+     - 141 to 151 ns
    * - ``+lead_ns=14000``
-     - 0.3725
-     - 762
+     - 1 to 8
+     - 668 to 953
      - 2,050
-     - 141 ns
+     - 33 to 43
+     - 140 to 157 ns
+   * - ``+lead_ns=15000``
+     - 1 to 8
+     - 1,883 to 2,115
+     - 2,050
+     - 31 to 37
+     - 135 to 151 ns
    * - ``+lead_ns=16000``
-     - 0.3725
-     - 3,126
+     - 1 to 8
+     - 3,005 to 3,298
      - 2,050
-     - 134 ns
+     - 32 to 38
+     - 128 to 135 ns
+   * - ``+lead_ns=10000 +crowd=1 +slot_cap=20``
+     - 1 to 8
+     - 0
+     - 1,698 to 1,754
+     - 20
+     - 126 to 133 ns
+   * - ``+lead_ns=10000 +crowd=1 +slot_cap=24``
+     - 1 to 8
+     - 0
+     - 1,572 to 1,612
+     - 24
+     - 132 to 140 ns
+   * - ``+lead_ns=10000 +crowd=1 +slot_cap=28``
+     - 1 to 8
+     - 0
+     - 1,544 to 1,603
+     - 28
+     - 319 to 353 ns
+   * - ``+lead_ns=10000 +crowd=1 +slot_cap=32``
+     - 1 to 8
+     - 0
+     - 1,548 to 1,580
+     - 32
+     - 691 to 741 ns
+   * - ``+lead_ns=10000 +crowd=1 +slot_cap=38``
+     - 1 to 8
+     - 0
+     - 1,537 to 1,581
+     - 38
+     - 1,036 to 1,142 ns
+   * - ``+lead_ns=10000 +crowd=1``
+     - 1 to 8
+     - 0
+     - 1,521 to 1,555
+     - 116 to 132
+     - 1,982 to 2,089 ns
+   * - ``+lead_ns=12000 +crowd=1 +slot_cap=24``
+     - 1 to 8
+     - 0
+     - 1,862 to 1,901
+     - 24
+     - 133 to 139 ns
+   * - ``+lead_ns=12000 +crowd=1 +slot_cap=28``
+     - 1 to 8
+     - 0
+     - 1,836 to 1,879
+     - 28
+     - 349 to 411 ns
+   * - ``+lead_ns=12000 +crowd=1 +slot_cap=38``
+     - 1 to 8
+     - 0
+     - 1,790 to 1,847
+     - 38
+     - 1,205 to 1,265 ns
+   * - ``+lead_ns=12000 +crowd=1``
+     - 1 to 8
+     - 0
+     - 1,735 to 1,769
+     - 120 to 137
+     - 2,280 to 2,362 ns
+   * - ``+lead_ns=13000 +crowd=1 +slot_cap=24``
+     - 1 to 12
+     - up to 62 in 5 runs
+     - 2,023 to 2,050
+     - 24
+     - 134 to 140 ns
+   * - ``+lead_ns=13000 +crowd=1 +slot_cap=28``
+     - 1 to 8
+     - 0
+     - 1,979 to 2,042
+     - 28
+     - 363 to 401 ns
+   * - ``+lead_ns=13000 +crowd=1 +slot_cap=38``
+     - 1 to 8
+     - 0
+     - 1,937 to 1,965
+     - 38
+     - 1,227 to 1,368 ns
+   * - ``+lead_ns=13000 +crowd=1``
+     - 1 to 8
+     - 0
+     - 1,834 to 1,864
+     - 121 to 136
+     - 2,408 to 3,826 ns
+   * - ``+lead_ns=14000 +crowd=1 +slot_cap=38``
+     - 1 to 12
+     - up to 59 in 7 runs
+     - 2,022 to 2,050
+     - 38
+     - 1,235 to 5,156 ns
+   * - ``+lead_ns=14000 +crowd=1``
+     - 1 to 8
+     - 0
+     - 1,911 to 1,975
+     - 120 to 141
+     - 2,426 to 2,578 ns
+   * - ``+lead_ns=15000 +crowd=1 +slot_cap=38``
+     - 1 to 8
+     - 338 to 495
+     - 2,050
+     - 38
+     - 1,182 to 1,286 ns
+   * - ``+lead_ns=15000 +crowd=1``
+     - 1 to 8
+     - failed
+     - failed
+     - failed
+     - failed, order error
+   * - ``+lead_ns=16000 +crowd=1 +slot_cap=38``
+     - 1 to 8
+     - failed
+     - failed
+     - failed
+     - failed, order error
+   * - ``+lead_ns=16000 +crowd=1``
+     - 1 to 8
+     - failed
+     - failed
+     - failed
+     - failed, order error or lateness error
 
-No run gave a level-1 class or more than 8 offers waiting. The latest release is measured from W at the handshake, so it includes the wait of one to two slots that every paced descriptor has.
+Every passing run accepted 0.3725 a cycle, and none gave a due or level-1 class or more than 8 offers waiting. A failing run stops at 25 errors, before it prints its figures. The latest release is measured from W at the handshake over every release with status 0 or 1, so it includes the wait of one to two slots that every paced descriptor has.
 
 Four-state check
 ----------------
@@ -277,7 +401,7 @@ Weaknesses
 * The due-latency allowance of ``test=due_during_inserts`` adds every cycle of ``enq_ready`` low after the handshake, including holds that did not delay that descriptor, so a slow due path can pass behind a hold.
 * The no-bubble check after back-pressure scales with the take rate measured before the hold, so a walk that is slow throughout passes it. Only ``test=walk_rate`` catches a slow walk.
 * ``test=walk_rate`` measures from the first take of the list to the last. The delay from the end of the slot to the first record is bounded only by the model's lateness allowance of 150 cycles.
-* Beyond both limits at once, ``test=paced_limits`` fails: with ``+lead_ns=16000 +crowd=1 +slot_cap=38`` (seeds 1 and 2) and ``+slot_cap=32``, the bank is full and the walk falls about 100 slots behind, and a descriptor whose slot ended before its insert was granted is released directly ahead of older descriptors of its queue that are still waiting, which the model reports as an order error. The RTL before the mend of the walk's freed records gave the same with seed 2, and lateness errors of up to 3,100 cycles with seed 1. The cause has not been traced, and the case is open.
+* Beyond both limits at once, ``test=paced_limits`` fails: in every run of seeds 1 to 8 with ``+lead_ns=15000 +crowd=1``, ``+lead_ns=16000 +crowd=1`` and ``+lead_ns=16000 +crowd=1 +slot_cap=38``, the bank is full and the walk falls behind, and a descriptor is released ahead of an older descriptor of its queue that is still waiting, which the model reports as an order error (two runs at 16,000 ns with no limit on a slot first report a lateness error of up to 794 cycles). The same traffic at 15,000 ns with ``+slot_cap=38`` passes. The cause has not been traced, and the case is open.
 * ``test=one_bank_rate`` fills the bank's 2,048 records in its first part after 6,000 to 9,000 cycles, so that part measures the number of records as much as the bank's operations.
 * ``test=workload`` reports its paced enqueue as ending one cycle before its window when it runs after ``test=walk_rate`` or ``test=backpressure`` in one run, so it runs first in its own run. The cause has not been traced.
 * Catch-up after a large forward jump is checked for order and for no early release, but only against an allowance of 3,000 cycles.

@@ -94,7 +94,7 @@ Open:
 - `make clock-report`: 76.6 ps of `clk` skew at SS in route-10 against 60 ps (route-9: 70.4 ps), listed in `signoff/pending`. Route-10 took the cts-5 balance, which had read 64.0 ps with placement estimates; routed, its earliest register behind a gate came 13.2 ps earlier than in route-9. The current commit (`fe87e9e`) also holds the earliest registers back into a 50 ps window of the latest, 58.3 ps with placement estimates in the trial cts-6 ([runs/cts-6.rst](runs/cts-6.rst)); its layout run, route-11, read 72.2 ps, so the target stays missed with that change too;
 - `make hold-buffers`: 2,513 hold buffers in route-10 against 2,500 (route-9: 2,465); route-11, at the current commit, has 2,432 and passes;
 - the port register skew: 28.6 ps against 20 ps in route-10;
-- the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them an order error that `test=paced_limits` finds when departures over 16 us are also crowded to 32 or 38 a slot (bank full, lane 100 slots behind), on this RTL and on that of `ed0e340`, and these of the flow:
+- the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them an order error that `test=paced_limits` finds in every run when departures 15 us or more ahead are also crowded towards the end of each period (bank full, walk behind), and these of the flow:
   - the detailed router stops with DRT-1231 on a scan flop's SE pin when it routes a routed block again, in the ECO stage of route-6 to route-10 and in the clock-rule check on route-9; its cause in the router was not found, and both steps route the nets around the cell again;
   - the ECO stage's first pass has routed the whole block again in route-7 to route-10, after DRT-1231 or after live markers of its incremental route at the new buffers, which costs about 35 minutes;
   - the detailed router leaves M3 spacing markers between `VSS` and signal nets where a cell's pin lies under an M5 strap's via stack; the ECO stage moves those cells and routes again;
