@@ -7,6 +7,8 @@
 # of the ungated registers less its own delay, counted from its clock pin to the mean
 # of its registers, with a gate below it counted with its own delay. Arrivals are the
 # slow corner's, from placement estimates.
+# Each buffer that a step adds is legalized before the step measures it: left on top
+# of the cell that it feeds, a delay buffer read up to 20 ps less than once placed.
 #
 # Delay buffers cost little power, since each drives one pin, so the gate tree is made
 # early and then held back leaf by leaf. Taps and moves higher up the tree carry long
@@ -304,6 +306,7 @@ foreach port {clk ahb_hclk ts_clk} {
       [list [$gate findITerm CLK]] [$branch getLocation]
     lappend balance_lines [format "%-40s %7.1f ps late, tapped above %s" [$gate getName] $late [$branch getName]]
   }
+  detailed_placement
   estimate_parasitics -placement
 
   # The gates of one leaf buffer of the gate tree arrive together: in a trial on
@@ -346,6 +349,7 @@ foreach port {clk ahb_hclk ts_clk} {
       }
       set best_cell ""
       if {$buffer ne $early_root} {
+        detailed_placement
         estimate_parasitics -placement
       }
       foreach cell $shift_cells {
@@ -444,6 +448,7 @@ foreach port {clk ahb_hclk ts_clk} {
   # A leaf is early when the mean lateness of its gates, each counted by the registers
   # behind it, is: in route-8's tree the plain mean delayed a leaf whose two 16-register
   # gates were already late, and left their 47 registers 44 ps after the ungated mean.
+  set kept_out [dict create]
   foreach pass {1 2 3 4} {
     set leaves [dict create]
     foreach entry [gate_errors $port] {
@@ -455,27 +460,64 @@ foreach port {clk ahb_hclk ts_clk} {
     }
     set early {}
     dict for {name values} $leaves {
+      if {[dict exists $kept_out $name]} {
+        continue
+      }
       set weighted 0.0
       set count 0
       foreach {late registers} $values {
         set weighted [expr {$weighted + $late * $registers}]
         incr count $registers
       }
-      if {$weighted / $count < -$balance_tolerance} {
-        lappend early [[$block findInst $name] findITerm A]
+      set weighted [expr {$weighted / $count}]
+      if {$weighted < -$balance_tolerance} {
+        lappend early [list $name [[$block findInst $name] findITerm A] $weighted]
       }
     }
     foreach entry [gate_errors $port] {
       lassign $entry gate late
-      if {$late < -$balance_tolerance && [gate_leaf $gate] eq ""} {
-        lappend early [$gate findITerm CLK]
+      if {$late < -$balance_tolerance && [gate_leaf $gate] eq "" && ![dict exists $kept_out [$gate getName]]} {
+        lappend early [list [$gate getName] [$gate findITerm CLK] $late]
       }
     }
-    foreach input $early {
-      insert_clock_buffer $delay_cell clkbuf_delay_[incr delays] [$input getNet] [list $input] [[$input getInst] getLocation]
+    set inserted {}
+    foreach entry $early {
+      lassign $entry name input before
+      set buffer [insert_clock_buffer $delay_cell clkbuf_delay_[incr delays] [$input getNet] [list $input] [[$input getInst] getLocation]]
+      lappend inserted [list $name $buffer $before]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+
+    # A delay buffer adds 19 to 41 ps at SS once legalized, against the tolerance of
+    # 8 ps, so one that leaves its leaf later than it was early is taken out again.
+    set after [dict create]
+    foreach entry [gate_errors $port] {
+      lassign $entry gate late
+      set leaf [gate_leaf $gate]
+      set registers [register_count $gate]
+      dict lappend after [$gate getName] $late $registers
+      if {$leaf ne ""} {
+        dict lappend after [$leaf getName] $late $registers
+      }
+    }
+    set undone 0
+    foreach entry $inserted {
+      lassign $entry name buffer before
+      set weighted 0.0
+      set count 0
+      foreach {late registers} [dict get $after $name] {
+        set weighted [expr {$weighted + $late * $registers}]
+        incr count $registers
+      }
+      if {abs($weighted / $count) > abs($before)} {
+        remove_clock_buffer $buffer
+        dict set kept_out $name 1
+        incr undone
+      }
     }
     estimate_parasitics -placement
-    lappend balance_lines "$port: [llength $early] leaves delayed in pass $pass"
+    lappend balance_lines "$port: [expr {[llength $inserted] - $undone}] leaves delayed in pass $pass, $undone taken out again"
   }
 
   # The registers' spread is set by the latest of them, mostly behind gates with 16 or
@@ -483,7 +525,48 @@ foreach port {clk ahb_hclk ts_clk} {
   # registers, a gate's or an ungated leaf's, are held back instead, each behind delay
   # buffers of its own until its first register falls within the window of the latest,
   # as long as its last register stays a buffer's delay ahead of it.
-  foreach pass {1 2 3} {
+  foreach pass {1 2 3 4 5 6} {
+    # After three passes the leaf delays are looked at again: a delay that now leaves its
+    # leaf later than it would be early without it is taken out (in trial cts-7, 26 of
+    # them, among them the one in front of the latest registers, behind 10-load gates
+    # that had been early when it was added), and the window passes run again.
+    if {$pass == 4} {
+      foreach round {1 2} {
+        set leaves [dict create]
+        foreach entry [gate_errors $port] {
+          lassign $entry gate late
+          set leaf [gate_leaf $gate]
+          if {$leaf ne ""} {
+            dict lappend leaves [$leaf getName] $late [register_count $gate]
+          }
+        }
+        set removed {}
+        dict for {name values} $leaves {
+          set input [[$block findInst $name] findITerm A]
+          set delay [net_driver [$input getNet]]
+          if {$delay eq "" || ![string match clkbuf_delay_* [$delay getName]] || [llength [input_loads [$input getNet]]] != 1} {
+            continue
+          }
+          set weighted 0.0
+          set count 0
+          foreach {late registers} $values {
+            set weighted [expr {$weighted + $late * $registers}]
+            incr count $registers
+          }
+          set weighted [expr {$weighted / $count}]
+          set gain [expr {[pin_arrival $input] - [pin_arrival [$delay findITerm A]]}]
+          if {abs($weighted - $gain) < abs($weighted) - 1.0} {
+            lappend removed $delay
+          }
+        }
+        foreach delay $removed {
+          remove_clock_buffer $delay
+        }
+        estimate_parasitics -placement
+        lappend balance_lines "$port: [llength $removed] leaf delays taken out in review $round"
+      }
+    }
+
     set groups [dict create]
     set latest 0.0
     foreach iterm [clock_registers $port] {
@@ -499,24 +582,40 @@ foreach port {clk ahb_hclk ts_clk} {
       }
       set key [$driver getName]
       if {[dict exists $groups $key]} {
-        lassign [dict get $groups $key] input first last
-        dict set groups $key [list $input [expr {min($first, $arrival)}] [expr {max($last, $arrival)}]]
+        lassign [dict get $groups $key] input first last members
+        dict set groups $key [list $input [expr {min($first, $arrival)}] [expr {max($last, $arrival)}] [linsert $members end $iterm]]
       } else {
-        dict set groups $key [list $input $arrival $arrival]
+        dict set groups $key [list $input $arrival $arrival [list $iterm]]
       }
     }
     set held {}
     dict for {name group} $groups {
-      lassign $group input first last
-      if {$first < $latest - $window && $last + $delay_step < $latest} {
-        lappend held $input
+      lassign $group input first last members
+      if {$first < $latest - $window && $last + $delay_step < $latest && ![dict exists $kept_out $name]} {
+        set buffer [insert_clock_buffer $delay_cell clkbuf_delay_[incr delays] [$input getNet] [list $input] [[$input getInst] getLocation]]
+        lappend held [list $name $buffer $members]
       }
     }
-    foreach input $held {
-      insert_clock_buffer $delay_cell clkbuf_delay_[incr delays] [$input getNet] [list $input] [[$input getInst] getLocation]
+    detailed_placement
+    estimate_parasitics -placement
+
+    # a group that would become the latest keeps its clock
+    set undone 0
+    foreach entry $held {
+      lassign $entry name buffer members
+      set last 0.0
+      foreach iterm $members {
+        set last [expr {max($last, [pin_arrival $iterm])}]
+      }
+      if {$last > $latest} {
+        remove_clock_buffer $buffer
+        dict set kept_out $name 1
+        incr undone
+      }
     }
     estimate_parasitics -placement
-    lappend balance_lines [format "%s: %d groups held back in window pass %d, latest register %.1f ps" $port [llength $held] $pass $latest]
+    lappend balance_lines [format "%s: %d groups held back in window pass %d, %d taken out again, latest register %.1f ps" \
+      $port [expr {[llength $held] - $undone}] $pass $undone $latest]
   }
 
   set lateness {}
@@ -529,6 +628,7 @@ foreach port {clk ahb_hclk ts_clk} {
     [tcl::mathfunc::min {*}$lateness] [tcl::mathfunc::max {*}$lateness]]
 }
 set taps [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_tap_*]]
+set delays [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_delay_*]]
 set summary_line "cts_balance: $shifts shift buffers, $taps tap buffers, $delays delay buffers"
 puts $summary_line
 puts [join [lsearch -all -inline -regexp $balance_lines {^\S+: }] "\n"]

@@ -218,7 +218,88 @@ if {[llength $stale_input] > 0} {
 set marker_nets [signal_nets $markers]
 lappend summary "[dict size $marker_nets] signal nets at markers of the detailed route"
 
-if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin && [dict size $marker_nets] == 0 && [sta::max_slew_violation_count] == 0} {
+# clk register groups held back into a window of the latest register, on the extraction
+# The tree stage does the same on placement estimates, but routed, the registers came
+# out 27 to 58 ps earlier than estimated (route-12's detailed route, standard deviation
+# 4.6 ps), and 10 to 14 ps wider apart in route-10 to route-12. A group is a clock
+# gate's registers, or those of a leaf buffer that drives registers only. One whose
+# first register arrives more than the window before the latest gets a delay buffer in
+# front, as long as its last register stays a buffer's delay ahead of the latest. The
+# registers clocked early on purpose stay as they are.
+set clock_window 50.0
+set clock_step 40.0
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_window_groups {} {
+  set groups [dict create]
+  set latest 0.0
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [clock_driver $net]
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+        incr others
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+        incr others
+      } elseif {![[$inst getMaster] isBlock] && ([string match SDF* $master] || [string match DFF* $master])} {
+        lappend registers $iterm
+      } else {
+        incr others
+      }
+    }
+    if {[llength $registers] == 0 || $driver eq ""} {
+      continue
+    }
+    set arrivals [lmap iterm $registers {get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise}]
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    if {[string match clkbuf_early_* [$driver getName]]} {
+      continue
+    }
+    set latest [expr {max($latest, $last)}]
+    set master [[$driver getMaster] getName]
+    if {$others > 0} {
+      continue
+    } elseif {[string match ICG* $master]} {
+      dict set groups [$driver getName] [list [$driver findITerm CLK] $first $last]
+    } elseif {[string match BUF* $master]} {
+      dict set groups [$driver getName] [list [$driver findITerm A] $first $last]
+    }
+  }
+  return [list $groups $latest]
+}
+
+lassign [clock_window_groups] clock_groups clock_latest
+set clock_held {}
+dict for {name group} $clock_groups {
+  lassign $group input first last
+  if {$first < $clock_latest - $clock_window && $last + $clock_step < $clock_latest} {
+    lappend clock_held $input
+  }
+}
+lappend summary [format "clk: latest register %.1f ps, %d of %d register groups more than %.0f ps ahead of it to hold back" \
+  $clock_latest [llength $clock_held] [dict size $clock_groups] $clock_window]
+
+if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin && [dict size $marker_nets] == 0 && [sta::max_slew_violation_count] == 0 && [llength $clock_held] == 0} {
   lappend summary "no repair needed, the database is kept as routed"
   file copy -force $::env(FLOW_BUILD)/$from.odb $::env(FLOW_BUILD)/$to.odb
   file copy -force $::env(FLOW_BUILD)/$from.spef $::env(FLOW_BUILD)/$to.spef
@@ -253,6 +334,21 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
   global_route -start_incremental
 
   set nudged [nudge $markers]
+
+  # clk groups held back, before the repairs so that they see the new arrivals
+  set index 0
+  foreach input $clock_held {
+    set name clkbuf_window_${to}_[incr index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[[$input getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+  }
 
   # Setup is repaired by Vt swaps and upsizing only. On the ORFS gcd example, pin swaps
   # turned a setup miss of 15.6 ps into one of 31.4 ps after extraction, and in route-2
@@ -483,6 +579,21 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
       set markers $live
       global_route -start_incremental
       set nudged [nudge $markers]
+
+  # clk groups held back, before the repairs so that they see the new arrivals
+  set index 0
+  foreach input $clock_held {
+    set name clkbuf_window_${to}_[incr index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[[$input getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+  }
       set locked {}
       foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $nudged [$inst getName]]} {
