@@ -346,3 +346,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 0 before the ECO, 0 after it
      - 10,469
      - `route-11 <route-11.rst>`_
+   * - cts-7
+     - as route-11 (route-12's placement)
+     - tree stage, leaf delays measured once placed and reviewed: 49.8 ps of register spread against 58.2 ps, 271 delay buffers against 278; route-12's detailed route read 69.6 ps against its estimate of 59.8 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - `cts-7 <cts-7.rst>`_
