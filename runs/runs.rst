@@ -346,6 +346,16 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 0 before the ECO, 0 after it
      - 10,469
      - `route-11 <route-11.rst>`_
+   * - route-12
+     - as route-11, on a new machine
+     - tree and global route as route-11; clk registers 69.6 ps on the detailed route's extraction; stopped in the ECO stage's second pass, no sign-off
+     -
+     -
+     -
+     -
+     - 0 before the ECO
+     -
+     - `route-12 <route-12.rst>`_
    * - cts-7
      - as route-11 (route-12's placement)
      - tree stage, leaf delays measured once placed and reviewed: 49.8 ps of register spread against 58.2 ps, 271 delay buffers against 278; route-12's detailed route read 69.6 ps against its estimate of 59.8 ps
