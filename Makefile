@@ -123,12 +123,17 @@ $(SUMS)/eco-margins: FORCE
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # The routed block is extracted in a session of its own, which writes only the SPEF.
+# The ECO stage then runs three times. Each pass holds back the clk register groups that
+# its extraction shows early, which makes the other gates on their leaves earlier: in
+# route-13 the second pass held back 17 such groups after the first pass's 23, and the
+# registers left at 61.0 ps sat behind a gate that shares a leaf with them.
 $(SUMS)/eco: $(BUILD)/6_2_route.odb $(SUMS)/eco-margins flow/extract.tcl flow/eco.tcl flow/markers.tcl flow/net_names.tcl flow/libraries.tcl \
 	constraints/edt_wheel.func.sdc
 $(BUILD)/6_3_eco.odb: $(SUMS)/eco
 	$(STAGE)=6_3_extract RUN_SCRIPT=$(CURDIR)/flow/extract.tcl
 	$(STAGE)=6_3_1_eco ECO_FROM=6_2_route ECO_TO=6_3_1_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-	$(STAGE)=6_3_eco ECO_FROM=6_3_1_eco ECO_TO=6_3_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+	$(STAGE)=6_3_2_eco ECO_FROM=6_3_1_eco ECO_TO=6_3_2_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+	$(STAGE)=6_3_eco ECO_FROM=6_3_2_eco ECO_TO=6_3_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 final: $(BUILD)/6_final.odb
 
