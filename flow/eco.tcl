@@ -1,9 +1,10 @@
-# The stage runs twice, each pass in a session of its own. The first repairs the routed
-# block (6_2_route) and routes it again, the second repairs whatever the first pass's
-# extraction shows on its written database (6_3_1_eco) and writes 6_3_eco. A whole route
-# moves every wire: in route-9 it left four slew misses at SS and a setup miss of 6.7 ps
-# after the repair made before it. The second pass needs a session of its own because
-# the extraction drops the router's patches from the database in memory.
+# The stage runs three times, each pass in a session of its own. The first repairs the
+# routed block (6_2_route) and routes it again, and each later pass repairs whatever the
+# pass before shows on its extraction (6_3_1_eco, then 6_3_2_eco), the last writing
+# 6_3_eco. A whole route moves every wire: in route-9 it left four slew misses at SS
+# and a setup miss of 6.7 ps after the repair made before it. Each pass needs a session
+# of its own because the extraction drops the router's patches from the database in
+# memory.
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_2_route"}]
 set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_3_eco"}]
 read_db $::env(FLOW_BUILD)/$from.odb
@@ -338,7 +339,9 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
   # clk groups held back, before the repairs so that they see the new arrivals
   set index 0
   foreach input $clock_held {
-    set name clkbuf_window_${to}_[incr index]
+    while {[$block findInst clkbuf_window_${to}_[incr index]] ne "NULL"} {
+    }
+    set name clkbuf_window_${to}_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
@@ -583,7 +586,9 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
   # clk groups held back, before the repairs so that they see the new arrivals
   set index 0
   foreach input $clock_held {
-    set name clkbuf_window_${to}_[incr index]
+    while {[$block findInst clkbuf_window_${to}_[incr index]] ne "NULL"} {
+    }
+    set name clkbuf_window_${to}_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
