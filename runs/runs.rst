@@ -366,3 +366,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      -
      -
      - `cts-7 <cts-7.rst>`_
+   * - route-13
+     - as route-11, with the tree balance of cts-7 and the ECO stage's clock hold-back in two passes
+     - sign-off: SIGNOFF OPEN, only the drop open; clock-report 61.0 ps failed; hold buffers 2,411 and power 12.99 mW passed; a third ECO pass on its database (trial eco-3) read 51.3 ps
+     - +10.8
+     - 0
+     - +4.7
+     - none
+     - 1 before the ECO, 0 after it
+     - 10,464
+     - `route-13 <route-13.rst>`_
