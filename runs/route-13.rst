@@ -64,7 +64,7 @@ route-13: the reviewed tree balance and the ECO stage's clock hold-back, SIGNOFF
      - passed, 0 misses on 56 nets
      - passed, 0 misses on 56 nets, 5.3 min
 
-The other own checks passed: views and their bad inputs, scan shift of all ten chains, grid shares (M5 17.7%, M6 17.2%, M7 18.3%), SLVT 5.8% of cells, the layer removal, the floorplan and chain check, the four-state check and the spares. Bench, coverage (lines 99.8%, branches 99.2%) and mutants (90% and 85%) passed in the sign-off.
+The other own checks passed: views and their bad inputs, scan shift of all ten chains, grid shares (M5 17.7%, M6 17.2%, M7 18.3%), SLVT 5.8% of cells, the layer removal, the floorplan and chain check, the four-state check and the spares. Bench, coverage (lines 99.8%, branches 99.2%) and mutants (90% and 85%) passed in the sign-off. Because ``make clock-report`` stopped at its slow-corner run, its fast-corner report and its bad-input case (the same run with a limit of 1 ps) did not run in route-13.
 
 The reviewed tree took 15.6 ps off the routed spread of route-12 before the ECO stage (54.0 ps against 69.6 ps). The ECO stage's first pass then held back 23 groups, and the spread at its extraction read 61.7 ps: the hold-backs took gate clock pins off their leaves, and the remaining gates on those leaves came earlier. The second pass held back 17 more and left 61.0 ps, with the earliest registers (``u_list_manager0.recycle[1]``, 301.4 ps, behind ``_115717_``) on a leaf whose other gates it had held back. The standard-cell power rose by 0.02 mW from route-11 and is 0.01 mW under its target.
 
