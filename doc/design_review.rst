@@ -69,7 +69,7 @@ Every covering run in the last column passed in the whole sign-off run of the ro
    * - R11 drop judged over every strap
      - Feeding each supply over the whole length of every M7 strap read under 1% and hid the block's real drop, which adds to the chip's.
      - lesser
-     - The drop is judged with the supply fed only at the north and south ends of the M7 straps, because no chip wire crosses the block on seven metals. M7 takes the kit's widest strap (0.544 um) with pairs 7.68 um apart and M6 its widest strap, so that M5, M6 and M7 carry straps on 17.7%, 17.2% and 18.3% of their tracks on the routed block. The estimate from placement was about 3.3% on ``VDD``, and the sign-off's analysis of the routed block of the current RTL reads 3.53% (24.7 mV) on ``VDD`` and 3.11% (21.8 mV) on ``VSS`` in route-13, so the block is not signed off on the static drop and the item stands in the list of open items.
+     - The drop is judged with the supply fed only at the north and south ends of the M7 straps, because no chip wire crosses the block on seven metals. M7 takes the kit's widest strap (0.544 um) with pairs 7.68 um apart and M6 its widest strap, so that M5, M6 and M7 carry straps on 17.7%, 17.2% and 18.3% of their tracks on the routed block. The estimate from placement was about 3.3% on ``VDD``, and the sign-off's analysis of the routed block of the current RTL reads 3.53% (24.7 mV) on ``VDD`` and 3.11% (21.8 mV) on ``VSS`` in route-14, so the block is not signed off on the static drop and the item stands in the list of open items.
      - the sign-off's ``ir`` check with the strap-end feed points
    * - R12 loop budget and band widths
      - The walk loop budget summed to more than the period once the OCV derate was applied to the wire, and the bands overran the core by 4 um with the halos outside the bank channels.

@@ -149,13 +149,13 @@ The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, which run the 
      - Value
      - Run
    * - power on the ``test=workload`` activity
-     - 41.55 mW, 28.56 mW of it in the macros (their Liberty clock-pin energy and the specification's fixed figure for each macro) and 12.99 mW in the standard cells
-     - sign-off of route-13
+     - 41.55 mW, 28.55 mW of it in the macros (their Liberty clock-pin energy and the specification's fixed figure for each macro) and 13.00 mW in the standard cells
+     - sign-off of route-14
    * - static drop with the supply fed only at the strap ends on the north and south die edges
      - 3.53% (24.7 mV) on ``VDD`` and 3.11% (21.8 mV) on ``VSS``, against 3%
-     - sign-off of route-13
+     - sign-off of route-14
 
-The block is not signed off on the static drop. Route-5's sign-off analysis with these feed points, on the grid of release 1.1, read 4.23% (29.6 mV) on ``VDD`` and 3.38% (23.6 mV) on ``VSS``, worst at the register file ``u_order_check0.u_last1`` in the east band. The current grid takes the kit's widest M7 strap and 17.7%, 17.2% and 18.3% of the tracks on M5, M6 and M7, and route-13's analysis, on the current RTL, reads 3.53% on ``VDD``, worst at (240.1, 135.3) um in the east band, and 3.11% on ``VSS``, worst at (187.0, 85.3) um, so the item stands in ``signoff/pending``. A chip with no layer over the block must budget this drop on top of its own.
+The block is not signed off on the static drop. Route-5's sign-off analysis with these feed points, on the grid of release 1.1, read 4.23% (29.6 mV) on ``VDD`` and 3.38% (23.6 mV) on ``VSS``, worst at the register file ``u_order_check0.u_last1`` in the east band. The current grid takes the kit's widest M7 strap and 17.7%, 17.2% and 18.3% of the tracks on M5, M6 and M7, and route-14's analysis, on the current RTL, reads 3.53% on ``VDD``, worst at (240.1, 135.3) um in the east band, and 3.11% on ``VSS``, worst at (187.0, 85.3) um, so the item stands in ``signoff/pending``. A chip with no layer over the block must budget this drop on top of its own.
 
 Clocks and resets
 -----------------
@@ -337,7 +337,7 @@ The views rest on the final database of the run that wrote them, on the kit's SR
 Sign-off state
 --------------
 
-Release 1.1 was signed off: the sign-off run of route-5, made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The current RTL and grid are not signed off. Their latest layout run, route-13, gave SIGNOFF OPEN with only the static drop open (3.53% on ``VDD`` and 3.11% on ``VSS`` against 3%, listed in the open items), with setup +10.8 ps at SS, hold +4.7 ps at FF, a ``clk`` skew of 69.5 ps and a port register skew of 29.1 ps at SS in the sign-off. One of the project's own checks failed on its final database: the ``clk`` skew at the registers, 61.0 ps at SS against 60 ps, which stands in the open items. The hold buffer count (2,411 against 2,500), the standard-cell power (12.99 mW against 13.0 mW), the clock-net rule check, the views check and the others passed. The ECO stage of the current commit runs a third pass, which is not yet part of a layout run. The views and figures of this chapter that name route-5 are those of release 1.1; the table below is route-5's.
+Release 1.1 was signed off: the sign-off run of route-5, made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The current RTL and grid are not signed off. Their latest layout run, route-14, gave SIGNOFF OPEN with only the static drop open (3.53% on ``VDD`` and 3.11% on ``VSS`` against 3%, listed in the open items), with setup +10.8 ps at SS, hold +4.2 ps at FF, a ``clk`` skew of 69.5 ps and a port register skew of 29.1 ps at SS in the sign-off. Every one of the project's own checks passed on its final database, GDS and views, among them the ``clk`` skew at the registers (51.3 ps at SS against 60 ps), the hold buffer count (2,411 against 2,500), the standard-cell power (13.00 mW against 13.0 mW) and the clock-net rule check. The views and figures of this chapter that name route-5 are those of release 1.1; the table below is route-5's.
 
 .. list-table::
    :header-rows: 1

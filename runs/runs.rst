@@ -376,3 +376,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 1 before the ECO, 0 after it
      - 10,464
      - `route-13 <route-13.rst>`_
+   * - route-14
+     - as route-13, with a third ECO pass
+     - sign-off: SIGNOFF OPEN, only the drop open; every own check passed: clock-report 51.3 ps, hold buffers 2,411, power 13.00 mW
+     - +10.8
+     - 0
+     - +4.2
+     - none
+     - 1 before the ECO, 0 after it
+     - 10,465
+     - `route-14 <route-14.rst>`_

@@ -4,7 +4,7 @@
 
 ![routed block](runs/route.png)
 
-The picture shows the final routed block of route-13 (commit `92bd330`): SRAM macros in blue, standard cells in grey, clock buffers and clock gates in purple, and the grid straps on M5 (orange), M6 (green) and M7 (red).
+The picture shows the final routed block of route-14 (commit `b3cce52`): SRAM macros in blue, standard cells in grey, clock buffers and clock gates in purple, and the grid straps on M5 (orange), M6 (green) and M7 (red).
 
 ## Releases
 
@@ -17,6 +17,7 @@ The picture shows the final routed block of route-13 (commit `92bd330`): SRAM ma
 | none | `0cdd163` | route-10 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.06%); own checks failed: `clk` skew at the registers 76.6 ps, hold buffers 2,513; not a release | +16.4 at SS, +4.6 at FF | 75.4 ps | 2,513 | 12.89 mW | 71,414 |
 | none | `fe87e9e` | route-11 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.08%); own check failed: `clk` skew at the registers 72.2 ps; not a release | +19.2 at SS, +4.2 at FF | 75.2 ps | 2,432 | 12.97 mW | 71,421 |
 | none | `92bd330` | route-13 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.11%); own check failed: `clk` skew at the registers 61.0 ps; not a release | +10.8 at SS, +4.7 at FF | 69.5 ps | 2,411 | 12.99 mW | 71,416 |
+| none | `b3cce52` | route-14 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.11%); every own check passed; not a release, because the drop is open | +10.8 at SS, +4.2 at FF | 69.5 ps | 2,411 | 13.00 mW | 71,421 |
 
 A release is made by one `make signoff` from a clean checkout of its commit with a build folder that started empty, followed by `signoff run signoff/edt_wheel.toml --release` on the same build. The commit named for 1.0 holds route-4's records, and its flow, RTL and sign-off configuration are those of commit `0b23425`. The repository carries no tag, so a release is named by its commit. To rebuild a release, for example 1.1:
 
@@ -28,28 +29,28 @@ make -j3 signoff NUM_CORES=8
 
 Release 1.1 kept the RTL and testbench of 1.0 and balanced `clk` at the registers through their clock gates, sized the hold margins from route-4, gave the upper clock nets a rule that the router holds at every pin, added spare cells, and made the placement and tree stages repeatable.
 
-The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. A sixth mend sends the records that a walk frees to the recycle FIFO while it has room, so that inserts beside a walk take them without a refill read: paced traffic to one queue at 0.3725 descriptors a cycle is taken as offered again (`test=paced_one_queue`), where the RTL of `ed0e340` fell behind after about 12,000 cycles. The Interface chapter (section Throughput) now states the paced-traffic condition in the bank's records and in a lane's departures per slot, measured by `test=paced_limits`. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. It is not a release. The layout run of the RTL of `ed0e340`, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed. The first layout run of the current RTL, route-8 ([runs/route-8.rst](runs/route-8.rst)), failed in its ECO stage. The second, route-9 ([runs/route-9.rst](runs/route-9.rst)), ended SIGNOFF FAIL on four slew misses that the ECO stage's whole route left. The third, route-10 ([runs/route-10.rst](runs/route-10.rst)), with an ECO stage that repairs again after its route, ended SIGNOFF OPEN with only the drop open, and two of the project's own checks failed. The fourth, route-11 ([runs/route-11.rst](runs/route-11.rst)), ended the same way with one own check failed, the `clk` skew at the registers. Route-12 repeated it on a new machine up to the ECO stage ([runs/route-12.rst](runs/route-12.rst)). The sixth, route-13 ([runs/route-13.rst](runs/route-13.rst)), with a tree balance that measures its delay buffers once placed (cts-7) and an ECO stage that holds back early register groups on the extraction, ended SIGNOFF OPEN with only the drop open and the `clk` skew at the registers 1.0 ps over its target (see Status).
+The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. A sixth mend sends the records that a walk frees to the recycle FIFO while it has room, so that inserts beside a walk take them without a refill read: paced traffic to one queue at 0.3725 descriptors a cycle is taken as offered again (`test=paced_one_queue`), where the RTL of `ed0e340` fell behind after about 12,000 cycles. The Interface chapter (section Throughput) now states the paced-traffic condition in the bank's records and in a lane's departures per slot, measured by `test=paced_limits`. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. It is not a release. The layout run of the RTL of `ed0e340`, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed. The first layout run of the current RTL, route-8 ([runs/route-8.rst](runs/route-8.rst)), failed in its ECO stage. The second, route-9 ([runs/route-9.rst](runs/route-9.rst)), ended SIGNOFF FAIL on four slew misses that the ECO stage's whole route left. The third, route-10 ([runs/route-10.rst](runs/route-10.rst)), with an ECO stage that repairs again after its route, ended SIGNOFF OPEN with only the drop open, and two of the project's own checks failed. The fourth, route-11 ([runs/route-11.rst](runs/route-11.rst)), ended the same way with one own check failed, the `clk` skew at the registers. Route-12 repeated it on a new machine up to the ECO stage ([runs/route-12.rst](runs/route-12.rst)). The sixth, route-13 ([runs/route-13.rst](runs/route-13.rst)), with a tree balance that measures its delay buffers once placed (cts-7) and an ECO stage that holds back early register groups on the extraction, ended SIGNOFF OPEN with only the drop open and the `clk` skew at the registers 1.0 ps over its target. The seventh, route-14 ([runs/route-14.rst](runs/route-14.rst)), with a third ECO pass, ended SIGNOFF OPEN with only the drop open and every one of the project's own checks passing (see Status).
 
 ## Targets and results
 
-Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named. Those of the current RTL are route-13's, made at commit `92bd330` in one start ([runs/route-13.rst](runs/route-13.rst)). The current commit adds a third pass to the ECO stage, which no layout run has yet.
+Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named. Those of the current RTL are route-14's, made at commit `b3cce52` in one start ([runs/route-14.rst](runs/route-14.rst)).
 
-| target | specification | 1.1 (route-5) | current RTL, route-13 |
+| target | specification | 1.1 (route-5) | current RTL, route-14 |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | +13.8 ps | +16.4 ps |
-| hold at SS, TT and FF, 8 ps uncertainty | no miss | +4.4 ps at FF, +9.7 ps at TT, +12.7 ps at SS | +4.6 ps at FF, +10.2 ps at TT, +13.7 ps at SS |
-| clock-pin slew at TT | at most 60 ps | 41.6 ps | 42.4 ps |
-| `clk` skew at SS over the register clock pins, the early registers apart, `make clock-report` | at most 60 ps | 56.9 ps | 61.0 ps, target missed, listed in `signoff/pending`; a third ECO pass, in the current commit, read 51.3 ps on route-13's database (trial eco-3) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | +13.8 ps | +10.8 ps |
+| hold at SS, TT and FF, 8 ps uncertainty | no miss | +4.4 ps at FF, +9.7 ps at TT, +12.7 ps at SS | +4.2 ps at FF, +9.7 ps at TT, +10.7 ps at SS |
+| clock-pin slew at TT | at most 60 ps | 41.6 ps | 42.5 ps |
+| `clk` skew at SS over the register clock pins, the early registers apart, `make clock-report` | at most 60 ps | 56.9 ps | 51.3 ps (45.6 ps at FF) |
 | `clk` skew at SS in the sign-off, every clock pin | given | 123.0 ps | 69.5 ps |
 | port register skew at SS | at most 20 ps from the mean (the sign-off's limit is 62 ps, 5% of the period) | 23.7 ps, target missed | 29.1 ps at `enq_ready_reg`, target missed |
 | SRAM clock pins against the registers around them, `make clock-report` | within 60 ps, or listed | SRAMs 33.6 to 51.2 ps ahead on purpose, register files within 19.6 ps | SRAMs 28.3 to 63.4 ps ahead on purpose, register files 9.7 ps ahead to 28.0 ps behind |
 | hold buffers, `make hold-buffers` | at most 2,500 | 2,355 | 2,411 |
-| standard-cell power on the workload at TT, `make power-split` | at most 13.0 mW | 12.98 mW | 12.99 mW |
-| power on the workload | none | 41.6 mW, 28.6 mW of it in the macros | 41.55 mW, 28.56 mW of it in the macros |
+| standard-cell power on the workload at TT, `make power-split` | at most 13.0 mW | 12.98 mW | 13.00 mW, under the target by less than 1 uW |
+| power on the workload | none | 41.6 mW, 28.6 mW of it in the macros | 41.55 mW, 28.55 mW of it in the macros |
 | non-default rule of the clock nets, `make clock-rule` | no miss | no miss on 59 nets | no miss on 56 nets |
-| spare cells, `make spare-list` | 0.5 to 1% of the placed cells | 552 gates and 46 ties, 0.8% | 552 gates and 46 ties |
+| spare cells, `make spare-list` | 0.5 to 1% of the placed cells | 552 gates and 46 ties, 0.8% | 552 gates and 46 ties, 0.8% |
 | slew, capacitance | Liberty's limits | met, worst slew 289 ps against 320 ps | met, worst slew 277 ps against 320 ps (`_097666_/A`); capacitance met |
-| cells | about 65,000 synthesized | 64,474 synthesized, 70,325 routed | 65,780 synthesized, 71,416 routed |
+| cells | about 65,000 synthesized | 64,474 synthesized, 70,325 routed | 65,780 synthesized, 71,421 routed |
 | `STAGE_DEPTH` | 8 to 24, planned 16 | 8 | 8, with the walk rate and back-pressure runs also at 16 and 24 (`make bench-depth`) |
 | die area | at most 60,500 um2 | 60,070.5 um2 (267.41 x 224.64 um) | 60,360.9 um2 (268.06 x 225.18 um) |
 | utilization (cells, taps, macros over core) | 52% | 52.4% placed, 53.7% routed | 52.5% placed, 53.7% routed |
@@ -73,35 +74,35 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 
 Release 1.1 (`f6f2299`, route-5) is the signed-off release. The current commit is not signed off.
 
-The current RTL (`979d100`) passes the sign-off's bench, coverage and mutants in route-13's sign-off run (lines 99.8%, branches 99.2%, mutants 90% and 85%); the same sign-off groups passed on copies with `STAGE_DEPTH` 16 and 24 of the same RTL, whose bench keeps its own staging depth at 8 for the back-pressure checks; `make bench-depth` runs the walk-rate, back-pressure, ENABLE and one-queue runs at 16 and 24 with the depth given to the bench. `make ci` (`.ci/run`) passed on a clean clone of `5220bea` with an empty HOME in about 20 minutes at 4 threads, beside an 8-thread flow run.
+The current RTL (`979d100`) passes the sign-off's bench, coverage and mutants in route-14's sign-off run (lines 99.8%, branches 99.2%, mutants 90% and 85%). The same sign-off groups passed on copies with `STAGE_DEPTH` 16 and 24 of the same RTL, whose bench keeps its own staging depth at 8 for the back-pressure checks, and `make bench-depth` runs the walk-rate, back-pressure, ENABLE and one-queue runs at 16 and 24 with the depth given to the bench. `make ci` (`.ci/run`) passed on a clean clone of `2447912` with an empty HOME in about 18 minutes at 8 threads.
 
-Route-13 ([runs/route-13.rst](runs/route-13.rst)) ran `make -j3 signoff NUM_CORES=8 RECORD=--record` at `92bd330` in a clean clone with an empty build folder, in one start of 2 hours 23 minutes. Global route read -12.5 ps with no overflow and the detailed route left 1 marker. The ECO stage's two passes held back 23 and 17 early `clk` register groups, repaired, and routed incrementally with no marker and no DRT-1231. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, and `make clock-report` failed at 61.0 ps against 60 ps; the other own checks passed.
+Route-14 ([runs/route-14.rst](runs/route-14.rst)) ran `make -j3 signoff NUM_CORES=8 RECORD=--record` at `b3cce52` in a clean clone with an empty build folder, in one start of 2 hours 30 minutes. It repeated route-13 exactly up to the end of the ECO stage's second pass: global route at -12.5 ps with no overflow, 1 marker after the detailed route, and 23 and 17 early `clk` register groups held back. The third pass held back 5 more, and each pass routed incrementally with no marker and no DRT-1231. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, and every one of the project's own checks passed with its bad input refused.
 
 Closed in the current commit:
 
 - the six RTL faults named above, each with its test;
 - the outline held within the specification's 60,500 um2 when the netlist grows;
-- port buffers placed at their pins: `make check-views` and `make cases-views` pass on route-13's views (worst model against block -1.1 ps);
-- the standard-cell power: 12.99 mW against 13.0 mW (`make power-split`, route-13);
+- port buffers placed at their pins: `make check-views` and `make cases-views` pass on route-14's views (worst model against block -1.1 ps at SS);
+- the `clk` skew at the registers: 51.3 ps at SS against 60 ps in route-14 (`make clock-report`), after 61.0 ps in route-13 and 72.2 ps in route-11;
+- the standard-cell power: 13.00 mW against 13.0 mW (`make power-split`, route-14), with less than 1 uW to spare;
 - the register files' write data repaired for hold with 6 ps more margin at global route, so that the ECO stage no longer crowds them;
-- the ECO stage: after DRT-1231 it removes the wires around the named cell and routes again, its whole route starts from a fresh global route, later passes repair what the route before left, and each pass holds back the `clk` register groups that its extraction shows more than 50 ps ahead of the latest (two passes in route-13, three in the current commit). Route-13's passes routed incrementally with no marker and no slew miss (worst 277 ps against 320 ps);
-- `make clock-rule`: after DRT-1231 it routes the nets around the named cell again and lists them ([runs/eco-2.rst](runs/eco-2.rst): route-9's final database then passed); route-13's database passed with no DRT-1231, 0 misses on 56 nets;
-- the hold buffer count: 2,411 against 2,500 in route-13 (`make hold-buffers`);
+- the ECO stage: after DRT-1231 it removes the wires around the named cell and routes again, its whole route starts from a fresh global route, later passes repair what the route before left, and each of its three passes holds back the `clk` register groups that its extraction shows more than 50 ps ahead of the latest. Route-14's passes routed incrementally with no marker and no slew miss (worst 277 ps against 320 ps);
+- `make clock-rule`: after DRT-1231 it routes the nets around the named cell again and lists them ([runs/eco-2.rst](runs/eco-2.rst): route-9's final database then passed); route-14's database passed with no DRT-1231, 0 misses on 56 nets;
+- the hold buffer count: 2,411 against 2,500 in route-14 (`make hold-buffers`);
 - the Throughput paragraph of the Interface chapter now bounds the largest lead (12 us) and a lane's departures per slot (24), with the outcome beyond each and the latest release over every release, from `test=paced_limits` over eight seeds.
 
 Open:
 
-- no layout of the current RTL is signed off;
-- the static drop: `VDD` 3.53% (24.7 mV) and `VSS` 3.11% (21.8 mV) against 3% in route-13 with the supply at the M7 strap ends, listed in `signoff/pending` ([runs/grid-1.rst](runs/grid-1.rst));
-- `make clock-report`: 61.0 ps of `clk` skew at SS in route-13 against 60 ps (route-11: 72.2 ps, route-10: 76.6 ps), listed in `signoff/pending`. Route-13's tree read 49.8 ps with placement estimates and 54.0 ps on the detailed route's extraction; the ECO stage's second pass then left the registers of a gate whose leaf it had relieved earliest. The current commit runs the ECO stage a third time, which read 51.3 ps on route-13's database in trial eco-3 ([runs/route-13.rst](runs/route-13.rst)); no layout run has it yet, so this item stays open;
-- the port register skew: 29.1 ps against 20 ps in route-13;
+- no layout of the current RTL is signed off, and none can be released while the drop is open, since a release allows no open item;
+- the static drop: `VDD` 3.53% (24.7 mV) and `VSS` 3.11% (21.8 mV) against 3% in route-14 with the supply at the M7 strap ends, listed in `signoff/pending` ([runs/grid-1.rst](runs/grid-1.rst));
+- the port register skew: 29.1 ps against 20 ps in route-14;
 - the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them an order error that `test=paced_limits` finds in every run when departures 15 us or more ahead are also crowded towards the end of each period (bank full, walk behind), and these of the flow:
-  - the detailed router stops with DRT-1231 on a scan flop's SE pin when it routes a routed block again, in the ECO stage of route-6 to route-12 and in the clock-rule check on route-9, but not in route-13; its cause in the router was not found, and both steps route the nets around the cell again;
-  - the ECO stage's first pass has routed the whole block again in route-7 to route-12 (not in route-13), after DRT-1231 or after live markers of its incremental route at the new buffers, which costs about 35 minutes;
+  - the detailed router stops with DRT-1231 on a scan flop's SE pin when it routes a routed block again, in the ECO stage of route-6 to route-12 and in the clock-rule check on route-9, but not in route-13 or route-14; its cause in the router was not found, and both steps route the nets around the cell again;
+  - the ECO stage's first pass has routed the whole block again in route-7 to route-12 (not in route-13 or route-14), after DRT-1231 or after live markers of its incremental route at the new buffers, which costs about 35 minutes;
   - the detailed router leaves M3 spacing markers between `VSS` and signal nets where a cell's pin lies under an M5 strap's via stack; the ECO stage moves those cells and routes again;
   - after the ECO stage has moved cells in a later round, its router can go on reporting markers at their former places; the stage holds each marker to the written database and fails only on live ones, listing the others;
   - the tree stage's own summary line is timed before its SDC is read with the tree built, so its port paths show misses of hundreds of picoseconds that are not there; the repair step's line is the stage's figure;
-  - detailed routing of the same inputs at the same thread count left no marker in route-6 and 1 in route-7, so that stage did not repeat exactly.
+  - detailed routing of the same inputs at the same thread count left no marker in route-6 and 1 in route-7, so that stage did not repeat exactly there; route-14 repeated route-13's detailed route and first two ECO passes exactly.
 
 ## Layout of the repository
 
@@ -143,4 +144,4 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make power-split` | the sign-off's power on the workload split into macros, tree buffers, clock gates, registers, hold buffers and other logic, against the block's target of 13.0 mW for the standard cells |
 | `make signoff` | the above except `cases-eco-blocked`, `port-registers` and `clock-load`, then the whole `signoff run` and the project's own checks on the final database, GDS and views, with their bad inputs (`RECORD=--record` writes `runs/signoff.csv`) |
 
-From a clean checkout, `make -j3 signoff NUM_CORES=8` took 2 hours 22 minutes in route-5 and about 2 hours 15 minutes in route-7's first pass, whose ECO stage routed the whole block again (27 minutes): 17 minutes to placement, 20 for the tree stage, 13 for global route, 30 to 47 in detailed routing, 15 to 45 in the ECO stage, and about 30 for the final stage, GDS, views and the sign-off run, with the own checks beside it. `make ci` took 20 minutes on a clean clone with 4 threads and an empty HOME, beside an 8-thread flow run (28 minutes beside route-7). Route-13 took 2 hours 23 minutes, with an ECO stage of two incremental passes. Route-10 took 2 hours 25 minutes: 12 minutes to placement, 16 for the tree stage, 8 for global route, 25 for the detailed route, 47 for the ECO stage's first pass (an incremental route of 10 minutes, then a fresh global route and a whole detailed route of 34), 12 for its second pass, and 25 for the final stage, GDS, views, sign-off and own checks.
+From a clean checkout, `make -j3 signoff NUM_CORES=8` took 2 hours 22 minutes in route-5 and about 2 hours 15 minutes in route-7's first pass, whose ECO stage routed the whole block again (27 minutes): 17 minutes to placement, 20 for the tree stage, 13 for global route, 30 to 47 in detailed routing, 15 to 45 in the ECO stage, and about 30 for the final stage, GDS, views and the sign-off run, with the own checks beside it. `make ci` took 20 minutes on a clean clone with 4 threads and an empty HOME, beside an 8-thread flow run (28 minutes beside route-7). Route-13 took 2 hours 23 minutes, with an ECO stage of two incremental passes. Route-14 took 2 hours 30 minutes, with an ECO stage of three incremental passes of 14, 13 and 11 minutes. Route-10 took 2 hours 25 minutes: 12 minutes to placement, 16 for the tree stage, 8 for global route, 25 for the detailed route, 47 for the ECO stage's first pass (an incremental route of 10 minutes, then a fresh global route and a whole detailed route of 34), 12 for its second pass, and 25 for the final stage, GDS, views, sign-off and own checks.
