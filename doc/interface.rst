@@ -344,7 +344,7 @@ All registers are 32 bits at word addresses. Unused bits read 0. Writes to read-
      - TIME_NS_HI
      - RW
      - 0
-     - read: the snapshot of bits 63:32. Write: stages bits 63:32, used by every later TIME_NS_LO write until TIME_NS_HI is written again or the core is reset
+     - read: the snapshot of bits 63:32. Write: stages bits 63:32, used by every later TIME_NS_LO write until TIME_NS_HI is written again. A core reset sets the staged value to 0
    * - 0x028
      - TIME_FRAC
      - RO

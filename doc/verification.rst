@@ -100,7 +100,7 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
      - with the time stopped, 2,058 level-1 descriptors to bank 0 and then 266 overflow descriptors 260 to 300 periods ahead, so that the bank and the overflow table each get 10 more than they hold. ENQ_ACCEPTED reads 2,324, ENQ_LEVEL1 2,048, ENQ_OVERFLOW 256 and REJECT_FULL 20, and ENQ_DUE, ENQ_LEVEL0 and REJECT_HORIZON read 0.
      -
    * - ``test=core_reset``
-     - ``rst_n`` in mid-traffic with a read in flight, enqueue in the first cycles after, CORE_RESET, reprogramming, first descriptor of each queue after reset
+     - ``rst_n`` in mid-traffic with a read in flight, enqueue in the first cycles after, CORE_RESET, a TIME_NS_LO write alone after the reset with TIME_NS_HI written before it, reprogramming, first descriptor of each queue after reset
      - R8, R6, R7
    * - ``test=resets``
      - AHB and time-port resets alone for 2, 10 and 100 cycles at four phases of ``ts_clk``, with the last toggles at 1 and a read in its wait states, an access in the first cycle after each, steps meeting loads and software writes

@@ -1057,6 +1057,7 @@
     watchdog_ns = 90_000;
     t0 = 64'd4_000_000_000 + 64'd77 * PERIOD_NS;
     setup(1, INCR_FRAC_805, 1000, 32'd50_000_000, 128, t0);
+    wr(A_TIME_NS_HI, 32'h0000_0005);
 
     // order-check entries for the queues that are multiples of 4
     for (int i = 0; i < 256; i++) begin
@@ -1122,6 +1123,11 @@
     poll_status(2, 1);
     for (int a = 0; a < 12'h080; a += 4)
       rd_check(12'(a));
+
+    // the reset clears the staged TIME_NS_HI, so a TIME_NS_LO write alone sets bits 63:32 to 0
+    wr(A_TIME_NS_LO, 32'h0012_3450);
+    rd_check(A_TIME_NS_LO);
+    rd_check(A_TIME_NS_HI);
 
     // R7: core resets of 2, 10 and 100 cycles across one ts_clk period, last toggles at 1
     lens = '{2, 10, 100};
