@@ -139,7 +139,7 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
 Results
 -------
 
-The figures below come from ``make function`` (``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4``) on the RTL of commit ``979d100`` with the twelve runs listed above. All five checks pass.
+The figures below come from ``make function`` (``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4``) on commit ``87077db``, whose RTL is that of ``979d100``, with the twelve runs listed above. All five checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,7 @@ The figures below come from ``make function`` (``signoff run signoff/edt_wheel.t
    * - Item
      - Result
    * - runs
-     - 12 of 12 pass, 14.4 s of simulation together
+     - 12 of 12 pass, 38.3 s of simulation together (the sum of Verilator's wall times)
    * - paced throughput (``test=workload``)
      - 326.5 Mpps against 300
    * - due throughput (``test=workload``)
@@ -165,7 +165,7 @@ The figures below come from ``make function`` (``signoff run signoff/edt_wheel.t
    * - mutants in control logic
      - 17 of 20 caught (85% against 70%), 1 more proved to change no output
    * - run time with ``-j 4``
-     - 356 s, of which 354 s for the mutants
+     - 672 s, set by the mutants (672 s), which run beside the other checks
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -74,7 +74,7 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 
 Release 1.1 (`f6f2299`, route-5) is the signed-off release. The current commit is not signed off.
 
-The current RTL (`979d100`) passes the sign-off's bench, coverage and mutants in route-14's sign-off run (lines 99.8%, branches 99.2%, mutants 90% and 85%). The same sign-off groups passed on copies with `STAGE_DEPTH` 16 and 24 of the same RTL, whose bench keeps its own staging depth at 8 for the back-pressure checks, and `make bench-depth` runs the walk-rate, back-pressure, ENABLE and one-queue runs at 16 and 24 with the depth given to the bench. `make ci` (`.ci/run`) passed on a clean clone of `a5b260d`, which holds route-14's records, with an empty HOME in about 23 minutes at 8 threads.
+The current RTL (`979d100`) passes the sign-off's bench, coverage and mutants in route-14's sign-off run (lines 99.8%, branches 99.2%, mutants 90% and 85%). `make function` on `87077db`, whose bench also checks that a core reset clears the staged TIME_NS_HI, gave the same figures with all five groups passing. The same sign-off groups passed on copies with `STAGE_DEPTH` 16 and 24 of the same RTL, whose bench keeps its own staging depth at 8 for the back-pressure checks, and `make bench-depth` runs the walk-rate, back-pressure, ENABLE and one-queue runs at 16 and 24 with the depth given to the bench. `make ci` (`.ci/run`) passed on a clean clone of `a5b260d`, which holds route-14's records, with an empty HOME in about 23 minutes at 8 threads.
 
 Route-14 ([runs/route-14.rst](runs/route-14.rst)) ran `make -j3 signoff NUM_CORES=8 RECORD=--record` at `b3cce52` in a clean clone with an empty build folder, in one start of 2 hours 30 minutes. It repeated route-13 exactly up to the end of the ECO stage's second pass: global route at -12.5 ps with no overflow, 1 marker after the detailed route, and 23 and 17 early `clk` register groups held back. The third pass held back 5 more, and each pass routed incrementally with no marker and no DRT-1231. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, and every one of the project's own checks passed with its bad input refused.
 
