@@ -386,3 +386,13 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 1 before the ECO, 0 after it
      - 10,465
      - `route-14 <route-14.rst>`_
+   * - route-15
+     - as route-14, on a replaced machine
+     - sign-off: SIGNOFF OPEN, only the drop open; power-split 13.01 mW failed; clock-report 52.9 ps and hold buffers 2,423 passed; ECO passes held back 31, 20 and 6 groups
+     - +10.2
+     - 0
+     - +4.1
+     - none
+     - 1 before the ECO, 0 after it
+     - 10,467
+     - `route-15 <route-15.rst>`_

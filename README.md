@@ -4,7 +4,7 @@
 
 ![routed block](runs/route.png)
 
-The picture shows the final routed block of route-14 (commit `b3cce52`): SRAM macros in blue, standard cells in grey, clock buffers and clock gates in purple, and the grid straps on M5 (orange), M6 (green) and M7 (red).
+The picture shows the final routed block of route-15 (commit `9f82e9e`): SRAM macros in blue, standard cells in grey, clock buffers and clock gates in purple, and the grid straps on M5 (orange), M6 (green) and M7 (red).
 
 ## Releases
 
@@ -18,6 +18,7 @@ The picture shows the final routed block of route-14 (commit `b3cce52`): SRAM ma
 | none | `fe87e9e` | route-11 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.08%); own check failed: `clk` skew at the registers 72.2 ps; not a release | +19.2 at SS, +4.2 at FF | 75.2 ps | 2,432 | 12.97 mW | 71,421 |
 | none | `92bd330` | route-13 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.11%); own check failed: `clk` skew at the registers 61.0 ps; not a release | +10.8 at SS, +4.7 at FF | 69.5 ps | 2,411 | 12.99 mW | 71,416 |
 | none | `b3cce52` | route-14 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.11%); every own check passed; not a release, because the drop is open | +10.8 at SS, +4.2 at FF | 69.5 ps | 2,411 | 13.00 mW | 71,421 |
+| none | `9f82e9e` | route-15 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.11%); own check failed: standard-cell power 13.01 mW against 13.0; not a release | +10.2 at SS, +4.1 at FF | 70.0 ps | 2,423 | 13.01 mW | 71,446 |
 
 A release is made by one `make signoff` from a clean checkout of its commit with a build folder that started empty, followed by `signoff run signoff/edt_wheel.toml --release` on the same build. The commit named for 1.0 holds route-4's records, and its flow, RTL and sign-off configuration are those of commit `0b23425`. The repository carries no tag, so a release is named by its commit. To rebuild a release, for example 1.1:
 
@@ -33,24 +34,24 @@ The current RTL mends five faults of release 1.1, each with a test of its own in
 
 ## Targets and results
 
-Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named. Those of the current RTL are route-14's, made at commit `b3cce52` in one start ([runs/route-14.rst](runs/route-14.rst)).
+Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named. Those of the current RTL are route-15's, made at commit `9f82e9e` in one start ([runs/route-15.rst](runs/route-15.rst)).
 
-| target | specification | 1.1 (route-5) | current RTL, route-14 |
+| target | specification | 1.1 (route-5) | current RTL, route-15 |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | +13.8 ps | +10.8 ps |
-| hold at SS, TT and FF, 8 ps uncertainty | no miss | +4.4 ps at FF, +9.7 ps at TT, +12.7 ps at SS | +4.2 ps at FF, +9.7 ps at TT, +10.7 ps at SS |
-| clock-pin slew at TT | at most 60 ps | 41.6 ps | 42.5 ps |
-| `clk` skew at SS over the register clock pins, the early registers apart, `make clock-report` | at most 60 ps | 56.9 ps | 51.3 ps (45.6 ps at FF) |
-| `clk` skew at SS in the sign-off, every clock pin | given | 123.0 ps | 69.5 ps |
-| port register skew at SS | at most 20 ps from the mean (the sign-off's limit is 62 ps, 5% of the period) | 23.7 ps, target missed | 29.1 ps at `enq_ready_reg`, target missed |
-| SRAM clock pins against the registers around them, `make clock-report` | within 60 ps, or listed | SRAMs 33.6 to 51.2 ps ahead on purpose, register files within 19.6 ps | SRAMs 28.3 to 63.4 ps ahead on purpose, register files 9.7 ps ahead to 28.0 ps behind |
-| hold buffers, `make hold-buffers` | at most 2,500 | 2,355 | 2,411 |
-| standard-cell power on the workload at TT, `make power-split` | at most 13.0 mW | 12.98 mW | 13.00 mW, under the target by less than 1 uW |
-| power on the workload | none | 41.6 mW, 28.6 mW of it in the macros | 41.55 mW, 28.55 mW of it in the macros |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | +13.8 ps | +10.2 ps |
+| hold at SS, TT and FF, 8 ps uncertainty | no miss | +4.4 ps at FF, +9.7 ps at TT, +12.7 ps at SS | +4.1 ps at FF, +9.3 ps at TT, +12.0 ps at SS |
+| clock-pin slew at TT | at most 60 ps | 41.6 ps | 43.0 ps |
+| `clk` skew at SS over the register clock pins, the early registers apart, `make clock-report` | at most 60 ps | 56.9 ps | 52.9 ps (46.3 ps at FF) |
+| `clk` skew at SS in the sign-off, every clock pin | given | 123.0 ps | 70.0 ps |
+| port register skew at SS | at most 20 ps from the mean (the sign-off's limit is 62 ps, 5% of the period) | 23.7 ps, target missed | 29.6 ps at `enq_ready_reg`, target missed |
+| SRAM clock pins against the registers around them, `make clock-report` | within 60 ps, or listed | SRAMs 33.6 to 51.2 ps ahead on purpose, register files within 19.6 ps | SRAMs 28.6 to 61.9 ps ahead on purpose, register files 9.3 ps ahead to 28.5 ps behind |
+| hold buffers, `make hold-buffers` | at most 2,500 | 2,355 | 2,423 |
+| standard-cell power on the workload at TT, `make power-split` | at most 13.0 mW | 12.98 mW | 13.01 mW, target missed (route-14: 13.00 mW) |
+| power on the workload | none | 41.6 mW, 28.6 mW of it in the macros | 41.56 mW, 28.55 mW of it in the macros |
 | non-default rule of the clock nets, `make clock-rule` | no miss | no miss on 59 nets | no miss on 56 nets |
 | spare cells, `make spare-list` | 0.5 to 1% of the placed cells | 552 gates and 46 ties, 0.8% | 552 gates and 46 ties, 0.8% |
-| slew, capacitance | Liberty's limits | met, worst slew 289 ps against 320 ps | met, worst slew 277 ps against 320 ps (`_097666_/A`); capacitance met |
-| cells | about 65,000 synthesized | 64,474 synthesized, 70,325 routed | 65,780 synthesized, 71,421 routed |
+| slew, capacitance | Liberty's limits | met, worst slew 289 ps against 320 ps | met, worst slew 283 ps against 320 ps (`u_lane1.due_fifo[5][34]_reg/SE`); capacitance met |
+| cells | about 65,000 synthesized | 64,474 synthesized, 70,325 routed | 65,780 synthesized, 71,446 routed |
 | `STAGE_DEPTH` | 8 to 24, planned 16 | 8 | 8, with the walk rate and back-pressure runs also at 16 and 24 (`make bench-depth`) |
 | die area | at most 60,500 um2 | 60,070.5 um2 (267.41 x 224.64 um) | 60,360.9 um2 (268.06 x 225.18 um) |
 | utilization (cells, taps, macros over core) | 52% | 52.4% placed, 53.7% routed | 52.5% placed, 53.7% routed |
@@ -58,7 +59,7 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 | SLVT share, `make check-grid` | at most 35% | 6.1% of cells | 5.8% of cells |
 | macro area | 18,880 um2 or more | 18,885 um2, 13 macros | the same |
 | grid straps on M5, M6, M7, `make check-grid` | at most 20% of tracks | 15.1%, 10.9%, 17.3% | 17.7%, 17.2%, 18.3% |
-| static IR drop, supply fed only at the M7 strap ends on the north and south die edges | 3% per rail | VDD 4.23%, VSS 3.38% (judged from the block pins then, 0.92%) | `VDD` 3.53% (24.7 mV), `VSS` 3.11% (21.8 mV); open, listed in `signoff/pending` |
+| static IR drop, supply fed only at the M7 strap ends on the north and south die edges | 3% per rail | VDD 4.23%, VSS 3.38% (judged from the block pins then, 0.92%) | `VDD` 3.53% (24.7 mV), `VSS` 3.11% (21.7 mV); open, listed in `signoff/pending` |
 | signal layers, removed layers | M2 to M7, no shape on V7, M8, V8, M9 | met | met |
 | DRC, LVS | clean | clean in the 125 of 621 windows that the sign-off drew, LVS clean | the sign-off's DRC and LVS checks passed |
 | paced throughput, `test=workload` | 300 Mpps | 326.5 Mpps | 326.5 Mpps |
@@ -74,35 +75,38 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 
 Release 1.1 (`f6f2299`, route-5) is the signed-off release. The current commit is not signed off.
 
-The current RTL (`979d100`) passes the sign-off's bench, coverage and mutants in route-14's sign-off run (lines 99.8%, branches 99.2%, mutants 90% and 85%). `make function` on `87077db`, whose bench also checks that a core reset clears the staged TIME_NS_HI, gave the same figures with all five groups passing. The same sign-off groups passed on copies with `STAGE_DEPTH` 16 and 24 of the same RTL, whose bench keeps its own staging depth at 8 for the back-pressure checks, and `make bench-depth` runs the walk-rate, back-pressure, ENABLE and one-queue runs at 16 and 24 with the depth given to the bench. `make ci` (`.ci/run`) passed on a clean clone of `a5b260d`, which holds route-14's records, with an empty HOME in about 23 minutes at 8 threads.
+The current RTL (`979d100`) passes the sign-off's bench, coverage and mutants in route-14's sign-off run (lines 99.8%, branches 99.2%, mutants 90% and 85%). `make function` on `87077db`, whose bench also checks that a core reset clears the staged TIME_NS_HI, gave the same figures with all five groups passing, and route-15's sign-off passed its bench on the synthesized and the final netlist. The same sign-off groups passed on copies with `STAGE_DEPTH` 16 and 24 of the same RTL, whose bench keeps its own staging depth at 8 for the back-pressure checks, and `make bench-depth` runs the walk-rate, back-pressure, ENABLE and one-queue runs at 16 and 24 with the depth given to the bench. `make ci` (`.ci/run`) passed on a clean clone of `9f82e9e` with an empty HOME in 29 minutes at 8 threads, beside route-15's synthesis and placement.
 
 Route-14 ([runs/route-14.rst](runs/route-14.rst)) ran `make -j3 signoff NUM_CORES=8 RECORD=--record` at `b3cce52` in a clean clone with an empty build folder, in one start of 2 hours 30 minutes. It repeated route-13 exactly up to the end of the ECO stage's second pass: global route at -12.5 ps with no overflow, 1 marker after the detailed route, and 23 and 17 early `clk` register groups held back. The third pass held back 5 more, and each pass routed incrementally with no marker and no DRT-1231. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, and every one of the project's own checks passed with its bad input refused.
+
+Route-15 ([runs/route-15.rst](runs/route-15.rst)) ran the same command at `9f82e9e`, whose layout inputs are those of `b3cce52`, on a replaced machine, in one start of 4 hours 44 minutes. Global route read the same -12.5 ps, but the detailed route and the ECO stage did not repeat route-14: the passes held back 31, 20 and 6 register groups and added 74, 26 and 9 cells. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, and the standard-cell power read 13.01 mW against its target of 13.0 mW, the only own check that failed.
 
 Closed in the current commit:
 
 - the six RTL faults named above, each with its test;
 - the outline held within the specification's 60,500 um2 when the netlist grows;
-- port buffers placed at their pins: `make check-views` and `make cases-views` pass on route-14's views (worst model against block -1.1 ps at SS);
-- the `clk` skew at the registers: 51.3 ps at SS against 60 ps in route-14 (`make clock-report`), after 61.0 ps in route-13 and 72.2 ps in route-11;
-- the standard-cell power: 13.00 mW against 13.0 mW (`make power-split`, route-14), with less than 1 uW to spare;
+- port buffers placed at their pins: `make check-views` and `make cases-views` pass on route-15's views (worst model against block -1.1 ps at SS);
+- the `clk` skew at the registers: 52.9 ps at SS against 60 ps in route-15 (`make clock-report`), 51.3 ps in route-14, after 61.0 ps in route-13 and 72.2 ps in route-11;
 - the register files' write data repaired for hold with 6 ps more margin at global route, so that the ECO stage no longer crowds them;
 - the ECO stage: after DRT-1231 it removes the wires around the named cell and routes again, its whole route starts from a fresh global route, later passes repair what the route before left, and each of its three passes holds back the `clk` register groups that its extraction shows more than 50 ps ahead of the latest. Route-14's passes routed incrementally with no marker and no slew miss (worst 277 ps against 320 ps);
 - `make clock-rule`: after DRT-1231 it routes the nets around the named cell again and lists them ([runs/eco-2.rst](runs/eco-2.rst): route-9's final database then passed); route-14's database passed with no DRT-1231, 0 misses on 56 nets;
-- the hold buffer count: 2,411 against 2,500 in route-14 (`make hold-buffers`);
+- the hold buffer count: 2,423 against 2,500 in route-15 (`make hold-buffers`);
 - the Throughput paragraph of the Interface chapter now bounds the largest lead (12 us) and a lane's departures per slot (24), with the outcome beyond each and the latest release over every release, from `test=paced_limits` over eight seeds.
 
 Open:
 
 - no layout of the current RTL is signed off, and none can be released while the drop is open, since a release allows no open item;
-- the static drop: `VDD` 3.53% (24.7 mV) and `VSS` 3.11% (21.8 mV) against 3% in route-14 with the supply at the M7 strap ends, listed in `signoff/pending` ([runs/grid-1.rst](runs/grid-1.rst));
-- the port register skew: 29.1 ps against 20 ps in route-14;
+- the static drop: `VDD` 3.53% (24.7 mV) and `VSS` 3.11% (21.7 mV) against 3% in route-15 with the supply at the M7 strap ends, listed in `signoff/pending` ([runs/grid-1.rst](runs/grid-1.rst));
+- the port register skew: 29.6 ps against 20 ps in route-15;
+- the standard-cell power: 13.01 mW against 13.0 mW in route-15 (`make power-split`), listed in `signoff/pending`; route-14 read 13.00 mW, and the 25 more cells of route-15's ECO stage took it over;
+- `make power-split` pipes its script into `tee`, so its own failure does not fail `make signoff` or `make power-split`; route-15's miss was read from the log;
 - the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them an order error that `test=paced_limits` finds in every run when departures 15 us or more ahead are also crowded towards the end of each period (bank full, walk behind), and these of the flow:
   - the detailed router stops with DRT-1231 on a scan flop's SE pin when it routes a routed block again, in the ECO stage of route-6 to route-12 and in the clock-rule check on route-9, but not in route-13 or route-14; its cause in the router was not found, and both steps route the nets around the cell again;
   - the ECO stage's first pass has routed the whole block again in route-7 to route-12 (not in route-13 or route-14), after DRT-1231 or after live markers of its incremental route at the new buffers, which costs about 35 minutes;
   - the detailed router leaves M3 spacing markers between `VSS` and signal nets where a cell's pin lies under an M5 strap's via stack; the ECO stage moves those cells and routes again;
   - after the ECO stage has moved cells in a later round, its router can go on reporting markers at their former places; the stage holds each marker to the written database and fails only on live ones, listing the others;
   - the tree stage's own summary line is timed before its SDC is read with the tree built, so its port paths show misses of hundreds of picoseconds that are not there; the repair step's line is the stage's figure;
-  - detailed routing of the same inputs at the same thread count left no marker in route-6 and 1 in route-7, so that stage did not repeat exactly there; route-14 repeated route-13's detailed route and first two ECO passes exactly.
+  - detailed routing of the same inputs at the same thread count left no marker in route-6 and 1 in route-7, so that stage did not repeat exactly there; route-14 repeated route-13's detailed route and first two ECO passes exactly, and route-15, on a replaced machine, repeated route-14 to global route but not its ECO stage.
 
 ## Layout of the repository
 
