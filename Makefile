@@ -25,7 +25,7 @@ STAGE = FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(CURDIR)/constraints/edt_wheel.
 	$(ORFS) run LOG_DIR=$(abspath $(BUILD))/logs RUN_LOG_NAME_STEM
 
 .PHONY: all platform check-platform synth floorplan pdn place cts grt route eco final gds check-floorplan cases cases-platform cases-floorplan cases-chains cases-xcheck clean FORCE
-.PHONY: ci ci-layout function bench bench-depth early xcheck views check-views cases-views pins
+.PHONY: ci ci-layout function bench bench-depth bench-crowded early xcheck views check-views cases-views pins
 .PHONY: scan-shift check-grid check-gds cases-scan cases-scan-unstitched cases-scan-gate-off cases-grid cases-gds
 .PHONY: cases-eco cases-eco-guides cases-eco-blocked cases-eco-markers
 .PHONY: signoff signoff-run own-checks power-sources clock-report
@@ -392,6 +392,10 @@ xcheck:
 bench-depth:
 	scripts/bench_depth.sh 16 24
 
+# crowded paced traffic beyond the bank's records, too long for the sign-off's bench
+bench-crowded:
+	BENCH_DEPTH_TESTS=paced_crowded BENCH_DEPTH_SEEDS="1 2" BENCH_DEPTH_OUT=build/bench_crowded scripts/bench_depth.sh 8
+
 # Sign-off: the whole run on the routed block, and the project's own checks on the
 # final database and GDS. RECORD=--record writes the run's figures to runs/signoff.csv.
 FINAL_CHECKS = FLOORPLAN_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb GRID_DB=$(BUILD)/6_final.odb
@@ -503,7 +507,7 @@ CI_JOBS = 6
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target function ci-layout
 
-ci-layout: early scan-shift cases check-floorplan check-grid xcheck bench-depth
+ci-layout: early scan-shift cases check-floorplan check-grid xcheck bench-depth bench-crowded
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM_COPY)

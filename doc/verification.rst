@@ -36,7 +36,7 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
 
 * ``test=workload``
 * ``test=due_latency,reach,due_during_inserts``
-* ``test=cascade,backpressure,walk_rate``
+* ``test=cascade,backpressure,walk_rate,walk_inserts``
 * ``test=overflow,parity,full_reject_counts``
 * ``test=order,steps``
 * ``test=registers,core_reset,resets,disable_offers``
@@ -75,11 +75,17 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
    * - ``test=walk_rate``
      - with the time running at 1.241 ns a cycle and both lanes ready, 300 level-0 descriptors of one bank in one slot, first for bank 0 and then for bank 1. Each lane takes its 300 records in 300 cycles, from its first take of the list to its last.
      -
+   * - ``test=walk_inserts``
+     - with the time running at 1.241 ns a cycle and both lanes ready, 1,500 level-0 descriptors of one bank in a slot 120 slots ahead of W. While the lane walks that slot, the bench offers an insert to the same bank five cycles after each handshake, 1 to 10,000 ns ahead of W, or at the last ns of W's slot when W is 59 to 62 ns into it. A run of more than four cycles of ``enq_ready`` low with an offer waiting fails the test. Bank 0 and then bank 1.
+     -
    * - ``test=paced_one_queue``
      - with the time running at 1.241 ns a cycle, HORIZON at its largest, ``K`` = 128 and both lanes ready, a source offers 3,725 descriptors in every 10,000 cycles to one queue for 60,000 cycles, each held until taken. Departures lie 1 to 10,000 ns ahead of W, and in a second run on a reset block 1 to 12,000 ns ahead while W is in slots 0 to 109 of its period and up to 2 ns before the period ends after that. More than 8 offers waiting, or a status-3 reject, fails the test.
      -
    * - ``test=one_bank_rate``
      - ``enq_valid`` high in every cycle for 12,000 cycles, first to random queues of one bank with departures from 300 ns ahead of W to 12,000 ns ahead or the end of W's period, then to one queue and one slot 100 slots ahead of W, moved on when W comes within 2 us of it. Each part must accept at least 0.3725 descriptors a cycle, full rejects not counted.
+     -
+   * - ``test=paced_crowded``
+     - the traffic of ``test=paced_limits`` with ``+crowd=1``, first with leads up to 15,000 ns and then, on a reset block, up to 16,000 ns. More than 8 offers waiting at the end of the 60,000 cycles fails the test. The model's order errors, releases ahead of an older descriptor of the queue, are counted rather than failed, and its check of the order flags still fails the test. Each lead prints the rate taken, the longest run of ``enq_ready`` low with an offer waiting, the status-3 rejects and the releases with order errors. Not among the twelve runs.
      -
    * - ``test=order``
      - both lanes busy, queues in and out of time order, the stated due-passes-paced case, ORDER_FLAG counts, a time load 0.3 s and 3 s forward with the ageing sweep

@@ -204,6 +204,12 @@ package edt_wheel_model_pkg;
     // cycles with enq_ready low, which hold the port register
     longint port_holds;
 
+    // releases with order errors, counted and not failed while a test measures beyond
+    // the order limits
+    bit order_tally;
+    bit order_seen;
+    int order_errors;
+
     // last TIME_NS_LO read, for the snapshot registers
     bit [63:0] snap_ns;
     bit        snap_known;
@@ -226,6 +232,9 @@ package edt_wheel_model_pkg;
       trace_queue = -1;
       stage_depth = STAGE_DEPTH;
       port_holds = 0;
+      order_tally = 0;
+      order_seen = 0;
+      order_errors = 0;
       cyc = 0;
       seq = 0;
       power_on();
@@ -235,6 +244,19 @@ package edt_wheel_model_pkg;
       errors++;
       if (errors <= max_errors)
         $display("BENCH FAIL: cycle %0d: %s", cyc, msg);
+    endfunction
+
+    function void order_error(string msg);
+      if (!order_tally) begin
+        error(msg);
+        return;
+      end
+      if (order_seen)
+        return;
+      order_seen = 1;
+      order_errors++;
+      if (order_errors <= 3)
+        $display("order error at cycle %0d: %s", cyc, msg);
     endfunction
 
     // reset state
@@ -1034,14 +1056,14 @@ package edt_wheel_model_pkg;
           if (direct_path(x) && y.mask != 5'b00001)
             ok = 1;
           if (!ok)
-            error($sformatf("queue %0d: handle %0d (time %0d) left ahead of handle %0d (time %0d), enqueued earlier",
-                            y.queue, y.handle, y.tdep, x.handle, x.tdep));
+            order_error($sformatf("queue %0d: handle %0d (time %0d) left ahead of handle %0d (time %0d), enqueued earlier",
+                                  y.queue, y.handle, y.tdep, x.handle, x.tdep));
         end else begin
           // x came later into an earlier slot that had not ended, so its slot is walked first
           if ((x.tdep >> 6) < (y.tdep >> 6) && !direct_path(y) && !direct_path(x) &&
               x.whi_enq + 8 * incr_ceil_ns() < slot_last(y.tdep))
-            error($sformatf("queue %0d: handle %0d (time %0d) left while handle %0d (earlier slot, time %0d) waits",
-                            y.queue, y.handle, y.tdep, x.handle, x.tdep));
+            order_error($sformatf("queue %0d: handle %0d (time %0d) left while handle %0d (earlier slot, time %0d) waits",
+                                  y.queue, y.handle, y.tdep, x.handle, x.tdep));
         end
       end
     endfunction
@@ -1061,6 +1083,7 @@ package edt_wheel_model_pkg;
         return;
       end
       d = book[handle];
+      order_seen = 0;
       if (queue == trace_queue)
         $display("trace: cycle %0d release handle %0d time %0d status %0d W %0d..%0d", cyc, handle, d.tdep, status, wlo, whi);
       if (d.appeared) begin

@@ -2,6 +2,10 @@ module edt_list_manager (
   input  wire         clk,
   input  wire         rst_n,
   input  wire [41:0]  wheel_slot,
+  input  wire [8:0]   lane_lag,
+  input  wire         time_moving,
+  output wire         barrier_open,
+  output reg  [41:0]  barrier_first,
   input  wire         slot_tick,
   input  wire         inject_link,
   input  wire         inject_free,
@@ -357,18 +361,36 @@ module edt_list_manager (
   wire lane_start_ok = lane_request && !engine_active[0] && !chain_valid && !t0_block;
   wire lane_step_ok = engine_more[0] && lane_room && (!chain_closed || fifo_open);
 
-  wire link_ok = (link_count != 4'd0) && (link_head_rem || (!t0_block && direct_room && free_room));
+  // An insert or link whose level-0 slot has ended is released directly.
+  // When the direct-release queue is full, such an insert spills into the
+  // list of the slot that W is in, and later ones follow it there until that
+  // slot has ended, so that none of them overtakes another. The lane takes
+  // the period of a spilled record as the previous one when its slot index is
+  // above that of the walk, so its slot must lie within 255 slots of W, and
+  // the lane must lag by fewer than 254 slots so that the index holds nothing
+  // of the previous period. The time must move, or that slot would never end.
+  // A link waits for room instead, holding up only the cascade.
+  wire        lane_near = time_moving && (lane_lag < 9'd254);
+  wire        insert_near = (&insert_lead[41:8]) && (insert_lead[7:0] != 8'd0);
+  reg         spill_open;
+  reg  [2:0]  barrier_left;
+  wire        direct_open = !spill_open && !barrier_open && direct_room;
+  wire        insert_current = insert_ended && !direct_open && insert_near && lane_near;
+  wire        link_direct = !link_head_rem && link_ended;
+
+  wire link_ok = (link_count != 4'd0) && (link_head_rem || (link_direct ? direct_open && free_room : !t0_block));
   wire cascade_step_ok = engine_more[1] && (({1'b0, link_count} + {1'b0, cascade_inflight}) < 5'd8);
   wire cascade_start_ok = cascade_request && !engine_active[1] && (cascade_remainder ? rem_valid : !t1_block);
 
-  wire insert_ok = (insert_count != 3'd0) && !(head_level ? t1_block : t0_block) && direct_room
-                   && (insert_ended || record_here || record_none);
+  wire insert_direct = insert_ended ? !insert_current : !record_here;
+  wire insert_ok = (insert_count != 3'd0) && (insert_direct ? (insert_ended ? direct_open : record_none && direct_room)
+                                                           : record_here && !(head_level ? t1_block : t0_block));
 
   // the chain is spliced once its walk is over or it is closed, or earlier when
   // the FIFO runs low with the free list empty; a push makes room for a
   // waiting link only
   wire chain_short = (promised <= REFILL_LEVEL) && (free_length == 12'd0);
-  wire link_waits = (link_count != 4'd0) && !link_head_rem;
+  wire link_waits = (link_count != 4'd0) && link_direct;
   wire free_step_ok = engine_more[2] && free_room;
   wire splice_ok = chain_valid && (chain_inflight == 3'd0) && !engine_active[2]
                    && (!engine_active[0] || chain_short || chain_closed);
@@ -427,7 +449,6 @@ module edt_list_manager (
 
   wire do_link_rem = do_link && link_head_rem;
   wire do_rem_start = do_cascade_start && cascade_remainder;
-  wire insert_direct = insert_ended || !record_here;
   wire insert_alloc = do_insert && !insert_direct;
 
   assign insert_pop = do_insert;
@@ -464,7 +485,7 @@ module edt_list_manager (
       r_op <= OP_INSERT;
       r_front <= head_front;
       r_level <= head_level;
-      r_slot <= insert_slot;
+      r_slot <= insert_current ? wheel_slot[7:0] : insert_slot;
       r_record <= new_record;
       r_handle <= head_handle;
       r_queue <= head_queue;
@@ -483,7 +504,7 @@ module edt_list_manager (
       r_length <= link_head_length;
       r_fine <= link_head_fine;
       r_time <= {link_head_period[16:0], link_head_fine};
-      r_direct <= !link_head_rem && link_ended;
+      r_direct <= link_direct;
       r_link_tail <= rem_tail;
       r_link_handle <= rem_handle;
       r_link_has <= rem_valid;
@@ -963,7 +984,6 @@ module edt_list_manager (
   wire [RECYCLE_BITS-1:0] second_slot = recycle_write + {{(RECYCLE_BITS-1){1'b0}}, free_from_walk};
   wire        refill_dropped = e_valid && e_is_free && !e_good;
   wire        lane_dropped = lane_retired && e_to_fifo && !e_good;
-  wire        link_kept = r_valid && !r_direct && (r_op == OP_LINK);
 
   always @(posedge clk) begin
     if (free_from_walk)
@@ -973,11 +993,10 @@ module edt_list_manager (
   end
 
   wire [RECYCLE_BITS:0] recycle_in = {{RECYCLE_BITS{1'b0}}, free_from_walk} + {{RECYCLE_BITS{1'b0}}, free_from_link};
-  wire                  promise_granted = do_free_step || (do_link && !link_head_rem) || (do_lane_step && step_to_fifo);
+  wire                  promise_granted = do_free_step || (do_link && link_direct) || (do_lane_step && step_to_fifo);
   wire [RECYCLE_BITS:0] promise_up = {{RECYCLE_BITS{1'b0}}, promise_granted};
   wire [RECYCLE_BITS:0] promise_down = {{RECYCLE_BITS{1'b0}}, recycle_pop} + {{RECYCLE_BITS{1'b0}}, refill_dropped}
-                                       + {{RECYCLE_BITS{1'b0}}, lane_dropped}
-                                       + {{RECYCLE_BITS{1'b0}}, link_kept};
+                                       + {{RECYCLE_BITS{1'b0}}, lane_dropped};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -1098,6 +1117,46 @@ module edt_list_manager (
       rem_handle <= link_head_handle;
     end
   end
+
+  // Spilling goes on until the last slot that took a spilled record has
+  // ended, so that a later direct release waits for its walk, or until the
+  // time stops. The direct releases queued when spilling began are older than
+  // every spilled record, and the lane lets them go ahead of the walk of the
+  // first slot that took one (the barrier).
+  wire        do_spill = do_insert && insert_current;
+  wire [2:0]  direct_next = direct_count + {2'd0, r_valid && r_direct} - {2'd0, direct_pop};
+  reg  [41:0] spill_last;
+  wire [41:0] spill_ahead = spill_last - wheel_slot;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      spill_open <= 1'b0;
+    else if (do_spill)
+      spill_open <= 1'b1;
+    else if (spill_ahead[41] || !time_moving)
+      spill_open <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (do_spill)
+      spill_last <= wheel_slot;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      barrier_left <= 3'd0;
+    else if (do_spill && !barrier_open)
+      barrier_left <= direct_next;
+    else if (direct_pop && barrier_open)
+      barrier_left <= barrier_left - 3'd1;
+  end
+
+  always @(posedge clk) begin
+    if (do_spill && !barrier_open)
+      barrier_first <= wheel_slot;
+  end
+
+  assign barrier_open = (barrier_left != 3'd0);
 
   // pending work seen by the classifier, the lane and the cascade
 

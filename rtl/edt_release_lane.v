@@ -42,6 +42,8 @@ module edt_release_lane #(
   input  wire [30:0]  direct_time,
   input  wire [1:0]   direct_status,
   output wire         direct_pop,
+  input  wire         barrier_open,
+  input  wire [41:0]  barrier_first,
   input  wire [2:0]   insert_wait,
   input  wire [2:0]   insert_granted,
   input  wire         insert_leaving,
@@ -86,6 +88,7 @@ module edt_release_lane #(
   reg  [41:0] pending_slot;
   reg  [41:0] pending_next;
   reg  [16:0] walk_period;
+  reg  [7:0]  walk_index;
 
   wire        search_valid;
   wire        search_found;
@@ -121,8 +124,10 @@ module edt_release_lane #(
     if (acting && act_hit)
       pending_slot <= launch_cursor + {34'd0, act_offset};
     pending_next <= pending_slot + 42'd1;
-    if (walk_started)
+    if (walk_started) begin
       walk_period <= pending_slot[24:8];
+      walk_index <= pending_slot[7:0];
+    end
   end
 
   // a slot that ends while the lane is clean is checked on its own; an
@@ -176,7 +181,33 @@ module edt_release_lane #(
   assign cursor_step = tick_clear;
   assign cursor_load = act_miss || walk_started;
   assign cursor_value = walk_started ? pending_next : miss_clean ? wheel_slot : launch_slot;
-  assign walk_request = pending;
+  // The direct releases held back by the barrier are older than every
+  // spilled record, so once the next slot to walk is the barrier slot or a
+  // later one, they leave before that walk starts. The comparison is
+  // registered, and a walk is requested only from the second cycle of
+  // pending, when it has seen the slot.
+  reg         pending_seen;
+  reg         barrier_armed;
+  reg         barrier_reached;
+  wire [41:0] barrier_gap = pending_slot - barrier_first;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pending_seen <= 1'b0;
+      barrier_armed <= 1'b0;
+    end else begin
+      pending_seen <= pending;
+      barrier_armed <= barrier_open;
+    end
+  end
+
+  always @(posedge clk) begin
+    barrier_reached <= !barrier_gap[41];
+  end
+
+  wire at_barrier = barrier_open && barrier_armed && barrier_reached && pending && pending_seen && !walk_busy;
+
+  assign walk_request = pending && pending_seen && !(at_barrier && direct_valid);
   assign walk_slot = pending_slot[7:0];
 
   wire walk_idle = clean && !pending && !walk_busy;
@@ -260,13 +291,17 @@ module edt_release_lane #(
   // may grant in the same cycle
   wire [6:0] take_need = 7'd1 + {6'd0, walk_grant} + {6'd0, walk_busy};
   wire       can_take = !walk_valid && ({1'b0, credit} >= take_need);
-  wire       direct_ok = direct_valid && (direct_status[1] || walk_idle);
+  wire       direct_ok = direct_valid && (direct_status[1] || walk_idle || at_barrier);
   wire       due_ok = (due_count != 4'd0) && (head_status[1] || due_idle);
   wire       take_direct = can_take && direct_ok;
   wire       take_due = can_take && !direct_ok && due_ok;
 
   assign direct_pop = take_direct;
   assign due_pop = take_due;
+
+  // a record whose slot ended before its bank took it sits in a later slot's
+  // list, at most 255 slots on, so a higher slot index is the period before
+  wire [16:0] walk_record_period = walk_period - {16'd0, (walk_fine[13:6] > walk_index)};
 
   wire        s1_valid = walk_valid || take_direct || take_due;
   reg  [9:0]  s1_queue;
@@ -280,7 +315,7 @@ module edt_release_lane #(
       s1_queue = walk_queue;
       s1_handle = walk_handle;
       s1_length = walk_length;
-      s1_time = {walk_period, walk_fine};
+      s1_time = {walk_record_period, walk_fine};
       s1_status = 2'd0;
     end else if (take_direct) begin
       s1_queue = direct_queue;

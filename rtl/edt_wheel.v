@@ -459,16 +459,25 @@ module edt_wheel #(
   wire [30:0]  direct_time0;
   wire [1:0]   direct_status0;
   wire         direct_pop0;
+  wire         barrier_open0;
+  wire [41:0]  barrier_first0;
   wire         check_valid0;
   wire [8:0]   check_queue0;
   wire [30:0]  check_time0;
   wire         check_flag0;
   wire         init_done0;
 
+  // W moves by at least 1 ns a cycle, so the current slot always ends
+  wire time_moving = (cfg_incr_ns != 8'd0);
+
   edt_list_manager u_list_manager0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .wheel_slot        (wheel_slot),
+    .lane_lag          (lag0),
+    .time_moving       (time_moving),
+    .barrier_open      (barrier_open0),
+    .barrier_first     (barrier_first0),
     .slot_tick         (slot_tick),
     .inject_link       (cfg_inject[0]),
     .inject_free       (cfg_inject[2]),
@@ -580,6 +589,8 @@ module edt_wheel #(
     .direct_time    (direct_time0),
     .direct_status  (direct_status0),
     .direct_pop     (direct_pop0),
+    .barrier_open   (barrier_open0),
+    .barrier_first  (barrier_first0),
     .insert_wait    (insert_wait0),
     .insert_granted (insert_granted0),
     .insert_leaving (insert_leaving0),
@@ -652,6 +663,8 @@ module edt_wheel #(
   wire [30:0]  direct_time1;
   wire [1:0]   direct_status1;
   wire         direct_pop1;
+  wire         barrier_open1;
+  wire [41:0]  barrier_first1;
   wire         check_valid1;
   wire [8:0]   check_queue1;
   wire [30:0]  check_time1;
@@ -662,6 +675,10 @@ module edt_wheel #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .wheel_slot        (wheel_slot),
+    .lane_lag          (lag1),
+    .time_moving       (time_moving),
+    .barrier_open      (barrier_open1),
+    .barrier_first     (barrier_first1),
     .slot_tick         (slot_tick),
     .inject_link       (cfg_inject[1]),
     .inject_free       (cfg_inject[3]),
@@ -773,6 +790,8 @@ module edt_wheel #(
     .direct_time    (direct_time1),
     .direct_status  (direct_status1),
     .direct_pop     (direct_pop1),
+    .barrier_open   (barrier_open1),
+    .barrier_first  (barrier_first1),
     .insert_wait    (insert_wait1),
     .insert_granted (insert_granted1),
     .insert_leaving (insert_leaving1),

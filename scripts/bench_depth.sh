@@ -1,13 +1,15 @@
 #!/bin/bash
 # testbench runs of the staging buffer, the walk rate and the paced rate on copies of the RTL with another STAGE_DEPTH
 # usage: scripts/bench_depth.sh [depth...]   (default: 16 24)
-# output in BENCH_DEPTH_OUT (default: build/bench_depth)
+# output in BENCH_DEPTH_OUT (default: build/bench_depth); BENCH_DEPTH_TESTS and
+# BENCH_DEPTH_SEEDS replace the test list and the seed (1)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 out=${BENCH_DEPTH_OUT:-build/bench_depth}
 depths=("$@")
 [ ${#depths[@]} -gt 0 ] || depths=(16 24)
-tests=(walk_rate backpressure disable_offers paced_one_queue)
+read -r -a tests <<< "${BENCH_DEPTH_TESTS:-walk_rate backpressure disable_offers paced_one_queue walk_inserts}"
+read -r -a seeds <<< "${BENCH_DEPTH_SEEDS:-1}"
 
 command -v verilator >/dev/null || { echo "BENCH_DEPTH FAIL: verilator not found"; exit 1; }
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
@@ -51,16 +53,18 @@ for depth in "${depths[@]}"; do
     fi
 
     for t in "${tests[@]}"; do
-        log="$dir/$t.log"
-        timeout 300 "$dir/obj/bench" +verilator+seed+1 "+test=$t" "+stage_depth=$depth" +period_ns=1.241 > "$log" 2>&1 || true
-        # the simulator's own report follows the bench's last line
-        last=$(grep -v '^- \|^$' "$log" | tail -1)
-        if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-            echo "PASS  STAGE_DEPTH $depth  test=$t"
-        else
-            echo "FAIL  STAGE_DEPTH $depth  test=$t: $(grep -m1 'BENCH FAIL' "$log" || echo "$last")"
-            failed=$((failed + 1))
-        fi
+        for seed in "${seeds[@]}"; do
+            log="$dir/${t}_$seed.log"
+            timeout 300 "$dir/obj/bench" "+verilator+seed+$seed" "+seed=$seed" "+test=$t" "+stage_depth=$depth" +period_ns=1.241 > "$log" 2>&1 || true
+            # the simulator's own report follows the bench's last line
+            last=$(grep -v '^- \|^$' "$log" | tail -1)
+            if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+                echo "PASS  STAGE_DEPTH $depth  test=$t seed=$seed"
+            else
+                echo "FAIL  STAGE_DEPTH $depth  test=$t seed=$seed: $(grep -m1 'BENCH FAIL' "$log" || echo "$last")"
+                failed=$((failed + 1))
+            fi
+        done
     done
 done
 

@@ -1075,12 +1075,14 @@ module edt_wheel_tb;
         "overflow_due":        seq.test_overflow_due();
         "due_during_inserts":  seq.test_due_during_inserts();
         "walk_rate":           seq.test_walk_rate();
+        "walk_inserts":        seq.test_walk_inserts();
         "disable_offers":      seq.test_disable_offers();
         "full_reject_counts":  seq.test_full_reject_counts();
         "level0_after_level1": seq.test_level0_after_level1();
         "paced_one_queue":     seq.test_paced_one_queue();
         "one_bank_rate":       seq.test_one_bank_rate();
         "paced_limits":        seq.test_paced_limits();
+        "paced_crowded":       seq.test_paced_crowded();
         default: m.error($sformatf("unknown test %s", test_name));
       endcase
       seq.end_test(errors_before, enq_before, released_before, ahb_before, cycle_before);

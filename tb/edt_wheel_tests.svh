@@ -2035,6 +2035,106 @@
     end
   endtask
 
+  // A lane walks 1,500 records of one slot while its bank takes inserts at one in five
+  // cycles. An offer made 59 to 62 ns into W's slot departs at the slot's last ns, so its
+  // slot can end before the bank takes it, and it then waits for the walk to end. The bank
+  // must still serve its insert queue, so enq_ready is never low for more than four cycles.
+  task test_walk_inserts();
+    longint unsigned t0, st, w, tdep;
+    longint taken, last_take, walk_end, hold_at;
+    int n, hold, holds_over, slot_end, hold_most, slot_end_total;
+    stim_t s;
+    watchdog_ns = 120_000;
+    t0 = 64'd24_601 * PERIOD_NS + 12 * SLOT_NS + 7;
+    setup(1, INCR_FRAC_805, 1000, 32'hFFFF_FFFF, 128, t0);
+    hold_most = 0;
+    slot_end_total = 0;
+
+    for (int bank = 0; bank < 2; bank++) begin
+      // one slot 120 slots ahead of W
+      st = slot_start(m.now_ns()) + 120 * SLOT_NS;
+      for (int i = 0; i < 1500; i++) begin
+        s = mk(queue_on(bank), st + urand(0, 63));
+        s.status_ok = 4'b0011;
+        push(s);
+      end
+      wait_sent();
+      if (m.whi >= slot_last(st))
+        m.error($sformatf("bench: slot %0d ended before its list was sent", st));
+
+      // first take of the walk
+      taken = m.rel_count[bank];
+      wait_until_w(slot_last(st));
+      n = 0;
+      while (m.rel_count[bank] == taken && n < 1000) begin
+        @(posedge clk);
+        n++;
+      end
+      if (m.rel_count[bank] == taken)
+        m.error($sformatf("bench: lane %0d took nothing in 1,000 cycles after slot %0d ended", bank, st));
+
+      // inserts at one in five cycles, each offered four cycles after the last handshake
+      hold = 0;
+      hold_at = 0;
+      holds_over = 0;
+      slot_end = 0;
+      walk_end = -1;
+      taken = enq_count;
+      last_take = m.cyc;
+      for (int k = 0; k < 8000; k++) begin
+        @(posedge clk);
+        #0.1;
+        if (enq_count != taken) begin
+          taken = enq_count;
+          last_take = m.cyc;
+        end
+        if (enq_stall_run > hold) begin
+          hold = enq_stall_run;
+          hold_at = m.cyc - enq_stall_run;
+        end
+        if (enq_stall_run == 5)
+          holds_over++;
+        if (walk_end < 0 && !m.slot_count[bank].exists(longint'(st >> 6)))
+          walk_end = k;
+        if (walk_end >= 0 && k >= walk_end + 250) begin
+          if (port_frees())
+            break;
+          continue;
+        end
+        // W is the local time of the previous cycle, one increment behind the model's time
+        if (port_frees() && m.cyc - last_take >= 4) begin
+          w = 64'((m.main_base - m.incr96()) >> 32);
+          if (w[5:0] >= 59 && w[5:0] <= 62) begin
+            tdep = slot_last(w);
+            slot_end++;
+          end else
+            tdep = w + urand(1, 10_000);
+          s = mk(queue_on(bank), tdep);
+          s.status_ok = 4'b0011;
+          push(s);
+        end
+      end
+      if (verbose)
+        $display("bank %0d: enq_ready low for at most %0d cycles from cycle %0d, %0d holds over 4, %0d slot-end offers",
+                 bank, hold, hold_at, holds_over, slot_end);
+
+      if (walk_end < 0)
+        m.error($sformatf("bench: the walk of slot %0d on lane %0d did not end in 8,000 cycles", st, bank));
+      if (slot_end == 0)
+        m.error($sformatf("bench: no insert to bank %0d was made in the last ns of a slot", bank));
+      if (hold > 4)
+        m.error($sformatf("bank %0d: enq_ready low for %0d cycles from cycle %0d with an offer waiting while lane %0d walked, at most 4 with inserts at one in five cycles (%0d holds over 4)",
+                          bank, hold, hold_at, bank, holds_over));
+      if (hold > hold_most)
+        hold_most = hold;
+      slot_end_total += slot_end;
+      wait_drain();
+    end
+
+    $display("FIGURE walk_inserts_longest_hold %0d", hold_most);
+    $display("FIGURE walk_inserts_slot_end_offers %0d", slot_end_total);
+  endtask
+
   // Both lanes hold due descriptors in their due queues and staging buffers, with one
   // on each port, when ENABLE is cleared. The offer on the port leaves once relN_ready
   // returns, and no other follows until ENABLE is set again.
@@ -2430,6 +2530,8 @@
     if ($value$plusargs("slot_cap=%d", slot_cap)) ;
     if ($value$plusargs("lead_ns=%d", lead)) ;
     if ($value$plusargs("crowd=%d", crowd)) ;
+    if ($test$plusargs("count_order"))
+      m.order_tally = 1;
     watchdog_ns = 250_000;
     t0 = 64'd52_117 * PERIOD_NS - 30 * SLOT_NS + 9;
     queue = any_queue();
@@ -2518,4 +2620,68 @@
     $display("FIGURE paced_limits_due %0d", due[1] - due[0]);
     $display("FIGURE paced_limits_level0 %0d", level0[1] - level0[0]);
     $display("FIGURE paced_limits_level1 %0d", level1[1] - level1[0]);
+    $display("FIGURE paced_limits_order_errors %0d", m.order_errors);
+    m.order_tally = 0;
+  endtask
+
+  // One queue at 0.3725 a cycle for 60,000 cycles, crowded as with +crowd=1, with leads
+  // up to 15 and 16 us. The bank fills and rejects with status 3, and every offer must
+  // still be taken. Such traffic also leaves out of order, which is listed, so the model
+  // counts its order errors here instead of failing them.
+  task crowded_offers(input int lead, input bit [9:0] queue);
+    longint accepted_before, full_before, made, sent, waiting;
+    int order_before, hold_most;
+    real rate;
+    stim_t s;
+    accepted_before = enq_count;
+    full_before = m.cnt_lo[C_REJECT_FULL];
+    order_before = m.order_errors;
+    sent = 0;
+    hold_most = 0;
+
+    // offers on their own schedule, held until taken
+    for (int k = 0; k < 60_000; k++) begin
+      @(posedge clk);
+      #0.1;
+      made = (longint'(k) * 3725) / 10_000 + 1;
+      if (enq_stall_run > hold_most)
+        hold_most = enq_stall_run;
+      if (sent < made && port_frees()) begin
+        s = mk_rel(queue, limits_lead(m.now_ns(), lead, 1));
+        s.status_ok = 4'b1011;
+        push(s);
+        sent++;
+      end
+    end
+    @(posedge clk);
+    waiting = made - (enq_count - accepted_before);
+    rate = real'(enq_count - accepted_before) / 60_000.0;
+    if (waiting > 8)
+      m.error($sformatf("lead %0d ns: %0d offers waiting at the end of 60,000 cycles, %0.4f a cycle taken of 0.3725 offered",
+                        lead, waiting, rate));
+    $display("FIGURE paced_crowded_%0d_accepted_per_cycle %0.4f", lead, rate);
+    $display("FIGURE paced_crowded_%0d_longest_hold %0d", lead, hold_most);
+
+    // a drain with a bound, since a block that falls behind may not catch up
+    wait_sent(20_000);
+    wait_drain(40_000);
+    $display("FIGURE paced_crowded_%0d_full_rejects %0d", lead, m.cnt_lo[C_REJECT_FULL] - full_before);
+    $display("FIGURE paced_crowded_%0d_order_errors %0d", lead, m.order_errors - order_before);
+  endtask
+
+  task test_paced_crowded();
+    longint unsigned t0;
+    int lead;
+    watchdog_ns = 500_000;
+    t0 = 64'd52_117 * PERIOD_NS - 30 * SLOT_NS + 9;
+    m.order_tally = 1;
+    for (int i = 0; i < 2; i++) begin
+      lead = 15_000 + 1_000 * i;
+      if (i > 0)
+        restart();
+      setup(1, INCR_FRAC_805, 1000, 32'hFFFF_FFFF, 128, t0);
+      wait_until_w(period_start(m.now_ns()) + PERIOD_NS + 20 * SLOT_NS);
+      crowded_offers(lead, any_queue());
+    end
+    m.order_tally = 0;
   endtask
