@@ -71,7 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=due_latency,reach,due_during_inserts",
-      "+test=cascade,backpressure,walk_rate,walk_inserts",
+      "+test=cascade,backpressure,walk_rate,walk_inserts,spill_due",
       "+test=overflow,parity,full_reject_counts",
       "+test=order,steps",
       "+test=registers,core_reset,resets,disable_offers",

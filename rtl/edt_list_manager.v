@@ -4,9 +4,11 @@ module edt_list_manager (
   input  wire [41:0]  wheel_slot,
   input  wire [8:0]   lane_lag,
   input  wire         time_moving,
+  output reg          spill_open,
   output wire         barrier_open,
   output reg  [41:0]  barrier_first,
   input  wire         slot_tick,
+  input  wire         slot_tick_one,
   input  wire         inject_link,
   input  wire         inject_free,
 
@@ -368,11 +370,11 @@ module edt_list_manager (
   // the period of a spilled record as the previous one when its slot index is
   // above that of the walk, so its slot must lie within 255 slots of W, and
   // the lane must lag by fewer than 254 slots so that the index holds nothing
-  // of the previous period. The time must move, or that slot would never end.
-  // A link waits for room instead, holding up only the cascade.
-  wire        lane_near = time_moving && (lane_lag < 9'd254);
+  // of the previous period, and the lag is a cycle old, so nothing spills in
+  // a cycle in which W jumps. The time must move, or that slot would never
+  // end. A link waits for room instead, holding up only the cascade.
+  wire        lane_near = time_moving && (lane_lag < 9'd254) && !(slot_tick && !slot_tick_one);
   wire        insert_near = (&insert_lead[41:8]) && (insert_lead[7:0] != 8'd0);
-  reg         spill_open;
   reg  [2:0]  barrier_left;
   wire        direct_open = !spill_open && !barrier_open && direct_room;
   wire        insert_current = insert_ended && !direct_open && insert_near && lane_near;
@@ -483,7 +485,7 @@ module edt_list_manager (
     r_front <= 1'b0;
     if (do_insert) begin
       r_op <= OP_INSERT;
-      r_front <= head_front;
+      r_front <= head_front && !insert_current;
       r_level <= head_level;
       r_slot <= insert_current ? wheel_slot[7:0] : insert_slot;
       r_record <= new_record;
@@ -1119,8 +1121,8 @@ module edt_list_manager (
   end
 
   // Spilling goes on until the last slot that took a spilled record has
-  // ended, so that a later direct release waits for its walk, or until the
-  // time stops. The direct releases queued when spilling began are older than
+  // ended, so that a later direct release or due descriptor waits for its
+  // walk. The direct releases queued when spilling began are older than
   // every spilled record, and the lane lets them go ahead of the walk of the
   // first slot that took one (the barrier).
   wire        do_spill = do_insert && insert_current;
@@ -1133,7 +1135,7 @@ module edt_list_manager (
       spill_open <= 1'b0;
     else if (do_spill)
       spill_open <= 1'b1;
-    else if (spill_ahead[41] || !time_moving)
+    else if (spill_ahead[41])
       spill_open <= 1'b0;
   end
 

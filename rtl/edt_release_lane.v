@@ -42,6 +42,7 @@ module edt_release_lane #(
   input  wire [30:0]  direct_time,
   input  wire [1:0]   direct_status,
   output wire         direct_pop,
+  input  wire         spill_open,
   input  wire         barrier_open,
   input  wire [41:0]  barrier_first,
   input  wire [2:0]   insert_wait,
@@ -271,9 +272,10 @@ module edt_release_lane #(
   wire [1:0]  head_status = due_head[76:75];
   assign due_room = (due_count != 4'd8);
 
-  // due work waits until no ended slot is left to walk and no insert
-  // classified ahead of it can still be released directly
-  wire due_idle = walk_idle && due_through[due_read] && !insert_leaving;
+  // due work waits until no ended slot is left to walk, no insert classified
+  // ahead of it can still be released directly, and no spilled insert waits
+  // in a slot that has not ended
+  wire due_idle = walk_idle && due_through[due_read] && !insert_leaving && !spill_open;
 
   // stage 1: pick walk record, direct release or due work; order-check read
 

@@ -459,6 +459,7 @@ module edt_wheel #(
   wire [30:0]  direct_time0;
   wire [1:0]   direct_status0;
   wire         direct_pop0;
+  wire         spill_open0;
   wire         barrier_open0;
   wire [41:0]  barrier_first0;
   wire         check_valid0;
@@ -476,9 +477,11 @@ module edt_wheel #(
     .wheel_slot        (wheel_slot),
     .lane_lag          (lag0),
     .time_moving       (time_moving),
+    .spill_open        (spill_open0),
     .barrier_open      (barrier_open0),
     .barrier_first     (barrier_first0),
     .slot_tick         (slot_tick),
+    .slot_tick_one     (slot_tick_one),
     .inject_link       (cfg_inject[0]),
     .inject_free       (cfg_inject[2]),
     .l0_map            (l0_map0),
@@ -589,6 +592,7 @@ module edt_wheel #(
     .direct_time    (direct_time0),
     .direct_status  (direct_status0),
     .direct_pop     (direct_pop0),
+    .spill_open     (spill_open0),
     .barrier_open   (barrier_open0),
     .barrier_first  (barrier_first0),
     .insert_wait    (insert_wait0),
@@ -663,6 +667,7 @@ module edt_wheel #(
   wire [30:0]  direct_time1;
   wire [1:0]   direct_status1;
   wire         direct_pop1;
+  wire         spill_open1;
   wire         barrier_open1;
   wire [41:0]  barrier_first1;
   wire         check_valid1;
@@ -677,9 +682,11 @@ module edt_wheel #(
     .wheel_slot        (wheel_slot),
     .lane_lag          (lag1),
     .time_moving       (time_moving),
+    .spill_open        (spill_open1),
     .barrier_open      (barrier_open1),
     .barrier_first     (barrier_first1),
     .slot_tick         (slot_tick),
+    .slot_tick_one     (slot_tick_one),
     .inject_link       (cfg_inject[1]),
     .inject_free       (cfg_inject[3]),
     .l0_map            (l0_map1),
@@ -790,6 +797,7 @@ module edt_wheel #(
     .direct_time    (direct_time1),
     .direct_status  (direct_status1),
     .direct_pop     (direct_pop1),
+    .spill_open     (spill_open1),
     .barrier_open   (barrier_open1),
     .barrier_first  (barrier_first1),
     .insert_wait    (insert_wait1),

@@ -1076,6 +1076,7 @@ module edt_wheel_tb;
         "due_during_inserts":  seq.test_due_during_inserts();
         "walk_rate":           seq.test_walk_rate();
         "walk_inserts":        seq.test_walk_inserts();
+        "spill_due":           seq.test_spill_due();
         "disable_offers":      seq.test_disable_offers();
         "full_reject_counts":  seq.test_full_reject_counts();
         "level0_after_level1": seq.test_level0_after_level1();

@@ -2135,6 +2135,80 @@
     $display("FIGURE walk_inserts_slot_end_offers %0d", slot_end_total);
   endtask
 
+  // An insert whose slot ends before its bank takes it, while the direct-release queue
+  // is full behind a walk, joins W's slot. A due descriptor of its queue enqueued six
+  // cycles later, just before the walk ends, must not leave ahead of it. How many
+  // slot-end inserts fill the queue depends on how many are classified due instead, so
+  // five walks fill it with 4 to 8 of them.
+  task test_spill_due();
+    longint unsigned t0, st, w;
+    bit [9:0] queue, other;
+    int fills, left, sent_pair;
+    stim_t s;
+    watchdog_ns = 120_000;
+    t0 = 64'd24_601 * PERIOD_NS + 12 * SLOT_NS + 7;
+    setup(1, INCR_FRAC_805, 1000, 32'hFFFF_FFFF, 128, t0);
+
+    for (int round = 0; round < 5; round++) begin
+      queue = queue_on(0);
+      other = queue ^ 10'h3;
+
+      // a walk of 1,500 records on lane 0, none of them of the queue under test
+      st = slot_start(m.now_ns()) + 120 * SLOT_NS;
+      for (int i = 0; i < 1500; i++) begin
+        s = mk(queue_on(0), st + urand(0, 63));
+        if (s.queue == queue)
+          s.queue = other;
+        s.status_ok = 4'b0011;
+        push(s);
+      end
+      wait_sent();
+      wait_until_w(slot_last(st));
+
+      // slot-end inserts early in the walk, each behind one far ahead so that it is
+      // taken a cycle later; near the walk's end, one of the queue under test and a due one
+      fills = 0;
+      sent_pair = 0;
+      for (int k = 0; k < 4000 && !sent_pair; k++) begin
+        @(posedge clk);
+        #0.1;
+        // W is the local time of the previous cycle
+        w = 64'((m.main_base - m.incr96()) >> 32);
+        left = m.slot_count[0].exists(longint'(st >> 6)) ? m.slot_count[0][longint'(st >> 6)] : 0;
+        if (!port_frees() || w[5:0] < 61)
+          continue;
+        if (fills < 4 + round && left > 300) begin
+          s = mk(other, slot_last(w) + 100 * SLOT_NS);
+          s.status_ok = 4'b0011;
+          push(s);
+          s = mk(other, slot_last(w));
+          s.status_ok = 4'b0011;
+          push(s);
+          fills++;
+          cycles(4);
+        end else if (fills == 4 + round && left >= 10 && left <= 40) begin
+          s = mk(other, slot_last(w) + 100 * SLOT_NS);
+          s.status_ok = 4'b0011;
+          push(s);
+          s = mk(queue, slot_last(w));
+          s.status_ok = 4'b0011;
+          push(s);
+          cycles(6);
+          w = 64'((m.main_base - m.incr96()) >> 32);
+          s = mk(queue, w - 1);
+          s.status_ok = 4'b0011;
+          push(s);
+          sent_pair = 1;
+          if (verbose)
+            $display("spill_due: round %0d, pair sent at cycle %0d with %0d records of the walk left", round, m.cyc, left);
+        end
+      end
+      if (fills < 4 + round || !sent_pair)
+        m.error($sformatf("bench: round %0d, %0d of %0d fills and %0d pairs sent during the walk", round, fills, 4 + round, sent_pair));
+      wait_drain();
+    end
+  endtask
+
   // Both lanes hold due descriptors in their due queues and staging buffers, with one
   // on each port, when ENABLE is cleared. The offer on the port leaves once relN_ready
   // returns, and no other follows until ENABLE is set again.
