@@ -2042,7 +2042,7 @@
   task test_walk_inserts();
     longint unsigned t0, st, w, tdep;
     longint taken, last_take, walk_end, hold_at;
-    int n, hold, holds_over, slot_end, hold_most, slot_end_total;
+    int n, hold, holds_over, slot_end, hold_most, slot_end_total, idle_slot_end;
     stim_t s;
     watchdog_ns = 120_000;
     t0 = 64'd24_601 * PERIOD_NS + 12 * SLOT_NS + 7;
@@ -2078,6 +2078,7 @@
       hold_at = 0;
       holds_over = 0;
       slot_end = 0;
+      idle_slot_end = 0;
       walk_end = -1;
       taken = enq_count;
       last_take = m.cyc;
@@ -2128,6 +2129,26 @@
       if (hold > hold_most)
         hold_most = hold;
       slot_end_total += slot_end;
+      wait_drain();
+
+      // with the lane idle, a slot-end insert whose slot ends before the bank takes it
+      // is released directly, within a few cycles of the slot's end
+      idle_slot_end = 0;
+      for (int k = 0; k < 600 && idle_slot_end < 8; k++) begin
+        @(posedge clk);
+        #0.1;
+        w = 64'((m.main_base - m.incr96()) >> 32);
+        if (port_frees() && w[5:0] >= 61 && w[5:0] <= 62) begin
+          s = mk(queue_on(bank), slot_last(w));
+          s.status_ok = 4'b0011;
+          s.late_cycles = 24;
+          push(s);
+          idle_slot_end++;
+          cycles(8);
+        end
+      end
+      if (idle_slot_end < 8)
+        m.error($sformatf("bench: %0d of 8 slot-end inserts to an idle bank %0d", idle_slot_end, bank));
       wait_drain();
     end
 
