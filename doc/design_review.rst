@@ -5,6 +5,8 @@ The plan was reviewed before design work against the NIC hand-off requirements, 
 
 Findings R14 to R19 come from a second review of the plan, made once the RTL stood. Each case was worked through the RTL cycle by cycle. Where the RTL already handled it, the fix column says so, and the specification now states the rule.
 
+Finding R20 comes from runs of the RTL against the Interface chapter's throughput rule, after the layout runs up to route-15. Its first fix (commit ``fc7e78b``) was reviewed by working the spill, the barrier and the period of a spilled record through the RTL cycle by cycle. That review found a due descriptor leaving ahead of a spilled insert of its queue and three lesser faults, which commit ``41fc511`` mends. The mended RTL was not reviewed again.
+
 Every covering run in the last column passed in the whole sign-off run of the routed block (run route-1), on the RTL and on the final netlist, except where the column gives a figure. ``test=crossing_reset_race`` checks the outcome at the ports only, since zero-delay simulation cannot show two flops of one synchronizer taking a reset on different edges; the sign-off ``crossings`` check, which passed, checks that every crossing has its synchronizer and reset structure.
 
 .. list-table::
@@ -69,7 +71,7 @@ Every covering run in the last column passed in the whole sign-off run of the ro
    * - R11 drop judged over every strap
      - Feeding each supply over the whole length of every M7 strap read under 1% and hid the block's real drop, which adds to the chip's.
      - lesser
-     - The drop is judged with the supply fed only at the north and south ends of the M7 straps, because no chip wire crosses the block on seven metals. M7 takes the kit's widest strap (0.544 um) with pairs 7.68 um apart and M6 its widest strap, so that M5, M6 and M7 carry straps on 17.7%, 17.2% and 18.3% of their tracks on the routed block. The estimate from placement was about 3.3% on ``VDD``, and the sign-off's analysis of the routed block of the current RTL reads 3.53% (24.7 mV) on ``VDD`` and 3.11% (21.8 mV) on ``VSS`` in route-14, so the block is not signed off on the static drop and the item stands in the list of open items.
+     - The drop is judged with the supply fed only at the north and south ends of the M7 straps, because no chip wire crosses the block on seven metals. M7 takes the kit's widest strap (0.544 um) with pairs 7.68 um apart and M6 its widest strap, so that M5, M6 and M7 carry straps on 17.7%, 17.2% and 18.3% of their tracks on the routed block. The estimate from placement was about 3.3% on ``VDD``, and the sign-off's analysis of the routed block of the RTL of ``979d100`` reads 3.53% (24.7 mV) on ``VDD`` and 3.11% (21.8 mV) on ``VSS`` in route-14, so the block is not signed off on the static drop and the item stands in the list of open items.
      - the sign-off's ``ir`` check with the strap-end feed points
    * - R12 loop budget and band widths
      - The walk loop budget summed to more than the period once the OCV derate was applied to the wire, and the bands overran the core by 4 um with the halos outside the bank channels.
@@ -111,3 +113,8 @@ Every covering run in the last column passed in the whole sign-off run of the ro
      - serious
      - The overflow table is a ring in enqueue order. The rescan links entries at the front of their list, newest first, and moves the entries that stay towards the tail. Entries already due leave in a second pass, oldest first, and no cascade starts during a rescan.
      - ``test=overflow_order``
+   * - R20 direct-release room stopped inserts
+     - Every insert and cascade link waited for room in the bank's four-entry direct-release queue, which the lane empties only with no ended slot left to walk. With the lane walking a slot of 1,500 records and one enqueue every five cycles to that bank, descriptors at the last ns of W's slot found their slot ended, filled the queue, and ``enq_ready`` stayed low for 1,084 to 1,280 cycles. Crowded paced traffic of one queue with leads up to 15 and 16 us was taken at 0.349 to 0.358 a cycle, against 0.3725 offered.
+     - serious
+     - Only a direct release needs that room. An insert whose slot has ended spills into the list of W's slot while the queue is full, later ones follow it until that slot has ended, and the releases already waiting go ahead of the first spilled slot's walk. A link into an ended slot still waits, holding up only the cascade.
+     - ``test=walk_inserts``, ``test=spill_due``, ``test=paced_crowded`` (``make bench-crowded``)

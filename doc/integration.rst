@@ -155,7 +155,7 @@ The ``VDD`` and ``VSS`` pins are the M7 straps of the block grid, which run the 
      - 3.53% (24.7 mV) on ``VDD`` and 3.11% (21.8 mV) on ``VSS``, against 3%
      - sign-off of route-14
 
-The block is not signed off on the static drop. Route-5's sign-off analysis with these feed points, on the grid of release 1.1, read 4.23% (29.6 mV) on ``VDD`` and 3.38% (23.6 mV) on ``VSS``, worst at the register file ``u_order_check0.u_last1`` in the east band. The current grid takes the kit's widest M7 strap and 17.7%, 17.2% and 18.3% of the tracks on M5, M6 and M7, and route-14's analysis, on the current RTL, reads 3.53% on ``VDD``, worst at (240.1, 135.3) um in the east band, and 3.11% on ``VSS``, worst at (187.0, 85.3) um, so the item stands in ``signoff/pending``. A chip with no layer over the block must budget this drop on top of its own.
+The block is not signed off on the static drop. Route-5's sign-off analysis with these feed points, on the grid of release 1.1, read 4.23% (29.6 mV) on ``VDD`` and 3.38% (23.6 mV) on ``VSS``, worst at the register file ``u_order_check0.u_last1`` in the east band. The current grid takes the kit's widest M7 strap and 17.7%, 17.2% and 18.3% of the tracks on M5, M6 and M7, and route-14's analysis, on the RTL of ``979d100``, reads 3.53% on ``VDD``, worst at (240.1, 135.3) um in the east band, and 3.11% on ``VSS``, worst at (187.0, 85.3) um, so the item stands in ``signoff/pending``. A chip with no layer over the block must budget this drop on top of its own.
 
 Clocks and resets
 -----------------
@@ -337,7 +337,7 @@ The views rest on the final database of the run that wrote them, on the kit's SR
 Sign-off state
 --------------
 
-Release 1.1 was signed off: the sign-off run of route-5, made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The current RTL and grid are not signed off. Their layout run route-15, at commit ``9f82e9e``, gave SIGNOFF OPEN with only the static drop open (3.53% on ``VDD`` and 3.11% on ``VSS`` against 3%, listed in the open items), with setup +10.2 ps at SS, hold +4.1 ps at FF, a ``clk`` skew of 70.0 ps and a port register skew of 29.6 ps at SS in the sign-off. Of the project's own checks on its final database, GDS and views, the standard-cell power failed (13.01 mW against 13.0 mW). The others passed, among them the ``clk`` skew at the registers (52.9 ps at SS against 60 ps), the hold buffer count (2,423 against 2,500) and the clock-net rule check. The views and figures of this chapter that name route-5 are those of release 1.1; the table below is route-5's.
+Release 1.1 was signed off: the sign-off run of route-5, made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The current RTL and grid are not signed off, and the current RTL, which spills an insert into an ended slot while the direct-release queue is full, has not been laid out yet. The latest layout run, route-15, at commit ``9f82e9e`` on the RTL before that change, gave SIGNOFF OPEN with only the static drop open (3.53% on ``VDD`` and 3.11% on ``VSS`` against 3%, listed in the open items), with setup +10.2 ps at SS, hold +4.1 ps at FF, a ``clk`` skew of 70.0 ps and a port register skew of 29.6 ps at SS in the sign-off. Of the project's own checks on its final database, GDS and views, the standard-cell power failed (13.01 mW against 13.0 mW). The others passed, among them the ``clk`` skew at the registers (52.9 ps at SS against 60 ps), the hold buffer count (2,423 against 2,500) and the clock-net rule check. The views and figures of this chapter that name route-5 are those of release 1.1; the table below is route-5's.
 
 .. list-table::
    :header-rows: 1

@@ -210,19 +210,20 @@ A descriptor that needs a record when its bank has none free, or the overflow ta
 Release time
 ~~~~~~~~~~~~
 
-No descriptor is released before W has reached its departure time. A level-0 slot is walked once it has ended, that is once W is at or past the slot's last ns, so a paced descriptor normally leaves within one slot (64 ns) plus the walk after its departure time. A link into a level-0 slot that has already ended is released directly.
+No descriptor is released before W has reached its departure time. A level-0 slot is walked once it has ended, that is once W is at or past the slot's last ns, so a paced descriptor normally leaves within one slot (64 ns) plus the walk after its departure time. A link into a level-0 slot that has already ended is released directly, and so is an insert whose slot has ended when its bank takes it, once its lane has no ended slot left to walk. While the bank's direct-release queue is full, such an insert instead joins the list of the slot that W is in and leaves after that slot has ended, and so do the bank's later ones until the last slot that took one has ended. The direct releases that were waiting leave before any of them. This needs INCR_NS not 0, the insert's slot within 255 slots of W and its lane fewer than 254 slots behind, and otherwise the insert waits for room in the queue.
 
-A due descriptor reaches its release port within 6 ``clk`` cycles of its enqueue handshake when its lane has no other work and the port register does not hold: port register, classification, order-check read, order-check write and staging write, output register. Inserts of its bank that were classified before the latest slot boundary, at most four, count as other work of its lane, since one of them can find its slot ended and be released directly ahead of it.
+A due descriptor reaches its release port within 6 ``clk`` cycles of its enqueue handshake when its lane has no other work and the port register does not hold: port register, classification, order-check read, order-check write and staging write, output register. Inserts of its bank that were classified before the latest slot boundary, at most four, count as other work of its lane, since one of them can find its slot ended and be released directly ahead of it, and so does an insert that joined the list of W's slot, until that slot has ended.
 
 Order
 ~~~~~
 
 Descriptors of one queue keep the order of their departure times, and descriptors of one queue with departure times in one level-0 slot leave in the order in which they were enqueued. A lane takes a due descriptor only when it has no ended slot left to walk.
 
-Four cases are not kept, and the order check flags the descriptor that leaves second whenever its departure time is earlier than the first's:
+Five cases are not kept, and the order check flags the descriptor that leaves second whenever its departure time is earlier than the first's:
 
 * A due descriptor can leave ahead of an earlier-enqueued descriptor of its queue that waits in a level-0 slot which has not ended yet.
-* A due descriptor that waits behind back-pressure or its lane's walks, including one that became due in the port register, can be passed by a record of its queue whose slot ends meanwhile, because a lane walks ended slots first.
+* A due descriptor or a direct release that waits behind back-pressure or its lane's walks, including one that became due in the port register, can be passed by a record of its queue whose slot ends meanwhile, because a lane walks ended slots first.
+* An insert that joins the list of W's slot because its own slot has ended (section Release time) leaves after the descriptors of its queue that were already in that list.
 * Records of one level-1 slot, or of the overflow table, that are already due when the cascade or the rescan reads them leave in list order, which is their enqueue order, not in time order.
 * A level-1 or overflow record that is already due before the cascade or the rescan reads it (after a forward step or load, or while a lane lags) can leave after later records of its queue walked from level 0, and after due descriptors of its queue taken meanwhile.
 
@@ -236,7 +237,7 @@ After a core reset every entry is invalid, and INIT_DONE rises once all entries 
 Throughput
 ~~~~~~~~~~
 
-The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains due traffic at 595 Mpps (0.74 per cycle) without limit of time. Paced traffic at 300 Mpps (0.372 per cycle), all of it to one bank at worst, is taken as offered and released on time within the two conditions below. The figures are the extremes over eight seeds of ``test=paced_limits`` at ``STAGE_DEPTH`` 8, with one queue at 0.3725 per cycle, and the latest release covers every release.
+The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains due traffic at 595 Mpps (0.74 per cycle) without limit of time. Paced traffic at 300 Mpps (0.372 per cycle), all of it to one bank at worst, is taken as offered and released on time within the two conditions below. The figures are the extremes over eight seeds of ``test=paced_limits`` at ``STAGE_DEPTH`` 8, with one queue at 0.3725 per cycle, and the latest release covers every release (see the Verification chapter for each run).
 
 .. list-table::
    :header-rows: 1
@@ -246,14 +247,16 @@ The block accepts one descriptor per cycle and releases up to one per lane per c
      - Beyond it
    * - no departure more than 12 us ahead of W
      - at most 1,901 descriptors held in the bank's 2,048 records
-     - from about 13 us, the descriptors that find the records full are rejected with status 3 (135 to 385 of 22,350 with departures spread over 13.5 us), and every offer is still taken. Leads of 15 us and more, crowded towards the end of each period, also release descriptors of one queue out of order (see the Verification chapter)
+     - from about 13 us, the descriptors that find the records full are rejected with status 3 (137 to 378 of 22,350 with departures spread over 13.5 us), and every offer is still taken
    * - no 64 ns slot of a lane with more than 24 departures
-     - every release within 140 ns of its departure time
-     - the enqueue port takes every offer. A few denser slots cost little: departures spread evenly, with up to 39 in a slot here and there, left within 160 ns. Over a stretch of dense slots the lane falls behind. With departures crowded towards the end of each period, the latest release was 411 ns after its departure time at 28 departures a slot, 1.3 us at 38 and 2.4 us at up to 137
+     - every release within 141 ns of its departure time
+     - the enqueue port takes every offer. A few denser slots cost little: departures spread evenly, with up to 43 in a slot here and there, left within 165 ns. Over a stretch of dense slots the lane falls behind. With departures crowded towards the end of each period, the latest release was 420 ns after its departure time at 28 departures a slot, 1.4 us at 38 and 3.8 us at up to 141
 
-The second limit follows from the walk, which takes one bank operation per record beside the 19 operations a slot that the inserts take. No descriptor of these runs was due when classified. Such a descriptor waits until its lane has no ended slot left to walk (section Order), so in a crowded stretch it waits until the lane has caught up.
+The second limit follows from the walk, which takes one bank operation per record beside the 19 operations a slot that the inserts take. Within either condition no descriptor of these runs was due when classified. Such a descriptor waits until its lane has no ended slot left to walk (section Order), so in a crowded stretch it waits until the lane has caught up.
 
-Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns. A bank serves its insert queue at least once in every four cycles whatever else it does, so enqueues to one bank at one every five cycles or slower never hold ``enq_ready`` low for more than four cycles while that bank walks.
+Beyond both at once, with leads of 15 us and more crowded towards the end of each period, every offer is still taken, but the lane falls microseconds behind and the level-0 reach, which counts from the lane's oldest slot not yet walked, shrinks, so about half of the descriptors pass through level 1 at four bank operations each. The bank's operations then run short, and the enqueue port holds for a few cycles at a time while the bank's insert queue is full. In every run more than 8 offers came to wait at some point, first between cycles 11,431 and 18,894, and ``test=paced_crowded`` saw ``enq_ready`` low for up to 11 cycles in a row with an offer waiting, about 8,300 cycles in all over its two leads of 60,000 cycles, each with the insert queue full. Releases then come up to 22 us after their departure times, and descriptors of one queue leave out of order (see the Verification chapter). Such a descriptor waits until its lane has no ended slot left to walk (section Order), so in a crowded stretch it waits until the lane has caught up.
+
+Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns. A bank serves its insert queue at least once in every four cycles whatever its lane, its cascade and its direct-release queue are doing, so enqueues to one bank at one every five cycles or slower never hold ``enq_ready`` low for more than four cycles while that bank walks. An insert waits longer only until a free record comes to hand from the free list, or, if its slot has ended, for room in the direct-release queue while INCR_NS is 0, while its lane lags by 254 slots or more, or when its slot lies 256 slots or more behind W, which only a forward load or step of the time brings about.
 
 Requests that meet
 ------------------

@@ -117,7 +117,7 @@ An insert from the overflow rescan goes to the front of its slot's list. It writ
 
 The bank of a queue is the XOR of its ten bits, and bank N feeds lane N. Queue numbers that differ in one bit fall in different banks. Within a lane the order-check entry is addressed by queue bits 9:1, because bit 0 follows from those nine bits and the bank, so the 512 queues of a lane map one to one onto its 512 entries.
 
-Free records come from a recycle FIFO of 16 addresses per bank, then from a counter of records never used, then from a free list linked through half A. A record that a lane walk frees is sent to the FIFO or kept when its walk step is granted, and the FIFO keeps room for the steps that a running refill still has to make. While the FIFO has room the record enters it, and the inserts beside the walk take it from there without a bank operation. Once the FIFO is full, the walk's records are kept as a chain, because each of them still points to the next through its own half A, and one half-A write at the chain's last record joins the whole chain to the head of the free list. A chain holds consecutive records of one walk, so it stays open until the FIFO has drained to half, and the walk's records then go to the FIFO again. The chain is joined to the free list once its last record has arrived and the chain is closed, its walk has ended, or the FIFO runs low with the free list empty, and a walk step that finds the FIFO full while its chain is closed waits for that write. A cascade link that needs room in a full FIFO first pushes one record onto the free list with a half-A write. The free list refills the FIFO with half-A reads in idle bank cycles.
+Free records come from a recycle FIFO of 16 addresses per bank, then from a counter of records never used, then from a free list linked through half A. A record that a lane walk frees is sent to the FIFO or kept when its walk step is granted, and the FIFO keeps room for the steps that a running refill still has to make. While the FIFO has room the record enters it, and the inserts beside the walk take it from there without a bank operation. Once the FIFO is full, the walk's records are kept as a chain, because each of them still points to the next through its own half A, and one half-A write at the chain's last record joins the whole chain to the head of the free list. A chain holds consecutive records of one walk, so it stays open until the FIFO has drained to half, and the walk's records then go to the FIFO again. The chain is joined to the free list once its last record has arrived and the chain is closed, its walk has ended, or the FIFO runs low with the free list empty, and a walk step that finds the FIFO full while its chain is closed waits for that write. A cascade link into an ended slot is released directly and frees its record, so when it finds the FIFO full it first pushes one record onto the free list with a half-A write. The free list refills the FIFO with half-A reads in idle bank cycles.
 
 Wheel operation
 ---------------
@@ -227,7 +227,9 @@ The classifier works in one stage on the port register. It compares the departur
 
 The list manager of each bank runs one operation per cycle through six stages: grant and record allocation (A), table read and occupancy update (R), table data with bypass (M), element-store access and table write (X), read data and parity (D), and delivery, free or abort (E). The grant goes round robin among the lane's walk, the cascade, inserts and free-list work. Each table keeps one write held back when it meets a read, and the bypass in M takes the write in X first, then the held write, then the macro's data. The recycle FIFO holds 16 addresses with two write ports. The link queue holds 8 entries and the direct-release queue 4.
 
-A lane keeps one slot search in flight: it is launched, its result arrives two cycles later, and the lane acts on it in the next cycle. The lane's oldest unwalked slot moves past a slot only when that slot's walk start is granted, which is the detach. A lane is clean when no ended slot is occupied. It checks each slot that ends, and takes due descriptors and direct releases only while clean. A due descriptor also waits for the inserts of its bank that were classified before the latest slot boundary, at most the four of the insert queue, because such an insert can find its slot ended and be released directly ahead of it. Inserts classified after that boundary have a slot that has not ended, so it never waits for them. The list manager grants a walk step while the lane has one free staging credit, or two while another step is in its R stage, and while a walk runs the lane takes a due descriptor or a direct release only with one credit to spare. Nothing is then lost under back-pressure, and a walk runs at one record a cycle at every ``STAGE_DEPTH`` from 8 to 24.
+Only a direct release needs room in the direct-release queue: a link or an insert whose level-0 slot has ended when it is granted, and an insert that finds no record at all. A link into a slot that has ended waits for that room, which holds up only the cascade. An insert into a slot that has ended spills instead when the queue is full: it becomes an ordinary level-0 insert into the list of W's slot, with its own fine time, and every later ended insert of the bank spills too until the last slot that took one has ended, so that no direct release overtakes a spilled record. A spill needs the time to move (INCR_NS not 0), since W's slot must end, the insert's own slot to lie within 255 slots behind W, and the lane's lag to be below 254 slots, so that the slot index holds no record of the previous period. The lag is registered, so nothing spills in a cycle in which W moves by more than one slot. Otherwise the insert waits for room, which happens only with the time stopped or after a forward load or step. Spilling ends only once the last slot that took a spilled record has ended, so if INCR_NS is written to 0 meanwhile, ended inserts and due descriptors of that bank wait until W is loaded or moves on. The direct releases waiting when spilling begins are older than every spilled record. Their number is kept, with the first slot that took a spilled record (the barrier), and no ended insert goes direct until they have left.
+
+A lane keeps one slot search in flight: it is launched, its result arrives two cycles later, and the lane acts on it in the next cycle. The lane's oldest unwalked slot moves past a slot only when that slot's walk start is granted, which is the detach. A lane is clean when no ended slot is occupied. It checks each slot that ends, and takes due descriptors and direct releases only while clean, apart from the direct releases that the barrier lets go (below). A due descriptor also waits for the inserts of its bank that were classified before the latest slot boundary, at most the four of the insert queue, because such an insert can find its slot ended and be released directly ahead of it. It also waits while its bank spills, because a spilled insert waits in a slot that has not ended. Inserts classified after that boundary have a slot that has not ended, so it never waits for them. A walk is requested from the second cycle in which the next slot is pending. When that slot is the barrier or later, the lane first takes the direct releases counted at the barrier, so they leave ahead of every spilled record, and the comparison with the barrier is registered. For the order check, a walked record whose slot index is above that of the walk belongs to the period before, which gives a spilled record its own time. The list manager grants a walk step while the lane has one free staging credit, or two while another step is in its R stage, and while a walk runs the lane takes a due descriptor or a direct release only with one credit to spare. Nothing is then lost under back-pressure, and a walk runs at one record a cycle at every ``STAGE_DEPTH`` from 8 to 24.
 
 The order check indexes its two register files by the lane's queue index: bit 8 selects the file, bits 7:1 the row, and bit 0 the entry in the row. A flagged release writes nothing back, because the stored time is already the later one. The ageing sweep reads a row only in cycles in which no check is in its first two stages, at most every other cycle.
 

@@ -36,7 +36,7 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
 
 * ``test=workload``
 * ``test=due_latency,reach,due_during_inserts``
-* ``test=cascade,backpressure,walk_rate,walk_inserts``
+* ``test=cascade,backpressure,walk_rate,walk_inserts,spill_due``
 * ``test=overflow,parity,full_reject_counts``
 * ``test=order,steps``
 * ``test=registers,core_reset,resets,disable_offers``
@@ -76,8 +76,11 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
      - with the time running at 1.241 ns a cycle and both lanes ready, 300 level-0 descriptors of one bank in one slot, first for bank 0 and then for bank 1. Each lane takes its 300 records in 300 cycles, from its first take of the list to its last.
      -
    * - ``test=walk_inserts``
-     - with the time running at 1.241 ns a cycle and both lanes ready, 1,500 level-0 descriptors of one bank in a slot 120 slots ahead of W. While the lane walks that slot, the bench offers an insert to the same bank five cycles after each handshake, 1 to 10,000 ns ahead of W, or at the last ns of W's slot when W is 59 to 62 ns into it. A run of more than four cycles of ``enq_ready`` low with an offer waiting fails the test. Bank 0 and then bank 1.
-     -
+     - with the time running at 1.241 ns a cycle and both lanes ready, 1,500 level-0 descriptors of one bank in a slot 120 slots ahead of W. While the lane walks that slot, the bench offers an insert to the same bank five cycles after each handshake, 1 to 10,000 ns ahead of W, or at the last ns of W's slot when W is 59 to 62 ns into it. A run of more than four cycles of ``enq_ready`` low with an offer waiting fails the test. Once the walk is over and the bank idle, eight more inserts at the last ns of W's slot must each leave within 24 cycles of its slot's end, as a direct release does. Bank 0 and then bank 1.
+     - R20
+   * - ``test=spill_due``
+     - the same walk on lane 0, five times. Early in each walk, 4 to 8 inserts at the last ns of W's slot fill the direct-release queue, each behind an insert far ahead. Near the walk's end, with 10 to 40 of its records left, an insert of another queue at the last ns of W's slot, and six cycles later a due descriptor of that queue. The model fails the run if the due descriptor leaves first.
+     - R20
    * - ``test=paced_one_queue``
      - with the time running at 1.241 ns a cycle, HORIZON at its largest, ``K`` = 128 and both lanes ready, a source offers 3,725 descriptors in every 10,000 cycles to one queue for 60,000 cycles, each held until taken. Departures lie 1 to 10,000 ns ahead of W, and in a second run on a reset block 1 to 12,000 ns ahead while W is in slots 0 to 109 of its period and up to 2 ns before the period ends after that. More than 8 offers waiting, or a status-3 reject, fails the test.
      -
@@ -85,8 +88,8 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
      - ``enq_valid`` high in every cycle for 12,000 cycles, first to random queues of one bank with departures from 300 ns ahead of W to 12,000 ns ahead or the end of W's period, then to one queue and one slot 100 slots ahead of W, moved on when W comes within 2 us of it. Each part must accept at least 0.3725 descriptors a cycle, full rejects not counted.
      -
    * - ``test=paced_crowded``
-     - the traffic of ``test=paced_limits`` with ``+crowd=1``, first with leads up to 15,000 ns and then, on a reset block, up to 16,000 ns. More than 8 offers waiting at the end of the 60,000 cycles fails the test. The model's order errors, releases ahead of an older descriptor of the queue, are counted rather than failed, and its check of the order flags still fails the test. Each lead prints the rate taken, the longest run of ``enq_ready`` low with an offer waiting, the status-3 rejects and the releases with order errors. Not among the twelve runs.
-     -
+     - the traffic of ``test=paced_limits`` with ``+crowd=1``, first with leads up to 15,000 ns and then, on a reset block, up to 16,000 ns. More than 8 offers waiting at the end of the 60,000 cycles fails the test. The model's order errors, releases ahead of an older descriptor of the queue, are counted rather than failed, and its check of the order flags still fails the test. Each lead prints the rate taken, the longest run of ``enq_ready`` low with an offer waiting, the status-3 rejects and the releases with order errors. Not among the twelve runs, but run by ``make bench-crowded``.
+     - R20
    * - ``test=order``
      - both lanes busy, queues in and out of time order, the stated due-passes-paced case, ORDER_FLAG counts, a time load 0.3 s and 3 s forward with the ageing sweep
      - R5, R6
@@ -145,7 +148,7 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
 Results
 -------
 
-The figures below come from ``make function`` (``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4``) on commit ``87077db``, whose RTL is that of ``979d100``, with the twelve runs listed above. All five checks pass.
+The figures below come from ``make function`` (``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4``) on commit ``a3d13de``, whose RTL is that of ``41fc511``, with the twelve runs listed above. All five checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -153,25 +156,25 @@ The figures below come from ``make function`` (``signoff run signoff/edt_wheel.t
    * - Item
      - Result
    * - runs
-     - 12 of 12 pass, 38.3 s of simulation together (the sum of Verilator's wall times)
+     - 12 of 12 pass, 36.2 s of simulation together (the sum of Verilator's wall times, with the machine also running a layout; a run of ``41fc511`` under more load read 41 s, which the sign-off noted as over 40 s)
    * - paced throughput (``test=workload``)
-     - 326.5 Mpps against 300
+     - 326.9 Mpps against 300
    * - due throughput (``test=workload``)
      - 612.4 Mpps against 595
    * - paced traffic to one queue (``test=paced_one_queue``)
      - 0.3725 descriptors a cycle on both forms, against 0.3725
    * - one bank offered every cycle (``test=one_bank_rate``)
-     - 0.468 a cycle to random queues and 0.392 to one slot, the lower bank of each, against 0.3725
+     - 0.473 a cycle to random queues and 0.392 to one slot, the lower bank of each, against 0.3725
    * - line coverage
-     - 99.8%, 1,162 of 1,164 lines
+     - 99.8%, 1,193 of 1,195 lines
    * - branch coverage
-     - 99.2%, 642 of 647 branches
+     - 99.2%, 660 of 665 branches
    * - mutants over all modules
-     - 27 of 30 caught (90% against 85%), 3 more proved to change no output
+     - 27 of 30 caught (90% against 85%), 2 more proved to change no output
    * - mutants in control logic
      - 17 of 20 caught (85% against 70%), 1 more proved to change no output
    * - run time with ``-j 4``
-     - 672 s, set by the mutants (672 s), which run beside the other checks
+     - 598 s, set by the mutants (598 s), which run beside the other checks
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -207,7 +210,7 @@ Each survivor below was examined for a difference at the ports that the Interfac
 Limits of paced traffic
 -----------------------
 
-``test=paced_limits`` is a measurement and is not among the twelve runs. It offers 3,725 descriptors in every 10,000 cycles to one queue for 60,000 cycles, as ``test=paced_one_queue`` does, with departures 1 to ``+lead_ns`` ahead of W (16,000 by default). ``+crowd=1`` lets W in slots 110 to 255 of its period draw only up to the period's end, and ``+slot_cap=N`` draws again any departure that would be the N+1st of its slot. It prints the rate accepted, the first cycle with more than 8 offers waiting, the status-3 rejects, the most departures in one slot, the most descriptors held, the latest release after its departure time and the class counts, and fails only on the model's own checks. The Interface chapter (section Throughput) gives its figures, from these runs at ``STAGE_DEPTH`` 8 with ``+seed`` over the range given, each figure the extremes over those seeds:
+``test=paced_limits`` is a measurement and is not among the twelve runs. It offers 3,725 descriptors in every 10,000 cycles to one queue for 60,000 cycles, as ``test=paced_one_queue`` does, with departures 1 to ``+lead_ns`` ahead of W (16,000 by default). ``+crowd=1`` lets W in slots 110 to 255 of its period draw only up to the period's end, and ``+slot_cap=N`` draws again any departure that would be the N+1st of its slot. It prints the rate accepted, the first cycle with more than 8 offers waiting, the status-3 rejects, the most departures in one slot, the most descriptors held, the latest release after its departure time and the class counts, and fails only on the model's own checks. With ``+count_order`` the model counts its order errors, as in ``test=paced_crowded``, and the run prints their number instead of stopping at the 25th. The Interface chapter (section Throughput) gives its figures, from these runs at ``STAGE_DEPTH`` 8 with ``+seed`` over the range given and ``+count_order``, each figure the extremes over those seeds:
 
 .. list-table::
    :header-rows: 1
@@ -221,15 +224,15 @@ Limits of paced traffic
    * - ``+lead_ns=11000``
      - 1 to 8
      - 0
-     - 1,732 to 1,751
+     - 1,732 to 1,752
      - 32 to 37
-     - 143 to 157 ns
+     - 143 to 158 ns
    * - ``+lead_ns=12000``
      - 1 to 8
      - 0
-     - 1,861 to 1,897
+     - 1,862 to 1,897
      - 31 to 39
-     - 144 to 153 ns
+     - 144 to 155 ns
    * - ``+lead_ns=12500``
      - 1 to 8
      - 0
@@ -238,156 +241,156 @@ Limits of paced traffic
      - 145 to 155 ns
    * - ``+lead_ns=13000``
      - 1 to 12
-     - up to 12 in 2 runs
+     - up to 12
      - 2,012 to 2,050
      - 31 to 36
-     - 141 to 167 ns
+     - 143 to 159 ns
    * - ``+lead_ns=13500``
      - 1 to 8
-     - 135 to 385
+     - 137 to 378
      - 2,050
      - 33 to 37
-     - 141 to 151 ns
+     - 142 to 155 ns
    * - ``+lead_ns=14000``
      - 1 to 8
-     - 668 to 953
+     - 670 to 958
      - 2,050
      - 33 to 43
-     - 140 to 157 ns
+     - 140 to 165 ns
    * - ``+lead_ns=15000``
      - 1 to 8
-     - 1,883 to 2,115
+     - 1,917 to 2,128
      - 2,050
      - 31 to 37
-     - 135 to 151 ns
+     - 136 to 154 ns
    * - ``+lead_ns=16000``
      - 1 to 8
-     - 3,005 to 3,298
+     - 3,041 to 3,277
      - 2,050
      - 32 to 38
-     - 128 to 135 ns
+     - 131 to 139 ns
    * - ``+lead_ns=10000 +crowd=1 +slot_cap=20``
      - 1 to 8
      - 0
-     - 1,698 to 1,754
+     - 1,699 to 1,754
      - 20
-     - 126 to 133 ns
+     - 126 to 134 ns
    * - ``+lead_ns=10000 +crowd=1 +slot_cap=24``
      - 1 to 8
      - 0
-     - 1,572 to 1,612
+     - 1,573 to 1,612
      - 24
-     - 132 to 140 ns
+     - 135 to 140 ns
    * - ``+lead_ns=10000 +crowd=1 +slot_cap=28``
      - 1 to 8
      - 0
-     - 1,544 to 1,603
+     - 1,545 to 1,603
      - 28
-     - 319 to 353 ns
+     - 319 to 346 ns
    * - ``+lead_ns=10000 +crowd=1 +slot_cap=32``
      - 1 to 8
      - 0
-     - 1,548 to 1,580
+     - 1,549 to 1,581
      - 32
-     - 691 to 741 ns
+     - 678 to 741 ns
    * - ``+lead_ns=10000 +crowd=1 +slot_cap=38``
      - 1 to 8
      - 0
      - 1,537 to 1,581
      - 38
-     - 1,036 to 1,142 ns
+     - 1,050 to 1,140 ns
    * - ``+lead_ns=10000 +crowd=1``
      - 1 to 8
      - 0
-     - 1,521 to 1,555
+     - 1,522 to 1,555
      - 116 to 132
-     - 1,982 to 2,089 ns
+     - 1,993 to 2,099 ns
    * - ``+lead_ns=12000 +crowd=1 +slot_cap=24``
      - 1 to 8
      - 0
-     - 1,862 to 1,901
+     - 1,863 to 1,901
      - 24
-     - 133 to 139 ns
+     - 135 to 141 ns
    * - ``+lead_ns=12000 +crowd=1 +slot_cap=28``
      - 1 to 8
      - 0
      - 1,836 to 1,879
      - 28
-     - 349 to 411 ns
+     - 345 to 391 ns
    * - ``+lead_ns=12000 +crowd=1 +slot_cap=38``
      - 1 to 8
      - 0
      - 1,790 to 1,847
      - 38
-     - 1,205 to 1,265 ns
+     - 1,206 to 1,265 ns
    * - ``+lead_ns=12000 +crowd=1``
      - 1 to 8
      - 0
-     - 1,735 to 1,769
+     - 1,734 to 1,770
      - 120 to 137
-     - 2,280 to 2,362 ns
+     - 2,293 to 2,362 ns
    * - ``+lead_ns=13000 +crowd=1 +slot_cap=24``
      - 1 to 12
-     - up to 62 in 5 runs
+     - up to 62
      - 2,023 to 2,050
      - 24
-     - 134 to 140 ns
+     - 136 to 141 ns
    * - ``+lead_ns=13000 +crowd=1 +slot_cap=28``
      - 1 to 8
      - 0
-     - 1,979 to 2,042
+     - 1,980 to 2,042
      - 28
-     - 363 to 401 ns
+     - 372 to 420 ns
    * - ``+lead_ns=13000 +crowd=1 +slot_cap=38``
      - 1 to 8
      - 0
-     - 1,937 to 1,965
+     - 1,938 to 1,965
      - 38
-     - 1,227 to 1,368 ns
+     - 1,232 to 1,368 ns
    * - ``+lead_ns=13000 +crowd=1``
      - 1 to 8
      - 0
-     - 1,834 to 1,864
+     - 1,835 to 1,864
      - 121 to 136
      - 2,408 to 3,826 ns
    * - ``+lead_ns=14000 +crowd=1 +slot_cap=38``
      - 1 to 12
-     - up to 59 in 7 runs
-     - 2,022 to 2,050
+     - up to 59
+     - 2,023 to 2,050
      - 38
-     - 1,235 to 5,156 ns
+     - 1,241 to 1,388 ns
    * - ``+lead_ns=14000 +crowd=1``
      - 1 to 8
      - 0
-     - 1,911 to 1,975
+     - 1,912 to 1,975
      - 120 to 141
-     - 2,426 to 2,578 ns
+     - 2,428 to 2,561 ns
    * - ``+lead_ns=15000 +crowd=1 +slot_cap=38``
      - 1 to 8
-     - 338 to 495
+     - 342 to 497
      - 2,050
      - 38
-     - 1,182 to 1,286 ns
+     - 1,209 to 1,281 ns
    * - ``+lead_ns=15000 +crowd=1``
      - 1 to 8
-     - failed
-     - failed
-     - failed
-     - failed, order error
+     - 1,540 to 1,896
+     - 2,056 to 2,057
+     - 126 to 138
+     - 12,595 to 22,253 ns
    * - ``+lead_ns=16000 +crowd=1 +slot_cap=38``
      - 1 to 8
-     - failed
-     - failed
-     - failed
-     - failed, order error
+     - 2,402 to 2,600
+     - 2,055 to 2,056
+     - 38
+     - 9,334 to 9,760 ns
    * - ``+lead_ns=16000 +crowd=1``
      - 1 to 8
-     - failed
-     - failed
-     - failed
-     - failed, order error or lateness error
+     - 2,020 to 2,100
+     - 2,056
+     - 123 to 143
+     - 11,581 to 21,687 ns
 
-Every passing run accepted 0.3725 a cycle, and none gave a due or level-1 class or more than 8 offers waiting. A failing run stops at 25 errors, before it prints its figures. The latest release is measured from W at the handshake over every release with status 0 or 1, so it includes the wait of one to two slots that every paced descriptor has.
+Every run accepted 0.3725 a cycle. Outside the last three rows, no run gave a due or level-1 class, more than 8 offers waiting or an order error. In the last three, beyond both limits of the Interface chapter at once, 8,072 to 10,662 descriptors a run went to level 1 and up to 2 were due, more than 8 offers first waited between cycles 11,431 and 18,894, and the model counted 1,097 to 5,410 releases with order errors a run (``+count_order``). The latest release is measured from W at the handshake over every release with status 0 or 1, so it includes the wait of one to two slots that every paced descriptor has. These runs are of the RTL of commit ``41fc511``, built in Verilator with the project's testbench.
 
 Four-state check
 ----------------
@@ -397,7 +400,7 @@ Four-state check
 Other staging depths
 --------------------
 
-The sign-off's bench cannot override parameters, so ``make bench-depth`` (``scripts/bench_depth.sh``) checks other staging depths on copies of the RTL. For ``STAGE_DEPTH`` 16 and 24 in turn, it sets the parameter in the copy of ``edt_wheel.v``, builds the testbench in Verilator and runs ``test=walk_rate``, ``test=backpressure``, ``test=disable_offers`` and ``test=paced_one_queue`` at 1.241 ns a cycle. ``+stage_depth`` gives the depth to the bench and the model, which otherwise take the build's ``STAGE_DEPTH``. The script fails unless every run ends with ``BENCH PASS``, and ``make ci`` runs it beside the layout checks.
+The sign-off's bench cannot override parameters, so ``make bench-depth`` (``scripts/bench_depth.sh``) checks other staging depths on copies of the RTL. For ``STAGE_DEPTH`` 16 and 24 in turn, it sets the parameter in the copy of ``edt_wheel.v``, builds the testbench in Verilator and runs ``test=walk_rate``, ``test=backpressure``, ``test=disable_offers``, ``test=paced_one_queue``, ``test=walk_inserts`` and ``test=spill_due`` at 1.241 ns a cycle. ``make bench-crowded`` uses the same script at ``STAGE_DEPTH`` 8 to run ``test=paced_crowded`` with ``+seed`` 1 and 2, since that test takes about a minute and is too long for the sign-off's bench. ``+stage_depth`` gives the depth to the bench and the model, which otherwise take the build's ``STAGE_DEPTH``. The script fails unless every run ends with ``BENCH PASS``, and ``make ci`` runs both targets beside the layout checks.
 
 Weaknesses
 ----------
@@ -407,7 +410,10 @@ Weaknesses
 * The due-latency allowance of ``test=due_during_inserts`` adds every cycle of ``enq_ready`` low after the handshake, including holds that did not delay that descriptor, so a slow due path can pass behind a hold.
 * The no-bubble check after back-pressure scales with the take rate measured before the hold, so a walk that is slow throughout passes it. Only ``test=walk_rate`` catches a slow walk.
 * ``test=walk_rate`` measures from the first take of the list to the last. The delay from the end of the slot to the first record is bounded only by the model's lateness allowance of 150 cycles.
-* Beyond both limits at once, ``test=paced_limits`` fails: in every run of seeds 1 to 8 with ``+lead_ns=15000 +crowd=1``, ``+lead_ns=16000 +crowd=1`` and ``+lead_ns=16000 +crowd=1 +slot_cap=38``, the bank is full and the walk falls behind, and a descriptor is released ahead of an older descriptor of its queue that is still waiting, which the model reports as an order error (two runs at 16,000 ns with no limit on a slot first report a lateness error of up to 794 cycles). The same traffic at 15,000 ns with ``+slot_cap=38`` passes. The cause has not been traced, and the case is open.
+* Beyond both limits at once, ``test=paced_limits`` finds order errors in every run of seeds 1 to 8 with ``+lead_ns=15000 +crowd=1``, ``+lead_ns=16000 +crowd=1`` and ``+lead_ns=16000 +crowd=1 +slot_cap=38``, 1,097 to 5,410 releases a run (counted with ``+count_order``, and without it the run stops at the 25th). The bank is full, about half of the descriptors pass through level 1, the walk falls behind, and a descriptor is released ahead of an older descriptor of its queue that is still waiting. The same traffic at 15,000 ns with ``+slot_cap=38`` has none. The cause has not been traced, and the case is open.
+* ``test=spill_due`` hits its case only within a window of a few cycles, set by how many slot-end inserts are classified due and by where the walk ends, so each of its five walks aims at a different window. On the RTL of ``fc7e78b`` it failed in its second walk at seeds 1 to 4. A change of the walk's timing can move the case out of every window without the test failing.
+* No test spills with the lane 250 or more slots behind, in a cycle in which W jumps, or with INCR_NS written to 0 while spilled inserts wait, and no test spills an overflow entry from the rescan. These rules were checked by working them through the RTL, not by a run.
+* ``test=paced_crowded`` counts the model's order errors instead of failing them, so a fault that reorders one queue passes there, and only the other tests catch it.
 * ``test=one_bank_rate`` fills the bank's 2,048 records in its first part after 6,000 to 9,000 cycles, so that part measures the number of records as much as the bank's operations.
 * ``test=workload`` reports its paced enqueue as ending one cycle before its window when it runs after ``test=walk_rate`` or ``test=backpressure`` in one run, so it runs first in its own run. The cause has not been traced.
 * Catch-up after a large forward jump is checked for order and for no early release, but only against an allowance of 3,000 cycles.

@@ -396,3 +396,5 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 1 before the ECO, 0 after it
      - 10,467
      - `route-15 <route-15.rst>`_
+
+Testbench runs that decided the RTL are recorded apart: `bench-1 <bench-1.rst>`_ chose where an insert into an ended slot goes while the direct-release queue is full.

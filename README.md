@@ -30,13 +30,13 @@ make -j3 signoff NUM_CORES=8
 
 Release 1.1 kept the RTL and testbench of 1.0 and balanced `clk` at the registers through their clock gates, sized the hold margins from route-4, gave the upper clock nets a rule that the router holds at every pin, added spare cells, and made the placement and tree stages repeatable.
 
-The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. A sixth mend sends the records that a walk frees to the recycle FIFO while it has room, so that inserts beside a walk take them without a refill read: paced traffic to one queue at 0.3725 descriptors a cycle is taken as offered again (`test=paced_one_queue`), where the RTL of `ed0e340` fell behind after about 12,000 cycles. The Interface chapter (section Throughput) now states the paced-traffic condition in the bank's records and in a lane's departures per slot, measured by `test=paced_limits`. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. It is not a release. The layout run of the RTL of `ed0e340`, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed. The first layout run of the current RTL, route-8 ([runs/route-8.rst](runs/route-8.rst)), failed in its ECO stage. The second, route-9 ([runs/route-9.rst](runs/route-9.rst)), ended SIGNOFF FAIL on four slew misses that the ECO stage's whole route left. The third, route-10 ([runs/route-10.rst](runs/route-10.rst)), with an ECO stage that repairs again after its route, ended SIGNOFF OPEN with only the drop open, and two of the project's own checks failed. The fourth, route-11 ([runs/route-11.rst](runs/route-11.rst)), ended the same way with one own check failed, the `clk` skew at the registers. Route-12 repeated it on a new machine up to the ECO stage ([runs/route-12.rst](runs/route-12.rst)). The sixth, route-13 ([runs/route-13.rst](runs/route-13.rst)), with a tree balance that measures its delay buffers once placed (cts-7) and an ECO stage that holds back early register groups on the extraction, ended SIGNOFF OPEN with only the drop open and the `clk` skew at the registers 1.0 ps over its target. The seventh, route-14 ([runs/route-14.rst](runs/route-14.rst)), with a third ECO pass, ended SIGNOFF OPEN with only the drop open and every one of the project's own checks passing (see Status).
+The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. A sixth mend sends the records that a walk frees to the recycle FIFO while it has room, so that inserts beside a walk take them without a refill read: paced traffic to one queue at 0.3725 descriptors a cycle is taken as offered again (`test=paced_one_queue`), where the RTL of `ed0e340` fell behind after about 12,000 cycles. The Interface chapter (section Throughput) now states the paced-traffic condition in the bank's records and in a lane's departures per slot, measured by `test=paced_limits`. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. A seventh mend, in `fc7e78b` and `41fc511`, lets a bank serve its insert queue while its direct-release queue waits for a walk: an insert whose slot has ended when its bank takes it spills into the list of W's slot while that queue is full, instead of stopping every insert of the bank (`test=walk_inserts`, `test=spill_due`, `make bench-crowded`, [runs/bench-1.rst](runs/bench-1.rst)). It is not a release. The layout run of the RTL of `ed0e340`, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed. The first layout run of the RTL of `979d100`, which has the first six mends, route-8 ([runs/route-8.rst](runs/route-8.rst)), failed in its ECO stage. The second, route-9 ([runs/route-9.rst](runs/route-9.rst)), ended SIGNOFF FAIL on four slew misses that the ECO stage's whole route left. The third, route-10 ([runs/route-10.rst](runs/route-10.rst)), with an ECO stage that repairs again after its route, ended SIGNOFF OPEN with only the drop open, and two of the project's own checks failed. The fourth, route-11 ([runs/route-11.rst](runs/route-11.rst)), ended the same way with one own check failed, the `clk` skew at the registers. Route-12 repeated it on a new machine up to the ECO stage ([runs/route-12.rst](runs/route-12.rst)). The sixth, route-13 ([runs/route-13.rst](runs/route-13.rst)), with a tree balance that measures its delay buffers once placed (cts-7) and an ECO stage that holds back early register groups on the extraction, ended SIGNOFF OPEN with only the drop open and the `clk` skew at the registers 1.0 ps over its target. The seventh, route-14 ([runs/route-14.rst](runs/route-14.rst)), with a third ECO pass, ended SIGNOFF OPEN with only the drop open and every one of the project's own checks passing, and route-15 repeated it on a replaced machine with the standard-cell power 0.01 mW over its target (see Status). The RTL with the seventh mend has not been laid out yet.
 
 ## Targets and results
 
-Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named. Those of the current RTL are route-15's, made at commit `9f82e9e` in one start ([runs/route-15.rst](runs/route-15.rst)).
+Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named. The layout figures in the last column are route-15's, made at commit `9f82e9e` in one start ([runs/route-15.rst](runs/route-15.rst)), on the RTL before the seventh mend. The testbench figures in that column are of the current RTL, from `make function` and the commands named.
 
-| target | specification | 1.1 (route-5) | current RTL, route-15 |
+| target | specification | 1.1 (route-5) | route-15, and the current RTL's testbench |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | +13.8 ps | +10.2 ps |
 | hold at SS, TT and FF, 8 ps uncertainty | no miss | +4.4 ps at FF, +9.7 ps at TT, +12.7 ps at SS | +4.1 ps at FF, +9.3 ps at TT, +12.0 ps at SS |
@@ -52,7 +52,7 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 | spare cells, `make spare-list` | 0.5 to 1% of the placed cells | 552 gates and 46 ties, 0.8% | 552 gates and 46 ties, 0.8% |
 | slew, capacitance | Liberty's limits | met, worst slew 289 ps against 320 ps | met, worst slew 283 ps against 320 ps (`u_lane1.due_fifo[5][34]_reg/SE`); capacitance met |
 | cells | about 65,000 synthesized | 64,474 synthesized, 70,325 routed | 65,780 synthesized, 71,446 routed |
-| `STAGE_DEPTH` | 8 to 24, planned 16 | 8 | 8, with the walk rate and back-pressure runs also at 16 and 24 (`make bench-depth`) |
+| `STAGE_DEPTH` | 8 to 24, planned 16 | 8 | 8, with the walk rate, back-pressure and walk-insert runs also at 16 and 24 (`make bench-depth`) |
 | die area | at most 60,500 um2 | 60,070.5 um2 (267.41 x 224.64 um) | 60,360.9 um2 (268.06 x 225.18 um) |
 | utilization (cells, taps, macros over core) | 52% | 52.4% placed, 53.7% routed | 52.5% placed, 53.7% routed |
 | aspect ratio | 1.2 | 1.200 (core 256.61 x 213.84 um) | 1.200 (core 257.26 x 214.38 um) |
@@ -62,20 +62,22 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 | static IR drop, supply fed only at the M7 strap ends on the north and south die edges | 3% per rail | VDD 4.23%, VSS 3.38% (judged from the block pins then, 0.92%) | `VDD` 3.53% (24.7 mV), `VSS` 3.11% (21.7 mV); open, listed in `signoff/pending` |
 | signal layers, removed layers | M2 to M7, no shape on V7, M8, V8, M9 | met | met |
 | DRC, LVS | clean | clean in the 125 of 621 windows that the sign-off drew, LVS clean | the sign-off's DRC and LVS checks passed |
-| paced throughput, `test=workload` | 300 Mpps | 326.5 Mpps | 326.5 Mpps |
+| paced throughput, `test=workload` | 300 Mpps | 326.5 Mpps | 326.9 Mpps |
 | due throughput, `test=workload` | 595 Mpps | 612.4 Mpps | 612.4 Mpps |
 | due latency, `test=due_latency` and `test=due_during_inserts` | 6 cycles | every case within 6 cycles, without inserts queued | every case within 6 cycles with time frozen, also with 400 inserts queued; see the weaknesses for time running |
 | list walk, `test=walk_rate` | one record a cycle | 0.51 a cycle once the recycle FIFO is full | one record a cycle (300 records in 300 cycles on each lane), also at `STAGE_DEPTH` 16 and 24 |
 | paced traffic to one queue at 0.3725 a cycle, `test=paced_one_queue` | every offer taken | not run | 0.3725 a cycle on both forms; RTL of `ed0e340`: 0.2885 and 0.2707 |
-| one bank offered every cycle, `test=one_bank_rate` | at least 0.3725 a cycle | not run | 0.468 to random queues, 0.392 to one slot; RTL of `ed0e340`: 0.299 to one slot |
+| one bank offered every cycle, `test=one_bank_rate` | at least 0.3725 a cycle | not run | 0.473 to random queues, 0.392 to one slot; RTL of `ed0e340`: 0.299 to one slot |
+| inserts at one in five cycles to a walking bank, `test=walk_inserts` | `enq_ready` low for at most 4 cycles | not run | longest hold 0 cycles, at `STAGE_DEPTH` 8, 16 and 24; RTL of `9f82e9e`: 1,084 to 1,280 cycles (Verilator, seeds 1 to 8) |
+| crowded paced traffic to one queue with leads up to 15 and 16 us, `test=paced_crowded` | every offer taken | not run | 0.3725 a cycle at both leads, `enq_ready` low for up to 11 cycles in a row (Verilator, seeds 1 to 8; `make bench-crowded` runs seeds 1 and 2); RTL of `9f82e9e`: 0.349 to 0.358 |
 | line and branch coverage | 90% | 99.8%, 99.2% | 99.8%, 99.2% |
-| mutants, all and control | 85%, 70% | 86.7% (26 of 30), 85% (17 of 20) | 90% (27 of 30), 85% (17 of 20), also on copies with `STAGE_DEPTH` 16 and 24 |
+| mutants, all and control | 85%, 70% | 86.7% (26 of 30), 85% (17 of 20) | 90% (27 of 30), 85% (17 of 20); copies with `STAGE_DEPTH` 16 and 24 were checked on the RTL of `979d100` only |
 
 ## Status
 
 Release 1.1 (`f6f2299`, route-5) is the signed-off release. The current commit is not signed off.
 
-The current RTL (`979d100`) passes the sign-off's bench, coverage and mutants in route-14's sign-off run (lines 99.8%, branches 99.2%, mutants 90% and 85%). `make function` on `87077db`, whose bench also checks that a core reset clears the staged TIME_NS_HI, gave the same figures with all five groups passing, and route-15's sign-off passed its bench on the synthesized and the final netlist. The same sign-off groups passed on copies with `STAGE_DEPTH` 16 and 24 of the same RTL, whose bench keeps its own staging depth at 8 for the back-pressure checks, and `make bench-depth` runs the walk-rate, back-pressure, ENABLE and one-queue runs at 16 and 24 with the depth given to the bench. `make ci` (`.ci/run`) passed on a clean clone of `9f82e9e` with an empty HOME in 29 minutes at 8 threads, beside route-15's synthesis and placement.
+The current RTL (`41fc511`) passes the sign-off's bench, coverage and mutants in `make function` on `a3d13de` (lines 99.8%, branches 99.2%, mutants 90% and 85%, all five groups passing). Its gate-level runs, equivalence and layout have not been run yet, since it has not been laid out. The RTL of `979d100` passed the same groups on copies with `STAGE_DEPTH` 16 and 24, whose bench keeps its own staging depth at 8 for the back-pressure checks, and `make bench-depth` runs the walk-rate, back-pressure, ENABLE, one-queue, walk-insert and spill runs at 16 and 24 with the depth given to the bench. `make ci` (`.ci/run`) passed on a clean clone of `9f82e9e` with an empty HOME in 29 minutes at 8 threads, beside route-15's synthesis and placement.
 
 Route-14 ([runs/route-14.rst](runs/route-14.rst)) ran `make -j3 signoff NUM_CORES=8 RECORD=--record` at `b3cce52` in a clean clone with an empty build folder, in one start of 2 hours 30 minutes. It repeated route-13 exactly up to the end of the ECO stage's second pass: global route at -12.5 ps with no overflow, 1 marker after the detailed route, and 23 and 17 early `clk` register groups held back. The third pass held back 5 more, and each pass routed incrementally with no marker and no DRT-1231. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, and every one of the project's own checks passed with its bad input refused.
 
@@ -83,7 +85,7 @@ Route-15 ([runs/route-15.rst](runs/route-15.rst)) ran the same command at `9f82e
 
 Closed in the current commit:
 
-- the six RTL faults named above, each with its test;
+- the seven RTL faults named above, each with its test; with the seventh, a bank serves its insert queue at least once in every four cycles while its lane walks and its direct-release queue is full (`test=walk_inserts`, `test=spill_due`), and crowded paced traffic with leads up to 15 and 16 us is taken at 0.3725 a cycle (`make bench-crowded`);
 - the outline held within the specification's 60,500 um2 when the netlist grows;
 - port buffers placed at their pins: `make check-views` and `make cases-views` pass on route-15's views (worst model against block -1.1 ps at SS);
 - the `clk` skew at the registers: 52.9 ps at SS against 60 ps in route-15 (`make clock-report`), 51.3 ps in route-14, after 61.0 ps in route-13 and 72.2 ps in route-11;
@@ -95,12 +97,13 @@ Closed in the current commit:
 
 Open:
 
+- the current RTL (`41fc511`) has not been laid out; its layout run, route-16, was started from a clean clone of `41fc511` and had not ended when this commit was made;
 - no layout of the current RTL is signed off, and none can be released while the drop is open, since a release allows no open item;
 - the static drop: `VDD` 3.53% (24.7 mV) and `VSS` 3.11% (21.7 mV) against 3% in route-15 with the supply at the M7 strap ends, listed in `signoff/pending` ([runs/grid-1.rst](runs/grid-1.rst));
 - the port register skew: 29.6 ps against 20 ps in route-15;
 - the standard-cell power: 13.01 mW against 13.0 mW in route-15 (`make power-split`), listed in `signoff/pending`; route-14 read 13.00 mW, and the 25 more cells of route-15's ECO stage took it over;
 - `make power-split` pipes its script into `tee`, so its own failure does not fail `make signoff` or `make power-split`; route-15's miss was read from the log;
-- the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them an order error that `test=paced_limits` finds in every run when departures 15 us or more ahead are also crowded towards the end of each period (bank full, walk behind), and these of the flow:
+- the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them the order errors that `test=paced_limits` finds in every run when departures 15 us or more ahead are also crowded towards the end of each period (bank full, walk behind, 1,097 to 5,410 a run), the short holds of the enqueue port on a full insert queue in that traffic, and these of the flow:
   - the detailed router stops with DRT-1231 on a scan flop's SE pin when it routes a routed block again, in the ECO stage of route-6 to route-12 and in the clock-rule check on route-9, but not in route-13 or route-14; its cause in the router was not found, and both steps route the nets around the cell again;
   - the ECO stage's first pass has routed the whole block again in route-7 to route-12 (not in route-13 or route-14), after DRT-1231 or after live markers of its incremental route at the new buffers, which costs about 35 minutes;
   - the detailed router leaves M3 spacing markers between `VSS` and signal nets where a cell's pin lies under an M5 strap's via stack; the ECO stage moves those cells and routes again;
@@ -129,13 +132,14 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and chain check, the scan shift simulation, the grid and Vt check, the four-state check, the layer-removal script run twice, `make bench-depth`, and the bad inputs of these checks and of the layer-removal script |
+| `make ci` | the test command: `signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and chain check, the scan shift simulation, the grid and Vt check, the four-state check, the layer-removal script run twice, `make bench-depth`, `make bench-crowded`, and the bad inputs of these checks and of the layer-removal script |
 | `make gds` | every stage from the checkout to the routed block and its GDS, in `build/flow` |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF abstract, Liberty for the slow and fast corners, netlists, SPEF and the SDC of both modes |
 | `make check-views` | the views read back on the seven-metal platform: layers, pins, obstructions, supply pins on the M7 straps, each model against the block's own port timing, netlists, SPEF and SDC |
 | `make cases-views` | edited copies of the written views, each of which `make check-views` must refuse |
 | `make pins RUN=name` | the Block pins chapter (`doc/pins.rst`) generated from the views' LEF abstract of the named run |
-| `make bench-depth` | the testbench's walk-rate, back-pressure, ENABLE and one-queue runs on copies of the RTL with `STAGE_DEPTH` 16 and 24, which the sign-off's bench cannot set |
+| `make bench-depth` | the testbench's walk-rate, back-pressure, ENABLE, one-queue, walk-insert and spill runs on copies of the RTL with `STAGE_DEPTH` 16 and 24, which the sign-off's bench cannot set |
+| `make bench-crowded` | `test=paced_crowded` with seeds 1 and 2, crowded paced traffic with leads up to 15 and 16 us, too long for the sign-off's bench |
 | `make check-platform` | the layer-removal script run twice into two folders and once over an earlier copy, with byte-identical results |
 | `make clock-report` | clock arrivals, skew and slew at the registers and the SRAM clock pins of the final database, one corner a session, by the number of gates above each register, with the registers clocked early on purpose listed apart; fails when `clk` spreads over more than 60 ps at SS without them |
 | `make cases-eco-markers` | the ECO stage's marker test (`flow/markers.tcl`) on the routed database: markers made at wires must be live, the same markers moved 3 um stale, and the detailed router's own markers live |
