@@ -496,7 +496,8 @@ POWER_LIST = build/signoff/edt_wheel/power/instances.tsv
 
 power-split:
 	@mkdir -p $(BUILD)/reports $(BUILD)/cases
-	python3 scripts/power_split.py $(POWER_LIST) $(POWER_LIMIT_MW) | tee $(BUILD)/reports/power_split.txt
+	status=0; python3 scripts/power_split.py $(POWER_LIST) $(POWER_LIMIT_MW) > $(BUILD)/reports/power_split.txt || status=$$?; \
+	cat $(BUILD)/reports/power_split.txt; exit $$status
 	! python3 scripts/power_split.py $(POWER_LIST) 1.0 > $(BUILD)/cases/power_split.log
 	grep -F "FAIL  standard_cell_power" $(BUILD)/cases/power_split.log
 

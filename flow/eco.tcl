@@ -441,10 +441,10 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
     global_route -end_incremental -congestion_report_file $reports/${::to}_congestion.rpt
 
     # detailed route of the touched nets
-    proc route_once {} {
+    proc route_once {iterations} {
       detailed_route \
         -output_drc $::env(FLOW_BUILD)/reports/${::to}_drc.rpt \
-        -droute_end_iter 64 \
+        -droute_end_iter $iterations \
         -verbose 1
     }
 
@@ -477,7 +477,7 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
       global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_BUILD)/reports/${::to}_congestion_whole.rpt
       lappend summary "$why: the wires of all $count routed signal nets removed and the block routed again, globally and then in detail"
       set ::routed_whole 1
-      route_once
+      route_once 64
     }
     proc access_pins {log} {
       set pins {}
@@ -521,11 +521,11 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
       return [dict size $nets]
     }
     set ::routed_whole 0
-    proc route {} {
+    proc route {iterations} {
       global summary
       for {set attempt 0} {1} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch route_once message]
+        set failed [catch {route_once $iterations} message]
         set log [utl::teeStringEnd]
         if {!$failed} {
           return
@@ -545,8 +545,12 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
         lappend summary "DRT-1231 on [join $pins {, }]: the wires of $count nets on its cell and the cells that touch it removed, routed again"
       }
     }
+    # The first route of the touched nets stops after 20 iterations, and a block that
+    # still has live markers then is routed whole. In route-16 this route ran all 64
+    # iterations, about 35 minutes, and ended at 143 markers in a crowded pocket at the
+    # west edge, which the whole route that followed cleared.
     set start [clock seconds]
-    route
+    route 20
     set minutes [expr {([clock seconds] - $start) / 60.0}]
     # Each marker is held to the written database (markers.tcl): only live ones count.
     proc judge {} {
@@ -660,7 +664,7 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
       }
       global_route -end_incremental
       set start [clock seconds]
-      route
+      route 64
       foreach blockage $blockages {
         odb::dbObstruction_destroy $blockage
       }

@@ -396,5 +396,15 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 1 before the ECO, 0 after it
      - 10,467
      - `route-15 <route-15.rst>`_
+   * - route-16
+     - spill of ended inserts (``41fc511``)
+     - ECO stage, first pass, whole route at 5 markers; stopped by the end of the session
+     - -41.0 at global route
+     - -933 at global route
+     - +12.5 at global route
+     - none
+     - 1 before the ECO, 143 after its incremental route
+     -
+     - `route-16 <route-16.rst>`_
 
 Testbench runs that decided the RTL are recorded apart: `bench-1 <bench-1.rst>`_ chose where an insert into an ended slot goes while the direct-release queue is full.
