@@ -254,7 +254,7 @@ The block accepts one descriptor per cycle and releases up to one per lane per c
 
 The second limit follows from the walk, which takes one bank operation per record beside the 19 operations a slot that the inserts take. Within either condition no descriptor of these runs was due when classified. Such a descriptor waits until its lane has no ended slot left to walk (section Order), so in a crowded stretch it waits until the lane has caught up.
 
-Beyond both at once, with leads of 15 us and more crowded towards the end of each period, every offer is still taken, but the lane falls microseconds behind and the level-0 reach, which counts from the lane's oldest slot not yet walked, shrinks, so about half of the descriptors pass through level 1 at four bank operations each. The bank's operations then run short, and the enqueue port holds for a few cycles at a time while the bank's insert queue is full. In every run more than 8 offers came to wait at some point, first between cycles 11,431 and 18,894, and ``test=paced_crowded`` saw ``enq_ready`` low for up to 11 cycles in a row with an offer waiting, about 8,300 cycles in all over its two leads of 60,000 cycles, each with the insert queue full. Releases then come up to 22 us after their departure times, and descriptors of one queue leave out of order (see the Verification chapter). Such a descriptor waits until its lane has no ended slot left to walk (section Order), so in a crowded stretch it waits until the lane has caught up.
+Beyond both at once, with leads of 15 us and more crowded towards the end of each period, every offer is still taken, but the lane falls microseconds behind and the level-0 reach, which counts from the lane's oldest slot not yet walked, shrinks, so about half of the descriptors pass through level 1 at four bank operations each. The bank's operations then run short, and the enqueue port holds for a few cycles at a time while the bank's insert queue is full. In every run more than 8 offers came to wait at some point, first between cycles 11,431 and 18,894, and ``test=paced_crowded`` saw ``enq_ready`` low for up to 11 cycles in a row with an offer waiting, about 8,300 cycles in all over its two leads of 60,000 cycles, each with the insert queue full. Releases then come up to 22 us after their departure times. Many level-1 records are already due when the cascade reads them, so they leave after later descriptors of their queue, the fifth case of section Order. Such a descriptor waits until its lane has no ended slot left to walk (section Order), so in a crowded stretch it waits until the lane has caught up.
 
 Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns. A bank serves its insert queue at least once in every four cycles whatever its lane, its cascade and its direct-release queue are doing, so enqueues to one bank at one every five cycles or slower never hold ``enq_ready`` low for more than four cycles while that bank walks. An insert waits longer only until a free record comes to hand from the free list, or, once parity errors have lost every free record, for room in the direct-release queue. An insert whose slot has ended also waits until it can be released directly while INCR_NS is 0, while its lane lags by 254 slots or more, or when its slot lies 256 slots or more behind W, which only a forward load or step of the time brings about.
 

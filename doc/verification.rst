@@ -88,7 +88,7 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
      - ``enq_valid`` high in every cycle for 12,000 cycles, first to random queues of one bank with departures from 300 ns ahead of W to 12,000 ns ahead or the end of W's period, then to one queue and one slot 100 slots ahead of W, moved on when W comes within 2 us of it. Each part must accept at least 0.3725 descriptors a cycle, full rejects not counted.
      -
    * - ``test=paced_crowded``
-     - the traffic of ``test=paced_limits`` with ``+crowd=1``, first with leads up to 15,000 ns and then, on a reset block, up to 16,000 ns. More than 8 offers waiting at the end of the 60,000 cycles fails the test. The model's order errors, releases ahead of an older descriptor of the queue, are counted rather than failed, and its check of the order flags still fails the test. Each lead prints the rate taken, the longest run of ``enq_ready`` low with an offer waiting, the status-3 rejects and the releases with order errors. Not among the twelve runs, but run by ``make bench-crowded``.
+     - the traffic of ``test=paced_limits`` with ``+crowd=1``, first with leads up to 15,000 ns and then, on a reset block, up to 16,000 ns. More than 8 offers waiting at the end of the 60,000 cycles fails the test, and so does any order error or wrong order flag. Each lead prints the rate taken, the longest run of ``enq_ready`` low with an offer waiting and the status-3 rejects. Not among the twelve runs, but run by ``make bench-crowded``.
      - R20
    * - ``test=order``
      - both lanes busy, queues in and out of time order, the stated due-passes-paced case, ORDER_FLAG counts, a time load 0.3 s and 3 s forward with the ageing sweep
@@ -210,7 +210,7 @@ Each survivor below was examined for a difference at the ports that the Interfac
 Limits of paced traffic
 -----------------------
 
-``test=paced_limits`` is a measurement and is not among the twelve runs. It offers 3,725 descriptors in every 10,000 cycles to one queue for 60,000 cycles, as ``test=paced_one_queue`` does, with departures 1 to ``+lead_ns`` ahead of W (16,000 by default). ``+crowd=1`` lets W in slots 110 to 255 of its period draw only up to the period's end, and ``+slot_cap=N`` draws again any departure that would be the N+1st of its slot. It prints the rate accepted, the first cycle with more than 8 offers waiting, the status-3 rejects, the most departures in one slot, the most descriptors held, the latest release after its departure time and the class counts, and fails only on the model's own checks. With ``+count_order`` the model counts its order errors, as in ``test=paced_crowded``, and the run prints their number instead of stopping at the 25th. The Interface chapter (section Throughput) gives its figures, from these runs at ``STAGE_DEPTH`` 8 with ``+seed`` over the range given and ``+count_order``, each figure the extremes over those seeds:
+``test=paced_limits`` is a measurement and is not among the twelve runs. It offers 3,725 descriptors in every 10,000 cycles to one queue for 60,000 cycles, as ``test=paced_one_queue`` does, with departures 1 to ``+lead_ns`` ahead of W (16,000 by default). ``+crowd=1`` lets W in slots 110 to 255 of its period draw only up to the period's end, and ``+slot_cap=N`` draws again any departure that would be the N+1st of its slot. It prints the rate accepted, the first cycle with more than 8 offers waiting, the status-3 rejects, the most departures in one slot, the most descriptors held, the latest release after its departure time and the class counts, and fails only on the model's own checks. With ``+count_order`` the model counts its order errors, and the run prints their number instead of stopping at the 25th. The Interface chapter (section Throughput) gives its figures, from these runs at ``STAGE_DEPTH`` 8 with ``+seed`` over the range given and ``+count_order``, each figure the extremes over those seeds:
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +390,7 @@ Limits of paced traffic
      - 123 to 143
      - 11,581 to 21,687 ns
 
-Every run accepted 0.3725 a cycle. Outside the last three rows, no run gave a due or level-1 class, more than 8 offers waiting or an order error. In the last three, beyond both limits of the Interface chapter at once, 8,072 to 10,662 descriptors a run went to level 1 and up to 2 were due, more than 8 offers first waited between cycles 11,431 and 18,894, and the model counted 1,097 to 5,410 releases with order errors a run (``+count_order``). The latest release is measured from W at the handshake over every release with status 0 or 1, so it includes the wait of one to two slots that every paced descriptor has. These runs are of the RTL of commit ``41fc511``, built in Verilator with the project's testbench.
+Every run accepted 0.3725 a cycle. Outside the last three rows, no run gave a due or level-1 class, more than 8 offers waiting or an order error. In the last three, beyond both limits of the Interface chapter at once, 8,072 to 10,662 descriptors a run went to level 1 and up to 2 were due, and more than 8 offers first waited between cycles 11,431 and 18,894. With ``+count_order`` the model counted no order error in these three rows (seeds 1 to 8, on the model of the current commit). The model of ``41fc511`` counted 1,097 to 5,410 a run, because it did not yet apply the fifth case of the Interface chapter (section Order). The latest release is measured from W at the handshake over every release with status 0 or 1, so it includes the wait of one to two slots that every paced descriptor has. These runs are of the RTL of commit ``41fc511``, built in Verilator with the project's testbench.
 
 Four-state check
 ----------------
@@ -410,10 +410,9 @@ Weaknesses
 * The due-latency allowance of ``test=due_during_inserts`` adds every cycle of ``enq_ready`` low after the handshake, including holds that did not delay that descriptor, so a slow due path can pass behind a hold.
 * The no-bubble check after back-pressure scales with the take rate measured before the hold, so a walk that is slow throughout passes it. Only ``test=walk_rate`` catches a slow walk.
 * ``test=walk_rate`` measures from the first take of the list to the last. The delay from the end of the slot to the first record is bounded only by the model's lateness allowance of 150 cycles.
-* Beyond both limits at once, ``test=paced_limits`` finds order errors in every run of seeds 1 to 8 with ``+lead_ns=15000 +crowd=1``, ``+lead_ns=16000 +crowd=1`` and ``+lead_ns=16000 +crowd=1 +slot_cap=38``, 1,097 to 5,410 releases a run (counted with ``+count_order``, and without it the run stops at the 25th). The bank is full, about half of the descriptors pass through level 1, the walk falls behind, and a descriptor is released ahead of an older descriptor of its queue that is still waiting. The same traffic at 15,000 ns with ``+slot_cap=38`` has none. The cause has not been traced, and the case is open.
+* The model cannot always tell a level-0 descriptor from a level-1 one, because the level-0 reach counts from the lane's oldest slot not yet walked. It applies the fifth case of the Interface chapter (section Order) to every descriptor that may be in level 1 and is due, whether or not the cascade read it after it was due. A fault that leaves such a descriptor behind later ones of its queue passes the order rule. Before the model applied that case, ``test=paced_limits`` beyond both limits counted 1,097 to 5,410 order errors a run (seeds 1 to 8 with ``+lead_ns=15000 +crowd=1``, ``+lead_ns=16000 +crowd=1`` and ``+lead_ns=16000 +crowd=1 +slot_cap=38``). In seed 1 at 15,000 ns, a copy of the RTL that printed the classifier's decision for each descriptor showed all 5,410 with the waiting descriptor in level 1 and the one that left in level 0, the fifth case. The other seeds and leads were not traced this way, and they count none now.
 * ``test=spill_due`` hits its case only within a window of a few cycles, set by how many slot-end inserts are classified due and by where the walk ends, so each of its five walks aims at a different window. On the RTL of ``fc7e78b`` it failed in its second walk at seeds 1 to 4. A change of the walk's timing can move the case out of every window without the test failing.
 * No test spills with the lane 250 or more slots behind, in a cycle in which W jumps, or with INCR_NS written to 0 while spilled inserts wait, and no test spills an overflow entry from the rescan. These rules were checked by working them through the RTL, not by a run.
-* ``test=paced_crowded`` counts the model's order errors instead of failing them, so a fault that reorders one queue passes there, and only the other tests catch it.
 * ``test=one_bank_rate`` fills the bank's 2,048 records in its first part after 6,000 to 9,000 cycles, so that part measures the number of records as much as the bank's operations.
 * ``test=workload`` reports its paced enqueue as ending one cycle before its window when it runs after ``test=walk_rate`` or ``test=backpressure`` in one run, so it runs first in its own run. The cause has not been traced.
 * Catch-up after a large forward jump is checked for order and for no early release, but only against an allowance of 3,000 cycles.

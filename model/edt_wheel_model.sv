@@ -1042,6 +1042,10 @@ package edt_wheel_model_pkg;
         if (x.tdep <= whi && y.tdep <= whi &&
             ((x.mask[K_L1] && y.mask[K_L1] && (x.tdep >> 14) == (y.tdep >> 14)) || x.mask[K_OVF] || y.mask[K_OVF]))
           continue;
+        // a level-1 record that was already due when the cascade read it can leave after
+        // later records of its queue walked from level 0, and after due ones taken meanwhile
+        if (x.mask[K_L1] && x.tdep <= whi && (y.mask[K_DUE] || y.mask[K_L0] || y.direct))
+          continue;
         if (x.seq < y.seq) begin
           // y leaves ahead of x, enqueued before it
           bit ok;

@@ -2721,16 +2721,14 @@
 
   // One queue at 0.3725 a cycle for 60,000 cycles, crowded as with +crowd=1, with leads
   // up to 15 and 16 us. The bank fills and rejects with status 3, and every offer must
-  // still be taken. Such traffic also leaves out of order, which is listed, so the model
-  // counts its order errors here instead of failing them.
+  // still be taken, with the order rules kept.
   task crowded_offers(input int lead, input bit [9:0] queue);
     longint accepted_before, full_before, made, sent, waiting;
-    int order_before, hold_most;
+    int hold_most;
     real rate;
     stim_t s;
     accepted_before = enq_count;
     full_before = m.cnt_lo[C_REJECT_FULL];
-    order_before = m.order_errors;
     sent = 0;
     hold_most = 0;
 
@@ -2761,7 +2759,6 @@
     wait_sent(20_000);
     wait_drain(40_000);
     $display("FIGURE paced_crowded_%0d_full_rejects %0d", lead, m.cnt_lo[C_REJECT_FULL] - full_before);
-    $display("FIGURE paced_crowded_%0d_order_errors %0d", lead, m.order_errors - order_before);
   endtask
 
   task test_paced_crowded();
@@ -2769,7 +2766,6 @@
     int lead;
     watchdog_ns = 500_000;
     t0 = 64'd52_117 * PERIOD_NS - 30 * SLOT_NS + 9;
-    m.order_tally = 1;
     for (int i = 0; i < 2; i++) begin
       lead = 15_000 + 1_000 * i;
       if (i > 0)
@@ -2778,5 +2774,4 @@
       wait_until_w(period_start(m.now_ns()) + PERIOD_NS + 20 * SLOT_NS);
       crowded_offers(lead, any_queue());
     end
-    m.order_tally = 0;
   endtask

@@ -103,7 +103,7 @@ Open:
 - the port register skew: 29.6 ps against 20 ps in route-15;
 - the standard-cell power: 13.01 mW against 13.0 mW in route-15 (`make power-split`), listed in `signoff/pending`; route-14 read 13.00 mW, and the 25 more cells of route-15's ECO stage took it over;
 - `make power-split` pipes its script into `tee`, so its own failure does not fail `make signoff` or `make power-split`; route-15's miss was read from the log;
-- the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them the order errors that `test=paced_limits` finds in every run when departures 15 us or more ahead are also crowded towards the end of each period (bank full, walk behind, 1,097 to 5,410 a run), the short holds of the enqueue port on a full insert queue in that traffic, and these of the flow:
+- the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them the model's looser order rule for descriptors that may be in level 1 and are due (it explains the 1,097 to 5,410 order errors a run that `test=paced_limits` counted beyond both Throughput conditions before the model applied the fifth order case), the short holds of the enqueue port on a full insert queue in that traffic, and these of the flow:
   - the detailed router stops with DRT-1231 on a scan flop's SE pin when it routes a routed block again, in the ECO stage of route-6 to route-12 and in the clock-rule check on route-9, but not in route-13 or route-14; its cause in the router was not found, and both steps route the nets around the cell again;
   - the ECO stage's first pass has routed the whole block again in route-7 to route-12 (not in route-13 or route-14), after DRT-1231 or after live markers of its incremental route at the new buffers, which costs about 35 minutes;
   - the detailed router leaves M3 spacing markers between `VSS` and signal nets where a cell's pin lies under an M5 strap's via stack; the ECO stage moves those cells and routes again;
