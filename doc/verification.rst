@@ -148,7 +148,7 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
 Results
 -------
 
-The figures below come from ``make function`` (``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4``) on commit ``a3d13de``, whose RTL is that of ``41fc511``, with the twelve runs listed above. All five checks pass.
+The figures below come from ``make function`` (``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4``) on commit ``1e503b6``, whose RTL is that of ``41fc511``, with the twelve runs listed above. All five checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ The figures below come from ``make function`` (``signoff run signoff/edt_wheel.t
    * - Item
      - Result
    * - runs
-     - 12 of 12 pass, 36.2 s of simulation together (the sum of Verilator's wall times, with the machine also running a layout; a run of ``41fc511`` under more load read 41 s, which the sign-off noted as over 40 s)
+     - 12 of 12 pass, 18.8 s of simulation together (the sum of Verilator's wall times, with the machine also running a layout; on ``a3d13de`` under more load the sum read 36.2 s, and a run of ``41fc511`` read 41 s, which the sign-off noted as over 40 s)
    * - paced throughput (``test=workload``)
      - 326.9 Mpps against 300
    * - due throughput (``test=workload``)
@@ -174,7 +174,7 @@ The figures below come from ``make function`` (``signoff run signoff/edt_wheel.t
    * - mutants in control logic
      - 17 of 20 caught (85% against 70%), 1 more proved to change no output
    * - run time with ``-j 4``
-     - 598 s, set by the mutants (598 s), which run beside the other checks
+     - set by the mutants (356 s), which run beside the other checks; 598 s on ``a3d13de`` under more load
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -289,6 +289,100 @@ proc clock_window_groups {} {
   return [list $groups $latest]
 }
 
+# Endpoints that the repair leaves under the setup margin get their clock later by a
+# buffer of their own: a register in front of its clock pin, a clock gate in front of
+# its clock input. Only where every path launched there keeps 100 ps of setup, a
+# gate's enable keeps 20 ps of hold over the margin, and the registers that move, with
+# 25 ps for the buffer, come no later than the latest register.
+proc skew_endpoints {margin hold_margin latest to} {
+  set block [ord::get_db_block]
+  set skewed {}
+  set index 0
+  # names first, since a path found before an edit of the netlist is no longer valid after it
+  set names {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  foreach pin_name $names {
+    set pin [get_pins $pin_name]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [[$inst getMaster] getName]
+    set term [[[sta::sta_to_db_pin $pin] getMTerm] getName]
+    if {[string match ICG* $master] && $term eq "ENA"} {
+      set clock_pin [$inst findITerm CLK]
+      set launched [registers_behind [[$inst findITerm GCLK] getNet]]
+      if {[llength $launched] == 0 || [lsearch -exact $launched other] >= 0} {
+        lappend ::summary "skew: $pin_name left, the gate clocks more than registers"
+        continue
+      }
+      set hold_paths [find_timing_paths -to $pin -path_delay min -scenes fast]
+      set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : -1e9}]
+      if {$hold < $hold_margin + 20.0} {
+        lappend ::summary "skew: $pin_name left, enable hold [format %.1f $hold] ps"
+        continue
+      }
+    } elseif {([string match SDF* $master] || [string match DFF* $master]) && $term eq "D"} {
+      set clock_pin [$inst findITerm CLK]
+      set launched [list $inst]
+    } else {
+      lappend ::summary "skew: $pin_name left, not a register data pin or a gate enable"
+      continue
+    }
+    set driver [clock_driver [$clock_pin getNet]]
+    if {$driver eq "" || [string match clkbuf_early_* [$driver getName]] || [string match clkbuf_skew_* [$driver getName]]} {
+      lappend ::summary "skew: $pin_name left, clocked early on purpose or already skewed"
+      continue
+    }
+    set launch_slack 1e9
+    set last 0.0
+    foreach register $launched {
+      set clock [get_pins [$register getName]/CLK]
+      set paths [find_timing_paths -from $clock -path_delay max -scenes slow]
+      if {[llength $paths]} {
+        set launch_slack [expr {min($launch_slack, [get_property [lindex $paths 0] slack])}]
+      }
+      set last [expr {max($last, [get_property $clock arrival_max_rise])}]
+    }
+    if {$launch_slack < 100.0 || $last + 25.0 > $latest} {
+      lappend ::summary [format "skew: %s left, launch slack %.1f ps, latest register behind it %.1f ps" $pin_name $launch_slack $last]
+      continue
+    }
+    while {[$block findInst clkbuf_skew_${to}_[incr index]] ne "NULL"} {
+    }
+    set name clkbuf_skew_${to}_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend skewed $pin_name
+  }
+  return $skewed
+}
+
+proc registers_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend found {*}[registers_behind [[$inst findITerm Y] getNet]]
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend found $inst
+    } else {
+      lappend found other
+    }
+  }
+  return $found
+}
+
 lassign [clock_window_groups] clock_groups clock_latest
 set clock_held {}
 dict for {name group} $clock_groups {
@@ -360,6 +454,8 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
   # slew first: in route-2 the routed wire took one scan_en branch over the limit
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup" -repair_tns 100 -max_passes 10
+  set skewed [skew_endpoints $setup_margin $hold_margin $clock_latest $to]
+  lappend summary "skew: [llength $skewed] endpoints given a later clock[expr {[llength $skewed] ? ": [join $skewed {, }]" : ""}]"
   repair_timing -hold -hold_margin $hold_margin
 
   # placement of new and resized cells
