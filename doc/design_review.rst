@@ -5,7 +5,7 @@ The plan was reviewed before design work against the NIC hand-off requirements, 
 
 Findings R14 to R19 come from a second review of the plan, made once the RTL stood. Each case was worked through the RTL cycle by cycle. Where the RTL already handled it, the fix column says so, and the specification now states the rule.
 
-Finding R20 comes from runs of the RTL against the Interface chapter's throughput rule, after the layout runs up to route-15. Its first fix (commit ``fc7e78b``) was reviewed by working the spill, the barrier and the period of a spilled record through the RTL cycle by cycle. That review found a due descriptor leaving ahead of a spilled insert of its queue and three lesser faults, which commit ``41fc511`` mends. The mended RTL was not reviewed again.
+Finding R20 comes from runs of the RTL against the Interface chapter's throughput rule, after the layout runs up to route-15. Its first fix (commit ``fc7e78b``) was reviewed by working the spill, the barrier and the period of a spilled record through the RTL cycle by cycle. That review found a due descriptor leaving ahead of a spilled insert of its queue and three lesser faults, which commit ``41fc511`` mends. The mended RTL was not reviewed again. It was laid out in run route-17, whose sign-off passed every check but the static drop.
 
 Every covering run in the last column passed in the whole sign-off run of the routed block (run route-1), on the RTL and on the final netlist, except where the column gives a figure. ``test=crossing_reset_race`` checks the outcome at the ports only, since zero-delay simulation cannot show two flops of one synchronizer taking a reset on different edges; the sign-off ``crossings`` check, which passed, checks that every crossing has its synchronizer and reset structure.
 

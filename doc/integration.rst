@@ -337,7 +337,7 @@ The views rest on the final database of the run that wrote them, on the kit's SR
 Sign-off state
 --------------
 
-Release 1.1 was signed off: the sign-off run of route-5, made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The current RTL and grid are not signed off, and the current RTL, which spills an insert into an ended slot while the direct-release queue is full, has not been laid out yet. The latest layout run, route-15, at commit ``9f82e9e`` on the RTL before that change, gave SIGNOFF OPEN with only the static drop open (3.53% on ``VDD`` and 3.11% on ``VSS`` against 3%, listed in the open items), with setup +10.2 ps at SS, hold +4.1 ps at FF, a ``clk`` skew of 70.0 ps and a port register skew of 29.6 ps at SS in the sign-off. Of the project's own checks on its final database, GDS and views, the standard-cell power failed (13.01 mW against 13.0 mW). The others passed, among them the ``clk`` skew at the registers (52.9 ps at SS against 60 ps), the hold buffer count (2,423 against 2,500) and the clock-net rule check. The views and figures of this chapter that name route-5 are those of release 1.1; the table below is route-5's.
+Release 1.1 was signed off: the sign-off run of route-5, made by ``make signoff`` from a clean checkout, gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed on its final database, GDS and views. The current RTL and grid are not signed off. The latest layout run, route-17, on the current RTL with the flow of commit ``8b98e0f``, gave SIGNOFF OPEN with only the static drop open (3.48% on ``VDD`` and 3.13% on ``VSS`` against 3%, listed in the open items), with setup +12.2 ps at SS, hold +3.2 ps at FF, a ``clk`` skew of 113.9 ps over every clock pin and a port register skew of 26.1 ps at SS in the sign-off. Its ECO stage gave five registers and two clock gates at the end of the classifier's paths a later clock by a buffer each, so those registers are clocked up to one buffer later than the tree alone would clock them, still no later than the latest register. Of the project's own checks on its final database, GDS and views, the standard-cell power failed (13.60 mW against 13.0 mW). The others passed, among them the ``clk`` skew at the registers (49.3 ps at SS against 60 ps), the hold buffer count (2,289 against 2,500) and the clock-net rule check. The views and figures of this chapter that name route-5 are those of release 1.1; the table below is route-5's.
 
 .. list-table::
    :header-rows: 1

@@ -435,7 +435,7 @@ The ``VDD`` and ``VSS`` block pins are the M7 straps, on which the chip grid lan
 Clock tree
 ----------
 
-The ``clk`` tree is rooted at the ``clk`` pin at the south centre and balanced at the registers. Each clock gate is copied so that a copy drives at most 16 registers within 20 um, and stands at their centre. Each SRAM clock pin has a gate of its own, driven by the macro's access enable. The gates sit on a tree of their own beside the tree of the ungated registers, and each gate is clocked ahead of the ungated registers by its own delay to its registers, so that a gated register arrives with the ungated ones around it. Where two gates are in series, as in front of the staging registers, the upper gate counts the lower gate's delay too. The latest registers sit behind gates with 16 registers, which the balance does not make earlier, so each gate or ungated leaf whose first register arrives more than 50 ps before the latest register is then held back by delay buffers of its own, to keep the registers within the block's 60 ps at SS. Each delay buffer is measured once placed, and a leaf delay that leaves its leaf later than it was early is taken out again. Because the routed arrivals differ from the estimates by a few picoseconds from net to net, the ECO stage holds back the early groups once more by the same rule on the extracted arrivals. A register that launches the enables of many gates may be clocked earlier than the rest, as far as its own inputs allow, and is listed by the clock report. The clock pins of the nine SRAM macros are held 35 ps ahead of the registers around them, because the macros need about 50 ps of hold at their inputs and those inputs keep 60 ps or more of setup slack. The four register files, whose inputs have little setup slack, stay balanced with their registers.
+The ``clk`` tree is rooted at the ``clk`` pin at the south centre and balanced at the registers. Each clock gate is copied so that a copy drives at most 16 registers within 20 um, and stands at their centre. Each SRAM clock pin has a gate of its own, driven by the macro's access enable. The gates sit on a tree of their own beside the tree of the ungated registers, and each gate is clocked ahead of the ungated registers by its own delay to its registers, so that a gated register arrives with the ungated ones around it. Where two gates are in series, as in front of the staging registers, the upper gate counts the lower gate's delay too. The latest registers sit behind gates with 16 registers, which the balance does not make earlier, so each gate or ungated leaf whose first register arrives more than 50 ps before the latest register is then held back by delay buffers of its own, to keep the registers within the block's 60 ps at SS. Each delay buffer is measured once placed, and a leaf delay that leaves its leaf later than it was early is taken out again. Because the routed arrivals differ from the estimates by a few picoseconds from net to net, the ECO stage holds back the early groups once more by the same rule on the extracted arrivals. After its repair, the ECO stage also gives a later clock to each register or clock gate whose data or enable input still misses the 5 ps setup margin, through a delay buffer of its own, where every path launched behind it keeps 100 ps of setup and its registers, with 25 ps for the buffer, stay no later than the latest register. A register that launches the enables of many gates may be clocked earlier than the rest, as far as its own inputs allow, and is listed by the clock report. The clock pins of the nine SRAM macros are held 35 ps ahead of the registers around them, because the macros need about 50 ps of hold at their inputs and those inputs keep 60 ps or more of setup slack. The four register files, whose inputs have little setup slack, stay balanced with their registers.
 
 The nets of the tree's upper levels keep double spacing on M4 to M7, where the tree is routed on M5 and M6, and the LEF's spacing on M1 to M3 near the pins. The ``ahb_hclk`` and ``ts_clk`` trees stay within the south band.
 

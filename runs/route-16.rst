@@ -30,6 +30,6 @@ route-16: first layout of the spilling RTL, stopped in the ECO stage's whole rou
 
 The worst placed paths run, as in route-15, from ``scan_valid_reg`` through the classifier into ``u_list_manager1.unreserved``. New ones end at ``free_length`` and ``r_time`` of the list managers, which the spill added to. Global route brought the block within 41 ps, and the ECO stage's first pass repaired what the routed extraction showed.
 
-The incremental route failed in one pocket. The 143 markers were M2 and M3 shorts and end-of-line keep-outs at x 10 to 28 um and y 87 to 114 um, near the west edge, beside ``link_period0`` registers. The whole route cleared almost all of them, as it did in route-10 to route-12. Its 64 iterations spent about 35 minutes on markers that did not fall, so the ECO stage now stops the first route of the touched nets after 20 iterations and goes straight to the whole route (the flow's ECO script of the next run). The pocket itself was not traced, because the database was lost.
+The incremental route failed in one pocket. The 143 markers were M2 and M3 shorts and end-of-line keep-outs at x 10 to 28 um and y 87 to 114 um, near the west edge, beside ``link_period0`` registers. The whole route cleared almost all of them, as it did in route-10 to route-12. Its 64 iterations spent about 35 minutes on markers that did not fall, so the ECO stage now stops the first route of the touched nets after 20 iterations and goes straight to the whole route. In route-17 every incremental route converged before that limit. The pocket itself was not traced, because the database was lost.
 
 Not run: the rest of the ECO stage, the final stage, GDS, views, the sign-off and every own check.

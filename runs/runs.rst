@@ -406,5 +406,15 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 1 before the ECO, 143 after its incremental route
      -
      - `route-16 <route-16.rst>`_
+   * - route-17
+     - as route-16; ECO stage gives the last endpoints a later clock
+     - sign-off: SIGNOFF OPEN, only the drop open; power-split 13.60 mW failed; clock-report 49.3 ps and hold buffers 2,289 passed
+     - +12.2
+     - 0
+     - +3.2
+     - none
+     - 4 before the ECO, 0 after it
+     - 10,921
+     - `route-17 <route-17.rst>`_
 
 Testbench runs that decided the RTL are recorded apart: `bench-1 <bench-1.rst>`_ chose where an insert into an ended slot goes while the direct-release queue is full.

@@ -4,7 +4,7 @@
 
 ![routed block](runs/route.png)
 
-The picture shows the final routed block of route-15 (commit `9f82e9e`): SRAM macros in blue, standard cells in grey, clock buffers and clock gates in purple, and the grid straps on M5 (orange), M6 (green) and M7 (red).
+The picture shows the final routed block of route-17 (commit `8b98e0f`): SRAM macros in blue, standard cells in grey, clock buffers and clock gates in purple, and the grid straps on M5 (orange), M6 (green) and M7 (red).
 
 ## Releases
 
@@ -19,6 +19,7 @@ The picture shows the final routed block of route-15 (commit `9f82e9e`): SRAM ma
 | none | `92bd330` | route-13 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.11%); own check failed: `clk` skew at the registers 61.0 ps; not a release | +10.8 at SS, +4.7 at FF | 69.5 ps | 2,411 | 12.99 mW | 71,416 |
 | none | `b3cce52` | route-14 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.11%); every own check passed; not a release, because the drop is open | +10.8 at SS, +4.2 at FF | 69.5 ps | 2,411 | 13.00 mW | 71,421 |
 | none | `9f82e9e` | route-15 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.53%, `VSS` 3.11%); own check failed: standard-cell power 13.01 mW against 13.0; not a release | +10.2 at SS, +4.1 at FF | 70.0 ps | 2,423 | 13.01 mW | 71,446 |
+| none | `8b98e0f` | route-17 | SIGNOFF OPEN, 27 passed; open: static drop (`VDD` 3.48%, `VSS` 3.13%); own check failed: standard-cell power 13.60 mW against 13.0; not a release | +12.2 at SS, +3.2 at FF | 113.9 ps | 2,289 | 13.60 mW | 74,757 |
 
 A release is made by one `make signoff` from a clean checkout of its commit with a build folder that started empty, followed by `signoff run signoff/edt_wheel.toml --release` on the same build. The commit named for 1.0 holds route-4's records, and its flow, RTL and sign-off configuration are those of commit `0b23425`. The repository carries no tag, so a release is named by its commit. To rebuild a release, for example 1.1:
 
@@ -30,36 +31,36 @@ make -j3 signoff NUM_CORES=8
 
 Release 1.1 kept the RTL and testbench of 1.0 and balanced `clk` at the registers through their clock gates, sized the hold margins from route-4, gave the upper clock nets a rule that the router holds at every pin, added spare cells, and made the placement and tree stages repeatable.
 
-The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. A sixth mend sends the records that a walk frees to the recycle FIFO while it has room, so that inserts beside a walk take them without a refill read: paced traffic to one queue at 0.3725 descriptors a cycle is taken as offered again (`test=paced_one_queue`), where the RTL of `ed0e340` fell behind after about 12,000 cycles. The Interface chapter (section Throughput) now states the paced-traffic condition in the bank's records and in a lane's departures per slot, measured by `test=paced_limits`. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. A seventh mend, in `fc7e78b` and `41fc511`, lets a bank serve its insert queue while its direct-release queue waits for a walk: an insert whose slot has ended when its bank takes it spills into the list of W's slot while that queue is full, instead of stopping every insert of the bank (`test=walk_inserts`, `test=spill_due`, `make bench-crowded`, [runs/bench-1.rst](runs/bench-1.rst)). It is not a release. The layout run of the RTL of `ed0e340`, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed. The first layout run of the RTL of `979d100`, which has the first six mends, route-8 ([runs/route-8.rst](runs/route-8.rst)), failed in its ECO stage. The second, route-9 ([runs/route-9.rst](runs/route-9.rst)), ended SIGNOFF FAIL on four slew misses that the ECO stage's whole route left. The third, route-10 ([runs/route-10.rst](runs/route-10.rst)), with an ECO stage that repairs again after its route, ended SIGNOFF OPEN with only the drop open, and two of the project's own checks failed. The fourth, route-11 ([runs/route-11.rst](runs/route-11.rst)), ended the same way with one own check failed, the `clk` skew at the registers. Route-12 repeated it on a new machine up to the ECO stage ([runs/route-12.rst](runs/route-12.rst)). The sixth, route-13 ([runs/route-13.rst](runs/route-13.rst)), with a tree balance that measures its delay buffers once placed (cts-7) and an ECO stage that holds back early register groups on the extraction, ended SIGNOFF OPEN with only the drop open and the `clk` skew at the registers 1.0 ps over its target. The seventh, route-14 ([runs/route-14.rst](runs/route-14.rst)), with a third ECO pass, ended SIGNOFF OPEN with only the drop open and every one of the project's own checks passing, and route-15 repeated it on a replaced machine with the standard-cell power 0.01 mW over its target (see Status). The RTL with the seventh mend has not been laid out yet.
+The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. A sixth mend sends the records that a walk frees to the recycle FIFO while it has room, so that inserts beside a walk take them without a refill read: paced traffic to one queue at 0.3725 descriptors a cycle is taken as offered again (`test=paced_one_queue`), where the RTL of `ed0e340` fell behind after about 12,000 cycles. The Interface chapter (section Throughput) now states the paced-traffic condition in the bank's records and in a lane's departures per slot, measured by `test=paced_limits`. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. A seventh mend, in `fc7e78b` and `41fc511`, lets a bank serve its insert queue while its direct-release queue waits for a walk: an insert whose slot has ended when its bank takes it spills into the list of W's slot while that queue is full, instead of stopping every insert of the bank (`test=walk_inserts`, `test=spill_due`, `make bench-crowded`, [runs/bench-1.rst](runs/bench-1.rst)). It is not a release. The layout run of the RTL of `ed0e340`, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed. The first layout run of the RTL of `979d100`, which has the first six mends, route-8 ([runs/route-8.rst](runs/route-8.rst)), failed in its ECO stage. The second, route-9 ([runs/route-9.rst](runs/route-9.rst)), ended SIGNOFF FAIL on four slew misses that the ECO stage's whole route left. The third, route-10 ([runs/route-10.rst](runs/route-10.rst)), with an ECO stage that repairs again after its route, ended SIGNOFF OPEN with only the drop open, and two of the project's own checks failed. The fourth, route-11 ([runs/route-11.rst](runs/route-11.rst)), ended the same way with one own check failed, the `clk` skew at the registers. Route-12 repeated it on a new machine up to the ECO stage ([runs/route-12.rst](runs/route-12.rst)). The sixth, route-13 ([runs/route-13.rst](runs/route-13.rst)), with a tree balance that measures its delay buffers once placed (cts-7) and an ECO stage that holds back early register groups on the extraction, ended SIGNOFF OPEN with only the drop open and the `clk` skew at the registers 1.0 ps over its target. The seventh, route-14 ([runs/route-14.rst](runs/route-14.rst)), with a third ECO pass, ended SIGNOFF OPEN with only the drop open and every one of the project's own checks passing, and route-15 repeated it on a replaced machine with the standard-cell power 0.01 mW over its target. The first layout run of the RTL with the seventh mend, route-16 ([runs/route-16.rst](runs/route-16.rst)), was stopped in its ECO stage by the end of a session. The second, route-17 ([runs/route-17.rst](runs/route-17.rst)), with an ECO stage that gives the setup endpoints left after its repair a later clock, ended SIGNOFF OPEN with only the drop open and the standard-cell power 0.60 mW over its target (see Status).
 
 ## Targets and results
 
-Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named. The layout figures in the last column are route-15's, made at commit `9f82e9e` in one start ([runs/route-15.rst](runs/route-15.rst)), on the RTL before the seventh mend. The testbench figures in that column are of the current RTL, from `make function` and the commands named.
+Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named. The figures in the last column are route-17's, from the run that ended at commit `8b98e0f` ([runs/route-17.rst](runs/route-17.rst)), on the current RTL. Where a command is named, its figure is from that command on route-17's build or, for testbench-only commands, on the current commit.
 
-| target | specification | 1.1 (route-5) | route-15, and the current RTL's testbench |
+| target | specification | 1.1 (route-5) | route-17 |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | +13.8 ps | +10.2 ps |
-| hold at SS, TT and FF, 8 ps uncertainty | no miss | +4.4 ps at FF, +9.7 ps at TT, +12.7 ps at SS | +4.1 ps at FF, +9.3 ps at TT, +12.0 ps at SS |
-| clock-pin slew at TT | at most 60 ps | 41.6 ps | 43.0 ps |
-| `clk` skew at SS over the register clock pins, the early registers apart, `make clock-report` | at most 60 ps | 56.9 ps | 52.9 ps (46.3 ps at FF) |
-| `clk` skew at SS in the sign-off, every clock pin | given | 123.0 ps | 70.0 ps |
-| port register skew at SS | at most 20 ps from the mean (the sign-off's limit is 62 ps, 5% of the period) | 23.7 ps, target missed | 29.6 ps at `enq_ready_reg`, target missed |
-| SRAM clock pins against the registers around them, `make clock-report` | within 60 ps, or listed | SRAMs 33.6 to 51.2 ps ahead on purpose, register files within 19.6 ps | SRAMs 28.6 to 61.9 ps ahead on purpose, register files 9.3 ps ahead to 28.5 ps behind |
-| hold buffers, `make hold-buffers` | at most 2,500 | 2,355 | 2,423 |
-| standard-cell power on the workload at TT, `make power-split` | at most 13.0 mW | 12.98 mW | 13.01 mW, target missed (route-14: 13.00 mW) |
-| power on the workload | none | 41.6 mW, 28.6 mW of it in the macros | 41.56 mW, 28.55 mW of it in the macros |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 37 ps | 805.7 MHz (1,241 ps) | +13.8 ps | +12.2 ps |
+| hold at SS, TT and FF, 8 ps uncertainty | no miss | +4.4 ps at FF, +9.7 ps at TT, +12.7 ps at SS | +3.2 ps at FF, +11.2 ps at TT, +12.5 ps at SS |
+| clock-pin slew at TT | at most 60 ps | 41.6 ps | 40.1 ps |
+| `clk` skew at SS over the register clock pins, the early registers apart, `make clock-report` | at most 60 ps | 56.9 ps | 49.3 ps (44.2 ps at FF) |
+| `clk` skew at SS in the sign-off, every clock pin | given | 123.0 ps | 113.9 ps (route-15: 70.0 ps; the rise was not traced) |
+| port register skew at SS | at most 20 ps from the mean (the sign-off's limit is 62 ps, 5% of the period) | 23.7 ps, target missed | 26.1 ps at `u_lane0.read_index[1]_reg`, target missed |
+| SRAM clock pins against the registers around them, `make clock-report` | within 60 ps, or listed | SRAMs 33.6 to 51.2 ps ahead on purpose, register files within 19.6 ps | SRAMs 29.3 to 60.9 ps ahead on purpose, register files 1.5 to 18.2 ps ahead |
+| hold buffers, `make hold-buffers` | at most 2,500 | 2,355 | 2,289 |
+| standard-cell power on the workload at TT, `make power-split` | at most 13.0 mW | 12.98 mW | 13.60 mW, target missed (route-15: 13.01 mW) |
+| power on the workload | none | 41.6 mW, 28.6 mW of it in the macros | 42.16 mW, 28.56 mW of it in the macros |
 | non-default rule of the clock nets, `make clock-rule` | no miss | no miss on 59 nets | no miss on 56 nets |
-| spare cells, `make spare-list` | 0.5 to 1% of the placed cells | 552 gates and 46 ties, 0.8% | 552 gates and 46 ties, 0.8% |
-| slew, capacitance | Liberty's limits | met, worst slew 289 ps against 320 ps | met, worst slew 283 ps against 320 ps (`u_lane1.due_fifo[5][34]_reg/SE`); capacitance met |
-| cells | about 65,000 synthesized | 64,474 synthesized, 70,325 routed | 65,780 synthesized, 71,446 routed |
+| spare cells, `make spare-list` | 0.5 to 1% of the placed cells | 552 gates and 46 ties, 0.8% | 576 cells and 48 ties, 0.8% |
+| slew, capacitance | Liberty's limits | met, worst slew 289 ps against 320 ps | met, worst slew 277 ps against 320 ps (`place14577/A`); capacitance met |
+| cells | about 65,000 synthesized | 64,474 synthesized, 70,325 routed | 66,826 synthesized, 74,757 routed |
 | `STAGE_DEPTH` | 8 to 24, planned 16 | 8 | 8, with the walk rate, back-pressure and walk-insert runs also at 16 and 24 (`make bench-depth`) |
 | die area | at most 60,500 um2 | 60,070.5 um2 (267.41 x 224.64 um) | 60,360.9 um2 (268.06 x 225.18 um) |
-| utilization (cells, taps, macros over core) | 52% | 52.4% placed, 53.7% routed | 52.5% placed, 53.7% routed |
+| utilization (cells, taps, macros over core) | 52% | 52.4% placed, 53.7% routed | 53.2% placed, 54.5% routed |
 | aspect ratio | 1.2 | 1.200 (core 256.61 x 213.84 um) | 1.200 (core 257.26 x 214.38 um) |
-| SLVT share, `make check-grid` | at most 35% | 6.1% of cells | 5.8% of cells |
+| SLVT share, `make check-grid` | at most 35% | 6.1% of cells | 8.5% of cells |
 | macro area | 18,880 um2 or more | 18,885 um2, 13 macros | the same |
 | grid straps on M5, M6, M7, `make check-grid` | at most 20% of tracks | 15.1%, 10.9%, 17.3% | 17.7%, 17.2%, 18.3% |
-| static IR drop, supply fed only at the M7 strap ends on the north and south die edges | 3% per rail | VDD 4.23%, VSS 3.38% (judged from the block pins then, 0.92%) | `VDD` 3.53% (24.7 mV), `VSS` 3.11% (21.7 mV); open, listed in `signoff/pending` |
+| static IR drop, supply fed only at the M7 strap ends on the north and south die edges | 3% per rail | VDD 4.23%, VSS 3.38% (judged from the block pins then, 0.92%) | `VDD` 3.48% (24.4 mV), `VSS` 3.13% (21.9 mV); open, listed in `signoff/pending` |
 | signal layers, removed layers | M2 to M7, no shape on V7, M8, V8, M9 | met | met |
 | DRC, LVS | clean | clean in the 125 of 621 windows that the sign-off drew, LVS clean | the sign-off's DRC and LVS checks passed |
 | paced throughput, `test=workload` | 300 Mpps | 326.5 Mpps | 326.9 Mpps |
@@ -69,7 +70,7 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 | paced traffic to one queue at 0.3725 a cycle, `test=paced_one_queue` | every offer taken | not run | 0.3725 a cycle on both forms; RTL of `ed0e340`: 0.2885 and 0.2707 |
 | one bank offered every cycle, `test=one_bank_rate` | at least 0.3725 a cycle | not run | 0.473 to random queues, 0.392 to one slot; RTL of `ed0e340`: 0.299 to one slot |
 | inserts at one in five cycles to a walking bank, `test=walk_inserts` | `enq_ready` low for at most 4 cycles | not run | longest hold 0 cycles, at `STAGE_DEPTH` 8, 16 and 24; RTL of `9f82e9e`: 1,084 to 1,280 cycles (Verilator, seeds 1 to 8) |
-| crowded paced traffic to one queue with leads up to 15 and 16 us, `test=paced_crowded` | every offer taken | not run | 0.3725 a cycle at both leads, `enq_ready` low for up to 11 cycles in a row (Verilator, seeds 1 to 8; `make bench-crowded` runs seeds 1 and 2); RTL of `9f82e9e`: 0.349 to 0.358 |
+| crowded paced traffic to one queue with leads up to 15 and 16 us, `test=paced_crowded` | every offer taken | not run | 0.3725 a cycle at both leads with no order error, `enq_ready` low for up to 11 cycles in a row (Verilator, seeds 1 to 8; `make bench-crowded` runs seeds 1 and 2); RTL of `9f82e9e`: 0.349 to 0.358 |
 | line and branch coverage | 90% | 99.8%, 99.2% | 99.8%, 99.2% |
 | mutants, all and control | 85%, 70% | 86.7% (26 of 30), 85% (17 of 20) | 90% (27 of 30), 85% (17 of 20); copies with `STAGE_DEPTH` 16 and 24 were checked on the RTL of `979d100` only |
 
@@ -77,39 +78,43 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 
 Release 1.1 (`f6f2299`, route-5) is the signed-off release. The current commit is not signed off.
 
-The current RTL (`41fc511`) passes the sign-off's bench, coverage and mutants in `make function` on `a3d13de` (lines 99.8%, branches 99.2%, mutants 90% and 85%, all five groups passing). Its gate-level runs, equivalence and layout have not been run yet, since it has not been laid out. The RTL of `979d100` passed the same groups on copies with `STAGE_DEPTH` 16 and 24, whose bench keeps its own staging depth at 8 for the back-pressure checks, and `make bench-depth` runs the walk-rate, back-pressure, ENABLE, one-queue, walk-insert and spill runs at 16 and 24 with the depth given to the bench. `make ci` (`.ci/run`) passed on a clean clone of `9f82e9e` with an empty HOME in 29 minutes at 8 threads, beside route-15's synthesis and placement.
+The current RTL (`41fc511`) passes the sign-off's bench, coverage and mutants in `make function` on `1e503b6` (lines 99.8%, branches 99.2%, mutants 90% and 85%, all five groups passing), and in route-17's sign-off, whose gate-level runs and equivalence also passed. The RTL of `979d100` passed the same groups on copies with `STAGE_DEPTH` 16 and 24, whose bench keeps its own staging depth at 8 for the back-pressure checks, and `make bench-depth` runs the walk-rate, back-pressure, ENABLE, one-queue, walk-insert and spill runs at 16 and 24 with the depth given to the bench. `make ci` (`.ci/run`) passed on a clean clone of `58829b9` with an empty HOME at 8 threads, beside route-17's synthesis and placement.
 
 Route-14 ([runs/route-14.rst](runs/route-14.rst)) ran `make -j3 signoff NUM_CORES=8 RECORD=--record` at `b3cce52` in a clean clone with an empty build folder, in one start of 2 hours 30 minutes. It repeated route-13 exactly up to the end of the ECO stage's second pass: global route at -12.5 ps with no overflow, 1 marker after the detailed route, and 23 and 17 early `clk` register groups held back. The third pass held back 5 more, and each pass routed incrementally with no marker and no DRT-1231. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, and every one of the project's own checks passed with its bad input refused.
 
 Route-15 ([runs/route-15.rst](runs/route-15.rst)) ran the same command at `9f82e9e`, whose layout inputs are those of `b3cce52`, on a replaced machine, in one start of 4 hours 44 minutes. Global route read the same -12.5 ps, but the detailed route and the ECO stage did not repeat route-14: the passes held back 31, 20 and 6 register groups and added 74, 26 and 9 cells. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, and the standard-cell power read 13.01 mW against its target of 13.0 mW, the only own check that failed.
 
+Route-17 ([runs/route-17.rst](runs/route-17.rst)) ran `make -j3 signoff NUM_CORES=12 RECORD=--record` from a clean clone of `0c61e56` with an empty build folder on the current RTL. The clone was moved forward during the run to `8b98e0f`, each time before the stages that read the changed files. The first ECO stage ended at -3.8 ps at SS, at two clock-gate enables and two registers behind the classifier whose paths are SLVT throughout. The ECO stage of `8b98e0f` gives such endpoints a later clock through a buffer of their own, and `make signoff` was started again in the same build, which redid the ECO stage and everything after it. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, with setup +12.2 ps at SS and hold +3.2 ps at FF. Of the own checks, only the standard-cell power failed (13.60 mW against 13.0 mW), and this time `make signoff` failed on it.
+
 Closed in the current commit:
 
+- layout of the current RTL, in route-17: every sign-off check but the static drop passes;
 - the seven RTL faults named above, each with its test; with the seventh, a bank serves its insert queue at least once in every four cycles while its lane walks and its direct-release queue is full (`test=walk_inserts`, `test=spill_due`), and crowded paced traffic with leads up to 15 and 16 us is taken at 0.3725 a cycle (`make bench-crowded`);
 - the outline held within the specification's 60,500 um2 when the netlist grows;
-- port buffers placed at their pins: `make check-views` and `make cases-views` pass on route-15's views (worst model against block -1.1 ps at SS);
-- the `clk` skew at the registers: 52.9 ps at SS against 60 ps in route-15 (`make clock-report`), 51.3 ps in route-14, after 61.0 ps in route-13 and 72.2 ps in route-11;
+- port buffers placed at their pins: `make check-views` and `make cases-views` pass on route-17's views (worst model against block -0.9 ps at SS);
+- the `clk` skew at the registers: 49.3 ps at SS against 60 ps in route-17 (`make clock-report`), 52.9 ps in route-15, after 61.0 ps in route-13 and 72.2 ps in route-11;
 - the register files' write data repaired for hold with 6 ps more margin at global route, so that the ECO stage no longer crowds them;
 - the ECO stage: after DRT-1231 it removes the wires around the named cell and routes again, its whole route starts from a fresh global route, later passes repair what the route before left, and each of its three passes holds back the `clk` register groups that its extraction shows more than 50 ps ahead of the latest. Route-14's passes routed incrementally with no marker and no slew miss (worst 277 ps against 320 ps);
 - `make clock-rule`: after DRT-1231 it routes the nets around the named cell again and lists them ([runs/eco-2.rst](runs/eco-2.rst): route-9's final database then passed); route-14's database passed with no DRT-1231, 0 misses on 56 nets;
-- the hold buffer count: 2,423 against 2,500 in route-15 (`make hold-buffers`);
+- the hold buffer count: 2,289 against 2,500 in route-17 (`make hold-buffers`);
+- `make power-split` no longer pipes its script into `tee`, so its miss fails `make power-split` and `make signoff` (seen in route-17);
+- the order errors that `test=paced_limits` counted beyond both Throughput conditions: all were of the fifth case of the Interface chapter (section Order), which the model now applies, and `test=paced_crowded` now fails on an order error;
 - the Throughput paragraph of the Interface chapter now bounds the largest lead (12 us) and a lane's departures per slot (24), with the outcome beyond each and the latest release over every release, from `test=paced_limits` over eight seeds.
 
 Open:
 
-- the current RTL (`41fc511`) has not been laid out; its layout run, route-16, was started from a clean clone of `41fc511` and had not ended when this commit was made;
 - no layout of the current RTL is signed off, and none can be released while the drop is open, since a release allows no open item;
-- the static drop: `VDD` 3.53% (24.7 mV) and `VSS` 3.11% (21.7 mV) against 3% in route-15 with the supply at the M7 strap ends, listed in `signoff/pending` ([runs/grid-1.rst](runs/grid-1.rst));
-- the port register skew: 29.6 ps against 20 ps in route-15;
-- the standard-cell power: 13.01 mW against 13.0 mW in route-15 (`make power-split`), listed in `signoff/pending`; route-14 read 13.00 mW, and the 25 more cells of route-15's ECO stage took it over;
-- `make power-split` pipes its script into `tee`, so its own failure does not fail `make signoff` or `make power-split`; route-15's miss was read from the log;
+- the static drop: `VDD` 3.48% (24.4 mV) and `VSS` 3.13% (21.9 mV) against 3% in route-17 with the supply at the M7 strap ends, listed in `signoff/pending` ([runs/grid-1.rst](runs/grid-1.rst));
+- the port register skew: 26.1 ps against 20 ps in route-17;
+- the standard-cell power: 13.60 mW against 13.0 mW in route-17 (`make power-split`), listed in `signoff/pending`; route-15 read 13.01 mW on the RTL before the spill, which added logic to the list managers and registers and gates to the tree;
+- the `clk` skew over every clock pin in the sign-off rose from 70.0 ps in route-15 to 113.9 ps in route-17; it has no limit, and the cause was not traced;
 - the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them the model's looser order rule for descriptors that may be in level 1 and are due (it explains the 1,097 to 5,410 order errors a run that `test=paced_limits` counted beyond both Throughput conditions before the model applied the fifth order case), the short holds of the enqueue port on a full insert queue in that traffic, and these of the flow:
-  - the detailed router stops with DRT-1231 on a scan flop's SE pin when it routes a routed block again, in the ECO stage of route-6 to route-12 and in the clock-rule check on route-9, but not in route-13 or route-14; its cause in the router was not found, and both steps route the nets around the cell again;
-  - the ECO stage's first pass has routed the whole block again in route-7 to route-12 (not in route-13 or route-14), after DRT-1231 or after live markers of its incremental route at the new buffers, which costs about 35 minutes;
+  - the detailed router stops with DRT-1231 on a scan flop's SE pin when it routes a routed block again, in the ECO stage of route-6 to route-12 and in the clock-rule check on route-9, not in route-13 or route-14, and again in route-17 (on `u_list_manager0.held1_entry[37]_reg/SE`); its cause in the router was not found, and both steps route the nets around the cell again;
+  - the ECO stage's first pass has routed the whole block again in route-7 to route-12 and route-16 (not in route-13 to route-15 or route-17), after DRT-1231 or after live markers of its incremental route at the new buffers, which costs about 35 minutes; in route-16 its incremental route first spent about 35 minutes on 143 markers that did not fall, so that route now stops after 20 iterations;
   - the detailed router leaves M3 spacing markers between `VSS` and signal nets where a cell's pin lies under an M5 strap's via stack; the ECO stage moves those cells and routes again;
   - after the ECO stage has moved cells in a later round, its router can go on reporting markers at their former places; the stage holds each marker to the written database and fails only on live ones, listing the others;
   - the tree stage's own summary line is timed before its SDC is read with the tree built, so its port paths show misses of hundreds of picoseconds that are not there; the repair step's line is the stage's figure;
-  - detailed routing of the same inputs at the same thread count left no marker in route-6 and 1 in route-7, so that stage did not repeat exactly there; route-14 repeated route-13's detailed route and first two ECO passes exactly, and route-15, on a replaced machine, repeated route-14 to global route but not its ECO stage.
+  - detailed routing of the same inputs at the same thread count left no marker in route-6 and 1 in route-7, so that stage did not repeat exactly there; route-14 repeated route-13's detailed route and first two ECO passes exactly, route-15, on a replaced machine, repeated route-14 to global route but not its ECO stage, and route-17, on another replaced machine, repeated route-16 to global route but not its detailed route (4 markers against 1).
 
 ## Layout of the repository
 
