@@ -78,7 +78,7 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 
 Release 1.1 (`f6f2299`, route-5) is the signed-off release. The current commit is not signed off.
 
-The current RTL (`41fc511`) passes the sign-off's bench, coverage and mutants in `make function` on `1e503b6` (lines 99.8%, branches 99.2%, mutants 90% and 85%, all five groups passing), and in route-17's sign-off, whose gate-level runs and equivalence also passed. The RTL of `979d100` passed the same groups on copies with `STAGE_DEPTH` 16 and 24, whose bench keeps its own staging depth at 8 for the back-pressure checks, and `make bench-depth` runs the walk-rate, back-pressure, ENABLE, one-queue, walk-insert and spill runs at 16 and 24 with the depth given to the bench. `make ci` (`.ci/run`) passed on a clean clone of `58829b9` with an empty HOME at 8 threads, beside route-17's synthesis and placement.
+The current RTL (`41fc511`) passes the sign-off's bench, coverage and mutants in `make function` on `1e503b6` (lines 99.8%, branches 99.2%, mutants 90% and 85%, all five groups passing), and in route-17's sign-off, whose gate-level runs and equivalence also passed. The RTL of `979d100` passed the same groups on copies with `STAGE_DEPTH` 16 and 24, whose bench keeps its own staging depth at 8 for the back-pressure checks, and `make bench-depth` runs the walk-rate, back-pressure, ENABLE, one-queue, walk-insert and spill runs at 16 and 24 with the depth given to the bench. `make ci` (`.ci/run`) passed on clean clones of `58829b9` and `8b98e0f` with an empty HOME at 8 threads, and of `3ebafc1`, whose files differ from this commit's only in this sentence, at 6 threads.
 
 Route-14 ([runs/route-14.rst](runs/route-14.rst)) ran `make -j3 signoff NUM_CORES=8 RECORD=--record` at `b3cce52` in a clean clone with an empty build folder, in one start of 2 hours 30 minutes. It repeated route-13 exactly up to the end of the ECO stage's second pass: global route at -12.5 ps with no overflow, 1 marker after the detailed route, and 23 and 17 early `clk` register groups held back. The third pass held back 5 more, and each pass routed incrementally with no marker and no DRT-1231. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, and every one of the project's own checks passed with its bad input refused.
 
