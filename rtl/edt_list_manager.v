@@ -3,8 +3,7 @@ module edt_list_manager (
   input  wire         rst_n,
   input  wire [41:0]  wheel_slot,
   input  wire [8:0]   lane_lag,
-  input  wire         time_moving,
-  output reg          spill_open,
+  output reg          late_link,
   output wire         barrier_open,
   output reg  [41:0]  barrier_first,
   input  wire         slot_tick,
@@ -364,27 +363,23 @@ module edt_list_manager (
   wire lane_step_ok = engine_more[0] && lane_room && (!chain_closed || fifo_open);
 
   // An insert or link whose level-0 slot has ended is released directly.
-  // When the direct-release queue is full, such an insert spills into the
-  // list of the slot that W is in, and later ones follow it there until that
-  // slot has ended, so that none of them overtakes another. The lane takes
-  // the period of a spilled record as the previous one when its slot index is
-  // above that of the walk, so its slot must lie within 255 slots of W, and
-  // the lane must lag by fewer than 254 slots so that the index holds nothing
-  // of the previous period, and the lag is a cycle old, so nothing spills in
-  // a cycle in which W jumps. The time must move, or that slot would never
-  // end. A link waits for room instead, holding up only the cascade.
-  wire        lane_near = time_moving && (lane_lag < 9'd254) && !(slot_tick && !slot_tick_one);
-  wire        insert_near = (&insert_lead[41:8]) && (insert_lead[7:0] != 8'd0);
+  // When the direct-release queue is full, an insert whose slot is the one
+  // that ended last is linked into that slot instead (late link), since the
+  // lane's cursor never passes it before the lane has seen it. The lag is a
+  // cycle old, so it must stay below 254 slots and W must not have jumped, or
+  // the slot index could still hold a list of the period before. A link
+  // waits for room instead, holding up only the cascade.
+  wire        lane_near = (lane_lag < 9'd254) && !(slot_tick && !slot_tick_one);
   reg  [2:0]  barrier_left;
-  wire        direct_open = !spill_open && !barrier_open && direct_room;
-  wire        insert_current = insert_ended && !direct_open && insert_near && lane_near;
+  wire        direct_open = !barrier_open && direct_room;
+  wire        insert_late = insert_ended && !direct_open && (&insert_lead) && lane_near;
   wire        link_direct = !link_head_rem && link_ended;
 
   wire link_ok = (link_count != 4'd0) && (link_head_rem || (link_direct ? direct_open && free_room : !t0_block));
   wire cascade_step_ok = engine_more[1] && (({1'b0, link_count} + {1'b0, cascade_inflight}) < 5'd8);
   wire cascade_start_ok = cascade_request && !engine_active[1] && (cascade_remainder ? rem_valid : !t1_block);
 
-  wire insert_direct = insert_ended ? !insert_current : !record_here;
+  wire insert_direct = insert_ended ? !insert_late : !record_here;
   wire insert_ok = (insert_count != 3'd0) && (insert_direct ? (insert_ended ? direct_open : record_none && direct_room)
                                                            : record_here && !(head_level ? t1_block : t0_block));
 
@@ -485,9 +480,9 @@ module edt_list_manager (
     r_front <= 1'b0;
     if (do_insert) begin
       r_op <= OP_INSERT;
-      r_front <= head_front && !insert_current;
+      r_front <= head_front;
       r_level <= head_level;
-      r_slot <= insert_current ? wheel_slot[7:0] : insert_slot;
+      r_slot <= insert_slot;
       r_record <= new_record;
       r_handle <= head_handle;
       r_queue <= head_queue;
@@ -1120,42 +1115,31 @@ module edt_list_manager (
     end
   end
 
-  // Spilling goes on until the last slot that took a spilled record has
-  // ended, so that a later direct release or due descriptor waits for its
-  // walk. The direct releases queued when spilling began are older than
-  // every spilled record, and the lane lets them go ahead of the walk of the
-  // first slot that took one (the barrier).
-  wire        do_spill = do_insert && insert_current;
+  // The direct releases waiting at a late link are older than it, so the
+  // lane lets them go ahead of the walk of its slot (the barrier), and no
+  // ended insert goes direct until they have left.
+  wire        do_late = do_insert && insert_late;
   wire [2:0]  direct_next = direct_count + {2'd0, r_valid && r_direct} - {2'd0, direct_pop};
-  reg  [41:0] spill_last;
-  wire [41:0] spill_ahead = spill_last - wheel_slot;
 
   always @(posedge clk) begin
     if (!rst_n)
-      spill_open <= 1'b0;
-    else if (do_spill)
-      spill_open <= 1'b1;
-    else if (spill_ahead[41])
-      spill_open <= 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (do_spill)
-      spill_last <= wheel_slot;
+      late_link <= 1'b0;
+    else
+      late_link <= do_late;
   end
 
   always @(posedge clk) begin
     if (!rst_n)
       barrier_left <= 3'd0;
-    else if (do_spill && !barrier_open)
+    else if (do_late && !barrier_open)
       barrier_left <= direct_next;
     else if (direct_pop && barrier_open)
       barrier_left <= barrier_left - 3'd1;
   end
 
   always @(posedge clk) begin
-    if (do_spill && !barrier_open)
-      barrier_first <= wheel_slot;
+    if (do_late && !barrier_open)
+      barrier_first <= head_time[47:6];
   end
 
   assign barrier_open = (barrier_left != 3'd0);

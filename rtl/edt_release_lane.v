@@ -7,7 +7,7 @@ module edt_release_lane #(
   input  wire         active,
   input  wire         running,
 
-  input  wire [41:0]  wheel_slot,
+  input  wire [41:0]  ended_slot,
   input  wire         slot_tick,
   input  wire         slot_tick_one,
   input  wire [7:0]   ended_index,
@@ -42,7 +42,7 @@ module edt_release_lane #(
   input  wire [30:0]  direct_time,
   input  wire [1:0]   direct_status,
   output wire         direct_pop,
-  input  wire         spill_open,
+  input  wire         late_link,
   input  wire         barrier_open,
   input  wire [41:0]  barrier_first,
   input  wire [2:0]   insert_wait,
@@ -74,7 +74,7 @@ module edt_release_lane #(
 
   // search for the next ended slot
 
-  reg  [41:0] slot_delayed;
+  reg  [41:0] ended_delayed;
   reg         cursor_changed;
   reg         clean;
   reg         searching;
@@ -88,8 +88,8 @@ module edt_release_lane #(
   reg         pending;
   reg  [41:0] pending_slot;
   reg  [41:0] pending_next;
+  reg         pending_last;
   reg  [16:0] walk_period;
-  reg  [7:0]  walk_index;
 
   wire        search_valid;
   wire        search_found;
@@ -111,11 +111,11 @@ module edt_release_lane #(
   wire [7:0] search_offset = search_index - launch_start;
 
   always @(posedge clk) begin
-    slot_delayed <= wheel_slot;
+    ended_delayed <= ended_slot;
     if (launch) begin
       launch_start <= cursor[7:0];
       launch_limit <= lag;
-      launch_slot <= slot_delayed;
+      launch_slot <= ended_delayed;
       launch_cursor <= cursor;
     end
     if (search_valid) begin
@@ -125,10 +125,9 @@ module edt_release_lane #(
     if (acting && act_hit)
       pending_slot <= launch_cursor + {34'd0, act_offset};
     pending_next <= pending_slot + 42'd1;
-    if (walk_started) begin
+    pending_last <= (pending_slot == ended_slot);
+    if (walk_started)
       walk_period <= pending_slot[24:8];
-      walk_index <= pending_slot[7:0];
-    end
   end
 
   // a slot that ends while the lane is clean is checked on its own; an
@@ -141,16 +140,20 @@ module edt_release_lane #(
 
   // slots that end during a search are checked the same way, so that a
   // miss leaves the lane clean even when W moves a slot every few cycles
+  // (swept). An insert that finds its slot ended may be linked into the slot
+  // that ended last (late link), whose map bit shows a cycle after the late
+  // link, so a search that sampled the map before then must not leave the
+  // lane clean. Its hit cannot lie beyond that slot.
   reg  swept;
-  wire swept_now = swept && !tick_bad;
+  wire swept_now = swept && !tick_bad && !late_link;
   wire miss_clean = act_miss && swept_now;
 
   always @(posedge clk) begin
     if (!rst_n)
       swept <= 1'b0;
     else if (launch)
-      swept <= !tick_bad;
-    else if (tick_bad)
+      swept <= !tick_bad && !late_link;
+    else if (tick_bad || late_link)
       swept <= 1'b0;
   end
 
@@ -171,7 +174,7 @@ module edt_release_lane #(
         pending <= 1'b1;
       else if (walk_started)
         pending <= 1'b0;
-      if (!running || tick_dirty)
+      if (!running || tick_dirty || late_link)
         clean <= 1'b0;
       else if (miss_clean)
         clean <= 1'b1;
@@ -179,14 +182,18 @@ module edt_release_lane #(
     end
   end
 
-  assign cursor_step = tick_clear;
+  // The cursor never passes the slot that ended last, so that a late link
+  // into it is found by a later search. The compare with that slot is a
+  // cycle old, which errs towards the lower cursor.
+  assign cursor_step = tick_clear && !late_link;
   assign cursor_load = act_miss || walk_started;
-  assign cursor_value = walk_started ? pending_next : miss_clean ? wheel_slot : launch_slot;
-  // The direct releases held back by the barrier are older than every
-  // spilled record, so once the next slot to walk is the barrier slot or a
-  // later one, they leave before that walk starts. The comparison is
-  // registered, and a walk is requested only from the second cycle of
-  // pending, when it has seen the slot.
+  assign cursor_value = walk_started ? (pending_last ? pending_slot : pending_next) : miss_clean ? ended_slot : launch_slot;
+
+  // The direct releases held back by the barrier are older than every late
+  // link, so once the next slot to walk is the barrier slot or a later one,
+  // they leave before that walk starts. The comparison is registered, so
+  // while the barrier is open a walk is requested only from the second cycle
+  // of pending and of the barrier.
   reg         pending_seen;
   reg         barrier_armed;
   reg         barrier_reached;
@@ -206,9 +213,10 @@ module edt_release_lane #(
     barrier_reached <= !barrier_gap[41];
   end
 
-  wire at_barrier = barrier_open && barrier_armed && barrier_reached && pending && pending_seen && !walk_busy;
+  wire barrier_known = barrier_armed && pending_seen;
+  wire at_barrier = barrier_open && barrier_known && barrier_reached && pending && !walk_busy;
 
-  assign walk_request = pending && pending_seen && !(at_barrier && direct_valid);
+  assign walk_request = pending && !(barrier_open && (!barrier_known || (at_barrier && direct_valid)));
   assign walk_slot = pending_slot[7:0];
 
   wire walk_idle = clean && !pending && !walk_busy;
@@ -272,10 +280,10 @@ module edt_release_lane #(
   wire [1:0]  head_status = due_head[76:75];
   assign due_room = (due_count != 4'd8);
 
-  // due work waits until no ended slot is left to walk, no insert classified
-  // ahead of it can still be released directly, and no spilled insert waits
-  // in a slot that has not ended
-  wire due_idle = walk_idle && due_through[due_read] && !insert_leaving && !spill_open;
+  // due work waits until no ended slot is left to walk and no insert
+  // classified ahead of it can still be released directly; a late link
+  // makes the lane unclean a cycle after its grant
+  wire due_idle = walk_idle && due_through[due_read] && !insert_leaving && !late_link;
 
   // stage 1: pick walk record, direct release or due work; order-check read
 
@@ -301,10 +309,6 @@ module edt_release_lane #(
   assign direct_pop = take_direct;
   assign due_pop = take_due;
 
-  // a record whose slot ended before its bank took it sits in a later slot's
-  // list, at most 255 slots on, so a higher slot index is the period before
-  wire [16:0] walk_record_period = walk_period - {16'd0, (walk_fine[13:6] > walk_index)};
-
   wire        s1_valid = walk_valid || take_direct || take_due;
   reg  [9:0]  s1_queue;
   reg  [19:0] s1_handle;
@@ -317,7 +321,7 @@ module edt_release_lane #(
       s1_queue = walk_queue;
       s1_handle = walk_handle;
       s1_length = walk_length;
-      s1_time = {walk_record_period, walk_fine};
+      s1_time = {walk_period, walk_fine};
       s1_status = 2'd0;
     end else if (take_direct) begin
       s1_queue = direct_queue;

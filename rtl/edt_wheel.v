@@ -235,6 +235,7 @@ module edt_wheel #(
   wire         running;
   wire [47:0]  wheel_time;
   wire [41:0]  wheel_slot;
+  wire [41:0]  ended_slot;
   wire         slot_tick;
   wire         slot_tick_one;
   wire [7:0]   ended_index;
@@ -276,6 +277,7 @@ module edt_wheel #(
     .running       (running),
     .wheel_time    (wheel_time),
     .wheel_slot    (wheel_slot),
+    .ended_slot    (ended_slot),
     .slot_tick     (slot_tick),
     .slot_tick_one (slot_tick_one),
     .ended_index   (ended_index),
@@ -459,7 +461,7 @@ module edt_wheel #(
   wire [30:0]  direct_time0;
   wire [1:0]   direct_status0;
   wire         direct_pop0;
-  wire         spill_open0;
+  wire         late_link0;
   wire         barrier_open0;
   wire [41:0]  barrier_first0;
   wire         check_valid0;
@@ -468,16 +470,12 @@ module edt_wheel #(
   wire         check_flag0;
   wire         init_done0;
 
-  // W moves by at least 1 ns a cycle, so the current slot always ends
-  wire time_moving = (cfg_incr_ns != 8'd0);
-
   edt_list_manager u_list_manager0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .wheel_slot        (wheel_slot),
     .lane_lag          (lag0),
-    .time_moving       (time_moving),
-    .spill_open        (spill_open0),
+    .late_link         (late_link0),
     .barrier_open      (barrier_open0),
     .barrier_first     (barrier_first0),
     .slot_tick         (slot_tick),
@@ -559,7 +557,7 @@ module edt_wheel #(
     .scan_en        (scan_en),
     .active         (active),
     .running        (running),
-    .wheel_slot     (wheel_slot),
+    .ended_slot     (ended_slot),
     .slot_tick      (slot_tick),
     .slot_tick_one  (slot_tick_one),
     .ended_index    (ended_index),
@@ -592,7 +590,7 @@ module edt_wheel #(
     .direct_time    (direct_time0),
     .direct_status  (direct_status0),
     .direct_pop     (direct_pop0),
-    .spill_open     (spill_open0),
+    .late_link      (late_link0),
     .barrier_open   (barrier_open0),
     .barrier_first  (barrier_first0),
     .insert_wait    (insert_wait0),
@@ -667,7 +665,7 @@ module edt_wheel #(
   wire [30:0]  direct_time1;
   wire [1:0]   direct_status1;
   wire         direct_pop1;
-  wire         spill_open1;
+  wire         late_link1;
   wire         barrier_open1;
   wire [41:0]  barrier_first1;
   wire         check_valid1;
@@ -681,8 +679,7 @@ module edt_wheel #(
     .rst_n             (core_rst_n),
     .wheel_slot        (wheel_slot),
     .lane_lag          (lag1),
-    .time_moving       (time_moving),
-    .spill_open        (spill_open1),
+    .late_link         (late_link1),
     .barrier_open      (barrier_open1),
     .barrier_first     (barrier_first1),
     .slot_tick         (slot_tick),
@@ -764,7 +761,7 @@ module edt_wheel #(
     .scan_en        (scan_en),
     .active         (active),
     .running        (running),
-    .wheel_slot     (wheel_slot),
+    .ended_slot     (ended_slot),
     .slot_tick      (slot_tick),
     .slot_tick_one  (slot_tick_one),
     .ended_index    (ended_index),
@@ -797,7 +794,7 @@ module edt_wheel #(
     .direct_time    (direct_time1),
     .direct_status  (direct_status1),
     .direct_pop     (direct_pop1),
-    .spill_open     (spill_open1),
+    .late_link      (late_link1),
     .barrier_open   (barrier_open1),
     .barrier_first  (barrier_first1),
     .insert_wait    (insert_wait1),

@@ -7,6 +7,7 @@ module edt_wheel_state (
   output wire         running,
   output reg  [47:0]  wheel_time,
   output reg  [41:0]  wheel_slot,
+  output reg  [41:0]  ended_slot,
   output wire         slot_tick,
   output wire         slot_tick_one,
   output wire [7:0]   ended_index,
@@ -68,9 +69,11 @@ module edt_wheel_state (
     if (!rst_n) begin
       wheel_time <= 48'd0;
       wheel_slot <= 42'd0;
+      ended_slot <= {42{1'b1}};
     end else if (!settle[0] || !ahead[47]) begin
       wheel_time <= now_ns[47:0];
       wheel_slot <= now_slot;
+      ended_slot <= now_slot - 42'd1;
     end
   end
 
@@ -117,12 +120,12 @@ module edt_wheel_state (
     end
   end
 
-  // level-0 cursors follow the wheel until the time is loaded
+  // level-0 cursors follow the last ended slot until the time is loaded
   always @(posedge clk) begin
     if (!rst_n) begin
       cursor0 <= 42'd0;
     end else if (!running) begin
-      cursor0 <= wheel_slot;
+      cursor0 <= ended_slot;
     end else if (cursor0_load) begin
       cursor0 <= cursor0_value;
     end else if (cursor0_step) begin
@@ -134,7 +137,7 @@ module edt_wheel_state (
     if (!rst_n) begin
       cursor1 <= 42'd0;
     end else if (!running) begin
-      cursor1 <= wheel_slot;
+      cursor1 <= ended_slot;
     end else if (cursor1_load) begin
       cursor1 <= cursor1_value;
     end else if (cursor1_step) begin
