@@ -392,9 +392,9 @@ xcheck:
 bench-depth:
 	scripts/bench_depth.sh 16 24
 
-# crowded paced traffic beyond the bank's records, too long for the sign-off's bench
+# paced traffic runs too long for the sign-off's bench
 bench-crowded:
-	BENCH_DEPTH_TESTS=paced_crowded BENCH_DEPTH_SEEDS="1 2" BENCH_DEPTH_OUT=build/bench_crowded scripts/bench_depth.sh 8
+	BENCH_DEPTH_TESTS="paced_crowded late_bound" BENCH_DEPTH_SEEDS="1 2" BENCH_DEPTH_OUT=build/bench_crowded scripts/bench_depth.sh 8
 
 # Sign-off: the whole run on the routed block, and the project's own checks on the
 # final database and GDS. RECORD=--record writes the run's figures to runs/signoff.csv.

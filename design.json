@@ -71,9 +71,9 @@
     "plusargs": [
       "+test=workload",
       "+test=due_latency,reach,due_during_inserts",
-      "+test=cascade,backpressure,walk_rate,walk_inserts,spill_due",
+      "+test=cascade,backpressure,walk_rate,walk_inserts,late_due",
       "+test=overflow,parity,full_reject_counts",
-      "+test=order,steps",
+      "+test=order,steps,late_step,late_order",
       "+test=registers,core_reset,resets,disable_offers",
       "+test=empty_slot_cascade",
       "+test=stale_level1_slot,level0_after_level1",

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 out=${BENCH_DEPTH_OUT:-build/bench_depth}
 depths=("$@")
 [ ${#depths[@]} -gt 0 ] || depths=(16 24)
-read -r -a tests <<< "${BENCH_DEPTH_TESTS:-walk_rate backpressure disable_offers paced_one_queue walk_inserts spill_due}"
+read -r -a tests <<< "${BENCH_DEPTH_TESTS:-walk_rate backpressure disable_offers paced_one_queue walk_inserts late_due}"
 read -r -a seeds <<< "${BENCH_DEPTH_SEEDS:-1}"
 
 command -v verilator >/dev/null || { echo "BENCH_DEPTH FAIL: verilator not found"; exit 1; }

@@ -1076,7 +1076,7 @@ module edt_wheel_tb;
         "due_during_inserts":  seq.test_due_during_inserts();
         "walk_rate":           seq.test_walk_rate();
         "walk_inserts":        seq.test_walk_inserts();
-        "spill_due":           seq.test_spill_due();
+        "late_due":            seq.test_late_due();
         "disable_offers":      seq.test_disable_offers();
         "full_reject_counts":  seq.test_full_reject_counts();
         "level0_after_level1": seq.test_level0_after_level1();
@@ -1084,6 +1084,9 @@ module edt_wheel_tb;
         "one_bank_rate":       seq.test_one_bank_rate();
         "paced_limits":        seq.test_paced_limits();
         "paced_crowded":       seq.test_paced_crowded();
+        "late_step":           seq.test_late_step();
+        "late_order":          seq.test_late_order();
+        "late_bound":          seq.test_late_bound();
         default: m.error($sformatf("unknown test %s", test_name));
       endcase
       seq.end_test(errors_before, enq_before, released_before, ahb_before, cycle_before);

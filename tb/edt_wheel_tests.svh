@@ -2157,11 +2157,11 @@
   endtask
 
   // An insert whose slot ends before its bank takes it, while the direct-release queue
-  // is full behind a walk, joins W's slot. A due descriptor of its queue enqueued six
+  // is full behind a walk, is linked into its own slot. A due descriptor of its queue enqueued six
   // cycles later, just before the walk ends, must not leave ahead of it. How many
   // slot-end inserts fill the queue depends on how many are classified due instead, so
   // five walks fill it with 4 to 8 of them.
-  task test_spill_due();
+  task test_late_due();
     longint unsigned t0, st, w;
     bit [9:0] queue, other;
     int fills, left, sent_pair;
@@ -2221,13 +2221,342 @@
           push(s);
           sent_pair = 1;
           if (verbose)
-            $display("spill_due: round %0d, pair sent at cycle %0d with %0d records of the walk left", round, m.cyc, left);
+            $display("late_due: round %0d, pair sent at cycle %0d with %0d records of the walk left", round, m.cyc, left);
         end
       end
       if (fills < 4 + round || !sent_pair)
         m.error($sformatf("bench: round %0d, %0d of %0d fills and %0d pairs sent during the walk", round, fills, 4 + round, sent_pair));
       wait_drain();
     end
+  endtask
+
+  // Slot-end inserts of one bank-1 queue arrive while lane 1 walks a slot of 40 records,
+  // so that the last ones find their slot ended with the direct-release queue full, and
+  // a backward coarse step then holds W in the next slot, where a descriptor of that
+  // queue waits. Due descriptors that follow must still leave at once: those of bank 1
+  // within 6 cycles of their handshake, and those of bank 0 taken at once.
+  task test_late_step();
+    longint unsigned t0, st, w;
+    bit [9:0] walk_queue, queue, due_queue, other[2];
+    longint ended_at;
+    int reached, held, left;
+    bit full, walking, before_end;
+    stim_t s;
+    watchdog_ns = 400_000;
+    t0 = 64'd31_007 * PERIOD_NS + 20 * SLOT_NS + 5;
+    setup(1, INCR_FRAC_805, 20_000, 32'hFFFF_FFFF, 128, t0);
+    reached = 0;
+
+    // eight rounds, the slot-end inserts starting 28 to 35 ns into their slot
+    for (int round = 0; round < 8; round++) begin
+      walk_queue = queue_on(1);
+      do queue = queue_on(1); while (queue == walk_queue);
+      do due_queue = queue_on(1); while (due_queue == walk_queue || due_queue == queue);
+      other[0] = queue_on(0);
+      other[1] = other[0] ^ 10'h3;
+
+      // the walk, and one of the queue in the next slot
+      st = slot_start(m.now_ns()) + 24 * SLOT_NS;
+      for (int i = 0; i < 40; i++) begin
+        s = mk(walk_queue, st - SLOT_NS + urand(0, 63));
+        s.status_ok = 4'b0011;
+        push(s);
+      end
+      s = mk(queue, st + SLOT_NS + 15);
+      s.status_ok = 4'b0011;
+      push(s);
+      wait_sent();
+
+      // slot-end inserts, each offered as soon as the last is taken
+      wait_until_w(st + 28 + round);
+      for (int i = 0; i < 17; i++) begin
+        s = mk(queue, slot_last(st));
+        s.status_ok = 4'b0011;
+        push(s);
+      end
+
+      // The block's W reaches the slot's last ns a cycle after the bench's estimate, and
+      // enq_ready shows the full insert queue a cycle late, so enq_ready low two cycles
+      // after the estimate gets there means four inserts were queued as the slot ended.
+      // More records of the walk not yet offered than the staging buffer holds show that
+      // the lane was still walking.
+      ended_at = -1;
+      full = 0;
+      walking = 0;
+      left = 0;
+      for (int k = 0; k < 200; k++) begin
+        @(posedge clk);
+        #0.1;
+        w = 64'((m.main_base - m.incr96()) >> 32);
+        if (ended_at < 0 && w >= slot_last(st))
+          ended_at = m.cyc;
+        if (ended_at >= 0 && m.cyc == ended_at + 2) begin
+          full = !enq_ready;
+          left = m.slot_count[1].exists(longint'(st >> 6) - 1) ? m.slot_count[1][longint'(st >> 6) - 1] : 0;
+          walking = left > stage_depth;
+          break;
+        end
+      end
+      wait_sent();
+
+      // the step back, which must cross before the next slot ends
+      wait_until_w(st + SLOT_NS + 16);
+      ts_step(2'd3);
+      cycles(SETTLE_CYCLES + 2);
+      before_end = m.whi < slot_last(st + SLOT_NS);
+      if (full && walking && before_end)
+        reached++;
+      if (verbose)
+        $display("late_step: round %0d, insert queue full %0b, %0d records of the walk left, step before the slot's end %0b",
+                 round, full, left, before_end);
+      cycles(300);
+
+      // due descriptors, 300 ns behind W
+      w = m.wlo;
+      s = mk(other[0], w - 300);
+      s.status_ok = 4'b0011;
+      // 24 rather than 6 cycles for bank 0: the point is that the other bank is not
+      // stopped with bank 1, and its own latency is for test=due_latency
+      s.max_latency = 24;
+      push(s);
+      wait_sent();
+      cycles(6);
+      for (int i = 0; i < 10; i++) begin
+        s = mk(due_queue, w - 300);
+        s.status_ok = 4'b0011;
+        s.max_latency = 6;
+        push(s);
+      end
+      s = mk(other[1], w - 300);
+      s.status_ok = 4'b0011;
+      s.max_latency = 24;
+      push(s);
+      held = 0;
+      for (int k = 0; k < 100 && !port_frees(); k++) begin
+        @(posedge clk);
+        #0.1;
+        if (enq_valid && !enq_ready && lane_of(enq_queue) == 0)
+          held++;
+      end
+      if (!port_frees())
+        m.error($sformatf("round %0d: %0d of the 11 due descriptors after the first not taken in 100 cycles, enq_ready %0b",
+                          round, stim.size() + enq_valid, enq_ready));
+      if (held > 0)
+        m.error($sformatf("round %0d: a due descriptor of bank 0 waited %0d cycles at the port", round, held));
+
+      // W holds until the local time passes it again, about 16,000 cycles
+      wait_until_w(slot_last(st + SLOT_NS) + 1, 20_000);
+      wait_drain();
+    end
+
+    $display("FIGURE late_step_rounds_reached %0d", reached);
+    if (reached == 0)
+      m.error("bench: in no round were four slot-end inserts queued as their slot ended during the walk, with the step before the next slot ended");
+  endtask
+
+  // Lane 0 walks a slot of 38 records while inserts to a slot further on keep its bank
+  // busy, and five descriptors of queue Q at the last ns of slot S follow them, so that
+  // the later ones find S ended. A, of Q in S+1 and enqueued first, must leave after all
+  // five, none of them flagged, whenever the lane caught up 12 cycles or more before
+  // S+1 ended.
+  task test_late_order();
+    longint unsigned t0, st;
+    bit [9:0] walk_queue, queue, ahead_queue;
+    bit [31:0] due_before, due_after;
+    longint walk_done, slot_over;
+    int caught_up, reached, slot_end_seen;
+    bit a_seen;
+    edt_desc d;
+    stim_t s;
+    watchdog_ns = 200_000;
+    t0 = 64'd27_191 * PERIOD_NS + 30 * SLOT_NS + 11;
+    setup(1, INCR_FRAC_805, 1000, 32'hFFFF_FFFF, 128, t0);
+    caught_up = 0;
+    reached = 0;
+
+    // twelve rounds, the inserts further on starting 32 to 43 ns into S
+    for (int round = 0; round < 12; round++) begin
+      walk_queue = queue_on(0);
+      do queue = queue_on(0); while (queue == walk_queue);
+      do ahead_queue = queue_on(0); while (ahead_queue == walk_queue || ahead_queue == queue);
+
+      // the walk, and A
+      st = slot_start(m.now_ns()) + 24 * SLOT_NS;
+      for (int i = 0; i < 38; i++) begin
+        s = mk(walk_queue, st - SLOT_NS + urand(0, 63));
+        s.status_ok = 4'b0011;
+        push(s);
+      end
+      s = mk(queue, st + SLOT_NS + 19);
+      s.status_ok = 4'b0011;
+      push(s);
+      wait_sent();
+      rd(A_COUNTERS + 4 * C_ENQ_DUE, due_before);
+
+      // eight inserts three slots on, one a cycle, then five at the last ns of S
+      wait_until_w(st + 32 + round);
+      for (int i = 0; i < 8; i++) begin
+        s = mk(ahead_queue, st + 3 * SLOT_NS + urand(0, 63));
+        s.status_ok = 4'b0011;
+        push(s);
+      end
+      for (int i = 0; i < 5; i++) begin
+        s = mk(queue, slot_last(st));
+        s.status_ok = 4'b0011;
+        push(s);
+      end
+      taken_log.delete();
+      log_taken = 1;
+
+      // the walk is over once every record of S-1 has been offered
+      walk_done = -1;
+      slot_over = -1;
+      for (int k = 0; k < 400 && slot_over < 0; k++) begin
+        @(posedge clk);
+        #0.1;
+        if (walk_done < 0 && !m.slot_count[0].exists(longint'(st >> 6) - 1))
+          walk_done = m.cyc;
+        if (m.whi >= slot_last(st + SLOT_NS))
+          slot_over = m.cyc;
+      end
+      wait_drain();
+      log_taken = 0;
+      rd(A_COUNTERS + 4 * C_ENQ_DUE, due_after);
+
+      // A after every slot-end descriptor of its queue, each with status 0. A spill needs
+      // four inserts that find S ended, so a round counts as reaching the case only with
+      // at most one of the five classified due.
+      if (walk_done >= 0 && slot_over - walk_done >= 12) begin
+        caught_up++;
+        if (due_after - due_before <= 1)
+          reached++;
+        a_seen = 0;
+        slot_end_seen = 0;
+        foreach (taken_log[i]) begin
+          d = taken_log[i];
+          if (d.queue != queue)
+            continue;
+          if (d.tdep == slot_last(st)) begin
+            slot_end_seen++;
+            if (a_seen)
+              m.error($sformatf("round %0d: queue %0d: handle %0d (time %0d) left after A (time %0d), enqueued before it, with the walk of S-1 over %0d cycles before A's slot can have ended",
+                                round, queue, d.handle, d.tdep, st + SLOT_NS + 19, slot_over - walk_done));
+            else if (d.status != 0)
+              m.error($sformatf("round %0d: queue %0d: handle %0d (time %0d) left ahead of A with status %0d",
+                                round, queue, d.handle, d.tdep, d.status));
+          end else
+            a_seen = 1;
+        end
+        if (slot_end_seen != 5)
+          m.error($sformatf("bench: round %0d, %0d of 5 slot-end descriptors in the taken log", round, slot_end_seen));
+      end
+      if (verbose)
+        $display("late_order: round %0d, %0d of the five classified due, walk over %0d cycles before S+1 can have ended",
+                 round, due_after - due_before, (walk_done >= 0) ? slot_over - walk_done : -1);
+    end
+
+    $display("FIGURE late_order_rounds_caught_up %0d", caught_up);
+    $display("FIGURE late_order_rounds_reached %0d", reached);
+    if (reached == 0)
+      m.error("bench: in no round did the lane catch up 12 cycles before S+1 ended with four or more of the five slot-end descriptors classified as inserts");
+  endtask
+
+  // The traffic of test=paced_limits with leads up to 12 us and at most 24 departures a
+  // slot, evenly for 60,000 cycles and then crowded towards the end of each period for
+  // 38,000, on a block reset in between. Every release with status 0 or 1 must leave
+  // within 140 ns of its departure time, measured from W at the handshake as
+  // test=paced_limits measures its latest release.
+  function void check_bound(int crowd, ref longint late_most);
+    edt_desc d;
+    longint late;
+    while (taken_log.size() > 0) begin
+      d = taken_log.pop_front();
+      if (d.status > 1)
+        continue;
+      late = longint'(m.wlo) - longint'(d.tdep);
+      if (late > late_most)
+        late_most = late;
+      if (late > 140)
+        m.error($sformatf("crowd %0d: handle %0d queue %0d time %0d released %0d ns after its departure time, at most 140",
+                          crowd, d.handle, d.queue, d.tdep, late));
+    end
+  endfunction
+
+  task bound_offers(input int crowd, input int length, output longint late_most);
+    longint made, sent;
+    longint unsigned w, tdep;
+    int received[longint];
+    int tries;
+    bit [9:0] queue;
+    stim_t s;
+    queue = any_queue();
+    sent = 0;
+    late_most = 0;
+    taken_log.delete();
+    log_taken = 1;
+
+    // offers on their own schedule, held until taken, as in test=paced_limits
+    for (int k = 0; k < length; k++) begin
+      @(posedge clk);
+      #0.1;
+      made = (longint'(k) * 3725) / 10_000 + 1;
+      check_bound(crowd, late_most);
+      if (sent < made && port_frees()) begin
+        w = m.now_ns();
+        tdep = w + limits_lead(w, 12_000, crowd);
+        tries = 0;
+        while (received.exists(tdep >> 6) && received[tdep >> 6] >= 24 && tries < 100_000) begin
+          tdep = w + urand(1, 12_000);
+          tries++;
+        end
+        if (tries == 100_000) begin
+          m.error($sformatf("bench: no slot within 12,000 ns of W below 24 departures, offers stopped at cycle %0d", k));
+          break;
+        end
+        if (!received.exists(tdep >> 6))
+          received[tdep >> 6] = 0;
+        received[tdep >> 6]++;
+        s = mk(queue, tdep);
+        s.status_ok = 4'b0011;
+        push(s);
+        sent++;
+      end
+    end
+
+    // drain
+    wait_sent();
+    for (int k = 0; k < 50_000 && m.outstanding_count > 0; k++) begin
+      @(posedge clk);
+      #0.1;
+      check_bound(crowd, late_most);
+    end
+    wait_drain();
+    log_taken = 0;
+  endtask
+
+  task test_late_bound();
+    longint unsigned t0;
+    longint late_most[2];
+    watchdog_ns = 250_000;
+    t0 = 64'd52_117 * PERIOD_NS - 30 * SLOT_NS + 9;
+
+    // Most streams of this traffic keep every release a cycle or more inside the bound,
+    // so the test draws the stream of +seed=6 whatever the run's seed, whose crowded part
+    // brings a release closest to it, 37,606 cycles in.
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'd6 * 64'h2545_F491_4F6C_DD1D);
+    for (int i = 0; i < 8; i++)
+      void'(rnd());
+
+    for (int crowd = 0; crowd < 2; crowd++) begin
+      if (crowd > 0)
+        restart();
+      setup(1, INCR_FRAC_805, 1000, 32'hFFFF_FFFF, 128, t0);
+      wait_until_w(period_start(m.now_ns()) + PERIOD_NS + 20 * SLOT_NS);
+      bound_offers(crowd, (crowd > 0) ? 38_000 : 60_000, late_most[crowd]);
+    end
+
+    $display("FIGURE late_bound_latest_release_ns %0d", late_most[0]);
+    $display("FIGURE late_bound_crowded_latest_release_ns %0d", late_most[1]);
   endtask
 
   // Both lanes hold due descriptors in their due queues and staging buffers, with one
@@ -2611,11 +2940,12 @@
   task test_paced_limits();
     longint unsigned t0, w, tdep;
     longint accepted_before, full_before, made, sent, waiting, first_over, held_most, late_most;
-    int slot_cap, lead, crowd, slot_most, slots_at_most, tries;
+    longint start_cycle, last_taken;
+    int slot_cap, lead, crowd, slot_most, slots_at_most, tries, hold_most;
     int received[longint];
     bit [31:0] due[2], level0[2], level1[2];
     bit [9:0] queue;
-    real rate;
+    real rate, rate_drained;
     stim_t s;
 
     // run parameters
@@ -2644,20 +2974,31 @@
     sent = 0;
     first_over = -1;
     held_most = 0;
+    hold_most = 0;
     slot_most = 0;
     late_most = 0;
+    start_cycle = m.cyc;
+    rate = 0.0;
     taken_log.delete();
     log_taken = 1;
-    for (int k = 0; k < 60_000; k++) begin
+
+    // after the 60,000 cycles the offers made but not yet taken go on, so
+    // that the rate over the run and its drain counts every offer
+    for (int k = 0; k < 60_000 || (sent < made && k < 120_000); k++) begin
       @(posedge clk);
       #0.1;
-      made = (longint'(k) * 3725) / 10_000 + 1;
+      if (k < 60_000)
+        made = (longint'(k) * 3725) / 10_000 + 1;
       waiting = made - (enq_count - accepted_before);
       if (waiting > 8 && first_over < 0)
         first_over = k;
+      if (waiting > 0 && enq_stall_run > hold_most)
+        hold_most = enq_stall_run;
       if (m.outstanding_count > held_most)
         held_most = m.outstanding_count;
       note_releases(late_most);
+      if (k == 60_000)
+        rate = real'(enq_count - accepted_before) / 60_000.0;
       if (sent < made && port_frees()) begin
         w = m.now_ns();
         tdep = w + limits_lead(w, lead, crowd);
@@ -2684,10 +3025,17 @@
       end
     end
     @(posedge clk);
-    rate = real'(enq_count - accepted_before) / 60_000.0;
+    if (sent < made)
+      m.error($sformatf("%0d of %0d offers not made within 120,000 cycles", made - sent, made));
+    if (m.cyc - start_cycle <= 60_001)
+      rate = real'(enq_count - accepted_before) / 60_000.0;
 
     // drain
     wait_sent();
+    last_taken = m.cyc - start_cycle;
+    if (last_taken < 60_000)
+      last_taken = 60_000;
+    rate_drained = real'(made) / real'(last_taken);
     for (int k = 0; k < 50_000 && m.outstanding_count > m.lost_count(); k++) begin
       @(posedge clk);
       #0.1;
@@ -2706,6 +3054,8 @@
     rd(A_COUNTERS + 4 * C_ENQ_LEVEL1, level1[1]);
 
     $display("FIGURE paced_limits_accepted_per_cycle %0.4f", rate);
+    $display("FIGURE paced_limits_accepted_per_cycle_with_drain %0.4f", rate_drained);
+    $display("FIGURE paced_limits_longest_hold %0d", hold_most);
     $display("FIGURE paced_limits_first_over_8_waiting %0d", first_over);
     $display("FIGURE paced_limits_full_rejects %0d", m.cnt_lo[C_REJECT_FULL] - full_before);
     $display("FIGURE paced_limits_most_in_one_slot %0d", slot_most);
