@@ -5,7 +5,7 @@ The plan was reviewed before design work against the NIC hand-off requirements, 
 
 Findings R14 to R19 come from a second review of the plan, made once the RTL stood. Each case was worked through the RTL cycle by cycle. Where the RTL already handled it, the fix column says so, and the specification now states the rule.
 
-Finding R20 comes from runs of the RTL against the Interface chapter's throughput rule, after the layout runs up to route-15. Its first fix (commit ``fc7e78b``) was reviewed by working the spill, the barrier and the period of a spilled record through the RTL cycle by cycle. That review found a due descriptor leaving ahead of a spilled insert of its queue and three lesser faults, which commit ``41fc511`` mends. The mended RTL was not reviewed again. It was laid out in run route-17, whose sign-off passed every check but the static drop.
+Finding R20 comes from runs of the RTL against the Interface chapter's throughput rule, after the layout runs up to route-15. Its first fix (commits ``fc7e78b`` and ``41fc511``) put an ended insert into the list of W's slot. After a backward step that held the bank's due path, and with it the enqueue port, for as long as the step, gave up departure order and cost a cycle at every slot. The fix now in the RTL (commit ``14ee0a7``) links such an insert into its own slot instead. Its cases at the search, the tick check, the walk start and the barrier were worked through the RTL cycle by cycle, and no other review of it was made.
 
 Every covering run in the last column passed in the whole sign-off run of the routed block (run route-1), on the RTL and on the final netlist, except where the column gives a figure. ``test=crossing_reset_race`` checks the outcome at the ports only, since zero-delay simulation cannot show two flops of one synchronizer taking a reset on different edges; the sign-off ``crossings`` check, which passed, checks that every crossing has its synchronizer and reset structure.
 
@@ -116,5 +116,5 @@ Every covering run in the last column passed in the whole sign-off run of the ro
    * - R20 direct-release room stopped inserts
      - Every insert and cascade link waited for room in the bank's four-entry direct-release queue, which the lane empties only with no ended slot left to walk. With the lane walking a slot of 1,500 records and one enqueue every five cycles to that bank, descriptors at the last ns of W's slot found their slot ended, filled the queue, and ``enq_ready`` stayed low for 1,084 to 1,280 cycles. Crowded paced traffic of one queue with leads up to 15 and 16 us was taken at 0.349 to 0.358 a cycle, against 0.3725 offered.
      - serious
-     - Only a direct release needs that room. An insert whose slot has ended spills into the list of W's slot while the queue is full, later ones follow it until that slot has ended, and the releases already waiting go ahead of the first spilled slot's walk. A link into an ended slot still waits, holding up only the cascade.
-     - ``test=walk_inserts``, ``test=spill_due``, ``test=paced_crowded`` (``make bench-crowded``)
+     - Only a direct release needs that room. An insert whose slot has ended and is the one that ended last is linked into that slot while the queue is full, since the lane's cursor never passes it, and the releases already waiting go ahead of that slot's walk. A link into an ended slot still waits, holding up only the cascade.
+     - ``test=walk_inserts``, ``test=late_due``, ``test=late_step``, ``test=late_order``, ``test=late_bound``, ``test=paced_crowded`` (``make bench-crowded``)

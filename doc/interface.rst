@@ -191,7 +191,7 @@ The queue decides the bank and the lane: the bank is the XOR of the ten queue bi
      - ``enq_time`` is not ahead of W, modulo 2^48 (see Local time and wheel time)
      - at once, on its lane
    * - level 0
-     - its 64 ns slot (``enq_time[47:6]``) is fewer than 256 slots after the bank's oldest level-0 slot not yet walked, modulo 2^42, not all of those 256 slots have ended, and the level-1 slot of its period in that bank is empty, has no level-1 insert still queued for it, and is not being cascaded. A slot is being cascaded only while the cascade walks it or holds records of it still to be linked, not merely because its period begins within the next K slots
+     - its 64 ns slot (``enq_time[47:6]``) is fewer than 256 slots after the bank's oldest level-0 slot not yet walked, or after the slot that ended last where that is earlier, modulo 2^42, not all of those 256 slots have ended, and the level-1 slot of its period in that bank is empty, has no level-1 insert still queued for it, and is not being cascaded. A slot is being cascaded only while the cascade walks it or holds records of it still to be linked, not merely because its period begins within the next K slots
      - after its slot has ended
    * - level 1
      - its 16,384 ns period (``enq_time[47:14]``) is fewer than 256 periods after the bank's oldest level-1 slot not yet cascaded, modulo 2^34
@@ -210,20 +210,19 @@ A descriptor that needs a record when its bank has none free, or the overflow ta
 Release time
 ~~~~~~~~~~~~
 
-No descriptor is released before W has reached its departure time. A level-0 slot is walked once it has ended, that is once W is at or past the slot's last ns, so a paced descriptor normally leaves within one slot (64 ns) plus the walk after its departure time. A link into a level-0 slot that has already ended is released directly, and so is an insert whose slot has ended when its bank takes it, once its lane has no ended slot left to walk. While the bank's direct-release queue is full, such an insert instead joins the list of the slot that W is in and leaves after that slot has ended, and so do the bank's later ones until the last slot that took one has ended. The direct releases that were waiting leave before any of them. This needs INCR_NS not 0, the insert's slot within 255 slots of W and its lane fewer than 254 slots behind, and otherwise the insert waits for room in the queue.
+No descriptor is released before W has reached its departure time. A level-0 slot is walked once it has ended, that is once W is at or past the slot's last ns, so a paced descriptor normally leaves within one slot (64 ns) plus the walk after its departure time. A link into a level-0 slot that has already ended is released directly, and so is an insert whose slot has ended when its bank takes it, once its lane has no ended slot left to walk. While the bank's direct-release queue is full, such an insert is instead linked into its own slot if that slot is the one that ended last, and leaves when its lane walks that slot. The direct releases that were waiting leave before it. Otherwise, or while its lane lags by 254 slots or more, the insert waits for room in the queue.
 
-A due descriptor reaches its release port within 6 ``clk`` cycles of its enqueue handshake when its lane has no other work and the port register does not hold: port register, classification, order-check read, order-check write and staging write, output register. Inserts of its bank that were classified before the latest slot boundary, at most four, count as other work of its lane, since one of them can find its slot ended and be released directly ahead of it, and so does an insert that joined the list of W's slot, until that slot has ended.
+A due descriptor reaches its release port within 6 ``clk`` cycles of its enqueue handshake when its lane has no other work and the port register does not hold: port register, classification, order-check read, order-check write and staging write, output register. Inserts of its bank that were classified before the latest slot boundary, at most four, count as other work of its lane, since one of them can find its slot ended and be released directly ahead of it.
 
 Order
 ~~~~~
 
 Descriptors of one queue keep the order of their departure times, and descriptors of one queue with departure times in one level-0 slot leave in the order in which they were enqueued. A lane takes a due descriptor only when it has no ended slot left to walk.
 
-Five cases are not kept, and the order check flags the descriptor that leaves second whenever its departure time is earlier than the first's:
+Four cases are not kept, and the order check flags the descriptor that leaves second whenever its departure time is earlier than the first's:
 
 * A due descriptor can leave ahead of an earlier-enqueued descriptor of its queue that waits in a level-0 slot which has not ended yet.
 * A due descriptor or a direct release that waits behind back-pressure or its lane's walks, including one that became due in the port register, can be passed by a record of its queue whose slot ends meanwhile, because a lane walks ended slots first.
-* An insert that joins the list of W's slot because its own slot has ended (section Release time) leaves after the descriptors of its queue that were already in that list.
 * Records of one level-1 slot, or of the overflow table, that are already due when the cascade or the rescan reads them leave in list order, which is their enqueue order, not in time order.
 * A level-1 or overflow record that is already due before the cascade or the rescan reads it (after a forward step or load, or while a lane lags) can leave after later records of its queue walked from level 0, and after due descriptors of its queue taken meanwhile.
 
@@ -237,7 +236,7 @@ After a core reset every entry is invalid, and INIT_DONE rises once all entries 
 Throughput
 ~~~~~~~~~~
 
-The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains due traffic at 595 Mpps (0.74 per cycle) without limit of time. Paced traffic at 300 Mpps (0.372 per cycle), all of it to one bank at worst, is taken as offered and released on time within the two conditions below. The figures are the extremes over eight seeds of ``test=paced_limits`` at ``STAGE_DEPTH`` 8, with one queue at 0.3725 per cycle, and the latest release covers every release (see the Verification chapter for each run).
+The block accepts one descriptor per cycle and releases up to one per lane per cycle. It sustains due traffic at 595 Mpps (0.74 per cycle) without limit of time. Paced traffic at 300 Mpps (0.372 per cycle), all of it to one bank at worst, is taken as offered and released on time within the two conditions below. The figures are the extremes over twelve seeds of ``test=paced_limits`` at ``STAGE_DEPTH`` 8, with one queue at 0.3725 per cycle, and the latest release covers every release (see the Verification chapter for each run).
 
 .. list-table::
    :header-rows: 1
@@ -246,17 +245,17 @@ The block accepts one descriptor per cycle and releases up to one per lane per c
      - Within it
      - Beyond it
    * - no departure more than 12 us ahead of W
-     - at most 1,901 descriptors held in the bank's 2,048 records
-     - from about 13 us, the descriptors that find the records full are rejected with status 3 (137 to 378 of 22,350 with departures spread over 13.5 us), and every offer is still taken
+     - at most 1,935 descriptors held in the bank's 2,048 records
+     - from about 13 us, the descriptors that find the records full are rejected with status 3 (135 to 385 of 22,350 with departures spread over 13.5 us), and every offer is still taken
    * - no 64 ns slot of a lane with more than 24 departures
-     - every release within 141 ns of its departure time
-     - the enqueue port takes every offer. A few denser slots cost little: departures spread evenly, with up to 43 in a slot here and there, left within 165 ns. Over a stretch of dense slots the lane falls behind. With departures crowded towards the end of each period, the latest release was 420 ns after its departure time at 28 departures a slot, 1.4 us at 38 and 3.8 us at up to 141
+     - every release within 140 ns of its departure time
+     - the enqueue port takes every offer. A few denser slots cost little: departures spread evenly, with up to 43 in a slot, left within 167 ns. Over a stretch of dense slots the lane falls behind. With departures crowded towards the end of each period and leads up to 13 us, the latest release was 411 ns after its departure time at 28 departures a slot, 1.4 us at 38 and 3.8 us at up to 137
 
 The second limit follows from the walk, which takes one bank operation per record beside the 19 operations a slot that the inserts take. Within either condition no descriptor of these runs was due when classified. Such a descriptor waits until its lane has no ended slot left to walk (section Order), so in a crowded stretch it waits until the lane has caught up.
 
-Beyond both at once, with leads of 15 us and more crowded towards the end of each period, every offer is still taken, but the lane falls microseconds behind and the level-0 reach, which counts from the lane's oldest slot not yet walked, shrinks, so about half of the descriptors pass through level 1 at four bank operations each. The bank's operations then run short, and the enqueue port holds for a few cycles at a time while the bank's insert queue is full. In every run more than 8 offers came to wait at some point, first between cycles 11,431 and 18,894, and ``test=paced_crowded`` saw ``enq_ready`` low for up to 11 cycles in a row with an offer waiting, about 8,300 cycles in all over its two leads of 60,000 cycles, each with the insert queue full. Releases then come up to 22 us after their departure times. Many level-1 records are already due when the cascade reads them, so they leave after later descriptors of their queue, the fifth case of section Order. Such a descriptor waits until its lane has no ended slot left to walk (section Order), so in a crowded stretch it waits until the lane has caught up.
+Beyond both at once, with leads of 15 us and more crowded towards the end of each period, every offer is still taken, but the lane falls microseconds behind and the level-0 reach, which counts from the lane's oldest slot not yet walked, shrinks, so about half of the descriptors pass through level 1 at four bank operations each. The bank's operations then run short, and the enqueue port holds while the bank's insert queue is full, for up to 11 cycles in a row in these runs. With leads of 15 and 16 us, more than 8 offers were first waiting between cycles 11,458 and 18,894. It also holds while a lane's due queue is full, and a due descriptor waits until its lane has caught up, so such a hold can last as long as the lane lags. No run here filled a due queue, since at most 4 descriptors a run were due. The rate taken can fall a little below the rate offered: one run of twelve with leads up to 14 us took 0.3716 a cycle over the 60,000 cycles and 0.3718 over the run and its drain. Releases then come up to 22 us after their departure times. Many level-1 records are already due when the cascade reads them, so they leave after later descriptors of their queue, the fourth case of section Order. Such a descriptor waits until its lane has no ended slot left to walk (section Order), so in a crowded stretch it waits until the lane has caught up.
 
-Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns. A bank serves its insert queue at least once in every four cycles whatever its lane, its cascade and its direct-release queue are doing, so enqueues to one bank at one every five cycles or slower never hold ``enq_ready`` low for more than four cycles while that bank walks. An insert waits longer only until a free record comes to hand from the free list, or, once parity errors have lost every free record, for room in the direct-release queue. An insert whose slot has ended also waits until it can be released directly while INCR_NS is 0, while its lane lags by 254 slots or more, or when its slot lies 256 slots or more behind W, which only a forward load or step of the time brings about.
+Each lane's staging buffer holds ``STAGE_DEPTH`` descriptors, 8 in this build (the accepted range is 8 to 24, and the depth was set from the cell count), so a lane absorbs 8 cycles of ``relN_ready`` low during a walk, and must resume without a bubble when ``relN_ready`` returns. A bank serves its insert queue at least once in every four cycles whatever its lane, its cascade and its direct-release queue are doing, so enqueues to one bank at one every five cycles or slower never hold ``enq_ready`` low for more than four cycles while that bank walks. An insert waits longer only until a free record comes to hand from the free list, or, once parity errors have lost every free record, for room in the direct-release queue. An insert whose slot has ended also waits until it can be released directly while its lane lags by 254 slots or more, or when its slot is not the one that ended last. The latter happens only when W moves on by more than one slot between the insert's classification and its grant: after a forward load or step, with an INCR_NS of many ns, or while the insert waits for a free record.
 
 Requests that meet
 ------------------

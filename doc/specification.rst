@@ -135,7 +135,7 @@ Every test of a departure time is a signed difference modulo 2^48, and slot and 
    * - due
      - W minus the departure time, modulo 2^48, is below 2^47
    * - level-0 reach
-     - the departure slot minus the bank's oldest level-0 slot not yet walked, modulo 2^42, is below 256, and not every one of those 256 slots has ended
+     - the departure slot minus the bank's level-0 cursor, modulo 2^42, is below 256, and not every one of those 256 slots has ended
    * - level-1 reach
      - the departure period minus the bank's oldest level-1 slot not yet cascaded, modulo 2^34, is below 256
    * - horizon
@@ -162,9 +162,9 @@ A departure time more than 2^47 ns ahead of W counts as past and is due. HORIZON
      - 256
      - 256 x 16,384 ns = 4,194,304 ns (4.2 ms)
 
-A level-0 slot is walked only after it has ended, so that no descriptor leaves before its departure time. Every walk, by a lane or by the cascade, detaches its list in the table access that starts it. That access reads head, tail, tail handle and count and marks the slot empty in the same operation, so a link that arrives later starts a new list and cannot be lost behind a tail that the walk has already read. When a link is granted, the list manager compares the target level-0 slot with W, and a link into a slot that has ended is released directly. This covers an insert granted after the lane's search has passed the slot.
+A level-0 slot is walked only after it has ended, so that no descriptor leaves before its departure time. Every walk, by a lane or by the cascade, detaches its list in the table access that starts it. That access reads head, tail, tail handle and count and marks the slot empty in the same operation, so a link that arrives later starts a new list and cannot be lost behind a tail that the walk has already read. When a link is granted, the list manager compares the target level-0 slot with W, and a link into a slot that has ended is released directly. This covers an insert granted after the lane's search has passed the slot. The exception is the late link of an insert into the slot that ended last (section Pipelines and queues).
 
-The reach of each level is measured from the bank's oldest slot of that level not yet walked or cascaded, not from W. A lane that lags by some slots, or a cascade that is still working after a forward step, then never shares one list between two turns of the wheel.
+The reach of each level is measured from the bank's oldest slot of that level not yet walked or cascaded, not from W. A lane that lags by some slots, or a cascade that is still working after a forward step, then never shares one list between two turns of the wheel. For level 0 that slot is the lane's cursor, which never passes the slot that ended last: while the lane is clean, and while it walks the slot that ended last, the cursor stays on that slot, so the reach ends 255 slots after it. A late link into that slot therefore never meets a list of the next turn.
 
 Each bank grants one operation per cycle among walk, cascade, insert and free-list work, round robin, so no requester with work waits more than three cycles. Table entries are read and written back through a pipeline with a bypass for back-to-back operations on one slot.
 
@@ -227,9 +227,9 @@ The classifier works in one stage on the port register. It compares the departur
 
 The list manager of each bank runs one operation per cycle through six stages: grant and record allocation (A), table read and occupancy update (R), table data with bypass (M), element-store access and table write (X), read data and parity (D), and delivery, free or abort (E). The grant goes round robin among the lane's walk, the cascade, inserts and free-list work. Each table keeps one write held back when it meets a read, and the bypass in M takes the write in X first, then the held write, then the macro's data. The recycle FIFO holds 16 addresses with two write ports. The link queue holds 8 entries and the direct-release queue 4.
 
-Only a direct release needs room in the direct-release queue: a link or an insert whose level-0 slot has ended when it is granted, and an insert that finds no record at all. A link into a slot that has ended waits for that room, which holds up only the cascade. An insert into a slot that has ended spills instead when the queue is full: it becomes an ordinary level-0 insert into the list of W's slot, with its own fine time, and every later ended insert of the bank spills too until the last slot that took one has ended, so that no direct release overtakes a spilled record. A spill needs the time to move (INCR_NS not 0), since W's slot must end, the insert's own slot to lie within 255 slots behind W, and the lane's lag to be below 254 slots, so that the slot index holds no record of the previous period. The lag is registered, so nothing spills in a cycle in which W moves by more than one slot. Otherwise the insert waits for room, which happens only with the time stopped or after a forward load or step. Spilling ends only once the last slot that took a spilled record has ended, so if INCR_NS is written to 0 meanwhile, ended inserts and due descriptors of that bank wait until W is loaded or moves on. The direct releases waiting when spilling begins are older than every spilled record. Their number is kept, with the first slot that took a spilled record (the barrier), and no ended insert goes direct until they have left.
+Only a direct release needs room in the direct-release queue: a link or an insert whose level-0 slot has ended when it is granted, and an insert that finds no record at all. A link into a slot that has ended waits for that room, which holds up only the cascade. An insert into a slot that has ended is linked into that slot instead when the queue is full (late link), as an ordinary level-0 insert, provided that its slot is the one that ended last, that the lane lags by fewer than 254 slots and that W did not move by more than one slot in that cycle, since the lag is registered. The lane's cursor never passes that slot, so the slot index holds no list of another turn, and the lane walks the record like any other once it reaches the slot, whatever the time does meanwhile. Otherwise the insert waits for room, which happens only when W has moved by more than one slot since the insert was classified. The direct releases waiting at a late link are older than it. Their number is kept, with the slot of the late link (the barrier), and no ended insert goes direct until they have left.
 
-A lane keeps one slot search in flight: it is launched, its result arrives two cycles later, and the lane acts on it in the next cycle. The lane's oldest unwalked slot moves past a slot only when that slot's walk start is granted, which is the detach. A lane is clean when no ended slot is occupied. It checks each slot that ends, and takes due descriptors and direct releases only while clean, apart from the direct releases that the barrier lets go (below). A due descriptor also waits for the inserts of its bank that were classified before the latest slot boundary, at most the four of the insert queue, because such an insert can find its slot ended and be released directly ahead of it. It also waits while its bank spills, because a spilled insert waits in a slot that has not ended. Inserts classified after that boundary have a slot that has not ended, so it never waits for them. A walk is requested from the second cycle in which the next slot is pending. When that slot is the barrier or later, the lane first takes the direct releases counted at the barrier, so they leave ahead of every spilled record, and the comparison with the barrier is registered. For the order check, a walked record whose slot index is above that of the walk belongs to the period before, which gives a spilled record its own time. The list manager grants a walk step while the lane has one free staging credit, or two while another step is in its R stage, and while a walk runs the lane takes a due descriptor or a direct release only with one credit to spare. Nothing is then lost under back-pressure, and a walk runs at one record a cycle at every ``STAGE_DEPTH`` from 8 to 24.
+A lane keeps one slot search in flight: it is launched, its result arrives two cycles later, and the lane acts on it in the next cycle. The lane's cursor moves past a slot only when that slot's walk start is granted, which is the detach, and never past the slot that ended last. A lane is clean when no ended slot is occupied. It checks each slot that ends, and takes due descriptors and direct releases only while clean, apart from the direct releases that the barrier lets go (below). A late link makes the lane unclean in the cycle after its grant, stops the cursor step of that cycle, and keeps a search whose map was read before the link from leaving the lane clean. Such a search cannot find a slot beyond the late link's, since that slot is the one that ended last. A due descriptor also waits for the inserts of its bank that were classified before the latest slot boundary, at most the four of the insert queue, because such an insert can find its slot ended and be released directly ahead of it. It also waits in the cycle after a late link of its bank. Inserts classified after that boundary have a slot that has not ended, so it never waits for them. A walk is requested in the first cycle in which the next slot is pending. While the barrier is open, the lane first takes the direct releases counted at the barrier when that slot is the barrier or later, so they leave ahead of the late link. The comparison with the barrier is registered, so while the barrier is open a walk is requested only from the second cycle of pending and of the barrier. The list manager grants a walk step while the lane has one free staging credit, or two while another step is in its R stage, and while a walk runs the lane takes a due descriptor or a direct release only with one credit to spare. Nothing is then lost under back-pressure, and a walk runs at one record a cycle at every ``STAGE_DEPTH`` from 8 to 24.
 
 The order check indexes its two register files by the lane's queue index: bit 8 selects the file, bits 7:1 the row, and bit 0 the entry in the row. A flagged release writes nothing back, because the stored time is already the later one. The ageing sweep reads a row only in cycles in which no check is in its first two stages, at most every other cycle.
 

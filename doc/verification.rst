@@ -36,9 +36,9 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
 
 * ``test=workload``
 * ``test=due_latency,reach,due_during_inserts``
-* ``test=cascade,backpressure,walk_rate,walk_inserts,spill_due``
+* ``test=cascade,backpressure,walk_rate,walk_inserts,late_due``
 * ``test=overflow,parity,full_reject_counts``
-* ``test=order,steps``
+* ``test=order,steps,late_step,late_order``
 * ``test=registers,core_reset,resets,disable_offers``
 * ``test=empty_slot_cascade``
 * ``test=stale_level1_slot,level0_after_level1``
@@ -78,8 +78,17 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
    * - ``test=walk_inserts``
      - with the time running at 1.241 ns a cycle and both lanes ready, 1,500 level-0 descriptors of one bank in a slot 120 slots ahead of W. While the lane walks that slot, the bench offers an insert to the same bank five cycles after each handshake, 1 to 10,000 ns ahead of W, or at the last ns of W's slot when W is 59 to 62 ns into it. A run of more than four cycles of ``enq_ready`` low with an offer waiting fails the test. Once the walk is over and the bank idle, eight more inserts at the last ns of W's slot must each leave within 24 cycles of its slot's end, as a direct release does. Bank 0 and then bank 1.
      - R20
-   * - ``test=spill_due``
+   * - ``test=late_due``
      - the same walk on lane 0, five times. Early in each walk, 4 to 8 inserts at the last ns of W's slot fill the direct-release queue, each behind an insert far ahead. Near the walk's end, with 10 to 40 of its records left, an insert of another queue at the last ns of W's slot, and six cycles later a due descriptor of that queue. The model fails the run if the due descriptor leaves first.
+     - R20
+   * - ``test=late_step``
+     - with the time running at 1.241 ns a cycle, COARSE_STEP 20,000 ns and both lanes ready, eight rounds on lane 1: a walk of 40 records, one descriptor of queue Q in the next slot, then descriptors of Q at the last ns of the slot, each offered as soon as the last is taken, so that one finds its slot ended with the direct-release queue full. Then ``ts_step_code`` 3 steps the time back by 20 us, and due descriptors follow, 300 ns behind W: one to bank 0, ten to bank 1 one a cycle, and one more to bank 0. Each due descriptor of bank 1 must leave within 6 cycles of its handshake, those of bank 0 within 24 cycles and without a hold of ``enq_ready``. A round counts as reached when ``enq_ready`` shows four inserts queued as the slot ended while the lane was still walking, and the run fails if no round was reached.
+     - R20
+   * - ``test=late_order``
+     - twelve rounds on lane 0: 38 descriptors in slot S-1, A of queue Q 19 ns into S+1, eight descriptors of another queue in S+3 one a cycle, then five descriptors of Q at the last ns of S. The bench checks that all five leave ahead of A with status 0 in every round in which the walk of S-1 was offered at least 12 cycles before S+1 can have ended. A round counts as reached when at most one of the five was classified due (ENQ_DUE), and the run fails if none was reached.
+     - R20
+   * - ``test=late_bound``
+     - the traffic of ``test=paced_limits`` with ``+lead_ns=12000 +slot_cap=24``, for 60,000 cycles and then, on a reset block, with ``+crowd=1`` for 38,000 cycles. Every release with status 0 or 1 must leave within 140 ns of its departure time, measured as ``test=paced_limits`` measures it. The test always draws the stream of ``+seed=6``, whose crowded part brings a release closest to the bound. Not among the twelve runs, but run by ``make bench-crowded``.
      - R20
    * - ``test=paced_one_queue``
      - with the time running at 1.241 ns a cycle, HORIZON at its largest, ``K`` = 128 and both lanes ready, a source offers 3,725 descriptors in every 10,000 cycles to one queue for 60,000 cycles, each held until taken. Departures lie 1 to 10,000 ns ahead of W, and in a second run on a reset block 1 to 12,000 ns ahead while W is in slots 0 to 109 of its period and up to 2 ns before the period ends after that. More than 8 offers waiting, or a status-3 reject, fails the test.
@@ -210,7 +219,7 @@ Each survivor below was examined for a difference at the ports that the Interfac
 Limits of paced traffic
 -----------------------
 
-``test=paced_limits`` is a measurement and is not among the twelve runs. It offers 3,725 descriptors in every 10,000 cycles to one queue for 60,000 cycles, as ``test=paced_one_queue`` does, with departures 1 to ``+lead_ns`` ahead of W (16,000 by default). ``+crowd=1`` lets W in slots 110 to 255 of its period draw only up to the period's end, and ``+slot_cap=N`` draws again any departure that would be the N+1st of its slot. It prints the rate accepted, the first cycle with more than 8 offers waiting, the status-3 rejects, the most departures in one slot, the most descriptors held, the latest release after its departure time and the class counts, and fails only on the model's own checks. With ``+count_order`` the model counts its order errors, and the run prints their number instead of stopping at the 25th. The Interface chapter (section Throughput) gives its figures, from these runs at ``STAGE_DEPTH`` 8 with ``+seed`` over the range given and ``+count_order``, each figure the extremes over those seeds:
+``test=paced_limits`` is a measurement and is not among the twelve runs. It offers 3,725 descriptors in every 10,000 cycles to one queue for 60,000 cycles, as ``test=paced_one_queue`` does, with departures 1 to ``+lead_ns`` ahead of W (16,000 by default). ``+crowd=1`` lets W in slots 110 to 255 of its period draw only up to the period's end, and ``+slot_cap=N`` draws again any departure that would be the N+1st of its slot. It prints the rate accepted, the first cycle with more than 8 offers waiting, the status-3 rejects, the most departures in one slot, the most descriptors held, the latest release after its departure time and the class counts, and fails only on the model's own checks. With ``+count_order`` the model counts its order errors, and the run prints their number instead of stopping at the 25th. The Interface chapter (section Throughput) gives its figures, from these runs at ``STAGE_DEPTH`` 8 with ``+seed`` 1 to 12 and ``+count_order``, each figure the extremes over those seeds:
 
 .. list-table::
    :header-rows: 1
@@ -222,175 +231,181 @@ Limits of paced traffic
      - Most in one slot
      - Latest release after departure
    * - ``+lead_ns=11000``
-     - 1 to 8
+     - 1 to 12
      - 0
-     - 1,732 to 1,752
-     - 32 to 37
-     - 143 to 158 ns
+     - 1,719 to 1,751
+     - 32 to 38
+     - 143 to 166 ns
    * - ``+lead_ns=12000``
-     - 1 to 8
+     - 1 to 12
      - 0
-     - 1,862 to 1,897
+     - 1,861 to 1,897
      - 31 to 39
-     - 144 to 155 ns
+     - 143 to 153 ns
    * - ``+lead_ns=12500``
-     - 1 to 8
+     - 1 to 12
      - 0
      - 1,941 to 1,965
-     - 32 to 36
-     - 145 to 155 ns
+     - 32 to 38
+     - 145 to 158 ns
    * - ``+lead_ns=13000``
      - 1 to 12
      - up to 12
      - 2,012 to 2,050
      - 31 to 36
-     - 143 to 159 ns
+     - 141 to 167 ns
    * - ``+lead_ns=13500``
-     - 1 to 8
-     - 137 to 378
+     - 1 to 12
+     - 135 to 385
      - 2,050
      - 33 to 37
-     - 142 to 155 ns
+     - 141 to 154 ns
    * - ``+lead_ns=14000``
-     - 1 to 8
-     - 670 to 958
+     - 1 to 12
+     - 663 to 953
      - 2,050
      - 33 to 43
-     - 140 to 165 ns
+     - 140 to 167 ns
    * - ``+lead_ns=15000``
-     - 1 to 8
-     - 1,917 to 2,128
+     - 1 to 12
+     - 1,883 to 2,115
      - 2,050
      - 31 to 37
-     - 136 to 154 ns
+     - 135 to 151 ns
    * - ``+lead_ns=16000``
-     - 1 to 8
-     - 3,041 to 3,277
+     - 1 to 12
+     - 3,005 to 3,325
      - 2,050
      - 32 to 38
-     - 131 to 139 ns
+     - 128 to 149 ns
    * - ``+lead_ns=10000 +crowd=1 +slot_cap=20``
-     - 1 to 8
+     - 1 to 12
      - 0
-     - 1,699 to 1,754
+     - 1,698 to 1,754
      - 20
-     - 126 to 134 ns
+     - 126 to 133 ns
    * - ``+lead_ns=10000 +crowd=1 +slot_cap=24``
-     - 1 to 8
+     - 1 to 12
      - 0
-     - 1,573 to 1,612
+     - 1,572 to 1,612
      - 24
-     - 135 to 140 ns
+     - 132 to 140 ns
    * - ``+lead_ns=10000 +crowd=1 +slot_cap=28``
-     - 1 to 8
+     - 1 to 12
      - 0
-     - 1,545 to 1,603
+     - 1,544 to 1,603
      - 28
-     - 319 to 346 ns
+     - 319 to 363 ns
    * - ``+lead_ns=10000 +crowd=1 +slot_cap=32``
-     - 1 to 8
+     - 1 to 12
      - 0
-     - 1,549 to 1,581
+     - 1,520 to 1,580
      - 32
-     - 678 to 741 ns
+     - 691 to 741 ns
    * - ``+lead_ns=10000 +crowd=1 +slot_cap=38``
-     - 1 to 8
+     - 1 to 12
      - 0
-     - 1,537 to 1,581
+     - 1,513 to 1,582
      - 38
-     - 1,050 to 1,140 ns
+     - 1,036 to 1,142 ns
    * - ``+lead_ns=10000 +crowd=1``
-     - 1 to 8
+     - 1 to 12
      - 0
-     - 1,522 to 1,555
-     - 116 to 132
-     - 1,993 to 2,099 ns
-   * - ``+lead_ns=12000 +crowd=1 +slot_cap=24``
-     - 1 to 8
+     - 1,515 to 1,555
+     - 116 to 133
+     - 1,981 to 2,089 ns
+   * - ``+lead_ns=12000 +slot_cap=24``
+     - 1 to 12
      - 0
-     - 1,863 to 1,901
+     - 1,878 to 1,935
      - 24
-     - 135 to 141 ns
-   * - ``+lead_ns=12000 +crowd=1 +slot_cap=28``
-     - 1 to 8
+     - 132 to 139 ns
+   * - ``+lead_ns=12000 +crowd=1 +slot_cap=24``
+     - 1 to 12
      - 0
-     - 1,836 to 1,879
+     - 1,862 to 1,918
+     - 24
+     - 133 to 140 ns
+   * - ``+lead_ns=12000 +crowd=1 +slot_cap=28``
+     - 1 to 12
+     - 0
+     - 1,836 to 1,892
      - 28
-     - 345 to 391 ns
+     - 348 to 411 ns
    * - ``+lead_ns=12000 +crowd=1 +slot_cap=38``
-     - 1 to 8
+     - 1 to 12
      - 0
      - 1,790 to 1,847
      - 38
-     - 1,206 to 1,265 ns
+     - 1,185 to 1,265 ns
    * - ``+lead_ns=12000 +crowd=1``
-     - 1 to 8
+     - 1 to 12
      - 0
-     - 1,734 to 1,770
+     - 1,731 to 1,769
      - 120 to 137
-     - 2,293 to 2,362 ns
+     - 2,280 to 2,382 ns
    * - ``+lead_ns=13000 +crowd=1 +slot_cap=24``
      - 1 to 12
      - up to 62
      - 2,023 to 2,050
      - 24
-     - 136 to 141 ns
+     - 134 to 140 ns
    * - ``+lead_ns=13000 +crowd=1 +slot_cap=28``
-     - 1 to 8
+     - 1 to 12
      - 0
-     - 1,980 to 2,042
+     - 1,979 to 2,042
      - 28
-     - 372 to 420 ns
+     - 363 to 401 ns
    * - ``+lead_ns=13000 +crowd=1 +slot_cap=38``
-     - 1 to 8
+     - 1 to 12
      - 0
-     - 1,938 to 1,965
+     - 1,937 to 1,965
      - 38
-     - 1,232 to 1,368 ns
+     - 1,227 to 1,368 ns
    * - ``+lead_ns=13000 +crowd=1``
-     - 1 to 8
+     - 1 to 12
      - 0
-     - 1,835 to 1,864
-     - 121 to 136
+     - 1,833 to 1,875
+     - 121 to 137
      - 2,408 to 3,826 ns
    * - ``+lead_ns=14000 +crowd=1 +slot_cap=38``
      - 1 to 12
      - up to 59
-     - 2,023 to 2,050
+     - 2,022 to 2,050
      - 38
-     - 1,241 to 1,388 ns
+     - 1,235 to 5,156 ns
    * - ``+lead_ns=14000 +crowd=1``
-     - 1 to 8
+     - 1 to 12
      - 0
-     - 1,912 to 1,975
-     - 120 to 141
-     - 2,428 to 2,561 ns
+     - 1,911 to 1,975
+     - 120 to 143
+     - 2,426 to 2,578 ns
    * - ``+lead_ns=15000 +crowd=1 +slot_cap=38``
-     - 1 to 8
-     - 342 to 497
+     - 1 to 12
+     - 333 to 495
      - 2,050
      - 38
-     - 1,209 to 1,281 ns
+     - 1,173 to 1,309 ns
    * - ``+lead_ns=15000 +crowd=1``
-     - 1 to 8
-     - 1,540 to 1,896
-     - 2,056 to 2,057
-     - 126 to 138
-     - 12,595 to 22,253 ns
+     - 1 to 12
+     - 1,503 to 1,866
+     - 2,055 to 2,056
+     - 130 to 147
+     - 11,956 to 22,169 ns
    * - ``+lead_ns=16000 +crowd=1 +slot_cap=38``
-     - 1 to 8
-     - 2,402 to 2,600
+     - 1 to 12
+     - 2,389 to 2,590
      - 2,055 to 2,056
      - 38
-     - 9,334 to 9,760 ns
+     - 9,156 to 9,810 ns
    * - ``+lead_ns=16000 +crowd=1``
-     - 1 to 8
-     - 2,020 to 2,100
+     - 1 to 12
+     - 1,961 to 2,078
      - 2,056
-     - 123 to 143
-     - 11,581 to 21,687 ns
+     - 122 to 143
+     - 11,076 to 21,588 ns
 
-Every run accepted 0.3725 a cycle. Outside the last three rows, no run gave a due or level-1 class, more than 8 offers waiting or an order error. In the last three, beyond both limits of the Interface chapter at once, 8,072 to 10,662 descriptors a run went to level 1 and up to 2 were due, and more than 8 offers first waited between cycles 11,431 and 18,894. With ``+count_order`` the model counted no order error in these three rows (seeds 1 to 8, on the model of the current commit). The model of ``41fc511`` counted 1,097 to 5,410 a run, because it did not yet apply the fifth case of the Interface chapter (section Order). The latest release is measured from W at the handshake over every release with status 0 or 1, so it includes the wait of one to two slots that every paced descriptor has. These runs are of the RTL of commit ``41fc511``, built in Verilator with the project's testbench.
+Each run also prints the rate taken over its 60,000 cycles, the rate over the run and its drain (the 22,350 offers over the cycles until the last was taken, since offers not yet taken at the end are still made), and the longest run of ``enq_ready`` low with an offer waiting. Every run took 0.3725 a cycle over the run and over the run with its drain, except one run of ``+lead_ns=14000 +crowd=1`` (``+seed=11``), which took 0.3716 and 0.3718. The enqueue port held with an offer waiting only in the last five rows, beyond both limits of the Interface chapter at once, for up to 11 cycles in a row. Outside the last five rows, no run gave a due or level-1 class, more than 8 offers waiting or an order error. In the last three, 8,077 to 10,679 descriptors a run went to level 1 and up to 4 were due, and more than 8 offers first waited between cycles 11,458 and 18,894. With ``+count_order`` the model counted no order error in any run. One run is a miss: at ``+lead_ns=15000 +crowd=1 +seed=10`` two level-1 records left later than the model's lateness bound (608 cycles against 606, and 919 against 882), and the RTL of ``ed1360a`` gave the same two misses. The latest release is measured from W at the handshake over every release with status 0 or 1, so it includes the wait of one to two slots that every paced descriptor has. These runs are of the RTL of commit ``14ee0a7``, built in Verilator with the project's testbench.
 
 Four-state check
 ----------------
@@ -400,7 +415,7 @@ Four-state check
 Other staging depths
 --------------------
 
-The sign-off's bench cannot override parameters, so ``make bench-depth`` (``scripts/bench_depth.sh``) checks other staging depths on copies of the RTL. For ``STAGE_DEPTH`` 16 and 24 in turn, it sets the parameter in the copy of ``edt_wheel.v``, builds the testbench in Verilator and runs ``test=walk_rate``, ``test=backpressure``, ``test=disable_offers``, ``test=paced_one_queue``, ``test=walk_inserts`` and ``test=spill_due`` at 1.241 ns a cycle. ``make bench-crowded`` uses the same script at ``STAGE_DEPTH`` 8 to run ``test=paced_crowded`` with ``+seed`` 1 and 2, since that test takes about a minute and is too long for the sign-off's bench. ``+stage_depth`` gives the depth to the bench and the model, which otherwise take the build's ``STAGE_DEPTH``. The script fails unless every run ends with ``BENCH PASS``, and ``make ci`` runs both targets beside the layout checks.
+The sign-off's bench cannot override parameters, so ``make bench-depth`` (``scripts/bench_depth.sh``) checks other staging depths on copies of the RTL. For ``STAGE_DEPTH`` 16 and 24 in turn, it sets the parameter in the copy of ``edt_wheel.v``, builds the testbench in Verilator and runs ``test=walk_rate``, ``test=backpressure``, ``test=disable_offers``, ``test=paced_one_queue``, ``test=walk_inserts`` and ``test=late_due`` at 1.241 ns a cycle. ``make bench-crowded`` uses the same script at ``STAGE_DEPTH`` 8 to run ``test=paced_crowded`` and ``test=late_bound`` with ``+seed`` 1 and 2, since they take about a minute and 15 seconds and are too long for the sign-off's bench. ``+stage_depth`` gives the depth to the bench and the model, which otherwise take the build's ``STAGE_DEPTH``. The script fails unless every run ends with ``BENCH PASS``, and ``make ci`` runs both targets beside the layout checks.
 
 Weaknesses
 ----------
@@ -410,9 +425,12 @@ Weaknesses
 * The due-latency allowance of ``test=due_during_inserts`` adds every cycle of ``enq_ready`` low after the handshake, including holds that did not delay that descriptor, so a slow due path can pass behind a hold.
 * The no-bubble check after back-pressure scales with the take rate measured before the hold, so a walk that is slow throughout passes it. Only ``test=walk_rate`` catches a slow walk.
 * ``test=walk_rate`` measures from the first take of the list to the last. The delay from the end of the slot to the first record is bounded only by the model's lateness allowance of 150 cycles.
-* The model cannot always tell a level-0 descriptor from a level-1 one, because the level-0 reach counts from the lane's oldest slot not yet walked. It applies the fifth case of the Interface chapter (section Order) to every descriptor that may be in level 1 and is due, whether or not the cascade read it after it was due. A fault that leaves such a descriptor behind later ones of its queue passes the order rule. Before the model applied that case, ``test=paced_limits`` beyond both limits counted 1,097 to 5,410 order errors a run (seeds 1 to 8 with ``+lead_ns=15000 +crowd=1``, ``+lead_ns=16000 +crowd=1`` and ``+lead_ns=16000 +crowd=1 +slot_cap=38``). In seed 1 at 15,000 ns, a copy of the RTL that printed the classifier's decision for each descriptor showed all 5,410 with the waiting descriptor in level 1 and the one that left in level 0, the fifth case. The other seeds and leads were not traced this way, and they count none now.
-* ``test=spill_due`` hits its case only within a window of a few cycles, set by how many slot-end inserts are classified due and by where the walk ends, so each of its five walks aims at a different window. On the RTL of ``fc7e78b`` it failed in its second walk at seeds 1 to 4. A change of the walk's timing can move the case out of every window without the test failing.
-* No test spills with the lane 250 or more slots behind, in a cycle in which W jumps, or with INCR_NS written to 0 while spilled inserts wait, and no test spills an overflow entry from the rescan. These rules were checked by working them through the RTL, not by a run.
+* The model cannot always tell a level-0 descriptor from a level-1 one, because the level-0 reach counts from the lane's oldest slot not yet walked. It applies the fourth case of the Interface chapter (section Order) to every descriptor that may be in level 1 and is due, whether or not the cascade read it after it was due. A fault that leaves such a descriptor behind later ones of its queue passes the order rule. Before the model applied that case, ``test=paced_limits`` beyond both limits counted 1,097 to 5,410 order errors a run (seeds 1 to 8 with ``+lead_ns=15000 +crowd=1``, ``+lead_ns=16000 +crowd=1`` and ``+lead_ns=16000 +crowd=1 +slot_cap=38``). In seed 1 at 15,000 ns, a copy of the RTL that printed the classifier's decision for each descriptor showed all 5,410 with the waiting descriptor in level 1 and the one that left in level 0, that case. The other seeds and leads were not traced this way, and they count none now.
+* ``test=late_due`` hits its case only within a window of a few cycles, set by how many slot-end inserts are classified due and by where the walk ends, so each of its five walks aims at a different window. On the RTL of ``fc7e78b`` it failed in its second walk at seeds 1 to 4. A change of the walk's timing can move the case out of every window without the test failing.
+* No test makes a late link with the lane 250 or more slots behind, in a cycle in which W jumps, or of an overflow entry from the rescan, and none aims at a late link in the cycle in which a lane search acts or in the cycle after a walk start. These rules were worked through the RTL, not run.
+* ``test=late_step`` counts a round as reached from ``enq_ready`` and from how much of the walk the bench has offered, and relies on the block's W being one cycle behind the bench's estimate. On the RTL of ``ed1360a`` it agreed with the RTL's own spills, seen through a monitor of a debug build, in all 96 rounds tried (12 start phases of 8 rounds). On the RTL of ``14ee0a7`` it reaches 5 rounds of 8, and a debug build counted 5 late links. At ``STAGE_DEPTH`` 16 or 24 no round counts, so it is not run at those depths.
+* ``test=late_order`` counts a round as reached when at most one of the five descriptors was classified due, which the case needs but which does not make it happen. It marks 7 rounds of 12, of which the RTL made a late link in 2 (RTL of ``14ee0a7``) or spilled in 2 to 3 (RTL of ``ed1360a``), so a change of timing can move every round out of the case without the test failing.
+* ``test=late_bound`` runs one stream. On the RTL of ``ed1360a`` the miss it catches was 1 ns and rare: 2 of 48 separately seeded parts reached 141 ns. On the RTL of ``14ee0a7`` its latest releases are 135 and 133 ns.
 * ``test=one_bank_rate`` fills the bank's 2,048 records in its first part after 6,000 to 9,000 cycles, so that part measures the number of records as much as the bank's operations.
 * ``test=workload`` reports its paced enqueue as ending one cycle before its window when it runs after ``test=walk_rate`` or ``test=backpressure`` in one run, so it runs first in its own run. The cause has not been traced.
 * Catch-up after a large forward jump is checked for order and for no early release, but only against an allowance of 3,000 cycles.
