@@ -73,7 +73,7 @@
       "+test=due_latency,reach,due_during_inserts",
       "+test=cascade,backpressure,walk_rate,walk_inserts,late_due",
       "+test=overflow,parity,full_reject_counts",
-      "+test=order,steps,late_step,late_order",
+      "+test=order,steps,late_step,late_order,late_behind",
       "+test=registers,core_reset,resets,disable_offers",
       "+test=empty_slot_cascade",
       "+test=stale_level1_slot,level0_after_level1",

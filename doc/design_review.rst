@@ -117,4 +117,4 @@ Every covering run in the last column passed in the whole sign-off run of the ro
      - Every insert and cascade link waited for room in the bank's four-entry direct-release queue, which the lane empties only with no ended slot left to walk. With the lane walking a slot of 1,500 records and one enqueue every five cycles to that bank, descriptors at the last ns of W's slot found their slot ended, filled the queue, and ``enq_ready`` stayed low for 1,084 to 1,280 cycles. Crowded paced traffic of one queue with leads up to 15 and 16 us was taken at 0.349 to 0.358 a cycle, against 0.3725 offered.
      - serious
      - Only a direct release needs that room. An insert whose slot has ended and is the one that ended last is linked into that slot while the queue is full, since the lane's cursor never passes it, and the releases already waiting go ahead of that slot's walk. A link into an ended slot still waits, holding up only the cascade.
-     - ``test=walk_inserts``, ``test=late_due``, ``test=late_step``, ``test=late_order``, ``test=late_bound``, ``test=paced_crowded`` (``make bench-crowded``)
+     - ``test=walk_inserts``, ``test=late_due``, ``test=late_step``, ``test=late_order``, ``test=late_behind``, ``test=late_bound``, ``test=paced_crowded`` (``make bench-crowded``)

@@ -38,7 +38,7 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
 * ``test=due_latency,reach,due_during_inserts``
 * ``test=cascade,backpressure,walk_rate,walk_inserts,late_due``
 * ``test=overflow,parity,full_reject_counts``
-* ``test=order,steps,late_step,late_order``
+* ``test=order,steps,late_step,late_order,late_behind``
 * ``test=registers,core_reset,resets,disable_offers``
 * ``test=empty_slot_cascade``
 * ``test=stale_level1_slot,level0_after_level1``
@@ -86,6 +86,9 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
      - R20
    * - ``test=late_order``
      - twelve rounds on lane 0: 38 descriptors in slot S-1, A of queue Q 19 ns into S+1, eight descriptors of another queue in S+3 one a cycle, then five descriptors of Q at the last ns of S. The bench checks that all five leave ahead of A with status 0 in every round in which the walk of S-1 was offered at least 12 cycles before S+1 can have ended. A round counts as reached when at most one of the five was classified due (ENQ_DUE), and the run fails if none was reached.
+     - R20
+   * - ``test=late_behind``
+     - with the time running at 40 ns a cycle and both lanes ready, six rounds on lane 1: a walk of 40 records, then eight descriptors of queue Q at the last ns of the slot 120 to 140 ns ahead of W, each behind two inserts 100 slots ahead (four for the first), and more of those until the walk ends. The first three that find their slot ended fill the direct-release queue. A later one finds it full with its slot two or more slots behind W, which the lane's cursor has passed, and must wait for room. Each descriptor of Q must leave within 200 cycles of its slot's end, and one more of Q sent as the walk ends checks their order flags. A round counts as reached when four or more of the eight were classified as inserts and ``enq_ready`` held an offer for 8 cycles or more during the walk, and the run fails if none was reached.
      - R20
    * - ``test=late_bound``
      - the traffic of ``test=paced_limits`` with ``+lead_ns=12000 +slot_cap=24``, for 60,000 cycles and then, on a reset block, with ``+crowd=1`` for 38,000 cycles. Every release with status 0 or 1 must leave within 140 ns of its departure time, measured as ``test=paced_limits`` measures it. The test always draws the stream of ``+seed=6``, whose crowded part brings a release closest to the bound. Not among the twelve runs, but run by ``make bench-crowded``.
@@ -430,6 +433,7 @@ Weaknesses
 * No test makes a late link with the lane 250 or more slots behind, in a cycle in which W jumps, or of an overflow entry from the rescan, and none aims at a late link in the cycle in which a lane search acts or in the cycle after a walk start. These rules were worked through the RTL, not run.
 * ``test=late_step`` counts a round as reached from ``enq_ready`` and from how much of the walk the bench has offered, and relies on the block's W being one cycle behind the bench's estimate. On the RTL of ``ed1360a`` it agreed with the RTL's own spills, seen through a monitor of a debug build, in all 96 rounds tried (12 start phases of 8 rounds). On the RTL of ``14ee0a7`` it reaches 5 rounds of 8, and a debug build counted 5 late links. At ``STAGE_DEPTH`` 16 or 24 no round counts, so it is not run at those depths.
 * ``test=late_order`` counts a round as reached when at most one of the five descriptors was classified due, which the case needs but which does not make it happen. It marks 7 rounds of 12, of which the RTL made a late link in 2 (RTL of ``14ee0a7``) or spilled in 2 to 3 (RTL of ``ed1360a``), so a change of timing can move every round out of the case without the test failing.
+* ``test=late_behind`` counts a round as reached from ``enq_ready``, which holds only while an insert waits at the head of its queue; the count cannot tell whether a late link came first and left the cursor behind the waiting insert's slot. A debug build that watched the list manager and lane 1 found one insert per round, 24 at seeds 1 to 4, that found the queue full four slots behind W with the lane clean and its cursor two or three slots past it, and no late link. The test also passes at ``STAGE_DEPTH`` 16 and 24.
 * ``test=late_bound`` runs one stream. On the RTL of ``ed1360a`` the miss it catches was 1 ns and rare: 2 of 48 separately seeded parts reached 141 ns. On the RTL of ``14ee0a7`` its latest releases are 135 and 133 ns.
 * ``test=one_bank_rate`` fills the bank's 2,048 records in its first part after 6,000 to 9,000 cycles, so that part measures the number of records as much as the bank's operations.
 * ``test=workload`` reports its paced enqueue as ending one cycle before its window when it runs after ``test=walk_rate`` or ``test=backpressure`` in one run, so it runs first in its own run. The cause has not been traced.

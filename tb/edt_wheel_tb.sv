@@ -1087,6 +1087,7 @@ module edt_wheel_tb;
         "late_step":           seq.test_late_step();
         "late_order":          seq.test_late_order();
         "late_bound":          seq.test_late_bound();
+        "late_behind":         seq.test_late_behind();
         default: m.error($sformatf("unknown test %s", test_name));
       endcase
       seq.end_test(errors_before, enq_before, released_before, ahb_before, cycle_before);

@@ -2559,6 +2559,98 @@
     $display("FIGURE late_bound_crowded_latest_release_ns %0d", late_most[1]);
   endtask
 
+  // Lane 1 walks a slot of 40 records while W moves 40 ns a cycle. The lane is then
+  // clean, with its cursor on the slot that ended last, but takes no direct release.
+  // Eight descriptors of queue Q, each behind two far-ahead inserts (four for the first)
+  // that share the bank with the walk, depart in a slot that ends before the bank takes
+  // them. The first three fill the direct-release queue. A later one finds it full with
+  // its slot two or more slots behind W, so behind the cursor, and must wait for room
+  // rather than join that slot. Each must leave within 200 cycles of its slot's end,
+  // half a wheel turn at this rate, and a descriptor of Q sent as the walk ends sets the
+  // flags that any left behind must carry.
+  task test_late_behind();
+    longint unsigned t0, st, w;
+    longint walk_slot;
+    bit [9:0] walk_queue, queue, filler_queue;
+    bit [31:0] due_before, due_after;
+    int sent, inserts, hold, hold_most, reached;
+    stim_t s;
+    watchdog_ns = 60_000;
+    t0 = 64'd40_503 * PERIOD_NS + 40 * SLOT_NS + 13;
+    setup(40, 0, 1000, 32'hFFFF_FFFF, 128, t0);
+    hold_most = 0;
+    reached = 0;
+
+    for (int round = 0; round < 6; round++) begin
+      walk_queue = queue_on(1);
+      do queue = queue_on(1); while (queue == walk_queue);
+      do filler_queue = queue_on(1); while (filler_queue == walk_queue || filler_queue == queue);
+
+      // the walk, its slot ending 64 slots on
+      st = slot_start(m.now_ns()) + 64 * SLOT_NS;
+      walk_slot = longint'(st >> 6) - 1;
+      for (int i = 0; i < 40; i++) begin
+        s = mk(walk_queue, st - SLOT_NS + urand(0, 63));
+        s.status_ok = 4'b0011;
+        push(s);
+      end
+      wait_sent();
+      rd(A_COUNTERS + 4 * C_ENQ_DUE, due_before);
+      wait_until_w(slot_last(st) + 64'(3 + round % 3) * SLOT_NS);
+
+      // eight of Q during the walk, each behind far-ahead fillers, and then fillers alone
+      // so that a stopped insert queue shows at the port
+      sent = 0;
+      hold = 0;
+      for (int k = 0; k < 400 && m.slot_count[1].exists(walk_slot); k++) begin
+        @(posedge clk);
+        #0.1;
+        if (enq_stall_run > hold)
+          hold = enq_stall_run;
+        if (!port_frees())
+          continue;
+        w = m.now_ns();
+        for (int f = 0; f < ((sent == 0) ? 4 : 2); f++) begin
+          s = mk(filler_queue, w + 100 * SLOT_NS + urand(0, 63));
+          s.status_ok = 4'b0011;
+          push(s);
+        end
+        if (sent < 8) begin
+          s = mk(queue, slot_last(w + 120 + urand(0, 20)));
+          s.status_ok = 4'b0011;
+          s.late_cycles = 200;
+          push(s);
+          sent++;
+        end
+      end
+      if (m.slot_count[1].exists(walk_slot))
+        m.error($sformatf("bench: round %0d, the walk of slot %0d did not end in 400 cycles", round, walk_slot));
+
+      // one more of Q for the flags
+      s = mk(queue, m.now_ns() + 300);
+      s.status_ok = 4'b0011;
+      push(s);
+      wait_drain(2000);
+      rd(A_COUNTERS + 4 * C_ENQ_DUE, due_after);
+
+      // Only an insert waiting for room in the direct-release queue stops the bank's
+      // insert queue for more than four cycles, so a hold of eight shows one.
+      inserts = sent - int'(due_after - due_before);
+      if (inserts >= 4 && hold >= 8)
+        reached++;
+      if (hold > hold_most)
+        hold_most = hold;
+      if (verbose)
+        $display("late_behind: round %0d, %0d of %0d sent during the walk classified as inserts, port held %0d cycles",
+                 round, inserts, sent, hold);
+    end
+
+    $display("FIGURE late_behind_rounds_reached %0d", reached);
+    $display("FIGURE late_behind_longest_hold %0d", hold_most);
+    if (reached == 0)
+      m.error("bench: in no round were four of Q classified as inserts during the walk with the port then held 8 cycles or more");
+  endtask
+
   // Both lanes hold due descriptors in their due queues and staging buffers, with one
   // on each port, when ENABLE is cleared. The offer on the port leaves once relN_ready
   // returns, and no other follows until ENABLE is set again.
