@@ -160,7 +160,7 @@ Each run is named by its plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``
 Results
 -------
 
-The figures below come from ``make function`` (``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4``) on commit ``1e503b6``, whose RTL is that of ``41fc511``, with the twelve runs listed above. All five checks pass.
+The figures below come from ``make function`` (``signoff run signoff/edt_wheel.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4``) on commit ``9b48f50``, whose RTL is that of ``14ee0a7``, with the twelve runs listed above. All five checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -168,25 +168,25 @@ The figures below come from ``make function`` (``signoff run signoff/edt_wheel.t
    * - Item
      - Result
    * - runs
-     - 12 of 12 pass, 18.8 s of simulation together (the sum of Verilator's wall times, with the machine also running a layout; on ``a3d13de`` under more load the sum read 36.2 s, and a run of ``41fc511`` read 41 s, which the sign-off noted as over 40 s)
+     - 12 of 12 pass, 21.9 s of simulation together (the sum of Verilator's wall times, with the machine also running a layout; on ``a3d13de`` under more load the sum read 36.2 s, and a run of ``41fc511`` read 41 s, which the sign-off noted as over 40 s)
    * - paced throughput (``test=workload``)
-     - 326.9 Mpps against 300
+     - 326.5 Mpps against 300
    * - due throughput (``test=workload``)
      - 612.4 Mpps against 595
    * - paced traffic to one queue (``test=paced_one_queue``)
      - 0.3725 descriptors a cycle on both forms, against 0.3725
    * - one bank offered every cycle (``test=one_bank_rate``)
-     - 0.473 a cycle to random queues and 0.392 to one slot, the lower bank of each, against 0.3725
+     - 0.468 a cycle to random queues and 0.392 to one slot, the lower bank of each, against 0.3725
    * - line coverage
-     - 99.8%, 1,193 of 1,195 lines
+     - 99.8%, 1,189 of 1,191 lines
    * - branch coverage
-     - 99.2%, 660 of 665 branches
+     - 99.2%, 656 of 661 branches
    * - mutants over all modules
      - 27 of 30 caught (90% against 85%), 2 more proved to change no output
    * - mutants in control logic
      - 17 of 20 caught (85% against 70%), 1 more proved to change no output
    * - run time with ``-j 4``
-     - set by the mutants (356 s), which run beside the other checks; 598 s on ``a3d13de`` under more load
+     - set by the mutants (445 s), which run beside the other checks and a layout; 598 s on ``a3d13de`` under more load
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

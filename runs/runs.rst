@@ -417,4 +417,4 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 10,921
      - `route-17 <route-17.rst>`_
 
-Testbench runs that decided the RTL are recorded apart: `bench-1 <bench-1.rst>`_ chose where an insert into an ended slot goes while the direct-release queue is full.
+Testbench runs that decided the RTL are recorded apart: `bench-1 <bench-1.rst>`_ chose where an insert into an ended slot goes while the direct-release queue is full, and `bench-2 <bench-2.rst>`_ replaced that choice with the late link into the insert's own slot.

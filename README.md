@@ -31,11 +31,11 @@ make -j3 signoff NUM_CORES=8
 
 Release 1.1 kept the RTL and testbench of 1.0 and balanced `clk` at the registers through their clock gates, sized the hold margins from route-4, gave the upper clock nets a rule that the router holds at every pin, added spare cells, and made the placement and tree stages repeatable.
 
-The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. A sixth mend sends the records that a walk frees to the recycle FIFO while it has room, so that inserts beside a walk take them without a refill read: paced traffic to one queue at 0.3725 descriptors a cycle is taken as offered again (`test=paced_one_queue`), where the RTL of `ed0e340` fell behind after about 12,000 cycles. The Interface chapter (section Throughput) now states the paced-traffic condition in the bank's records and in a lane's departures per slot, measured by `test=paced_limits`. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. A seventh mend, in `fc7e78b` and `41fc511`, lets a bank serve its insert queue while its direct-release queue waits for a walk: an insert whose slot has ended when its bank takes it spills into the list of W's slot while that queue is full, instead of stopping every insert of the bank (`test=walk_inserts`, `test=spill_due`, `make bench-crowded`, [runs/bench-1.rst](runs/bench-1.rst)). It is not a release. The layout run of the RTL of `ed0e340`, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed. The first layout run of the RTL of `979d100`, which has the first six mends, route-8 ([runs/route-8.rst](runs/route-8.rst)), failed in its ECO stage. The second, route-9 ([runs/route-9.rst](runs/route-9.rst)), ended SIGNOFF FAIL on four slew misses that the ECO stage's whole route left. The third, route-10 ([runs/route-10.rst](runs/route-10.rst)), with an ECO stage that repairs again after its route, ended SIGNOFF OPEN with only the drop open, and two of the project's own checks failed. The fourth, route-11 ([runs/route-11.rst](runs/route-11.rst)), ended the same way with one own check failed, the `clk` skew at the registers. Route-12 repeated it on a new machine up to the ECO stage ([runs/route-12.rst](runs/route-12.rst)). The sixth, route-13 ([runs/route-13.rst](runs/route-13.rst)), with a tree balance that measures its delay buffers once placed (cts-7) and an ECO stage that holds back early register groups on the extraction, ended SIGNOFF OPEN with only the drop open and the `clk` skew at the registers 1.0 ps over its target. The seventh, route-14 ([runs/route-14.rst](runs/route-14.rst)), with a third ECO pass, ended SIGNOFF OPEN with only the drop open and every one of the project's own checks passing, and route-15 repeated it on a replaced machine with the standard-cell power 0.01 mW over its target. The first layout run of the RTL with the seventh mend, route-16 ([runs/route-16.rst](runs/route-16.rst)), was stopped in its ECO stage by the end of a session. The second, route-17 ([runs/route-17.rst](runs/route-17.rst)), with an ECO stage that gives the setup endpoints left after its repair a later clock, ended SIGNOFF OPEN with only the drop open and the standard-cell power 0.60 mW over its target (see Status).
+The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. A sixth mend sends the records that a walk frees to the recycle FIFO while it has room, so that inserts beside a walk take them without a refill read: paced traffic to one queue at 0.3725 descriptors a cycle is taken as offered again (`test=paced_one_queue`), where the RTL of `ed0e340` fell behind after about 12,000 cycles. The Interface chapter (section Throughput) now states the paced-traffic condition in the bank's records and in a lane's departures per slot, measured by `test=paced_limits`. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. A seventh mend lets a bank serve its insert queue while its direct-release queue waits for a walk: an insert whose slot has ended when its bank takes it, while that queue is full, is linked into its own slot when that slot is the one that ended last, and the lane's cursor never passes that slot (`14ee0a7`; `test=walk_inserts`, `test=late_due`, `test=late_step`, `test=late_order`, `test=late_bound`, `make bench-crowded`, [runs/bench-2.rst](runs/bench-2.rst)). Its first form (`fc7e78b`, `41fc511`, [runs/bench-1.rst](runs/bench-1.rst)) put such an insert into the list of W's slot, which after a backward step held the bank's due path, and with it the enqueue port, for as long as the step, gave up departure order and cost a cycle at every slot. It is not a release. The layout run of the RTL of `ed0e340`, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed. The first layout run of the RTL of `979d100`, which has the first six mends, route-8 ([runs/route-8.rst](runs/route-8.rst)), failed in its ECO stage. The second, route-9 ([runs/route-9.rst](runs/route-9.rst)), ended SIGNOFF FAIL on four slew misses that the ECO stage's whole route left. The third, route-10 ([runs/route-10.rst](runs/route-10.rst)), with an ECO stage that repairs again after its route, ended SIGNOFF OPEN with only the drop open, and two of the project's own checks failed. The fourth, route-11 ([runs/route-11.rst](runs/route-11.rst)), ended the same way with one own check failed, the `clk` skew at the registers. Route-12 repeated it on a new machine up to the ECO stage ([runs/route-12.rst](runs/route-12.rst)). The sixth, route-13 ([runs/route-13.rst](runs/route-13.rst)), with a tree balance that measures its delay buffers once placed (cts-7) and an ECO stage that holds back early register groups on the extraction, ended SIGNOFF OPEN with only the drop open and the `clk` skew at the registers 1.0 ps over its target. The seventh, route-14 ([runs/route-14.rst](runs/route-14.rst)), with a third ECO pass, ended SIGNOFF OPEN with only the drop open and every one of the project's own checks passing, and route-15 repeated it on a replaced machine with the standard-cell power 0.01 mW over its target. The first layout run of the RTL with the seventh mend, route-16 ([runs/route-16.rst](runs/route-16.rst)), was stopped in its ECO stage by the end of a session. The second, route-17 ([runs/route-17.rst](runs/route-17.rst)), with an ECO stage that gives the setup endpoints left after its repair a later clock, ended SIGNOFF OPEN with only the drop open and the standard-cell power 0.60 mW over its target (see Status).
 
 ## Targets and results
 
-Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named. The figures in the last column are route-17's, from the run that ended at commit `8b98e0f` ([runs/route-17.rst](runs/route-17.rst)), on the current RTL. Where a command is named, its figure is from that command on route-17's build or, for testbench-only commands, on the current commit.
+Timing and power through the SRAM macros are estimates, because their timing views are typical only and their power is the Liberty's clock-pin energy plus the specification's fixed figure for each macro. The flow runs are recorded in [runs/](runs/runs.rst). Figures are from the sign-off unless a command is named. The layout figures in the last column are route-17's, from the run that ended at commit `8b98e0f` ([runs/route-17.rst](runs/route-17.rst)), on the RTL of `41fc511`, the first form of the seventh mend. The testbench figures in that column are of the current RTL (`14ee0a7`), from `make function` on `9b48f50` and from the named commands on the current commit. Where a command is named for a layout figure, its figure is from that command on route-17's build.
 
 | target | specification | 1.1 (route-5) | route-17 |
 |---|---|---|---|
@@ -63,13 +63,16 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 | static IR drop, supply fed only at the M7 strap ends on the north and south die edges | 3% per rail | VDD 4.23%, VSS 3.38% (judged from the block pins then, 0.92%) | `VDD` 3.48% (24.4 mV), `VSS` 3.13% (21.9 mV); open, listed in `signoff/pending` |
 | signal layers, removed layers | M2 to M7, no shape on V7, M8, V8, M9 | met | met |
 | DRC, LVS | clean | clean in the 125 of 621 windows that the sign-off drew, LVS clean | the sign-off's DRC and LVS checks passed |
-| paced throughput, `test=workload` | 300 Mpps | 326.5 Mpps | 326.9 Mpps |
+| paced throughput, `test=workload` | 300 Mpps | 326.5 Mpps | 326.5 Mpps |
 | due throughput, `test=workload` | 595 Mpps | 612.4 Mpps | 612.4 Mpps |
 | due latency, `test=due_latency` and `test=due_during_inserts` | 6 cycles | every case within 6 cycles, without inserts queued | every case within 6 cycles with time frozen, also with 400 inserts queued; see the weaknesses for time running |
 | list walk, `test=walk_rate` | one record a cycle | 0.51 a cycle once the recycle FIFO is full | one record a cycle (300 records in 300 cycles on each lane), also at `STAGE_DEPTH` 16 and 24 |
 | paced traffic to one queue at 0.3725 a cycle, `test=paced_one_queue` | every offer taken | not run | 0.3725 a cycle on both forms; RTL of `ed0e340`: 0.2885 and 0.2707 |
-| one bank offered every cycle, `test=one_bank_rate` | at least 0.3725 a cycle | not run | 0.473 to random queues, 0.392 to one slot; RTL of `ed0e340`: 0.299 to one slot |
+| one bank offered every cycle, `test=one_bank_rate` | at least 0.3725 a cycle | not run | 0.468 to random queues, 0.392 to one slot; RTL of `ed0e340`: 0.299 to one slot |
 | inserts at one in five cycles to a walking bank, `test=walk_inserts` | `enq_ready` low for at most 4 cycles | not run | longest hold 0 cycles, at `STAGE_DEPTH` 8, 16 and 24; RTL of `9f82e9e`: 1,084 to 1,280 cycles (Verilator, seeds 1 to 8) |
+| due descriptors after a 20 us backward step with an ended insert linked late, `test=late_step` | 6 cycles on the step's bank, the other bank not held | not run | met in 5 rounds of 8 reached; RTL of `ed1360a`: 15,836 cycles |
+| order of slot-end descriptors behind a walk, `test=late_order` | all ahead of a later descriptor of their queue, none flagged | not run | met; RTL of `ed1360a`: 3 behind it |
+| latest release within both Throughput conditions, `test=late_bound` and `test=paced_limits` | 140 ns | not run | 135 and 133 ns; 132 to 140 ns over the capped rows at seeds 1 to 12 (runs/bench-2.rst); RTL of `ed1360a`: 141 ns |
 | crowded paced traffic to one queue with leads up to 15 and 16 us, `test=paced_crowded` | every offer taken | not run | 0.3725 a cycle at both leads with no order error, `enq_ready` low for up to 11 cycles in a row (Verilator, seeds 1 to 8; `make bench-crowded` runs seeds 1 and 2); RTL of `9f82e9e`: 0.349 to 0.358 |
 | line and branch coverage | 90% | 99.8%, 99.2% | 99.8%, 99.2% |
 | mutants, all and control | 85%, 70% | 86.7% (26 of 30), 85% (17 of 20) | 90% (27 of 30), 85% (17 of 20); copies with `STAGE_DEPTH` 16 and 24 were checked on the RTL of `979d100` only |
@@ -78,18 +81,15 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 
 Release 1.1 (`f6f2299`, route-5) is the signed-off release. The current commit is not signed off.
 
-The current RTL (`41fc511`) passes the sign-off's bench, coverage and mutants in `make function` on `1e503b6` (lines 99.8%, branches 99.2%, mutants 90% and 85%, all five groups passing), and in route-17's sign-off, whose gate-level runs and equivalence also passed. The RTL of `979d100` passed the same groups on copies with `STAGE_DEPTH` 16 and 24, whose bench keeps its own staging depth at 8 for the back-pressure checks, and `make bench-depth` runs the walk-rate, back-pressure, ENABLE, one-queue, walk-insert and spill runs at 16 and 24 with the depth given to the bench. `make ci` (`.ci/run`) passed on clean clones of `58829b9` and `8b98e0f` with an empty HOME at 8 threads, and of `3ebafc1`, whose files differ from this commit's only in this sentence, at 6 threads.
+The current RTL (`14ee0a7`) passes the sign-off's bench, coverage and mutants in `make function` on `9b48f50` (lines 99.8%, branches 99.2%, mutants 90% and 85%, all five groups passing, 21.9 s of simulation for the twelve runs). `make bench-depth` runs the walk-rate, back-pressure, ENABLE, one-queue, walk-insert and late-link runs at `STAGE_DEPTH` 16 and 24 with the depth given to the bench, and `make bench-crowded` runs `test=paced_crowded` and `test=late_bound`. `make ci` (`.ci/run`) passed on a clean clone of `08d6ca4` with an empty HOME at 4 threads in 23 minutes, beside a layout run.
 
-Route-14 ([runs/route-14.rst](runs/route-14.rst)) ran `make -j3 signoff NUM_CORES=8 RECORD=--record` at `b3cce52` in a clean clone with an empty build folder, in one start of 2 hours 30 minutes. It repeated route-13 exactly up to the end of the ECO stage's second pass: global route at -12.5 ps with no overflow, 1 marker after the detailed route, and 23 and 17 early `clk` register groups held back. The third pass held back 5 more, and each pass routed incrementally with no marker and no DRT-1231. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, and every one of the project's own checks passed with its bad input refused.
-
-Route-15 ([runs/route-15.rst](runs/route-15.rst)) ran the same command at `9f82e9e`, whose layout inputs are those of `b3cce52`, on a replaced machine, in one start of 4 hours 44 minutes. Global route read the same -12.5 ps, but the detailed route and the ECO stage did not repeat route-14: the passes held back 31, 20 and 6 register groups and added 74, 26 and 9 cells. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, and the standard-cell power read 13.01 mW against its target of 13.0 mW, the only own check that failed.
-
-Route-17 ([runs/route-17.rst](runs/route-17.rst)) ran `make -j3 signoff NUM_CORES=12 RECORD=--record` from a clean clone of `0c61e56` with an empty build folder on the current RTL. The clone was moved forward during the run to `8b98e0f`, each time before the stages that read the changed files. The first ECO stage ended at -3.8 ps at SS, at two clock-gate enables and two registers behind the classifier whose paths are SLVT throughout. The ECO stage of `8b98e0f` gives such endpoints a later clock through a buffer of their own, and `make signoff` was started again in the same build, which redid the ECO stage and everything after it. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, with setup +12.2 ps at SS and hold +3.2 ps at FF. Of the own checks, only the standard-cell power failed (13.60 mW against 13.0 mW), and this time `make signoff` failed on it.
+Route-17 ([runs/route-17.rst](runs/route-17.rst)) ran `make -j3 signoff NUM_CORES=12 RECORD=--record` from a clean clone of `0c61e56` with an empty build folder on the RTL of `41fc511`, the first form of the seventh mend. It is the last finished layout run. The clone was moved forward during the run to `8b98e0f`, each time before the stages that read the changed files. The first ECO stage ended at -3.8 ps at SS, at two clock-gate enables and two registers behind the classifier whose paths are SLVT throughout. The ECO stage of `8b98e0f` gives such endpoints a later clock through a buffer of their own, and `make signoff` was started again in the same build, which redid the ECO stage and everything after it. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, with setup +12.2 ps at SS and hold +3.2 ps at FF. Of the own checks, only the standard-cell power failed (13.60 mW against 13.0 mW), and this time `make signoff` failed on it.
 
 Closed in the current commit:
 
-- layout of the current RTL, in route-17: every sign-off check but the static drop passes;
-- the seven RTL faults named above, each with its test; with the seventh, a bank serves its insert queue at least once in every four cycles while its lane walks and its direct-release queue is full (`test=walk_inserts`, `test=spill_due`), and crowded paced traffic with leads up to 15 and 16 us is taken at 0.3725 a cycle (`make bench-crowded`);
+- layout of the RTL of `41fc511`, in route-17: every sign-off check but the static drop passes;
+- the seven RTL faults named above, each with its test; with the seventh, a bank serves its insert queue at least once in every four cycles while its lane walks and its direct-release queue is full (`test=walk_inserts`, `test=late_due`), and crowded paced traffic with leads up to 15 and 16 us is taken at 0.3725 a cycle (`make bench-crowded`);
+- the three faults of the seventh mend's first form: after a backward step the due descriptors of a bank no longer wait for the step (`test=late_step`), slot-end descriptors behind a walk keep their order (`test=late_order`), and every release within both Throughput conditions leaves within 140 ns again (`test=late_bound`, [runs/bench-2.rst](runs/bench-2.rst)); an ended insert two or more slots behind W waits for room rather than being linked behind the lane's cursor (`test=late_behind`);
 - the outline held within the specification's 60,500 um2 when the netlist grows;
 - port buffers placed at their pins: `make check-views` and `make cases-views` pass on route-17's views (worst model against block -0.9 ps at SS);
 - the `clk` skew at the registers: 49.3 ps at SS against 60 ps in route-17 (`make clock-report`), 52.9 ps in route-15, after 61.0 ps in route-13 and 72.2 ps in route-11;
@@ -98,17 +98,17 @@ Closed in the current commit:
 - `make clock-rule`: after DRT-1231 it routes the nets around the named cell again and lists them ([runs/eco-2.rst](runs/eco-2.rst): route-9's final database then passed); route-14's database passed with no DRT-1231, 0 misses on 56 nets;
 - the hold buffer count: 2,289 against 2,500 in route-17 (`make hold-buffers`);
 - `make power-split` no longer pipes its script into `tee`, so its miss fails `make power-split` and `make signoff` (seen in route-17);
-- the order errors that `test=paced_limits` counted beyond both Throughput conditions: all were of the fifth case of the Interface chapter (section Order), which the model now applies, and `test=paced_crowded` now fails on an order error;
-- the Throughput paragraph of the Interface chapter now bounds the largest lead (12 us) and a lane's departures per slot (24), with the outcome beyond each and the latest release over every release, from `test=paced_limits` over eight seeds.
+- the order errors that `test=paced_limits` counted beyond both Throughput conditions: all were of the fourth case of the Interface chapter (section Order), which the model now applies, and `test=paced_crowded` now fails on an order error;
+- the Throughput paragraph of the Interface chapter bounds the largest lead (12 us) and a lane's departures per slot (24), with the outcome beyond each and beyond both, from `test=paced_limits` over twelve seeds on `14ee0a7`: 140 ns within both, 167 ns for evenly spread traffic of up to 43 a slot, holds of up to 11 cycles and one run taking 0.3716 a cycle beyond both.
 
 Open:
 
-- no layout of the current RTL is signed off, and none can be released while the drop is open, since a release allows no open item;
+- no layout of the current RTL is finished or signed off: route-18 was started on `14ee0a7`, and the last finished layout is route-17, of the RTL of `41fc511`; none can be released while the drop is open, since a release allows no open item;
 - the static drop: `VDD` 3.48% (24.4 mV) and `VSS` 3.13% (21.9 mV) against 3% in route-17 with the supply at the M7 strap ends, listed in `signoff/pending` ([runs/grid-1.rst](runs/grid-1.rst));
 - the port register skew: 26.1 ps against 20 ps in route-17;
-- the standard-cell power: 13.60 mW against 13.0 mW in route-17 (`make power-split`), listed in `signoff/pending`; route-15 read 13.01 mW on the RTL before the spill, which added logic to the list managers and registers and gates to the tree;
+- the standard-cell power: 13.60 mW against 13.0 mW in route-17 (`make power-split`), listed in `signoff/pending`; route-15 read 13.01 mW on the RTL before the seventh mend's first form, which added logic to the list managers and registers and gates to the tree;
 - the `clk` skew over every clock pin in the sign-off rose from 70.0 ps in route-15 to 113.9 ps in route-17; it has no limit, and the cause was not traced;
-- the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them the model's looser order rule for descriptors that may be in level 1 and are due (it explains the 1,097 to 5,410 order errors a run that `test=paced_limits` counted beyond both Throughput conditions before the model applied the fifth order case), the short holds of the enqueue port on a full insert queue in that traffic, and these of the flow:
+- the weaknesses listed in [doc/verification.rst](doc/verification.rst), among them the model's looser order rule for descriptors that may be in level 1 and are due (it explains the 1,097 to 5,410 order errors a run that `test=paced_limits` counted beyond both Throughput conditions before the model applied that order case, now the fourth), the short holds of the enqueue port on a full insert queue in that traffic, and these of the flow:
   - the detailed router stops with DRT-1231 on a scan flop's SE pin when it routes a routed block again, in the ECO stage of route-6 to route-12 and in the clock-rule check on route-9, not in route-13 or route-14, and again in route-17 (on `u_list_manager0.held1_entry[37]_reg/SE`); its cause in the router was not found, and both steps route the nets around the cell again;
   - the ECO stage's first pass has routed the whole block again in route-7 to route-12 and route-16 (not in route-13 to route-15 or route-17), after DRT-1231 or after live markers of its incremental route at the new buffers, which costs about 35 minutes; in route-16 its incremental route first spent about 35 minutes on 143 markers that did not fall, so that route now stops after 20 iterations;
   - the detailed router leaves M3 spacing markers between `VSS` and signal nets where a cell's pin lies under an M5 strap's via stack; the ECO stage moves those cells and routes again;
@@ -143,7 +143,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make check-views` | the views read back on the seven-metal platform: layers, pins, obstructions, supply pins on the M7 straps, each model against the block's own port timing, netlists, SPEF and SDC |
 | `make cases-views` | edited copies of the written views, each of which `make check-views` must refuse |
 | `make pins RUN=name` | the Block pins chapter (`doc/pins.rst`) generated from the views' LEF abstract of the named run |
-| `make bench-depth` | the testbench's walk-rate, back-pressure, ENABLE, one-queue, walk-insert and spill runs on copies of the RTL with `STAGE_DEPTH` 16 and 24, which the sign-off's bench cannot set |
+| `make bench-depth` | the testbench's walk-rate, back-pressure, ENABLE, one-queue, walk-insert and late-link runs on copies of the RTL with `STAGE_DEPTH` 16 and 24, which the sign-off's bench cannot set |
 | `make bench-crowded` | `test=paced_crowded` with seeds 1 and 2, crowded paced traffic with leads up to 15 and 16 us, too long for the sign-off's bench |
 | `make check-platform` | the layer-removal script run twice into two folders and once over an earlier copy, with byte-identical results |
 | `make clock-report` | clock arrivals, skew and slew at the registers and the SRAM clock pins of the final database, one corner a session, by the number of gates above each register, with the registers clocked early on purpose listed apart; fails when `clk` spreads over more than 60 ps at SS without them |
