@@ -144,7 +144,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make cases-views` | edited copies of the written views, each of which `make check-views` must refuse |
 | `make pins RUN=name` | the Block pins chapter (`doc/pins.rst`) generated from the views' LEF abstract of the named run |
 | `make bench-depth` | the testbench's walk-rate, back-pressure, ENABLE, one-queue, walk-insert and late-link runs on copies of the RTL with `STAGE_DEPTH` 16 and 24, which the sign-off's bench cannot set |
-| `make bench-crowded` | `test=paced_crowded` with seeds 1 and 2, crowded paced traffic with leads up to 15 and 16 us, too long for the sign-off's bench |
+| `make bench-crowded` | `test=paced_crowded` and `test=late_bound` with seeds 1 and 2: crowded paced traffic with leads up to 15 and 16 us, and paced traffic within both Throughput conditions against the 140 ns bound, too long for the sign-off's bench |
 | `make check-platform` | the layer-removal script run twice into two folders and once over an earlier copy, with byte-identical results |
 | `make clock-report` | clock arrivals, skew and slew at the registers and the SRAM clock pins of the final database, one corner a session, by the number of gates above each register, with the registers clocked early on purpose listed apart; fails when `clk` spreads over more than 60 ps at SS without them |
 | `make cases-eco-markers` | the ECO stage's marker test (`flow/markers.tcl`) on the routed database: markers made at wires must be live, the same markers moved 3 um stale, and the detailed router's own markers live |
