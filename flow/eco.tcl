@@ -682,23 +682,6 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
       set markers $live
       global_route -start_incremental
       set nudged [nudge $markers]
-
-  # clk groups held back, before the repairs so that they see the new arrivals
-  set index 0
-  foreach input $clock_held {
-    while {[$block findInst clkbuf_window_${to}_[incr index]] ne "NULL"} {
-    }
-    set name clkbuf_window_${to}_$index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$input getNet]
-    $input disconnect
-    $input connect $net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[[$input getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-  }
       set locked {}
       foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $nudged [$inst getName]]} {
