@@ -416,5 +416,15 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - 4 before the ECO, 0 after it
      - 10,921
      - `route-17 <route-17.rst>`_
+   * - route-18
+     - late link of ended inserts (``14ee0a7``)
+     - ECO stage: its first start failed on a copy of the hold-back step in the marker rounds (DPL-0033), mended in ``9be855b``; the second start was stopped in the ECO stage at the end of the session
+     - -18.0 at global route
+     - -25.7 at global route
+     - +8.9 at global route
+     - none
+     - 1 before the ECO
+     -
+     - `route-18 <route-18.rst>`_
 
 Testbench runs that decided the RTL are recorded apart: `bench-1 <bench-1.rst>`_ chose where an insert into an ended slot goes while the direct-release queue is full, and `bench-2 <bench-2.rst>`_ replaced that choice with the late link into the insert's own slot.

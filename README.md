@@ -81,9 +81,11 @@ Timing and power through the SRAM macros are estimates, because their timing vie
 
 Release 1.1 (`f6f2299`, route-5) is the signed-off release. The current commit is not signed off.
 
-The current RTL (`14ee0a7`) passes the sign-off's bench, coverage and mutants in `make function` on `9b48f50` (lines 99.8%, branches 99.2%, mutants 90% and 85%, all five groups passing, 21.9 s of simulation for the twelve runs). `make bench-depth` runs the walk-rate, back-pressure, ENABLE, one-queue, walk-insert and late-link runs at `STAGE_DEPTH` 16 and 24 with the depth given to the bench, and `make bench-crowded` runs `test=paced_crowded` and `test=late_bound`. `make ci` (`.ci/run`) passed on a clean clone of `08d6ca4` with an empty HOME at 4 threads in 23 minutes, beside a layout run.
+The current RTL (`14ee0a7`) passes the sign-off's bench, coverage and mutants in `make function` on `9b48f50` (lines 99.8%, branches 99.2%, mutants 90% and 85%, all five groups passing, 21.9 s of simulation for the twelve runs). `make bench-depth` runs the walk-rate, back-pressure, ENABLE, one-queue, walk-insert and late-link runs at `STAGE_DEPTH` 16 and 24 with the depth given to the bench, and `make bench-crowded` runs `test=paced_crowded` and `test=late_bound`. `make ci` (`.ci/run`) passed on clean clones of `08d6ca4` and `3e4285e` with an empty HOME at 4 threads, in 23 and 30 minutes beside a layout run. The later commits change documents, run records and the ECO stage, which `make ci` does not run.
 
 Route-17 ([runs/route-17.rst](runs/route-17.rst)) ran `make -j3 signoff NUM_CORES=12 RECORD=--record` from a clean clone of `0c61e56` with an empty build folder on the RTL of `41fc511`, the first form of the seventh mend. It is the last finished layout run. The clone was moved forward during the run to `8b98e0f`, each time before the stages that read the changed files. The first ECO stage ended at -3.8 ps at SS, at two clock-gate enables and two registers behind the classifier whose paths are SLVT throughout. The ECO stage of `8b98e0f` gives such endpoints a later clock through a buffer of their own, and `make signoff` was started again in the same build, which redid the ECO stage and everything after it. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, with setup +12.2 ps at SS and hold +3.2 ps at FF. Of the own checks, only the standard-cell power failed (13.60 mW against 13.0 mW), and this time `make signoff` failed on it.
+
+Route-18 ([runs/route-18.rst](runs/route-18.rst)) ran the same command from a clean clone of `14ee0a7`, the current RTL. Global route read -18.0 ps (TNS -25.7 ps) with no overflow, and the detailed route left 1 marker. The first start of the ECO stage routed the block whole after DRT-1231 and then stopped with DPL-0033 in its first marker round, on a copy of its hold-back step that had stood in that loop since `92bd330` and buffered 1,556 held-back `clk` inputs a second time. `9be855b` removes the copy, and `make signoff` was started again in the same build; that start was still in the ECO stage when the session ended, so route-18 has no sign-off.
 
 Closed in the current commit:
 
@@ -98,12 +100,14 @@ Closed in the current commit:
 - `make clock-rule`: after DRT-1231 it routes the nets around the named cell again and lists them ([runs/eco-2.rst](runs/eco-2.rst): route-9's final database then passed); route-14's database passed with no DRT-1231, 0 misses on 56 nets;
 - the hold buffer count: 2,289 against 2,500 in route-17 (`make hold-buffers`);
 - `make power-split` no longer pipes its script into `tee`, so its miss fails `make power-split` and `make signoff` (seen in route-17);
+- the ECO stage's marker rounds no longer insert the `clk` hold-back buffers a second time (`9be855b`, found by route-18's first ECO start, the first run since `92bd330` whose ECO stage reached a marker round with groups held back);
 - the order errors that `test=paced_limits` counted beyond both Throughput conditions: all were of the fourth case of the Interface chapter (section Order), which the model now applies, and `test=paced_crowded` now fails on an order error;
 - the Throughput paragraph of the Interface chapter bounds the largest lead (12 us) and a lane's departures per slot (24), with the outcome beyond each and beyond both, from `test=paced_limits` over twelve seeds on `14ee0a7`: 140 ns within both, 167 ns for evenly spread traffic of up to 43 a slot, holds of up to 11 cycles and one run taking 0.3716 a cycle beyond both.
 
 Open:
 
-- no layout of the current RTL is finished or signed off: route-18 was started on `14ee0a7`, and the last finished layout is route-17, of the RTL of `41fc511`; none can be released while the drop is open, since a release allows no open item;
+- no layout of the current RTL is finished or signed off: route-18 (`14ee0a7`) reached the ECO stage, whose second start did not finish in the session, and the last finished layout is route-17, of the RTL of `41fc511`; none can be released while the drop is open, since a release allows no open item;
+- route-18's tree spread `clk` over 81.5 ps at its registers on the routed database (287.5 to 369.0 ps, 1,384 clock gates), and the ECO stage's first pass held back 1,556 register groups, where route-13 to route-15 held back 23 to 31; the cause was not traced, and the extra buffers will cost standard-cell power;
 - the static drop: `VDD` 3.48% (24.4 mV) and `VSS` 3.13% (21.9 mV) against 3% in route-17 with the supply at the M7 strap ends, listed in `signoff/pending` ([runs/grid-1.rst](runs/grid-1.rst));
 - the port register skew: 26.1 ps against 20 ps in route-17;
 - the standard-cell power: 13.60 mW against 13.0 mW in route-17 (`make power-split`), listed in `signoff/pending`; route-15 read 13.01 mW on the RTL before the seventh mend's first form, which added logic to the list managers and registers and gates to the tree;
