@@ -1,5 +1,5 @@
-route-18: the late-link RTL to detailed route; the ECO stage stopped on a copy of its hold-back step
-=====================================================================================================
+route-18: the late-link RTL to the ECO stage, stopped at the end of the session
+===============================================================================
 
 ``make -j3 signoff NUM_CORES=12 RECORD=--record`` in a clean clone of commit ``14ee0a7`` with an empty build folder, started at 19:06. The RTL is that of ``14ee0a7``, the first with the late link of ended inserts. The clone was moved forward to ``99264f1`` during global route, with testbench, documents and make targets outside the layout stages only, and to ``9be855b`` after the first start of the ECO stage had failed, at 22:25. ``make signoff`` was then started again in the same build folder, and it ran the ECO stage again, since ``flow/eco.tcl`` was the only changed input of the layout stages.
 
@@ -50,4 +50,21 @@ Since ``92bd330`` a copy of the hold-back step stood inside the loop of marker r
 Second start
 ------------
 
-The second start repeated the first pass up to the whole route, as the stage runs at a fixed thread count.
+The second start repeated the first pass up to its whole route, which left the same 2 markers after 41.5 minutes. Its marker round moved 4 cells off supply straps, routed 270 nets again and left 2 stale markers and no live one, so the mend holds, and the first pass wrote its database. Its summary:
+
+.. code-block:: text
+
+   6_2_route, routed, margins setup 5 ps and hold 5 ps
+   slow   setup WNS    -5.4 ps  TNS     -16.1 ps  hold WNS     6.0 ps  TNS       0.0 ps
+   fast   setup WNS   195.1 ps  TNS       0.0 ps  hold WNS    -0.5 ps  TNS      -0.5 ps
+   clk: latest register 406.8 ps, 1556 of 1647 register groups more than 50 ps ahead of it to hold back
+   repair: 1656 cells added, 8 resized, 1 moved, 0 removed, 2316 nets touched
+   whole detailed route: 2 markers, 2 of them live, 41.5 min
+   round 2: 4 cells moved off supply straps, 2 M3 blockages, 270 nets routed again, 2 markers, 0 of them live, 7.0 min
+   after the ECO
+   slow   setup WNS   -48.6 ps  TNS    -520.1 ps  hold WNS     1.4 ps  TNS       0.0 ps
+   fast   setup WNS   193.3 ps  TNS       0.0 ps  hold WNS    -2.5 ps  TNS      -2.6 ps
+
+The flow's extraction puts the latest ``clk`` register at 406.8 ps, about 38 ps after the latest that ``scripts/clock_report.tcl`` read on the same database (369.0 ps), so 1,556 of 1,647 groups fell more than 50 ps ahead of it and were held back. The pass left setup worse than it found it: -48.6 ps at ``u_list_manager1.r_time[19]_reg/D``, -30.5 ps at ``u_lane1.barrier_reached_reg/D`` and -22.4 ps at ``map1_index[3]_reg/D``. Which register sets the latest arrival, and why the two readings differ, was not traced.
+
+The second pass was repairing setup from -33.0 ps when the run was stopped at 23:36, at the end of the session, so route-18 has no sign-off. The next run of this RTL needs a tree that does not spread ``clk`` over 80 ps, or a hold-back rule that one late group cannot turn into a hold-back of nearly every group, before its ECO stage.

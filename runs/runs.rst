@@ -418,7 +418,7 @@ Every run of the flow that decided something, in order. Slack is at the slow cor
      - `route-17 <route-17.rst>`_
    * - route-18
      - late link of ended inserts (``14ee0a7``)
-     - ECO stage: its first start failed on a copy of the hold-back step in the marker rounds (DPL-0033), mended in ``9be855b``; the second start was stopped in the ECO stage at the end of the session
+     - ECO stage: its first start failed on a copy of the hold-back step in the marker rounds (DPL-0033), mended in ``9be855b``; the second start's first pass held back 1,556 register groups and ended at -48.6 ps, and the run was stopped in its second pass at the end of the session
      - -18.0 at global route
      - -25.7 at global route
      - +8.9 at global route

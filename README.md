@@ -31,7 +31,7 @@ make -j3 signoff NUM_CORES=8
 
 Release 1.1 kept the RTL and testbench of 1.0 and balanced `clk` at the registers through their clock gates, sized the hold margins from route-4, gave the upper clock nets a rule that the router holds at every pin, added spare cells, and made the placement and tree stages repeatable.
 
-The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. A sixth mend sends the records that a walk frees to the recycle FIFO while it has room, so that inserts beside a walk take them without a refill read: paced traffic to one queue at 0.3725 descriptors a cycle is taken as offered again (`test=paced_one_queue`), where the RTL of `ed0e340` fell behind after about 12,000 cycles. The Interface chapter (section Throughput) now states the paced-traffic condition in the bank's records and in a lane's departures per slot, measured by `test=paced_limits`. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. A seventh mend lets a bank serve its insert queue while its direct-release queue waits for a walk: an insert whose slot has ended when its bank takes it, while that queue is full, is linked into its own slot when that slot is the one that ended last, and the lane's cursor never passes that slot (`14ee0a7`; `test=walk_inserts`, `test=late_due`, `test=late_step`, `test=late_order`, `test=late_bound`, `make bench-crowded`, [runs/bench-2.rst](runs/bench-2.rst)). Its first form (`fc7e78b`, `41fc511`, [runs/bench-1.rst](runs/bench-1.rst)) put such an insert into the list of W's slot, which after a backward step held the bank's due path, and with it the enqueue port, for as long as the step, gave up departure order and cost a cycle at every slot. It is not a release. The layout run of the RTL of `ed0e340`, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed. The first layout run of the RTL of `979d100`, which has the first six mends, route-8 ([runs/route-8.rst](runs/route-8.rst)), failed in its ECO stage. The second, route-9 ([runs/route-9.rst](runs/route-9.rst)), ended SIGNOFF FAIL on four slew misses that the ECO stage's whole route left. The third, route-10 ([runs/route-10.rst](runs/route-10.rst)), with an ECO stage that repairs again after its route, ended SIGNOFF OPEN with only the drop open, and two of the project's own checks failed. The fourth, route-11 ([runs/route-11.rst](runs/route-11.rst)), ended the same way with one own check failed, the `clk` skew at the registers. Route-12 repeated it on a new machine up to the ECO stage ([runs/route-12.rst](runs/route-12.rst)). The sixth, route-13 ([runs/route-13.rst](runs/route-13.rst)), with a tree balance that measures its delay buffers once placed (cts-7) and an ECO stage that holds back early register groups on the extraction, ended SIGNOFF OPEN with only the drop open and the `clk` skew at the registers 1.0 ps over its target. The seventh, route-14 ([runs/route-14.rst](runs/route-14.rst)), with a third ECO pass, ended SIGNOFF OPEN with only the drop open and every one of the project's own checks passing, and route-15 repeated it on a replaced machine with the standard-cell power 0.01 mW over its target. The first layout run of the RTL with the seventh mend, route-16 ([runs/route-16.rst](runs/route-16.rst)), was stopped in its ECO stage by the end of a session. The second, route-17 ([runs/route-17.rst](runs/route-17.rst)), with an ECO stage that gives the setup endpoints left after its repair a later clock, ended SIGNOFF OPEN with only the drop open and the standard-cell power 0.60 mW over its target (see Status).
+The current RTL mends five faults of release 1.1, each with a test of its own in the testbench: a due descriptor now waits only for the inserts classified before the latest slot boundary, a list walk runs at one record a cycle at every `STAGE_DEPTH` from 8 to 24, clearing ENABLE stops new offers on the release ports, a status-3 reject counts in REJECT_FULL only, and a level-0 arrival is no longer sent to level 1 by a queued level-1 insert of another period. A sixth mend sends the records that a walk frees to the recycle FIFO while it has room, so that inserts beside a walk take them without a refill read: paced traffic to one queue at 0.3725 descriptors a cycle is taken as offered again (`test=paced_one_queue`), where the RTL of `ed0e340` fell behind after about 12,000 cycles. The Interface chapter (section Throughput) now states the paced-traffic condition in the bank's records and in a lane's departures per slot, measured by `test=paced_limits`. The sign-off now judges the static drop with the supply fed only at the M7 strap ends, as the specification requires, on a grid widened for it, and the outline, which follows the synthesized area, grew to 268.06 x 225.18 um. A seventh mend lets a bank serve its insert queue while its direct-release queue waits for a walk: an insert whose slot has ended when its bank takes it, while that queue is full, is linked into its own slot when that slot is the one that ended last, and the lane's cursor never passes that slot (`14ee0a7`; `test=walk_inserts`, `test=late_due`, `test=late_step`, `test=late_order`, `test=late_bound`, `make bench-crowded`, [runs/bench-2.rst](runs/bench-2.rst)). Its first form (`fc7e78b`, `41fc511`, [runs/bench-1.rst](runs/bench-1.rst)) put such an insert into the list of W's slot, which after a backward step held the bank's due path, and with it the enqueue port, for as long as the step, gave up departure order and cost a cycle at every slot. It is not a release. The layout run of the RTL of `ed0e340`, route-7 ([runs/route-7.rst](runs/route-7.rst)), ended SIGNOFF OPEN with only the static drop open, and several of the project's own checks failed. The first layout run of the RTL of `979d100`, which has the first six mends, route-8 ([runs/route-8.rst](runs/route-8.rst)), failed in its ECO stage. The second, route-9 ([runs/route-9.rst](runs/route-9.rst)), ended SIGNOFF FAIL on four slew misses that the ECO stage's whole route left. The third, route-10 ([runs/route-10.rst](runs/route-10.rst)), with an ECO stage that repairs again after its route, ended SIGNOFF OPEN with only the drop open, and two of the project's own checks failed. The fourth, route-11 ([runs/route-11.rst](runs/route-11.rst)), ended the same way with one own check failed, the `clk` skew at the registers. Route-12 repeated it on a new machine up to the ECO stage ([runs/route-12.rst](runs/route-12.rst)). The sixth, route-13 ([runs/route-13.rst](runs/route-13.rst)), with a tree balance that measures its delay buffers once placed (cts-7) and an ECO stage that holds back early register groups on the extraction, ended SIGNOFF OPEN with only the drop open and the `clk` skew at the registers 1.0 ps over its target. The seventh, route-14 ([runs/route-14.rst](runs/route-14.rst)), with a third ECO pass, ended SIGNOFF OPEN with only the drop open and every one of the project's own checks passing, and route-15 repeated it on a replaced machine with the standard-cell power 0.01 mW over its target. The first layout run of the RTL with the first form of the seventh mend, route-16 ([runs/route-16.rst](runs/route-16.rst)), was stopped in its ECO stage by the end of a session. The second, route-17 ([runs/route-17.rst](runs/route-17.rst)), with an ECO stage that gives the setup endpoints left after its repair a later clock, ended SIGNOFF OPEN with only the drop open and the standard-cell power 0.60 mW over its target. The first layout run of the current RTL, route-18 ([runs/route-18.rst](runs/route-18.rst)), was stopped in its ECO stage (see Status).
 
 ## Targets and results
 
@@ -85,7 +85,7 @@ The current RTL (`14ee0a7`) passes the sign-off's bench, coverage and mutants in
 
 Route-17 ([runs/route-17.rst](runs/route-17.rst)) ran `make -j3 signoff NUM_CORES=12 RECORD=--record` from a clean clone of `0c61e56` with an empty build folder on the RTL of `41fc511`, the first form of the seventh mend. It is the last finished layout run. The clone was moved forward during the run to `8b98e0f`, each time before the stages that read the changed files. The first ECO stage ended at -3.8 ps at SS, at two clock-gate enables and two registers behind the classifier whose paths are SLVT throughout. The ECO stage of `8b98e0f` gives such endpoints a later clock through a buffer of their own, and `make signoff` was started again in the same build, which redid the ECO stage and everything after it. The sign-off gave `SIGNOFF OPEN edt_wheel (not signed off): 27 passed; open: ir`, with setup +12.2 ps at SS and hold +3.2 ps at FF. Of the own checks, only the standard-cell power failed (13.60 mW against 13.0 mW), and this time `make signoff` failed on it.
 
-Route-18 ([runs/route-18.rst](runs/route-18.rst)) ran the same command from a clean clone of `14ee0a7`, the current RTL. Global route read -18.0 ps (TNS -25.7 ps) with no overflow, and the detailed route left 1 marker. The first start of the ECO stage routed the block whole after DRT-1231 and then stopped with DPL-0033 in its first marker round, on a copy of its hold-back step that had stood in that loop since `92bd330` and buffered 1,556 held-back `clk` inputs a second time. `9be855b` removes the copy, and `make signoff` was started again in the same build; that start was still in the ECO stage when the session ended, so route-18 has no sign-off.
+Route-18 ([runs/route-18.rst](runs/route-18.rst)) ran the same command from a clean clone of `14ee0a7`, the current RTL. Global route read -18.0 ps (TNS -25.7 ps) with no overflow, and the detailed route left 1 marker. The first start of the ECO stage routed the block whole after DRT-1231 and then stopped with DPL-0033 in its first marker round, on a copy of its hold-back step that had stood in that loop since `92bd330` and buffered 1,556 held-back `clk` inputs a second time. `9be855b` removes the copy, and `make signoff` was started again in the same build. Its first ECO pass then passed the marker round, but it held back 1,556 of 1,647 `clk` register groups against a latest register at 406.8 ps and ended at -48.6 ps at SS. The run was stopped in the second pass at the end of the session, so route-18 has no sign-off.
 
 Closed in the current commit:
 
@@ -106,8 +106,8 @@ Closed in the current commit:
 
 Open:
 
-- no layout of the current RTL is finished or signed off: route-18 (`14ee0a7`) reached the ECO stage, whose second start did not finish in the session, and the last finished layout is route-17, of the RTL of `41fc511`; none can be released while the drop is open, since a release allows no open item;
-- route-18's tree spread `clk` over 81.5 ps at its registers on the routed database (287.5 to 369.0 ps, 1,384 clock gates), and the ECO stage's first pass held back 1,556 register groups, where route-13 to route-15 held back 23 to 31; the cause was not traced, and the extra buffers will cost standard-cell power;
+- no layout of the current RTL is finished or signed off: route-18 (`14ee0a7`) was stopped in its ECO stage, and the last finished layout is route-17, of the RTL of `41fc511`; none can be released while the drop is open, since a release allows no open item;
+- route-18's tree spread `clk` over 81.5 ps at its registers on the routed database (287.5 to 369.0 ps, 1,384 clock gates), and the ECO stage's first pass held back 1,556 of 1,647 register groups against a latest register at 406.8 ps on the flow's extraction, where route-13 to route-15 held back 23 to 31, and left setup at -48.6 ps; which register sets that arrival was not traced, and the hold-back rule lets one late group hold back nearly every other;
 - the static drop: `VDD` 3.48% (24.4 mV) and `VSS` 3.13% (21.9 mV) against 3% in route-17 with the supply at the M7 strap ends, listed in `signoff/pending` ([runs/grid-1.rst](runs/grid-1.rst));
 - the port register skew: 26.1 ps against 20 ps in route-17;
 - the standard-cell power: 13.60 mW against 13.0 mW in route-17 (`make power-split`), listed in `signoff/pending`; route-15 read 13.01 mW on the RTL before the seventh mend's first form, which added logic to the list managers and registers and gates to the tree;
